@@ -1,6 +1,6 @@
-=====================================
+======================================
 Interlaken-WPQ interface specification
-=====================================
+======================================
 
 1 Overview
 ==========
@@ -83,7 +83,7 @@ cycle, so a host can send one line every two cycles.
 
 A line is completed by one ``host_cpl_valid`` pulse carrying its tag, once
 the line's order among writes to its address is fixed. On an idle queue this
-is 5 cycles after the second beat is accepted. Completions on one port come
+is 4 cycles after the second beat is accepted. Completions on one port come
 in acceptance order. They have no backpressure. Tags are not checked for
 uniqueness and are returned as they were given.
 

@@ -194,8 +194,9 @@ first beat at the head is sent only when its second beat is held behind it
 and the target (bank, source) has an entry credit. The bank is computed from
 the first beat's address with the hash in force when it is sent. Each bank's
 write port is arbitrated per beat, round robin over the ports whose head beat
-targets it. The completion is returned when the first beat enters the
-crossbar register.
+targets it. The completion is returned when the first beat is loaded into
+the crossbar register, which always passes it to the bank in the next cycle,
+so the line's order at the bank is fixed from then on.
 
 Entry credits start at ``ENTRIES_PER_SOURCE`` per (bank, source), are taken
 by each first beat sent, and come back on ``bk_cr_free`` and

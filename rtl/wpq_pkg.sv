@@ -2,6 +2,9 @@
 // wpq_pkg.sv : shared sizes of the write-pending queue
 // ============================================================================
 
+// shared sizes, not used by every importer
+/* verilator lint_off UNUSEDPARAM */
+
 package wpq_pkg;
 
   // ports and banks

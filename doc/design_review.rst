@@ -1,0 +1,183 @@
+=============================
+Interlaken-WPQ design review
+=============================
+
+1 Result
+========
+
+The architecture plan was reviewed against the requirements before design
+work, by working concrete cases through it and recomputing its budgets.
+Each finding below came with a failing case and was fixed in the plan, and
+the Interlaken-WPQ specification carries the fixed design. The findings of
+the first review are DR-1 to DR-12. A second review of the revised plan gave
+R2-1 to R2-5. The drain-pick race is not a finding, because the requirements
+schedule its fix as the ECO (Interlaken-WPQ specification, section 12).
+
+The findings are listed in the following table. Bench runs are named by
+their ``+test`` argument, and flow runs by their make target or check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 40 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - high
+     - With both sides of every boundary registered, the media station's
+       credit loop is 4 cycles against 3 lines, and a bank's drain loop is
+       5 cycles against 2 lines. The sustained workload reaches 81.6 GB/s
+       at the media ports and 87.0 GB/s from the banks, against 108.8.
+     - Every pool holds its loop times its rate: input buffer 6 beats,
+       drain buffer 3 lines, media station 4 lines (specification,
+       section 4.2).
+     - ``workload`` (``host_gbps``, ``media_gbps`` at least 108.8)
+   * - DR-2
+     - high
+     - A line presented in cycle 12 is taken at that edge, but a
+       registered ready reaches the station one cycle later. Advancing on
+       it drops a line when ready falls, holding on it sends a line twice,
+       and dropping valid halves the rate to 54.4 GB/s.
+     - The media station's output register loads, and its credit returns,
+       from the live ``media_wr_ready`` through clock-gate enables, with
+       551 ps inside.
+     - ``media_ready``, and sign-off timing, setup at SS
+   * - DR-3
+     - high
+     - Host A's write to a line is completed while its first beat waits
+       for an entry credit behind a held media port. Host B then writes the
+       line, reaches the bank first, and A's older data is written to media
+       after B's.
+     - The completion is returned when the first beat leaves the crossbar
+       register, where its order is fixed, since the bank's write pipeline
+       never stalls.
+     - ``merge_full``
+   * - DR-4
+     - high
+     - A hash change holds writes off, ``flush_req`` rises during its
+       drain, and ``flush_done`` rises. The hash logic then releases the
+       shared hold-off, hosts get completions, and power is removed with
+       those lines resident.
+     - One hold-off request per cause, each cleared only by its own
+       completion. A hash change waits while ``flush_req`` is high.
+       ``flush_done`` is recomputed every cycle.
+     - ``flush``, ``hash_srcen``
+   * - DR-5
+     - medium
+     - The first status read after a ``FLUSH`` write returns the
+       synchronized copy from before the write, so a driver polling busy
+       exits while lines are resident.
+     - Request state lives in the APB domain (trigger toggle against a
+       synchronized completion toggle, hash request against its
+       acknowledge).
+     - ``apb``
+   * - DR-6
+     - medium
+     - A core reset alone lets the release of the toggle synchronizer look
+       like a new flush trigger. An APB reset alone flips the toggle back
+       with the same effect. A core reset loses the enables and hash
+       select, and an APB write during it completes while the logic behind
+       it is in reset.
+     - Each domain gets a copy of the other's reset, handshakes idle in
+       either reset, edge detectors load in reset, configuration is
+       replayed, core-side writes wait, and minimum reset lengths are
+       derived (specification, section 2).
+     - ``reset_core``, ``reset_apb``, ``reset_min``
+   * - DR-7
+     - medium
+     - Host 0 sends the first beat of line X and pauses. The open entry
+       blocks every other source's write to X, their credits for that bank
+       run out, every port stops, and a flush never completes.
+     - The front end sends a first beat only once its second beat is held,
+       so an entry is open for a few cycles whatever the host does. Idle
+       latency becomes 13 cycles.
+     - ``random``, ``flush``, ``idle_latency``
+   * - DR-8
+     - medium
+     - An early macro clock of 40 to 60 ps set at SS is 24 to 36 ps at FF,
+       while the macro's typical-only 50 ps hold does not shrink. Hold
+       slack is -6 to +6 ps before flat timing's 4 to 6 ps penalty.
+     - The lead is set at FF, at least 42 ps there and about 70 ps at SS,
+       and the setup of the paths into the macros is timed with it.
+     - sign-off timing, hold at FF, and the flat timing script (``make signoff``)
+   * - DR-9
+     - medium
+     - The host interface has 1,388 pins and the media interface 1,220.
+       At about 18 pins per um on metal 4 and 6, a 62 um front-end row
+       holds 1,130, and above the banks the top has only vertical metal 7.
+     - The front-end row is at least about 78 um tall, with a die of about
+       240 x 292 um.
+     - floorplan check in CI
+   * - DR-10
+     - medium
+     - The cheapest merge veto (XNOR2, NAND3, NOR2, NAND2) adds about
+       117 ps at SS, and about 165 ps with spare-cell wiring and derate,
+       against the 80 ps reserved.
+     - At least 165 ps of setup slack into the merge decision, a spare
+       group within 10 um of its driver, and a placement ECO of the match
+       region if the reserve cannot be held.
+     - match-path slack at placement, ``runs/``, and frozen sign-off timing
+   * - DR-11
+     - low
+     - A split of 250 ps top and 300 ps partition with the 5% late derate
+       is 577.5 ps, and the clock port's driving cell adds about 26 ps,
+       about 604 ps against the 595 ps cap.
+     - 240 ps top and 280 ps partition, in derated terms with the driving
+       cell counted, about 572 ps.
+     - flat insertion script (``make signoff``)
+   * - DR-12
+     - low
+     - If a second beat's clear of the open flag wins over a merge's set at
+       the same edge, a merge matched one cycle before the pick loses its
+       bytes, outside the window that the ECO closes.
+     - A merge's set of the open flag wins.
+     - pipeline model (``make model``), and ``open_edge``
+   * - R2-1
+     - high
+     - With hold-off only at line boundaries, a host that stops between
+       the two beats of a line keeps that line incomplete and counted as
+       resident. ``flush_done`` and the hash switch then wait for it
+       without limit.
+     - Hold-off stops acceptance after any beat. A lone first beat stays
+       buffered, is left out of every empty condition and is not completed.
+       Its second beat is accepted after the release.
+     - ``flush``, ``hash_srcen``
+   * - R2-2
+     - medium
+     - Each domain's copy of the other domain's reset is asserted
+       asynchronously and drives synchronous logic of a domain that is
+       running. Its edge can fall anywhere in the receiving clock's cycle,
+       so registers that it feeds can resolve differently.
+     - The copy passes through two further plain stages on the receiving
+       clock, and only their output is used in logic. The minimum reset
+       lengths include them.
+     - sign-off crossings check, and ``reset_min``
+   * - R2-3
+     - medium
+     - A second ``FLUSH`` write while ``FLUSH_BUSY`` is set toggles the
+       trigger back to equal the completion toggle. ``FLUSH_BUSY`` then
+       reads 0 while lines are resident.
+     - The second write is recorded in a pending bit. That flush starts
+       when the first completes, and busy stays set until it completes too.
+     - ``apb``, ``flush``
+   * - R2-4
+     - high
+     - A core reset between the two beats of a line leaves the host
+       holding the second beat valid. The beat count restarts at reset and
+       takes it as a first beat, so the port stays one beat out of step.
+     - The host drops valid during a core reset and restarts the line from
+       its first beat (interface specification, section 5.1).
+     - ``reset_core``
+   * - R2-5
+     - medium
+     - An APB reset alone returns ``SRC_EN`` and ``HASH_SEL`` to their
+       reset values while the core keeps the old settings, so the core
+       runs with settings that the registers no longer show.
+     - The configuration is replayed after a reset of either domain. A
+       hash reset value that differs from the core's is applied through the
+       normal hold-off and drain, with ``HASH_PENDING`` set until it is
+       acknowledged.
+     - ``reset_apb``

@@ -1,0 +1,176 @@
+====================================
+Interlaken-WPQ integration notes
+====================================
+
+1 Block
+=======
+
+``wpq_top`` is the persistent write-pending queue of the controller, a
+block of about 240 x 292 um in ASAP7 for 850 MHz. It takes line writes from
+four host ports on its west edge and writes them to two media ports on its
+east edge. APB, the flush sideband, clocks and resets enter on the north
+edge, and scan on the south edge. It contains one front end and four banks,
+each a hardened partition, and it uses metal 1 to 7 for signals and metal 8
+and 9 for power. The ports are given in the Interlaken-WPQ interface
+specification, section 2, and the design in the Interlaken-WPQ
+specification.
+
+The hand-off holds the views of section 2, the flat GDS of the frozen
+design and of the ECO, and this note.
+
+2 Views
+=======
+
+Every view is built from a clean checkout by ``make signoff``, which runs
+every level to GDS, the ECO included, and then signs each level off. Views
+are written under ``build/LEVEL/`` and are never committed. They are listed
+in the following table.
+
+================= ============================ ==================================== ===================
+View              Levels                       Form                                 Make target
+================= ============================ ==================================== ===================
+netlist           bank, front end, top         synthesized, then scan, then final   ``synth-LEVEL``,
+                                                                                    ``scan-LEVEL``,
+                                                                                    ``views``
+LEF abstract      bank, front end, top         ``LEVEL.lef``, pins on metal 4 to 6  ``views``
+                                               (partitions), metal 4 to 7 (top)
+Liberty           bank, front end, top         ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,  ``views``
+                                               ``LEVEL_FF.lib``, one corner each
+SPEF              bank, front end, top         one per corner, from the final       ``views``
+                                               layout
+SDC               bank, front end, top         ``LEVEL_func.sdc``,                  committed in
+                                               ``LEVEL_shift.sdc``                  ``constraints/``
+GDS               top, flat                    frozen design and ECO                ``signoff``
+================= ============================ ==================================== ===================
+
+Each Liberty view is written in an OpenROAD session with only its own
+corner loaded, because with several corners loaded the fast view gets the
+slow clock-to-output and hides hold misses at the next level. The views are
+written from an SDC without the driving cell on the clock port, since the
+timing-model writer adds it to every arc. The macro views are typical only,
+so every timing figure that passes through a macro is an estimate and
+carries a 10% derate.
+
+3 Ports
+=======
+
+The port budgets of the ``func`` mode are listed in the following table.
+They count from the mean clock arrival at the block's port registers. Every
+port is assumed to be driven by a ``BUFx2_ASAP7_75t_L`` and loaded with
+4 fF, and every port that switches has a buffer or register beside it.
+
+==================================== ======= ===================== =============
+Ports                                Edge    Budget outside        Clock
+==================================== ======= ===================== =============
+``host_wr_*`` inputs                 west    470 ps input          ``clk_core``
+``host_wr_ready``, ``host_cpl_*``    west    470 ps output         ``clk_core``
+``media_wr_*`` outputs               east    640 ps output         ``clk_core``
+``media_wr_ready``                   east    590 ps input          ``clk_core``
+``flush_req``, ``flush_done``        north   530 ps each           ``clk_core``
+``apb_*``                            north   4.5 ns each way       ``clk_apb``
+``scan_in``, ``scan_out``            south   ``shift`` mode only   both
+==================================== ======= ===================== =============
+
+``media_wr_ready`` is used in the same cycle to load the media station's
+output register, so the DDR controller must drive it within its 590 ps.
+Every host and media port has one register behind it, so a neighbour sees
+one cycle of latency per direction. The skew of the port registers is
+given in the following table once measured.
+
+==================================== ===========================
+Figure                               Value
+==================================== ===========================
+skew at port registers, SS and FF    measured in a later run
+setup and hold slack at the ports    measured in a later run
+==================================== ===========================
+
+4 Clocks
+========
+
+``clk_core`` (1.176 ns) and ``clk_apb`` (10 ns) are asynchronous to each
+other. In ``shift`` mode both run at 10 ns with ``scan_en`` high.
+
+The link-layer and DDR-controller neighbours are balanced to a
+``clk_core`` insertion of at most 595 ps at SS, measured flat from the
+block's clock port to every flop and macro clock pin, with derates and the
+port's driving cell included. The block is built for about 572 ps (240 ps
+in the top and 280 ps in a partition, with the 5% late derate and 26 ps for
+the driving cell). The measured figures are listed in the following table.
+
+==================================== ===========================
+Figure                               Value
+==================================== ===========================
+``clk_core`` insertion, SS, late     measured in a later run
+``clk_core`` insertion, FF, early    measured in a later run
+``clk_apb`` insertion, SS            measured in a later run
+==================================== ===========================
+
+5 Resets
+========
+
+Both resets are active low and may be asserted asynchronously. Each must be
+held low for at least 40 ns, with both clocks running, and they may be
+asserted alone or together in any order (Interlaken-WPQ specification,
+section 2.5). While ``rst_core_n`` is low, no host or media transfer is
+accepted or offered. A host that was between the two beats of a line must
+drop valid during the reset and restart the line from its first beat.
+``host_wr_ready`` rises about 55 ns after ``rst_core_n`` is released, once
+the configuration has been replayed. ``apb_pready`` is low while
+``rst_apb_n`` is low, and traffic continues through an APB reset.
+
+6 Power
+=======
+
+The block has one supply and one ground. It is fed at bump positions on
+metal 9, through metal 8 and 9 meshes and metal 7 straps to the partitions'
+metal 6 supply pins. The static drop limit of 3% per rail is shared as 2.0%
+in the top and 1.0% inside a partition, with each of the 36 macros counted
+at 1.5 mW. The supply pins and bump positions are listed in the following
+table.
+
+==================================== ===========================
+Item                                 Value
+==================================== ===========================
+supply net names                     taken from the flow
+bump positions and pitch, metal 9    taken from the flow
+static drop, worst rail              measured in a later run
+power of the workload run            measured in a later run
+==================================== ===========================
+
+7 Erratum and ECO
+=================
+
+The frozen release carries one known erratum. A write from a host port to
+a line whose previous write from the same port is still resident, and is
+picked for drain in exactly the cycle the new write is matched in its bank,
+merges into data already being read. Its bytes never reach the media port,
+although its completion is returned (Interlaken-WPQ interface
+specification, section 3.4). Software that avoids it must not rewrite, from
+the same port, a line whose previous write from that port may still be
+resident.
+
+The ECO refuses such a merge and links the write behind the draining entry
+instead. It changes the bank only, on its match path beside the macros,
+with spare cells placed in the frozen layout and, where timing allows,
+metal only. The bank keeps its outline, pins and port budgets, so the
+front-end and top databases and the chip's views of them are reused, and
+the insertion cap still holds. The bank's LEF is unchanged, while its
+Liberty, netlist, SPEF and the flat GDS are issued again.
+
+8 Status
+========
+
+The block is not signed off. The state of each item is listed in the
+following table.
+
+================================================== ===========================
+Item                                               State
+================================================== ===========================
+sign-off of ``wpq_bank``, frozen                   not yet run
+sign-off of ``wpq_frontend``                       not yet run
+sign-off of ``wpq_top``, flat timing               not yet run
+insertion, port skew and clock slew, flat          not yet run
+static IR drop with the real bumps                 not yet run
+scan shift simulation through every chain          not yet run
+sign-off of the ECO                                not yet run
+================================================== ===========================

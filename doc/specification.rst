@@ -1,0 +1,902 @@
+============================
+Interlaken-WPQ specification
+============================
+
+1 Design
+========
+
+Interlaken-WPQ is the persistent write-pending queue of a CXL Type 3
+memory-expander controller, built in ASAP7 for 850 MHz. It sits inside the
+persistence domain between the transaction layers of four host ports and two
+DDR5 channel controllers. Full and partial 64-byte line writes arrive as two
+256-bit beats, are held in four banks, and leave in dependency order on two
+512-bit media write ports. A global persistent flush, started by the
+power-fail logic or by software, writes every resident line out before it
+reports done.
+
+The design has three levels, listed in the following table. The names are
+used unchanged by every configuration, design file and script.
+
+=========== ================ ======================= ==================================================
+Level       Module           Instances               Contents
+=========== ================ ======================= ==================================================
+top         ``wpq_top``      1                       host, media and flush stations, APB register block,
+                                                     clock-domain crossings, reset synchronizers and
+                                                     reset stations
+front end   ``wpq_frontend`` ``u_frontend``          bank hash, 4x4 beat crossbar, entry credits,
+                                                     drain merge onto two media ports, hold-off and flush
+bank        ``wpq_bank``     ``u_bank0`` to          ``4 x ENTRIES_PER_SOURCE`` entries, nine
+                             ``u_bank3``             ``fakeregfile_64x64`` macros, match, link and drain
+=========== ================ ======================= ==================================================
+
+The bank and the front end are hardened partitions. The top instantiates
+them and adds its own logic, and timing is judged flat across both levels.
+Shared sizes are in ``wpq_pkg``. ``ENTRIES_PER_SOURCE`` is 16 and may be set
+from 8 to 16 after the first synthesis. Throughput does not depend on it,
+since the entry credit loop of section 4.2 needs 4 entries. A smaller
+setting only shortens the reach of merges.
+
+1.1 Sizes
+---------
+
+The register bits of each level follow from the port widths and the pool
+depths of section 4.2. They are listed in the following table with the area
+they take as ``SDFHx1`` scan flops (0.3645 um2 each), beside the size
+estimates of the requirements and the ``cells`` setting of each sign-off
+configuration. The synthesis size check allows 1.5 times that setting.
+
+=========== ============= ============= ============= ============== ===========================
+Level       Estimate      ``cells``     Register bits Register area  Synthesized cells
+            (cells)       setting       (derived)     (um2)
+=========== ============= ============= ============= ============== ===========================
+bank        22,000        44,000        4,130         1,505          measured in a later run
+front end   22,000        44,000        17,948        6,542          measured in a later run
+top (own)   10,000        20,000        7,750         2,825          measured in a later run
+=========== ============= ============= ============= ============== ===========================
+
+The front end is dominated by its buffers. Its input buffers hold
+4 x 6 x 333 = 7,992 bits, its drain buffers 4 x 3 x 608 = 7,296 bits, its
+crossbar registers 1,296 bits and its media output registers 1,218 bits.
+The top's media stations hold 2 x 4 x 609 = 4,872 bits and its host
+stations 2,740 bits. The bank's entry table is 64 x 44 = 2,816 bits, and
+its input, write-stage and drain registers add the rest. With their muxes
+and buffers the front end and the top are expected above the requirements'
+estimates, which the ``cells`` settings allow for. The bank is expected
+below its estimate at 16 entries per source, so 16 is kept unless the first
+synthesis shows otherwise.
+
+The settings taken from the implementation are listed in the following
+table.
+
+======================== =========================================================
+Figure                   Value
+======================== =========================================================
+``ENTRIES_PER_SOURCE``   16 in ``wpq_pkg``, final setting measured in a later run
+SLVT share of cells      at most 32%, measured in a later run
+======================== =========================================================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks and modes
+--------------------
+
+The design has two clocks and two modes, listed in the following table. SDC
+clock names equal the port names.
+
+============ ======= ===================== ================================================
+Name         Kind    Value                 Notes
+============ ======= ===================== ================================================
+``clk_core`` clock   1.176 ns (850 MHz)    every partition, both ports of every macro
+``clk_apb``  clock   10 ns (100 MHz)       APB register block only, asynchronous to
+                                           ``clk_core``
+``func``     mode    ``scan_en`` = 0       setup uncertainty 35 ps, hold 8 ps
+``shift``    mode    ``scan_en`` = 1       both clocks at 10 ns, same uncertainty
+============ ======= ===================== ================================================
+
+Targets apply at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and
+hold applies at FF as well. The macro has a typical view only, so figures
+that rest on it are estimates, and it takes a 10% derate.
+
+2.2 Reset structure
+-------------------
+
+Every flop uses a synchronous reset except the two asynchronous stages of
+each reset synchronizer, because no ASAP7 scan flop has an asynchronous
+reset. Each reset is synchronized in its own domain, and each domain
+receives a copy of the other domain's reset. A copy passes through a
+``wpq_reset_sync`` on the receiving clock, so it is asserted asynchronously,
+and then through a ``wpq_sync`` of two plain stages on the same clock, so
+that both of its edges are synchronous. Only the output of those plain
+stages is used in logic. The stages are listed in the following table.
+
+====================== =========== ======================================= ===================================
+Reset seen             Clock       Stages                                  Used by
+====================== =========== ======================================= ===================================
+``rst_core_n``         clk_core    2 asynchronous, 1 reset station in the  all core logic
+                                   top, 1 register in each partition
+``rst_apb_n``          clk_apb     2 asynchronous                          APB register block
+core reset in APB      clk_apb     2 asynchronous, 2 plain                 ``CORE_RESET``, wait states,
+                                                                           handshake idle, replay
+APB reset in core      clk_core    2 asynchronous, 2 plain                 crossing logic of the top, and the
+                                                                           front end through ``cf_apb_rst``
+====================== =========== ======================================= ===================================
+
+The reset station is the register that drives each partition's
+``rst_core_n`` pin, and the partition registers it once more, so that the
+reset crosses the partition pin like every other signal. Both clocks must
+run while either reset is asserted.
+
+2.3 Core reset alone
+--------------------
+
+While the core domain is in reset, ``host_wr_ready``, ``host_cpl_valid``,
+``media_wr_valid`` and ``flush_done`` are low, and every resident line is
+lost. A host that was between the two beats of a line drops valid during
+the reset and restarts that line from its first beat, since the beat count
+of every port restarts at reset. The APB domain sees the reset through its
+copy. It sets ``STATUS.CORE_RESET``, idles its requests and holds writes to
+``SRC_EN``, ``HASH_SEL`` and ``FLUSH`` in wait states. An APB flush in
+progress, and a further one recorded behind it, are abandoned, because the
+lines they were to write are gone. ``FLUSH_BUSY`` clears and ``FLUSH_DONE``
+stays 0.
+
+When the APB domain sees the release, it replays ``SRC_EN`` and
+``HASH_SEL`` into the core. Host ready stays low until the replay is
+acknowledged. Counting the release through the copy (4 APB edges), the
+replay request (1 APB edge), the core's request synchronizer and the
+register that applies it (3 core edges) and the station's ready register
+(1 core edge), ``host_wr_ready`` rises at most about 55 ns after
+``rst_core_n`` is released.
+
+2.4 APB reset alone
+-------------------
+
+``rst_apb_n`` resets the registers to their reset values, and
+``apb_pready`` is low while the APB domain is in reset. Traffic goes on. The
+core sees the reset through its copy and idles its acknowledges and its
+flush completion toggle. The front end abandons an APB flush or a hash
+change in progress and releases its hold-off. A sideband flush is not
+affected. After the release the APB block replays the reset values
+(``SRC_EN`` = 0xF, ``HASH_SEL`` = 0). If the core's hash differs, the change
+runs through the normal hold-off and drain, and ``HASH_PENDING`` reads 1
+until it is acknowledged.
+
+2.5 Minimum reset lengths
+-------------------------
+
+A reset must be held until, with it still asserted, every register of its
+own domain has been reset, the other domain has seen it and idled every
+handshake, and its own domain has seen those handshakes idle through their
+synchronizers. Release then starts from one defined state, whatever cycle
+of a transfer between the clocks the reset met. Each count below is of
+rising edges after the reset is asserted, and since the reset is
+asynchronous to both clocks, N edges take at most N periods. The two
+asynchronous stages of a synchronizer take no edge at assertion. At release
+they add two edges in their own domain and so stretch the reset, which
+needs no extra length.
+
+The chains are listed in the following table, with their edges and the
+time they take at worst.
+
+=============== ================================================================ =========
+Reset           Chain                                                            Time (ns)
+=============== ================================================================ =========
+``rst_core_n``  own domain: reset station, partition register, partition logic   3.53
+                (3 core edges)
+``rst_core_n``  requests: APB copy through two plain stages and the APB logic    33.5
+                that idles its requests (3 APB edges, 30.0), then the core
+                request synchronizers and edge detectors (3 core edges, 3.53)
+``rst_core_n``  acknowledges: core acknowledges and completion toggles idle      33.5
+                (3 core edges, 3.53), then the APB synchronizers and edge
+                detectors (3 APB edges, 30.0)
+``rst_apb_n``   own domain: APB registers (1 APB edge)                           10.0
+``rst_apb_n``   requests: APB requests idle (1 APB edge, 10.0), then the core    13.5
+                request synchronizers and edge detectors (3 core edges, 3.53)
+``rst_apb_n``   acknowledges: core copy through two plain stages and the top's   33.5
+                crossing logic (3 core edges, 3.53), then the APB synchronizers
+                and edge detectors (3 APB edges, 30.0)
+``rst_apb_n``   front end: core copy, ``cf_apb_rst`` input register and the      4.70
+                hold-off logic (4 core edges)
+=============== ================================================================ =========
+
+Both resets therefore need 33.5 ns. The minimum length is set at 40 ns for
+each, four APB periods or 34 core periods, which leaves 6.5 ns of margin.
+Asserting both together needs no more. Each further register added on the
+APB side of either chain costs 10 ns and would need the minimum raised
+to 50 ns.
+
+The minimum lengths are listed in the following table.
+
+============== ======= ============================================================
+Reset          Minimum What it must clear
+============== ======= ============================================================
+``rst_core_n`` 40 ns   core pipelines, reset stations, the APB copy and handshakes
+``rst_apb_n``  40 ns   APB registers, the core copy and handshakes
+============== ======= ============================================================
+
+3 Top ports
+===========
+
+The top ports, their widths and their behaviour are given in the
+Interlaken-WPQ interface specification, section 2. Host ports and
+completions are on the west edge, media ports on the east edge, APB, flush
+sideband, clocks and resets on the north edge, and scan on the south edge.
+
+The port budgets of the ``func`` mode, and the time they leave inside the
+block after the 35 ps setup uncertainty, are listed in the following table.
+Budgets count from the mean clock arrival at the port registers. Every port
+is driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 4 fF.
+
+============================================ ====================== ===========================
+Ports                                        Budget outside         Left inside (ps)
+============================================ ====================== ===========================
+``host_wr_*`` inputs                         470 ps input           671
+``host_wr_ready``, ``host_cpl_*``            470 ps output          671
+``media_wr_*`` outputs                       640 ps output          501
+``media_wr_ready``                           590 ps input           551
+``flush_req``, ``flush_done``                530 ps input, output   611
+``apb_*``                                    4.5 ns on ``clk_apb``  5,465
+============================================ ====================== ===========================
+
+The requirements give no budget for ``flush_done``, so it takes the
+sideband's 530 ps. The 551 ps left behind ``media_wr_ready`` feeds clock-gate
+enables only (section 7.1).
+
+4 Data flow and pipeline
+========================
+
+4.1 Latency
+-----------
+
+A line's first beat passes the stages of the following table on an idle
+queue with a ready channel. A stage listed in cycle c is the register that
+captures the beat or line at the end of cycle c. Cycle 0 is the first beat's
+handshake at the host port, and the second beat's handshake is in cycle 1.
+
+===== ========= ===========================================================================
+Cycle Level     Stage
+===== ========= ===========================================================================
+0     top       host station captures the first beat
+1     front end input buffer captures the first beat (the station captures the second)
+2     front end input buffer captures the second beat
+3     front end hash, per-bank arbitration with entry credit, crossbar register (order point)
+4     bank      input register
+5     bank      match against every entry, merge-or-allocate decision, table update
+6     bank      macro write of beat 0
+7     bank      macro write of beat 1, open flag cleared
+8     bank      drain pick, macro read issued
+9     bank      read data into the drain register, entry freed, successor unblocked
+10    front end per-bank drain buffer
+11    front end 2:1 merge onto the media port, output register
+12    top       media station
+13    top       ``media_wr_valid`` high with ``media_wr_ready``, handshake
+===== ========= ===========================================================================
+
+The media handshake is 13 cycles after the first beat's handshake, which
+leaves 2 of the 15 cycles that the flush hold-up budget allows. The
+completion is loaded into the front end's ``hs_cpl`` register when the first
+beat leaves the crossbar register (cycle 4), and into the host station's
+register in cycle 5, so ``host_cpl_valid`` is high in cycle 6, 5 cycles
+after the second beat's handshake.
+
+4.2 Credit loops
+----------------
+
+Every boundary between levels is registered on both sides, so every credit
+returns after a round trip of several cycles, and every pool must hold at
+least its loop in cycles times its rate. The rates are those of the
+sustained workload, in which each of the four ports sends one beat a cycle
+to its own bank. Each bank then takes 0.5 line a cycle and each media port
+one line a cycle. The loops and depths are listed in the following table.
+
+================================= ===================================================== ====== ============== ========= =========
+Pool                              Loop                                                  Cycles Rate           Needed    Chosen
+================================= ===================================================== ====== ============== ========= =========
+front-end input buffer, per port  station send, buffer write, slot freed at the         5      1 beat/cycle   5 beats   6 beats
+                                  crossbar, ``hs_credit``, station counter, and one
+                                  cycle waiting for the second beat
+bank entries, per (bank, source)  crossbar send (3) to ``cr_free`` seen and reused by   8      0.5 line/cycle 4 entries 16 entries
+                                  the crossbar (11)
+front-end drain buffer, per bank  pick (8) to ``dr_credit`` seen by the bank and        5      0.5 line/cycle 3 lines   3 lines
+                                  reused in a pick (13)
+media station, per port           merge send (11) to ``ms_credit`` from the live        4      1 line/cycle   4 lines   4 lines
+                                  ready, reused by the merge (15)
+================================= ===================================================== ====== ============== ========= =========
+
+The chosen depths are ``FE_INPUT_BEATS``, ``ENTRIES_PER_SOURCE``,
+``FE_DRAIN_LINES`` and ``MEDIA_STATION_LINES`` in ``wpq_pkg``. The media
+station has no spare line. With a registered ready its loop would be 5
+cycles, which is why the station runs from the live pin (section 7.1). At
+8 entries per source the bank pool still holds twice its loop. The drain
+buffer covers 0.5 line a cycle per bank. A single bank draining alone at a
+full line a cycle would need 5 lines, which the stated workload never asks
+for.
+
+At two lines in and two out per cycle, 2 x 64 bytes x 850 MHz = 108.8 GB/s
+each way.
+
+4.3 Partition boundaries
+------------------------
+
+Every signal that crosses a partition pin leaves a register on one side and
+enters a register on the other, and flow control between levels uses
+credits, so no combinational path crosses a partition pin. A path between
+two partitions gets 40% of the period (470 ps) on each side and 20%
+(235 ps) for the top's route. The partition constraints therefore set
+706 ps of input and output delay on ``clk_core``, and flat timing is the
+judge.
+
+5 Front end
+===========
+
+5.1 Hash
+--------
+
+The bank index of a line is two bits, ``{a[0], h}`` for line address ``a``.
+The upper bit is the media channel and is address bit 0 in every mode,
+because each media port feeds one DDR5 channel controller and a line must
+reach the channel that owns it. The lower bit is ``a[1]`` with ``HASH_SEL``
+= 0, or the XOR of the odd address bits ``a[1]`` to ``a[31]`` with
+``HASH_SEL`` = 1. Banks 0 and 1 drain to media port 0, banks 2 and 3 to
+media port 1. The hash in force when a first beat is sent is the one used.
+
+5.2 Crossbar and entry credits
+------------------------------
+
+Each port's beats enter an input buffer of ``FE_INPUT_BEATS`` beats. A first
+beat at the head is sent only when its second beat is held behind it and
+the target (bank, source) has an entry credit. Each bank's write port is
+arbitrated per beat, round robin over the ports whose head beat targets it.
+A port's second beat follows its first to the same bank, possibly with
+other ports' beats between them, so an entry is open for a few cycles
+whatever the host does between beats.
+
+Entry credits start at ``ENTRIES_PER_SOURCE`` for each of the 16
+(bank, source) pairs. A first beat takes one. The bank returns one on
+``cr_free`` when an entry is freed and one on ``cr_merge`` when a write
+merges, on separate wires because both can happen for one source in one
+cycle. A bank therefore never lacks a free entry for a beat it receives.
+
+5.3 Drain merge
+---------------
+
+Each bank drains into its own drain buffer of ``FE_DRAIN_LINES`` lines, and
+the bank picks a line only with a drain credit. Each media port takes one
+line a cycle from its two banks, round robin, into its output register, on
+``MEDIA_STATION_LINES`` credits from its media station. Writes to one line
+always share one bank, one drain buffer and one media port, so their order
+is kept from the bank to the media port.
+
+5.4 Hold-off and flush
+----------------------
+
+Hold-off has three causes, each with its own request in the front end:
+
+* sideband flush, set while the registered ``flush_req`` is high
+* APB flush, set by ``cf_flush_req`` and cleared when it completes
+* hash change, set by ``cf_hash_req`` and cleared when the new hash is in
+  force.
+
+``hs_hold`` is high while any cause is set, and each cause clears only its
+own request, so a hash change can never release a flush. The host stations
+apply ``hs_hold`` at any beat, also between the two beats of a line. For the
+sideband cause they also take the flush station's register directly, so
+``host_wr_ready`` falls one edge after ``flush_req`` is sampled high, and at
+most two beats per port are accepted after ``flush_req`` rises.
+
+A lone first beat, whose second beat was not accepted before the hold-off,
+stays in the input buffer. It is left out of every empty condition
+(``flush_done``, the hash switch and ``QUEUE_EMPTY``) and is not completed.
+Its second beat is accepted after the release, and it is hashed when it is
+sent.
+
+A cause completes after 4 consecutive cycles in which its hold-off is in
+force and every empty flag is set (``bk_empty`` of each bank, ``st_empty``,
+the front end's own buffers and registers). The window is 4 cycles for the
+following reasons. The last beat can be taken at the end of the first hold
+cycle and shows in ``st_empty`` two cycles later. A beat or line entering a
+bank or a media station is missed by the registered flags for one more
+cycle. The fourth cycle covers a station that registers ``hs_hold`` before
+its ready.
+
+``flush_done`` is recomputed every cycle as the registered ``flush_req``
+with its cause complete, so it can never stay high over a released
+hold-off. It falls at most 3 cycles after ``flush_req`` is first sampled low
+(flush station, front-end input register, ``fl_done`` register, top output
+register). A hash change requested while ``flush_req`` is high waits until
+it falls. A hash request whose value equals the hash in force is
+acknowledged at once. When a hash change completes, the new hash is loaded
+while everything is empty, ``cf_hash_ack`` is pulsed and the cause is
+released. ``cf_apb_rst`` clears the APB flush and hash change causes.
+
+6 Bank
+======
+
+6.1 Tables and macros
+---------------------
+
+A bank holds ``4 x ENTRIES_PER_SOURCE`` entries indexed by source and slot,
+and the entry index is the macro address (64 words at 16 entries per
+source). Each source's entries form a FIFO in allocation order. The fields of
+each entry are flops, listed in the following table.
+
+=============== ===== ===================================================
+Field           Bits  Meaning
+=============== ===== ===================================================
+line address    32    the line held
+valid           1     entry in use
+state           1     pending or draining
+youngest        1     the newest resident write of its line
+successor       6+1   index of the write linked behind it, and its valid
+blocked         1     an older write of the line is still resident
+open            1     a beat of the entry is still to be written
+=============== ===== ===================================================
+
+The line data and mask are in nine macros, listed in the following table.
+
+================== ================================================================
+Macro              Contents
+================== ================================================================
+data macro k (0-7) bytes 4k to 4k+3 of the lower half in bits 31:0, the same bytes
+                   of the upper half in bits 63:32
+mask macro         the line's 64 byte-valid bits
+================== ================================================================
+
+Each beat writes a 32-bit half of all nine macros, with the bit mask
+expanded from its byte enables, so every macro input is fed from a fixed
+slice of the beat. A first beat that allocates writes all 64 mask bits, its
+own 32 from ``wr_be`` and the other 32 cleared. A drain reads all nine
+macros at one address, and the drained mask becomes ``media_wr_mask``. Eight
+data macros of 64 x 64 bits hold 4 KiB, exactly 64 lines.
+
+6.2 Match and merge-or-allocate
+-------------------------------
+
+In the match cycle a first beat's address is compared with every valid
+entry, and the decision and the table update are made in the same cycle, so
+back-to-back writes to one line from two hosts see each other. At most one
+valid entry of a line has the youngest flag. The outcomes are listed in the
+following table.
+
+========================================= =====================================================
+Youngest entry of the line                Action
+========================================= =====================================================
+same source, pending                      merge, set its open flag, pulse ``cr_merge``
+other source, pending                     allocate at own tail, blocked, linked as its
+                                          successor, take the youngest flag
+any source, draining                      allocate unblocked, take the youngest flag
+none                                      allocate unblocked and youngest
+========================================= =====================================================
+
+A new entry is open. The second beat writes the entry recorded for its
+source in the match cycle of its first beat, and clears the open flag. The
+incoming address fans out to all 64 comparators next to the macros' write
+ports, which makes this cycle the bank's critical path.
+
+6.3 Drain pick and successor
+----------------------------
+
+A source's head is picked when it is valid, pending, not open and not
+blocked, and a drain credit is free, round robin over the four sources. The
+pick drives ``raddr_in`` and ``ren_in``. The picked entry is draining in the
+next cycle while its read data is captured, and is freed at the end of that
+cycle with ``cr_free`` for its source. Its successor, read from the entry in
+that cycle, is unblocked at the same time, so a successor linked in the pick
+cycle itself is not missed. A write that finds its line's youngest entry
+draining links behind it unblocked, because both lines then follow one
+in-order path to the media port. Arrival order at the bank is total, so the
+blocking relation has no cycle and heads cannot deadlock.
+
+6.4 Open flag at one edge
+-------------------------
+
+Where a merge sets an entry's open flag at the edge at which an earlier
+second beat clears it, the set wins. If the clear won, a merge matched one
+cycle before the pick would also lose its bytes, outside the window that the
+ECO closes.
+
+6.5 Erratum of the frozen release
+---------------------------------
+
+The match reads registered state only. A write from source ``s`` matched in
+cycle ``t`` whose line's youngest entry is from ``s``, pending, not open and
+picked for drain in the same cycle ``t`` merges into an entry whose macro
+read has already issued. Its bytes never reach the media port, although its
+completion is returned. A match in cycle ``t - 1`` sets the open flag, which
+blocks the pick in ``t`` (section 6.4). A match in ``t + 1`` finds the entry
+draining and allocates. The window is therefore exactly the one cycle ``t``,
+and it exists only for a same-source rewrite of a resident line. The
+Interlaken-WPQ interface specification, section 3.4, gives what software
+sees. Section 12
+gives the fix.
+
+7 Top
+=====
+
+7.1 Stations
+------------
+
+Each host station is a two-entry skid buffer at the pins with registered
+ready. It counts beats to mark first beats, applies the source enable at
+line boundaries and the hold-off at any beat, and sends beats to the front
+end on ``FE_INPUT_BEATS`` credits. It drives ``host_cpl_valid`` and
+``host_cpl_tag`` from registers.
+
+Each media station is a buffer of ``MEDIA_STATION_LINES`` lines filled by
+credit from the front end, with ``media_wr_*`` from registers. Its output
+register loads, and its credit returns, from the live ``media_wr_ready``
+pin, because under valid/ready only the pin in the same cycle says whether
+a line was taken. Advancing on a registered ready would drop a line when
+ready falls or send one twice, and waiting for it would halve the rate. The
+pin drives only the clock-gate enables of the station's register groups and
+its credit register, so its fanout stays small within the 551 ps left
+after its budget.
+
+The flush station registers ``flush_req`` in and ``flush_done`` out. The
+reset stations are described in section 2.2.
+
+7.2 APB register block
+----------------------
+
+The APB block runs on ``clk_apb`` and holds the registers of the Interlaken-
+WPQ interface specification, section 4. The state of every request lives in
+the APB domain, so a status read in the first transfer after a write already
+shows it. ``FLUSH_BUSY`` is a trigger toggle that differs from a completion
+toggle synchronized back from the core. A ``FLUSH`` write while
+``FLUSH_BUSY`` is set is recorded in a pending bit instead of toggling, and
+on completion that flush is started, with ``FLUSH_BUSY`` set until it
+completes too. ``HASH_PENDING`` is a request that differs from its
+acknowledge, and a ``HASH_SEL`` write while it is set is recorded and sent
+once the pending change completes.
+
+7.3 Crossings
+-------------
+
+The crossings are listed in the following table. Every synchronizer is a
+``wpq_sync`` of two stages, and every crossing is bounded at one
+``clk_core`` period.
+
+========================= ================ ============================================================
+Crossing                  Direction        Scheme
+========================= ================ ============================================================
+``SRC_EN``, ``HASH_SEL``  APB to core      held data, qualified by a request that differs from its
+                                           acknowledge
+source and hash acks      core to APB      synchronized level
+flush trigger             APB to core      toggle, edge detected in the core as ``cf_flush_req``
+flush completion          core to APB      toggle from ``cf_flush_done``
+``QUEUE_EMPTY``           core to APB      synchronized bit
+reset copies              both             section 2.2
+========================= ================ ============================================================
+
+The handshakes go idle while either domain is in reset, and every edge
+detector loads from its synchronized input during reset, so a release never
+makes an event.
+
+7.4 Replay
+----------
+
+After a reset of either domain the APB block replays the source enables and
+the hash select into the core (sections 2.3 and 2.4). While the core is in
+reset, an APB write to a core-side register is held in wait states, because
+no port may accept a transfer while the logic behind it is in reset.
+
+8 Clocks and insertion
+======================
+
+The ``clk_core`` tree starts at the north-edge port and runs a trunk down
+the die's vertical centre line, with buffers in the north strip and in the
+channels. Branches in the channels reach each partition's clock pin at the
+middle of its front-end-facing edge, and the station regions beside the
+front end. Clock gates are ``ICGx1_ASAP7_75t_L`` with ``SE`` on
+``scan_en``.
+
+The insertion cap is 595 ps at SS, measured flat as the late arrival from
+the port to every flop and macro clock pin, with derates and the port's
+driving cell included. Its budget is listed in the following table.
+
+============================================ ==========
+Item                                         Time (ps)
+============================================ ==========
+top, port to partition clock pin             240
+partition, clock pin to flop or macro pin    280
+sum                                          520
+with 5% late derate                          546
+driving cell of the clock port               26
+total                                        572
+cap                                          595
+margin                                       23
+============================================ ==========
+
+The bank and front-end trees are built to the same internal latency, so the
+top balances them with little added delay. A split of 250 and 300 ps would
+come to about 604 ps, over the cap.
+
+The 18 macro clock pins of a bank (``wclk`` and ``rclk`` of nine macros) are
+on their own subtree, clocked earlier than the bank's flop mean so that the
+macros' 50 ps hold needs no strings of hold buffers. At FF a write-stage
+flop's clock-to-output and the short wire to a macro pin give about 28 ps.
+With the 50 ps hold and the 8 ps hold uncertainty the macro clock must lead
+by 30 ps for zero slack. A lead of at least 42 ps at FF leaves 12 ps, which
+covers the 4 to 6 ps by which flat timing reads hold worse inside a block.
+Tree delays shrink at FF while the typical-only hold figure does not, so the
+offset is set at FF, and comes to about 70 ps at SS. The paths into the
+macros, from the write-stage flops and from the drain pick to ``raddr_in``
+and ``ren_in``, lose that 70 ps of setup at SS and are timed with it.
+
+The measured clock figures are listed in the following table.
+
+============================================== ===========================
+Figure                                         Value
+============================================== ===========================
+insertion, late, SS, flat                      measured in a later run
+macro lead over bank flop mean, FF             measured in a later run
+skew at port registers                         measured in a later run
+clock-pin slew at typical (limit 60 ps)        measured in a later run
+============================================== ===========================
+
+9 Floorplan
+===========
+
+The floorplan follows the data, which enters at the west edge and leaves at
+the east edge. Metal 7 is vertical and is the only top signal layer above
+the partitions, so west-to-east transport is done inside the partitions, and
+the host and media pins can only enter beside the front-end row. The
+partitions are stacked, each as wide as the core, as drawn below.
+
+::
+
+               north edge: clocks, resets, APB, flush sideband
+     +------------------------------------------------------+
+     |  north strip: APB block, crossings, reset stations   |
+     +------------------------------------------------------+
+     |  u_bank0  (R0)   write pins west half, drain east    |
+     +------------------------------------------------------+   channels <= 12 um
+     |  u_bank1  (R0)                                       |
+     +---------+----------------------------------+---------+
+     | host    |  u_frontend                      | media   |
+     | stations|  crossbar (west)   merge (east)  | stations|
+     +---------+----------------------------------+---------+
+     |  u_bank2  (MX)                                       |
+     +------------------------------------------------------+
+     |  u_bank3  (MX)                                       |
+     +------------------------------------------------------+
+               south edge: scan
+     west edge: host pins beside the front-end row     east edge: media pins
+
+9.1 Pins
+--------
+
+The host interface has 4 x 347 = 1,388 pins (valid, ready, 256 data, 32
+byte enables, 32 address, 12 tag, completion valid and 12 completion tag
+bits per port). The media interface has 2 x 610 = 1,220 pins. The west and
+east edges carry pins on metal 4 (0.048 um pitch) and metal 6 (0.064 um),
+and at every other track these hold 10.4 + 7.8 = about 18 pins per um. The
+front-end row must therefore be at least about 78 um tall (1,388 / 18 =
+77 um), and the station regions carry those pins straight across to the
+front end's west and east edges.
+
+A bank's pins all lie on its south edge in its own frame, write side
+(324 pins) in the west half of the front end's span and drain side
+(619 pins) in the east half, so data crosses each bank from west to east.
+``u_bank2`` and ``u_bank3`` are mirrored to face the front end. The outer
+banks reach the front end on metal 7 straight over the inner banks, about
+58 um unbuffered, so their pins must lie within the front end's span. Their
+943 signals take 121 um of that span at every other metal 7 track. The front
+end's north and south edges each receive two banks, 1,886 pins over about
+150 um, which is more than metal 5 holds at every other track (10.4 per um).
+The bank's pins are placed on even metal 5 tracks, and the front end takes
+the second bank of each pair one track east.
+
+9.2 Sizes
+---------
+
+The first sizes are listed in the following table. The floorplan script
+snaps them to a 1.728 um block grid, a multiple of the site width and of
+the metal 3 to metal 7 pitches, so that block pins land on the top's tracks.
+
+==================== ================ ============ ==================================
+Region               Size (um)        Target       Utilization, placed
+==================== ================ ============ ==================================
+bank, each           240 x 40         54%          measured in a later run
+front end            150 x 80         52%          measured in a later run
+station region, each 45 x 80          ..           measured in a later run
+north strip          240 x 12         ..           measured in a later run
+channel              8                <= 12        ..
+die                  240 x 292        ratio 1.2    ..
+==================== ================ ============ ==================================
+
+The width is 45 + 150 + 45 = 240 um. The height is four banks (160 um), the
+front-end row (80 um), five channels of 8 um (40 um) and the north strip
+(12 um), 292 um in all, 1.22 times the width. A channel of 8 um holds the
+clock branch buffers, under the 12 um limit.
+
+In a bank the nine macros (8.36 x 28 um each, 2,107 um2 together) stand in
+one row along the far edge, pins facing west, with pin channels between
+them. The entry flops and the compare array lie beside the macros' write
+side. At 54% with the macros counted, 240 x 40 um leaves 3,077 um2 for
+cells, of which the registers take 1,505 um2.
+
+The front end at 52% of 150 x 80 um leaves 6,240 um2 for cells, less than
+the 6,542 um2 that its registers alone take (section 1.1). Its row will
+therefore grow once the first synthesis is counted. With its muxes and
+buffers it is estimated at about 8,300 um2 of cells, which needs about
+16,000 um2, for example 166 x 96 um in a die of about
+256 x 292 um with banks of 256 x 36 um. The outline is fixed at RTL freeze
+from the measured cells.
+
+10 Power
+========
+
+Each partition has metal 1 and 2 rails, metal 5 vertical and metal 6
+horizontal straps, metal 5 straps over every macro to its metal 4 supply
+pins, and its supply pins on metal 6. The top has its own rails in its
+regions, metal 7 vertical straps over everything joined to the partitions'
+metal 6 pins, and metal 8 and 9 meshes fed at bump positions on metal 9,
+which are given to sign-off as the power sources. Signals stay on metal 1
+to 6 in the partitions and metal 1 to 7 at the top.
+
+The static drop limit of 3% per rail is split as listed in the following
+table, since the drops of the levels add.
+
+============== ============ ========================================
+Level          Drop limit   Note
+============== ============ ========================================
+partition      1.0%         inside a bank or the front end
+top            2.0%         bumps to the partition supply pins
+total          3.0%         per rail
+============== ============ ========================================
+
+Each macro is counted at 1.5 mW, 13.5 mW a bank and 54 mW for the 36
+macros. The bump positions and the measured drops are listed in the
+following table.
+
+============================== ===========================
+Figure                         Value
+============================== ===========================
+bump positions on metal 9      taken from the flow
+drop, bank                     measured in a later run
+drop, front end                measured in a later run
+drop, top                      measured in a later run
+============================== ===========================
+
+11 Scan
+=======
+
+Every flop is scanned except the asynchronous stages of the reset
+synchronizers, which have no scan twin. The flops are swapped to ``SDFH``
+cells and stitched by location with the project's own OpenROAD script,
+since the flow's scan insertion fails on ASAP7. ``SDFHx1`` has only an
+inverted output, so chains invert. Chains stay within one clock domain and
+one level, and no chain ends on a synchronizer's first stage. Each partition's
+chains leave through its own ``scan_in`` and ``scan_out`` pins, which stand
+in its RTL with ``scan_out`` tied low. Scan pins are on the south edge.
+
+The 12 chains and their top ports are listed in the following table.
+
+=================== ========== ============ =================================
+Chains              Clock      Top bits     Register bits (derived)
+=================== ========== ============ =================================
+each bank           clk_core   ``2b+1:2b``  about 2,065 per chain
+``u_frontend``      clk_core   9:8          about 8,974 per chain
+top, core           clk_core   10           about 7,650
+top, APB            clk_apb    11           about 100
+=================== ========== ============ =================================
+
+The unscanned flops are the two stages of each of the four reset
+synchronizers (``rst_core_n`` and the APB domain's copy of it,
+``rst_apb_n`` and the core domain's copy of it), eight flops in all. The
+plain stages after the reset synchronizers and every ``wpq_sync`` are
+scanned. In ``shift`` mode both clocks run at 10 ns, so the longest chain
+takes about 90 us to load.
+
+12 ECO
+======
+
+After sign-off the erratum of section 6.5 is fixed by an ECO. It refuses a
+merge when the hit entry is being picked in the same cycle, and allocates
+the write behind that entry instead, linked as its successor. The new entry
+is unblocked in the next cycle, when the picked entry's successor is read,
+as for any write linked in the pick cycle (section 6.3). The change sits on the bank's one-cycle match path beside
+the macros. The bank keeps its outline, pins and port budgets, so the
+front-end and top databases are reused, and the insertion cap still holds.
+
+The cheapest veto compares the pick with the hit entry and gates the merge
+with four gate levels (XNOR2, NAND3, NOR2, NAND2), about 117 ps at SS. The
+5% derate and the wiring to spare cells up to 10 um away bring this to
+about 165 ps, which the frozen design reserves as setup slack into the merge
+decision. The frozen layout is prepared by a spare-cell group within 10 um
+of the merge-decision driver, placed at the first placement with at least
+four XNOR2, two NAND3, two NOR2 and two NAND2. The ECO is made on the routed
+bank database, metal-only where timing allows. If the frozen design cannot
+hold the reserve, the ECO is a placement ECO of the match region instead.
+
+Its RTL and test changes are a patch in ``eco/`` that make applies to a
+copy, and it has its own sign-off configuration with the bank's limits and
+a ``[frozen]`` table. The frozen testbench places no same-source rewrite of
+a line where a drain pick can meet it. It tests merges with the media ports
+held not ready and the bank's drain path full. The ECO's patch lifts that
+restriction and adds the directed test of the pick-cycle window, which
+fails on the frozen design and passes on the ECO.
+
+The ECO figures are listed in the following table.
+
+============================================== ===========================
+Figure                                         Value
+============================================== ===========================
+match-path setup slack at placement, SS        measured in a later run
+match-path setup slack at frozen sign-off, SS  measured in a later run
+spare cells used, wires changed                measured in a later run
+============================================== ===========================
+
+13 Verification
+===============
+
+The specification, a Python reference model and two Murphi models come
+before the RTL. The reference model (``model/``) is cycle-based, holds the
+bank's tables and the timed stages around them, and can run with or without
+the erratum. The models are listed in the following table. ``make model``
+runs the Murphi models outside CI.
+
+=================== ==================================================== ==================================
+Model               Size and scope                                       Checks
+=================== ==================================================== ==================================
+message model       two sources, one bank, two lines, two entries per    ownership, data, order, deadlock,
+                    source, messages between levels                      unexpected messages
+pipeline model      the bank's match, write and drain stages cycle by    data, order, deadlock, erratum
+                    cycle, with all tables and only the stated stalls    expected as a counterexample
+                    and bypasses
+=================== ==================================================== ==================================
+
+Each counterexample becomes a bench test. The results of the models are
+listed in the following table.
+
+=================== ==================================================================
+Model               Result
+=================== ==================================================================
+message model       states, run time and what it leaves out: measured in a later run
+pipeline model      states, run time, counterexamples: measured in a later run
+=================== ==================================================================
+
+The testbench is self-checking and written from the Interlaken-WPQ
+interface specification. Its runs are listed in the following table and take under
+40 s together.
+
+=================== ===================================================================
+Run                 Purpose
+=================== ===================================================================
+``workload``        sustained four-source stream with no bank collision, prints
+                    ``FIGURE host_gbps`` and ``FIGURE media_gbps`` (at least 108.8),
+                    activity for power
+``media_ready``     media ready high for long stretches, then toggling
+``idle_latency``    prints ``FIGURE idle_latency_cycles`` (at most 15)
+``random``          random traffic against the reference model, pauses between beats
+``merge_full``      merges and credit starvation with the media ports held not ready
+``flush``           sideband and APB flush in traffic, pauses between beats
+``hash_srcen``      hash changes against flushes, source enables
+``apb``             register map, status in the first transfer after each write
+``reset_core``      core reset alone in mid-traffic, access in the first cycle after
+``reset_apb``       APB reset alone in mid-traffic, access in the first cycle after
+``reset_min``       both resets at 40 ns, alone and together, in each cycle of a
+                    transfer between the clocks
+``open_edge``       a merge that sets the open flag at the edge of a second beat's clear
+=================== ===================================================================
+
+The checks run in the following places.
+
+=========================================================== ===========================
+Check                                                       Where
+=========================================================== ===========================
+``signoff run --only lock,design,bench``                    CI, on every landing
+mutants, and coverage from RTL freeze on                    CI
+flow through global placement of ``wpq_bank``               CI
+``signoff run --early`` on every level                      CI
+floorplan and scan settings against their targets           CI
+Murphi models                                               ``make model``
+every level to GDS, and sign-off of each                    ``make signoff``
+flat timing, insertion, scan shift, four-state reset        ``make signoff``
+=========================================================== ===========================
+
+The floorplan and scan check covers utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers. ``make model`` and ``make signoff``
+run outside CI.
