@@ -253,10 +253,14 @@ media port 0, banks 2 and 3 to media port 1.
 --------------------
 
 ``rst_core_n`` is asserted asynchronously and released synchronously inside
-the block. While the core domain is in reset, and until the configuration
-replay that follows it is acknowledged, ``host_wr_ready`` is low,
-``media_wr_valid``, ``host_cpl_valid`` and ``flush_done`` are low, and every
-resident line is lost. A host that was between the two beats of a line when
+the block. The outputs fall 2 ``clk_core`` edges after ``rst_core_n`` falls,
+and a transfer at those edges is lost with the reset. While the core domain
+is in reset, ``host_wr_ready``, ``media_wr_valid``, ``host_cpl_valid`` and
+``flush_done`` are low, and every resident line is lost. ``host_wr_ready``
+stays low after the reset until the configuration replay is acknowledged.
+``flush_done`` does not wait for the replay, because a replayed hash change
+waits for ``flush_req`` to fall. An APB flush in progress, and one recorded
+behind it, count as completed, since the reset leaves nothing resident. A host that was between the two beats of a line when
 the core reset was asserted must drop valid and restart that line from its
 first beat, since the beat count restarts at reset. ``STATUS.CORE_RESET`` is
 set, and writes to ``SRC_EN``, ``HASH_SEL`` and ``FLUSH`` wait. After the

@@ -1,0 +1,84 @@
+{
+  "top": "wpq_top",
+  "files": [
+    "rtl/wpq_pkg.sv",
+    "rtl/fakeregfile_64x64.sv",
+    "rtl/wpq_regfile.sv",
+    "rtl/wpq_bank_entry.sv",
+    "rtl/wpq_bank.sv",
+    "rtl/wpq_fe_bank_arbiter.sv",
+    "rtl/wpq_fe_crossbar.sv",
+    "rtl/wpq_fe_drain_buffer.sv",
+    "rtl/wpq_fe_entry_credits.sv",
+    "rtl/wpq_fe_hold.sv",
+    "rtl/wpq_fe_input_buffer.sv",
+    "rtl/wpq_fe_media_merge.sv",
+    "rtl/wpq_frontend.sv",
+    "rtl/wpq_sync.sv",
+    "rtl/wpq_reset_sync.sv",
+    "rtl/wpq_top_reset.sv",
+    "rtl/wpq_top_apb.sv",
+    "rtl/wpq_top_config.sv",
+    "rtl/wpq_top_host.sv",
+    "rtl/wpq_top_media.sv",
+    "rtl/wpq_top_flush.sv",
+    "rtl/wpq_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wpq_tb",
+    "files": [
+      "tb/wpq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/wpq_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/wpq_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_media_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
