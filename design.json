@@ -64,7 +64,9 @@
   "spec": "doc/specification.rst",
   "model": "model/wpq_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "wpq_bank",
+    "wpq_frontend"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,227 @@
+# ============================================================================
+# Makefile : Interlaken-WPQ build, checks and sign-off
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+.SECONDEXPANSION:
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+NUM_CORES ?= 4
+YOSYS     ?= yosys
+OPENROAD  ?= openroad
+STA       ?= sta
+PYTHON    ?= python3
+SIGNOFF   ?= signoff
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
+export NUM_CORES
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+export FLOW_HOME    ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR         := $(PLATFORM_DIR)/lib/NLDM
+
+export TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS  := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_64x64.lib
+
+# LVT gives the registers and clock cells, SLVT the fast logic.
+VTS := LVT SLVT
+corner_libs = $(foreach vt,$(VTS),\
+  $(foreach group,AO OA SIMPLE,build/lib/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib) \
+  build/lib/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+  build/lib/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export WC_LIBS := $(strip $(call corner_libs,SS))
+export TC_LIBS := $(strip $(call corner_libs,TT))
+export BC_LIBS := $(strip $(call corner_libs,FF))
+
+build/lib/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.part
+	mv $@.part $@
+
+# A clock gate held open by SE passes no rising edge in OpenSTA, because the
+# condition on its falling arc disables the default arc. The timer's copy of
+# the register library drops that condition, so shift mode stays clocked.
+build/lib/asap7sc7p5t_SEQ_%.lib: $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_%.lib
+	@mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.part
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+PARTITIONS := wpq_bank wpq_frontend
+LEVELS     := $(PARTITIONS) wpq_top
+
+rtl_files       = $(shell $(PYTHON) flow/design_files.py $(1))
+blackboxes      = $(if $(filter wpq_top,$(1)),$(PARTITIONS))
+block_lefs      = $(if $(filter wpq_top,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/$(block).lef))
+block_libs      = $(if $(filter wpq_top,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/$(block)_SS.lib))
+sdc_files       = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+
+# Stage checkpoints, numbered in flow order. Stages 3 to 5 are in layout.mk,
+# which stitches the scan chains right after global placement.
+SYNTH_NETLIST = build/$(1)/1_synth.v
+SCAN_ODB      = build/$(1)/2_scan.odb
+GPLACED_ODB   = build/$(1)/5_2_scan.odb
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Layout stages and models
+# ----------------------------------------------------------------------------
+export FLOW_DIR := flow
+
+-include flow/layout.mk
+-include model/model.mk
+
+ifeq ($(wildcard model/model.mk),)
+model:
+	@echo "model/model.mk is missing, so no model can be run" >&2
+	@exit 1
+endif
+
+# ----------------------------------------------------------------------------
+# Synthesis settings
+# ----------------------------------------------------------------------------
+export CLOCK_PERIOD_PS      := 1176
+export CLOCK_GATE_CELL      := ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS := 4
+export ABC_DRIVER_CELL      := BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF          := 3.898
+export TIEHI_CELL           := TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL           := TIELOx1_ASAP7_75t_L L
+export BUFFER_CELL          := BUFx2_ASAP7_75t_L A Y
+export DFF_LIB              := build/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# Flops only on masters with an SDFH twin: DFFHQx4 and the negative-edge,
+# latch and scan cells are kept out, as are the platform's crowded sizes.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+
+# ----------------------------------------------------------------------------
+# Stage 1: synthesis
+# ----------------------------------------------------------------------------
+SYNTH_STAMPS := $(foreach level,$(LEVELS),build/$(level)/1_synth.hash)
+$(SYNTH_STAMPS): build/%/1_synth.hash: FORCE | $(WC_LIBS)
+	@$(PYTHON) flow/stamp.py $@ \
+	  --files flow/synth.tcl flow/cell_report.py $(call rtl_files,$*) $(WC_LIBS) $(MACRO_LIBS) \
+	  --settings "level=$*" "period=$(CLOCK_PERIOD_PS)" "gate=$(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_FLOPS)" \
+	             "dont_use=$(DONT_USE_CELLS)" "blackboxes=$(call blackboxes,$*)"
+
+$(foreach level,$(LEVELS),build/$(level)/1_synth.v): build/%/1_synth.v: build/%/1_synth.hash
+	LEVEL=$* RTL_FILES="$(call rtl_files,$*)" BLACKBOXES="$(call blackboxes,$*)" SYNTH_LIBS="$(WC_LIBS)" \
+	  $(YOSYS) -q -l build/$*/1_synth.log -c flow/synth.tcl
+	$(PYTHON) flow/cell_report.py build/$*/1_synth.v | tee build/$*/1_synth_cells.txt
+
+# ----------------------------------------------------------------------------
+# Stage 2: scan flops
+# ----------------------------------------------------------------------------
+SCAN_STAMPS := $(foreach level,$(LEVELS),build/$(level)/2_scan.hash)
+$(SCAN_STAMPS): build/%/2_scan.hash: build/%/1_synth.v FORCE
+	@$(PYTHON) flow/stamp.py $@ \
+	  --files flow/scan_swap.tcl build/$*/1_synth.v $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(WC_LIBS) $(MACRO_LIBS) \
+	         $(call block_lefs,$*) $(call block_libs,$*) \
+	  --settings "level=$*"
+
+$(foreach level,$(LEVELS),build/$(level)/2_scan.odb): build/%/2_scan.odb: build/%/2_scan.hash
+	LEVEL=$* BLOCK_LEFS="$(call block_lefs,$*)" BLOCK_LIBS="$(call block_libs,$*)" \
+	  $(OPENROAD_RUN) -log build/$*/2_scan.log flow/scan_swap.tcl
+
+build/%/2_scan.v: build/%/2_scan.odb
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Quick timing after synthesis
+# ----------------------------------------------------------------------------
+$(foreach level,$(LEVELS),build/$(level)/1_synth_timing.txt): build/%/1_synth_timing.txt: build/%/1_synth.v flow/synth_timing.tcl $(call sdc_files,%)
+	LEVEL=$* BLOCK_LIBS="$(wildcard $(call block_libs,$*))" \
+	  $(STA) -no_init -no_splash -exit flow/synth_timing.tcl > build/$*/1_synth_timing.log
+	cp build/$*/1_synth_timing.log $@
+
+# ----------------------------------------------------------------------------
+# Per-level shortcuts
+# ----------------------------------------------------------------------------
+.PHONY: synth scan synth-timing $(addprefix synth-,$(LEVELS)) $(addprefix scan-,$(LEVELS))
+synth: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
+scan: $(foreach level,$(PARTITIONS),build/$(level)/2_scan.odb)
+synth-timing: $(foreach level,$(LEVELS),build/$(level)/1_synth_timing.txt)
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/1_synth.v
+$(addprefix scan-,$(LEVELS)): scan-%: build/%/2_scan.odb
+
+# ----------------------------------------------------------------------------
+# Check after placement
+# ----------------------------------------------------------------------------
+# Unmatched constraints, unconstrained endpoints, illegal macros and open
+# supplies, in each mode, once the chains are stitched.
+build/%/5_2_check_func.log build/%/5_2_check_shift.log: $(call GPLACED_ODB,%) flow/check_placed.tcl $(call sdc_files,%) $(WC_LIBS)
+	@status=0; \
+	for mode in func shift; do \
+	  log=build/$*/5_2_check_$$mode; \
+	  if LEVEL=$* MODE=$$mode ODB=$< BLOCK_LIBS="$(call block_libs,$*)" \
+	       $(OPENROAD_RUN) -log $$log.part flow/check_placed.tcl > /dev/null; then \
+	    mv $$log.part $$log.log; \
+	  else \
+	    grep "CHECK FAIL" $$log.part | head -20 >&2; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_OUT := build/ci
+
+.PHONY: ci ci-steps ci-model-tests ci-bench ci-place ci-floorplan $(addprefix ci-early-,$(LEVELS))
+ci:
+	$(MAKE) -k ci-steps
+
+ci-steps: ci-model-tests ci-bench ci-place $(addprefix ci-early-,$(LEVELS)) ci-floorplan
+
+ci-model-tests:
+	python3 -m pytest -q tests/test_model.py
+
+ci-bench:
+	$(SIGNOFF) run signoff/wpq_top.toml -j $(NUM_CORES) --only lock,design,bench --out $(CI_OUT)/bench
+
+ci-place: build/wpq_bank/5_2_check_func.log
+
+# The bank is placed in CI, the front end and the top are judged on their netlists.
+early_input = $(if $(filter wpq_bank,$(1)),$(call GPLACED_ODB,$(1)),$(call SYNTH_NETLIST,$(1)))
+$(addprefix ci-early-,$(LEVELS)): ci-early-%: $$(call early_input,$$*)
+	$(SIGNOFF) run signoff/$*.toml -j $(NUM_CORES) --early $(call early_input,$*) --out $(CI_OUT)/early_$*
+
+ci-floorplan: $(call GPLACED_ODB,wpq_bank)
+	@test -f scripts/check_floorplan.tcl || { echo "scripts/check_floorplan.tcl is missing, so the floorplan was not checked" >&2; exit 1; }
+	$(MAKE) check-floorplan
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+.PHONY: signoff
+signoff:
+	@echo "make signoff rebuilds every level to GDS; its layout stages are not in place yet" >&2
+	@exit 1
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+.PHONY: help clean
+help:
+	@echo "make synth | scan | synth-timing | ci | model | signoff"
+	@echo "make synth-LEVEL | scan-LEVEL   with LEVEL one of $(LEVELS)"
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS) lib ci)
