@@ -97,32 +97,18 @@ module wpq_bank
   logic [NUM_HOSTS-1:0] in_source_select;
   logic [BEAT_W-1:0]    in_data;
   logic [BE_W-1:0]      in_be;
-  logic [ENTRIES-1:0]   in_alloc_select;
-  logic [ENTRY_W-1:0]   in_alloc_index;
+  logic [ENTRIES-1:0]   alloc_select;
+  logic [ENTRY_W-1:0]   alloc_index;
   logic [ADDR_W-1:0]    in_match_addr;
   logic [ADDR_W-1:0]    in_alloc_addr;
 
-  // tail slot of the arriving source, decoded a cycle early
-  logic [ENTRIES-1:0] alloc_select_next;
-
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_alloc_select
-    localparam int SOURCE = i / SLOTS;
-
-    assign alloc_select_next[i] = wr_valid
-                                & wr_first
-                                & (wr_src == SOURCE_W'(SOURCE))
-                                & (tail_index[SOURCE] == ENTRY_W'(i));
-  end
-
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      in_valid        <= 1'b0;
-      in_first_valid  <= 1'b0;
-      in_alloc_select <= '0;
+      in_valid       <= 1'b0;
+      in_first_valid <= 1'b0;
     end else begin
-      in_valid        <= wr_valid;
-      in_first_valid  <= wr_valid & wr_first;
-      in_alloc_select <= alloc_select_next;
+      in_valid       <= wr_valid;
+      in_first_valid <= wr_valid & wr_first;
     end
   end
 
@@ -149,10 +135,22 @@ module wpq_bank
 
   always_ff @(posedge clk_core) begin
     if (wr_valid && wr_first) begin
-      in_alloc_addr  <= wr_addr;
-      in_alloc_index <= tail_index[wr_src];
+      in_alloc_addr <= wr_addr;
     end
   end
+
+  // Tail slot of the arriving source. It is decoded from the registered
+  // source in the match cycle, off the compare path, so that nothing but a
+  // register stands behind the partition pins.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_alloc_select
+    localparam int SOURCE = i / SLOTS;
+
+    assign alloc_select[i] = in_first_valid
+                           & in_source_select[SOURCE]
+                           & (tail_index[SOURCE] == ENTRY_W'(i));
+  end
+
+  assign alloc_index = tail_index[in_src];
 
   // ==========================================================================
   // Match and merge-or-allocate decision (cycle 5)
@@ -177,11 +175,11 @@ module wpq_bank
       .match_same_source (in_source_select[SOURCE]),
       .hit_merge         (hit_merge[i]),
       .hit_link          (hit_link[i]),
-      .alloc             (in_alloc_select[i]),
+      .alloc             (alloc_select[i]),
       .alloc_commit      (~merge_source[SOURCE]),
       .alloc_blocked     (link_any),
       .alloc_addr        (in_alloc_addr),
-      .alloc_index       (in_alloc_index),
+      .alloc_index       (alloc_index),
       .open_clear        (open_clear[i]),
       .pick              (pick[i]),
       .free              (free[i]),
@@ -222,7 +220,7 @@ module wpq_bank
     end else if (merge_any) begin
       target_index = merge_index;
     end else begin
-      target_index = in_alloc_index;
+      target_index = alloc_index;
     end
   end
 

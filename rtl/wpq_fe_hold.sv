@@ -24,12 +24,11 @@ module wpq_fe_hold
 );
 
   // A cause completes after WINDOW consecutive cycles with its own hold-off
-  // in force and every empty flag set. The last host beat can be taken at
-  // the end of the first hold cycle and shows in st_empty two cycles later,
-  // and a beat or line entering a bank or media station is missed by the
-  // registered flags for one cycle. The fourth cycle covers a station that
-  // registers hs_hold before its ready.
-  localparam int WINDOW = 4;
+  // in force and every empty flag set. The host stations stop one cycle
+  // after hs_hold is set, and a beat taken at that edge reaches st_empty_q
+  // two cycles later. A beat or line passing into a bank is missed by the
+  // registered flags for two cycles. Five cycles leave one to spare.
+  localparam int WINDOW = 5;
   localparam int RUN_W  = $clog2(WINDOW);
   localparam logic [RUN_W-1:0] RUN_FULL = RUN_W'(WINDOW - 1);
 

@@ -195,8 +195,22 @@ module wpq_frontend
     );
   end
 
+  // empty flags of the banks and stations, registered at the pins
+  logic [NUM_BANKS-1:0] bk_empty_q;
+  logic                 st_empty_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      bk_empty_q <= '1;
+      st_empty_q <= 1'b1;
+    end else begin
+      bk_empty_q <= bk_empty;
+      st_empty_q <= st_empty;
+    end
+  end
+
   // nothing resident, lone first beats aside
-  assign all_empty = (&port_idle) & !(|bk_wr_valid) & (&drain_empty) & !(|ms_valid) & (&bk_empty) & st_empty;
+  assign all_empty = (&port_idle) & !(|bk_wr_valid) & (&drain_empty) & !(|ms_valid) & (&bk_empty_q) & st_empty_q;
 
   // hold-off, flush and hash change
   wpq_fe_hold u_hold (

@@ -93,7 +93,7 @@ module wpq_top_apb
   assign write_flush    = write & hit_flush & apb_pwdata[0];
 
   // read data
-  assign status = {core_reset, hash_dirty | hash_arm | (hash_toggle != hash_ack_sync), queue_empty_sync, flush_done, flush_running | flush_pending};
+  assign status = {core_reset, hash_dirty | hash_arm | (hash_toggle != hash_ack_sync), queue_empty_sync, flush_done, flush_outstanding | flush_pending};
 
   always_comb begin
     apb_prdata = '0;
