@@ -253,8 +253,8 @@ media port 0, banks 2 and 3 to media port 1.
 --------------------
 
 ``rst_core_n`` is asserted asynchronously and released synchronously inside
-the block. The outputs fall 2 ``clk_core`` edges after ``rst_core_n`` falls,
-and a transfer at those edges is lost with the reset. While the core domain
+the block. ``host_wr_ready``, ``media_wr_valid``, ``host_cpl_valid`` and
+``flush_done`` fall as soon as ``rst_core_n`` is asserted. While the core domain
 is in reset, ``host_wr_ready``, ``media_wr_valid``, ``host_cpl_valid`` and
 ``flush_done`` are low, and every resident line is lost. ``host_wr_ready``
 stays low after the reset until the configuration replay is acknowledged.

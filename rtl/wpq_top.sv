@@ -125,6 +125,19 @@ module wpq_top
   logic [NUM_BANKS-1:0]           bk_dr_credit;
   logic [NUM_BANKS-1:0]           bk_empty;
 
+  // The handshake outputs fall as soon as rst_core_n is asserted, ahead of the
+  // reset stations, so that no transfer is taken while the core goes into reset.
+  logic                 core_sync_n;
+  logic [NUM_HOSTS-1:0] host_ready_q;
+  logic [NUM_HOSTS-1:0] host_cpl_q;
+  logic [NUM_MEDIA-1:0] media_valid_q;
+  logic                 flush_done_q;
+
+  assign host_wr_ready  = host_ready_q & {NUM_HOSTS{core_sync_n}};
+  assign host_cpl_valid = host_cpl_q & {NUM_HOSTS{core_sync_n}};
+  assign media_wr_valid = media_valid_q & {NUM_MEDIA{core_sync_n}};
+  assign flush_done     = flush_done_q & core_sync_n;
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -140,6 +153,7 @@ module wpq_top
     .media_rst_n    (media_rst_n),
     .flush_rst_n    (flush_rst_n),
     .config_rst_n   (config_rst_n),
+    .core_sync_n    (core_sync_n),
     .apb_sync_n     (apb_sync_n),
     .apb_rst_n      (apb_rst_n),
     .core_reset_apb (core_reset_apb),
@@ -206,12 +220,12 @@ module wpq_top
       .clk_core       (clk_core),
       .rst_n          (host_rst_n),
       .host_wr_valid  (host_wr_valid[p]),
-      .host_wr_ready  (host_wr_ready[p]),
+      .host_wr_ready  (host_ready_q[p]),
       .host_wr_data   (host_wr_data[p*BEAT_W +: BEAT_W]),
       .host_wr_be     (host_wr_be[p*BE_W +: BE_W]),
       .host_wr_addr   (host_wr_addr[p*ADDR_W +: ADDR_W]),
       .host_wr_tag    (host_wr_tag[p*TAG_W +: TAG_W]),
-      .host_cpl_valid (host_cpl_valid[p]),
+      .host_cpl_valid (host_cpl_q[p]),
       .host_cpl_tag   (host_cpl_tag[p*TAG_W +: TAG_W]),
       .hs_valid       (hs_valid[p]),
       .hs_first       (hs_first[p]),
@@ -243,7 +257,7 @@ module wpq_top
       .ms_data        (ms_data[m*LINE_W +: LINE_W]),
       .ms_mask        (ms_mask[m*MASK_W +: MASK_W]),
       .ms_credit      (ms_credit[m]),
-      .media_wr_valid (media_wr_valid[m]),
+      .media_wr_valid (media_valid_q[m]),
       .media_wr_ready (media_wr_ready[m]),
       .media_wr_data  (media_wr_data[m*LINE_W +: LINE_W]),
       .media_wr_mask  (media_wr_mask[m*MASK_W +: MASK_W]),
@@ -260,7 +274,7 @@ module wpq_top
     .clk_core    (clk_core),
     .rst_n       (flush_rst_n),
     .flush_req   (flush_req),
-    .flush_done  (flush_done),
+    .flush_done  (flush_done_q),
     .fl_req      (fl_req),
     .fl_done     (fl_done),
     .st_empty    (st_empty),

@@ -18,7 +18,8 @@ module wpq_top_reset
   output logic                 flush_rst_n,
   output logic                 config_rst_n,
 
-  // APB domain
+  // synchronizer outputs
+  output logic                 core_sync_n,
   output logic                 apb_sync_n,
   output logic                 apb_rst_n,
 
@@ -27,7 +28,6 @@ module wpq_top_reset
   output logic                 apb_reset_core
 );
 
-  logic core_sync_n;
   logic apb_sync_core_n;
   logic core_sync_apb_n;
   logic config_stage1_n;
