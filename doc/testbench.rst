@@ -1,0 +1,271 @@
+==============================
+Interlaken-WPQ top testbench
+==============================
+
+1 Testbench
+===========
+
+``tb/wpq_tb.sv`` holds the self-checking testbench of ``wpq_top``. It is
+written from the Interlaken-WPQ interface specification and sees the design
+only at its ports, as ``dut``. It uses no DPI, writes no file, overrides no
+parameter and reaches into no instance of the design. Verilator builds it
+with ``--binary --timing``, and the sign-off command runs it once for each
+run in the following section.
+
+``clk_core`` takes its period from ``+period_ns`` (1.176 ns when absent) and
+``clk_apb`` runs at 10 ns, started 3.3 ns off the core clock. Both resets
+are driven asynchronously by the runs. Every run ends with a drain, in which
+media ready is held high until every accepted line has been written, and
+then prints ``BENCH PASS`` when no check has failed. A failing check prints
+a line beginning ``BENCH FAIL`` with the time in ns, and the run goes on so
+that one log shows every miss. A watchdog ends any run at 400 us of
+simulated time (``+limit_us``) with ``BENCH FAIL``.
+
+The testbench is built from the following parts.
+
+=================== ==========================================================
+Part                Function
+=================== ==========================================================
+host drivers        one per port, each with a queue of lines and, for each
+                    line, the idle cycles before it, the idle cycles between
+                    its beats, or a hold between its beats until released
+media ready         per port: high, low, random with a given percentage, or
+                    a fixed on/off pattern
+APB agent           one process that runs every transfer, sampling
+                    ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` at the
+                    ``clk_apb`` edge, with back-to-back transfers on request
+monitor             samples every port at the ``clk_core`` edge and feeds the
+                    scoreboard and the protocol checks
+scoreboard          checks completions and media writes against the host
+                    writes, described in section 3
+=================== ==========================================================
+
+A host driver keeps ``host_wr_valid`` and the beat unchanged until the beat
+is accepted. It drives the inverted line address and tag with a second beat,
+because the design must ignore them there. During a core reset it drops
+valid, and a line cut by the reset is sent again from its first beat, as
+the interface specification, section 5.1, requires.
+
+2 Runs
+======
+
+The runs are listed in the following table. Each is selected by
+``+test=NAME``, and ``+seed=N`` changes its random draws. Together they take
+about 2 s of wall time on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 66 14
+
+   * - Run
+     - What it drives and checks
+     - Findings
+   * - workload
+     - Four ports stream full lines, port ``i`` only to bank ``i`` under the
+       reset hash, so that no two beats meet at a bank, with media ready
+       high. Bytes accepted at the host ports and written at the media ports
+       over a 2,000-cycle window after 400 cycles of warm-up give
+       ``host_gbps`` and ``media_gbps``. The run fails below four beats and
+       two lines a cycle in the window.
+     - DR-1
+   * - media_ready
+     - The same stream with media ready high for 500 cycles, then toggled
+       every cycle, two on and one off, one on and three off, random, and low
+       once in 101. With ready high the media ports must write at least 1.9
+       lines a cycle. In the toggled phases at least 97% of the ready cycles
+       of a port with 12 or more lines waiting must take a line.
+     - DR-2
+   * - idle_latency
+     - Twenty single lines on an idle queue, from every port to every bank,
+       full, partial and with no byte enabled. Each media handshake must
+       follow the first beat's handshake by 13 cycles, and each completion
+       the second beat's handshake by 4 cycles. The largest count gives
+       ``idle_latency_cycles``.
+     - DR-7
+   * - random
+     - Mixed full, partial and empty writes from all ports over pools of 24,
+       8 and 4 lines, with random gaps, pauses between beats and media
+       backpressure. Then 24 rounds in which every port writes every line of
+       a small pool behind held media ports, so that each line has one entry
+       of each port linked in order, and streams with gaps against media
+       ready high 35% of the time. In the directed part a port writes to one
+       bank with media ready low until a line is accepted and not completed
+       (its entry credits are gone), then writes a line L. A second port
+       writes L only after the first port's completion of L, and the media
+       order is checked.
+     - DR-3
+   * - merge_full
+     - With the drain path of each bank in turn held full (section 4), runs
+       of same-port rewrites of resident lines, two ports each merging their
+       own run on one line, a pause inside the merging write and a merge with
+       no byte enabled. Every run must give one media write with the union of
+       its masks.
+     - none
+   * - flush
+     - Sideband flush in random traffic, a port paused between beats while
+       other ports write its line and a flush completes, a lone first beat at
+       the rising ``flush_req``, sideband and APB flushes with lines held in
+       the media stations, APB flushes in traffic with ``STATUS`` read in the
+       first transfer after the write, an APB flush with a paused port, a
+       ``HASH_SEL`` write during a sideband flush, and ``flush_req`` rising
+       during a hash drain with media ready low.
+     - DR-4, DR-7, R2-1
+   * - hash_srcen
+     - Four ports streaming into each bank in turn, each port taking at least
+       20% of the bank's beats (round robin), hash changes in both directions
+       with lines resident behind held media ports and a lone first beat of
+       the same line, the hash in force shown by throughput (section 5),
+       source enables cleared in a stream and between the two beats of a
+       line, and mixed traffic under the XOR hash with one port disabled.
+     - DR-4, R2-1
+   * - apb
+     - Reset values, unused bits, address bits 1:0, ``apb_pslverr`` and read
+       data on six unmapped offsets, a write to ``STATUS``, ``FLUSH_BUSY``
+       and ``HASH_PENDING`` in the first transfer after each write, a
+       ``FLUSH`` write while busy, and ``HASH_SEL`` writes while a change is
+       pending, with the hash in force checked afterwards.
+     - DR-5, R2-3
+   * - reset_core
+     - A 100 ns core reset in traffic with port 0 between the beats of a
+       line, a ``STATUS`` read and a waiting ``SRC_EN`` write during it,
+       replay of the enables and the XOR hash, no spurious flush with the
+       flush toggle at either value, a 40 ns core reset followed by an APB
+       write and host beats in the first cycle after it, and a core reset
+       during an APB flush.
+     - DR-6, R2-4
+   * - reset_apb
+     - A 100 ns APB reset in traffic (traffic goes on), reset values read in
+       the first cycle after it, replay of all enables, an APB flush
+       abandoned by an APB reset, the hash reset value applied through hold-
+       off with ``HASH_PENDING``, and a sideband flush held across an APB
+       reset.
+     - DR-6, R2-5
+   * - reset_min
+     - From a random start state, 40 ns resets of each domain alone and
+       together, then each reset asserted at every step of 2.35 ns over 60 ns
+       from the start of a ``SRC_EN`` write, and every 4.7 ns from the start
+       of a ``FLUSH`` write, each followed by the expected ``SRC_EN``, the
+       expected enables and a line through every port.
+     - DR-6, R2-2
+   * - open_edge
+     - With the drain path of each bank in turn held full, three writes of
+       one port to one line with 0 to 3 idle cycles between lines and 0 or 2
+       between beats, placing the merge at the edge at which the earlier
+       write's second beat clears the open flag, and two ports alternating on
+       one line.
+     - DR-12
+
+The sign-off plusargs run ``reset_min`` with ``+verilator+rand+reset+2`` so
+that the RTL run also starts from random flop values.
+
+3 Scoreboard
+============
+
+The scoreboard follows every line accepted at a host port, from its second
+beat's handshake, and checks the following:
+
+* each ``host_cpl_valid`` pulse takes the oldest uncompleted line of its
+  port, and must carry that line's tag, so completions come once and in
+  acceptance order
+* completions of one line address never come in the same cycle, and their
+  order is the order of that line's writes at the media ports
+  (interface specification, sections 3.1 and 3.2)
+* each media write is on the port given by address bit 0, and must equal
+  the union of one or more writes of one port at the head of its line's
+  order, later bytes winning where both wrote. Its mask must equal the
+  union of their byte enables, and data is compared on masked bytes only
+* a write recorded as merging must be in the same media write as the write
+  before it (section 4)
+* a media write that matches nothing within 64 cycles is a lost, repeated
+  or reordered line
+* at the end of a run every accepted line has been completed and written
+
+A core reset drops every line that has not been written when the reset is
+released, because the interface specification, section 5.1, lets resident
+lines be lost. Media writes seen before then are still checked.
+
+A write is recorded as merging when it and the write before it on its line
+come from the same port and were both accepted while the drain path was
+held full. Any other run of same-port writes may be written as one line or
+as several, in order (interface specification, section 3.3).
+
+4 Erratum and full drain path
+=============================
+
+The frozen design carries the erratum of the interface specification,
+section 3.4, so the testbench places no same-port rewrite of a line where
+a drain pick can meet it. Outside ``merge_full`` and ``open_edge`` a port
+writes a line again only after the media write of its previous write to
+that line has been seen, and directed writes to a shared line wait for
+that too.
+
+Same-port rewrites of resident lines are placed only with the drain path
+held full. Media ready is held low, twelve lines of the sibling bank fill
+the media station and that bank's drain buffer, and then four lines of each
+port fill the target bank's drain buffer, so that every port has at least
+one line at the head of the bank that no pick can reach. Rewrites follow
+after 60 idle cycles, and media ready is released only after their
+completions. No drain pick can then happen until the release. With the
+drain path held full the priority of DR-12 has no effect at the ports, so
+``open_edge`` checks the bytes of a merge placed at that edge, and the
+priority itself rests on the pipeline model.
+
+5 Protocol checks and bounds
+============================
+
+The protocol checks are immediate assertions in the monitor, judged only
+once the first reset has acted. They are listed in the following table.
+
+=============================================== ========================================================
+Check                                           Condition
+=============================================== ========================================================
+media valid/ready                               a line not taken stays valid and unchanged
+host ready in reset                             ``host_wr_ready`` is 0 at every edge at which
+                                                ``rst_core_n`` is low, other than one at the
+                                                instant at which it falls
+outputs in reset                                ``media_wr_valid``, ``host_cpl_valid`` and
+                                                ``flush_done`` are 0 once ``rst_core_n`` has been low
+                                                for 16 cycles
+APB ready in reset                              ``apb_pready`` is 0 at every ``clk_apb`` edge at
+                                                which ``rst_apb_n`` is low, with the same
+                                                exception
+unknown values                                  no X on ``host_wr_ready``, ``host_cpl_valid``,
+                                                ``media_wr_valid``, ``flush_done``, ``apb_pready``,
+                                                ``apb_pslverr`` out of reset
+hold-off at ``flush_req``                       at most two beats per port from the first edge at
+                                                which ``flush_req`` is high until it falls
+``flush_done``                                  only with every ``host_wr_ready`` low, with every
+                                                accepted line written, and at most 3 cycles after
+                                                ``flush_req`` falls, and it does not fall while
+                                                ``flush_req`` stays high
+APB wait states                                 none, except for writes to ``SRC_EN``, ``HASH_SEL``
+                                                and ``FLUSH`` during a core reset or within 400 ns
+                                                after it
+``apb_pslverr``                                 high exactly for offsets outside 0x000 to 0x00F, with
+                                                read data 0
+=============================================== ========================================================
+
+The interface specification gives no latency for a hold-off caused by an
+APB write or for a source enable, so the runs allow 100 ``clk_core``
+cycles after the write before they check that a port is held off.
+``QUEUE_EMPTY`` is read at least 100 cycles after the queue has drained.
+The hash in force is seen through throughput: with one bank taking one beat
+a cycle, lines spread over four banks by one hash reach at least 3.8 beats
+a cycle and lines that the other hash puts on two banks at most 3.0.
+
+6 Figures
+=========
+
+The runs print the following figures, which the sign-off command reads.
+
+======================= ============== ===========================================
+Figure                  Run            Goal
+======================= ============== ===========================================
+``host_gbps``           workload       at least 108.8 GB/s
+``media_gbps``          workload       at least 108.8 GB/s
+``idle_latency_cycles`` idle_latency   at most 15 cycles (13 specified)
+======================= ============== ===========================================
+
+Findings DR-8 to DR-11 concern timing, floorplan and clock insertion, and
+are covered by sign-off and the project's flow checks, not by this
+testbench.
