@@ -41,8 +41,11 @@ scoreboard          checks completions and media writes against the host
 =================== ==========================================================
 
 A host driver keeps ``host_wr_valid`` and the beat unchanged until the beat
-is accepted. It drives the inverted line address and tag with a second beat,
-because the design must ignore them there. During a core reset it drops
+is accepted. The design must ignore the address and tag of a second beat,
+so the driver sends with it, chosen per line, the inverted address and tag,
+those of the first beat or random ones. A bank compares the address of
+every beat and must drop the match of a second beat, which only a repeated
+address shows. During a core reset it drops
 valid, and a line cut by the reset is sent again from its first beat, as
 the interface specification, section 5.1, requires.
 
@@ -73,7 +76,10 @@ about 2 s of wall time on the RTL.
        every cycle, two on and one off, one on and three off, random, and low
        once in 101. With ready high the media ports must write at least 1.9
        lines a cycle. In the toggled phases at least 97% of the ready cycles
-       of a port with 12 or more lines waiting must take a line.
+       of a port with 12 or more lines waiting must take a line. In the
+       phases with ready high at most two thirds of the time, both banks of
+       a media port stay backlogged, and each must take at least 35% of the
+       port's lines (section 5).
      - DR-2
    * - idle_latency
      - Twenty single lines on an idle queue, from every port to every bank,
@@ -99,7 +105,12 @@ about 2 s of wall time on the RTL.
        of same-port rewrites of resident lines, two ports each merging their
        own run on one line, a pause inside the merging write and a merge with
        no byte enabled. Every run must give one media write with the union of
-       its masks.
+       its masks. Then, in four rounds per bank, the drain path is held full
+       by four lines of one port, and each other port writes fifteen new
+       lines three times each, which must give exactly 90 merged writes a
+       round. Moving the filling port on each round makes every port merge
+       into each of its sixteen entries of every bank, and the third write
+       checks that a merge leaves the entry youngest.
      - none
    * - flush
      - Sideband flush in random traffic, a port paused between beats while
@@ -112,8 +123,10 @@ about 2 s of wall time on the RTL.
      - DR-4, DR-7, R2-1
    * - hash_srcen
      - Four ports streaming into each bank in turn, each port taking at least
-       20% of the bank's beats (round robin), hash changes in both directions
-       with lines resident behind held media ports and a lone first beat of
+       20% of the bank's beats (round robin). Then media ready is high one
+       cycle in three, which fills every port's entries, and each port must
+       take at least 15% of the bank's drain picks. Hash changes in both
+       directions with lines resident behind held media ports and a lone first beat of
        the same line, the hash in force shown by throughput (section 5),
        source enables cleared in a stream and between the two beats of a
        line, and mixed traffic under the XOR hash with one port disabled.
@@ -152,7 +165,13 @@ about 2 s of wall time on the RTL.
        one port to one line with 0 to 3 idle cycles between lines and 0 or 2
        between beats, placing the merge at the edge at which the earlier
        write's second beat clears the open flag, and two ports alternating on
-       one line.
+       one line. Then, with media ready high, a second port writes a line
+       that a first port has just written to an idle bank, its first beat 2
+       to 9 cycles after the first port's (section 4). This places its match
+       in each cycle around the first write's drain pick, including the
+       drain cycle, in which it must take a new entry that is not blocked.
+       Sixteen lines at each step use every entry of the first port, and
+       each port takes that role in every bank.
      - DR-12
 
 The sign-off plusargs run ``reset_min`` with ``+verilator+rand+reset+2`` so
@@ -210,6 +229,13 @@ drain path held full the priority of DR-12 has no effect at the ports, so
 ``open_edge`` checks the bytes of a merge placed at that edge, and the
 priority itself rests on the pipeline model.
 
+The last part of ``merge_full`` fills the target bank's drain path with four
+lines of one port instead. Three of them fill the drain buffer and use up
+the bank's drain credits, so no pick can happen, and the other ports keep
+all sixteen of their entries for rewrites. The drain sweep of
+``open_edge`` writes each line from two different ports, so the erratum
+does not apply to it.
+
 5 Protocol checks and bounds
 ============================
 
@@ -253,6 +279,14 @@ The hash in force is seen through throughput: with one bank taking one beat
 a cycle, lines spread over four banks by one hash reach at least 3.8 beats
 a cycle and lines that the other hash puts on two banks at most 3.0.
 
+The interface specification gives no share of a drain path. The runs take
+the round robin of the Interlaken-WPQ specification, sections 5.3 and 6.3,
+only as a bound against starvation. With all four ports backlogged in one
+bank, each port must take at least 15% of its drain picks (25% expected).
+With both banks of a media port backlogged, each bank must take at least
+35% of the port's lines (50% expected). The bank of a line is read from
+address bits 0 and 1, which holds under the reset hash used in both checks.
+
 6 Figures
 =========
 
@@ -269,3 +303,36 @@ Figure                  Run            Goal
 Findings DR-8 to DR-11 concern timing, floorplan and clock insertion, and
 are covered by sign-off and the project's flow checks, not by this
 testbench.
+
+7 Mutation survivors
+====================
+
+With the runs of section 2, the sign-off mutation check catches 25 of the
+30 mutants drawn over all modules (26 are required) and 20 of the 20 drawn
+in control logic. The five survivors are listed in the following table. In
+each the change cannot reach a port from a reset state under the host and
+media protocols, so no run can catch it. The sign-off proof did not settle
+them on this design.
+
+======== ====================================== =========================================================
+Mutant   Change                                 Why no port shows it
+======== ====================================== =========================================================
+11       host station 0, ``skid_valid[0]``      It feeds only the station's empty flag. A beat waits in
+         with ``skid_read`` inverted            the skid buffer only while the station has no input
+                                                credit, and then at least two beats are in the front
+                                                end's input buffer, which clears ``all_empty`` itself.
+                                                The flag differs for at most one cycle, within the
+                                                five-cycle window of a flush or hash change.
+15       arbiter of bank 3, ``masked[3]`` read  Bit 3 of the pick is ANDed with ``masked[3]``, so it
+         as 1 in ``~masked``                    can differ only when ``masked[3]`` is 1, and then the
+                                                input is 1 anyway. The lower bits do not depend on
+                                                bit 3. The change is logically void.
+16       media merge 0, reset value of          It differs only in the first cycle after the front
+         ``credit_available`` inverted          end's reset, when both drain buffers are empty and no
+                                                pop can happen.
+20       bank 1, bit 4 of the entry that        The entry is that of port 1, always 16 to 31, whose
+         port 1's second beat writes stuck at 1 bit 4 is 1.
+29       bank 1, entry 26, ``draining`` not     The flag still rises for the drain cycle and falls
+         held after the drain cycle             after it, once the entry is already free. Every use of
+                                                the flag is qualified by ``valid``.
+======== ====================================== =========================================================

@@ -210,6 +210,7 @@ module wpq_tb;
   line_req_t   drv_cur [NUM_HOSTS];
   logic [511:0] drv_data [NUM_HOSTS];
   logic [11:0] drv_tag [NUM_HOSTS];
+  int          drv_second_kind [NUM_HOSTS];
   int          drv_state [NUM_HOSTS];
   int          drv_cnt [NUM_HOSTS];
   bit          drv_release [NUM_HOSTS];
@@ -221,17 +222,18 @@ module wpq_tb;
 
   initial begin
     for (int p = 0; p < NUM_HOSTS; p++) begin
-      drv_state[p]   = D_IDLE;
-      drv_cnt[p]     = 0;
-      drv_release[p] = 1'b0;
-      drv_cur[p]     = '0;
-      drv_data[p]    = '0;
-      drv_tag[p]     = '0;
-      h_valid[p]     = 1'b0;
-      h_data[p]      = '0;
-      h_be[p]        = '0;
-      h_addr[p]      = '0;
-      h_tag[p]       = '0;
+      drv_state[p]       = D_IDLE;
+      drv_cnt[p]         = 0;
+      drv_release[p]     = 1'b0;
+      drv_cur[p]         = '0;
+      drv_data[p]        = '0;
+      drv_tag[p]         = '0;
+      drv_second_kind[p] = 0;
+      h_valid[p]         = 1'b0;
+      h_data[p]          = '0;
+      h_be[p]            = '0;
+      h_addr[p]          = '0;
+      h_tag[p]           = '0;
     end
   end
 
@@ -252,13 +254,27 @@ module wpq_tb;
     drv_state[p] = D_B0;
   endtask
 
-  // address and tag are ignored with the second beat, so they carry junk
+  // Address and tag are ignored with the second beat. They repeat the first
+  // beat's in a third of the lines, because a bank compares every beat's
+  // address and must drop the match of a second beat.
   task automatic drive_beat1(int p);
     h_valid[p] <= 1'b1;
     h_data[p]  <= drv_data[p][511:256];
     h_be[p]    <= drv_cur[p].be[63:32];
-    h_addr[p]  <= ~drv_cur[p].addr;
-    h_tag[p]   <= ~drv_tag[p];
+    case (drv_second_kind[p])
+      0: begin
+        h_addr[p] <= ~drv_cur[p].addr;
+        h_tag[p]  <= ~drv_tag[p];
+      end
+      1: begin
+        h_addr[p] <= drv_cur[p].addr;
+        h_tag[p]  <= drv_tag[p];
+      end
+      default: begin
+        h_addr[p] <= $urandom;
+        h_tag[p]  <= 12'($urandom);
+      end
+    endcase
     drv_state[p] = D_B1;
   endtask
 
@@ -267,6 +283,7 @@ module wpq_tb;
     for (int i = 0; i < 16; i++)
       drv_data[p][32*i +: 32] = $urandom;
     drv_tag[p] = 12'($urandom);
+    drv_second_kind[p] = $urandom % 3;
     if (drv_cur[p].gap == 0) begin
       drive_beat0(p);
     end else begin
@@ -440,6 +457,12 @@ module wpq_tb;
   longint merged_writes = 0;
   longint last_first_cycle [NUM_HOSTS] = '{0, 0, 0, 0};
 
+  // Media writes by bank, and written host lines by bank and port. The bank
+  // is taken from address bits 0 and 1, which holds under the reset hash and
+  // for lines of SCHEME_BOTH under either hash.
+  longint bank_lines [NUM_BANKS] = '{0, 0, 0, 0};
+  longint bank_port_lines [NUM_BANKS][NUM_HOSTS];
+
   // throughput window
   bit     win_on = 1'b0;
   longint win_cycles = 0;
@@ -472,6 +495,9 @@ module wpq_tb;
       cap_cycle[p] = 0;
       cap_held[p]  = 1'b0;
     end
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int p = 0; p < NUM_HOSTS; p++)
+        bank_port_lines[b][p] = 0;
   end
 
   // ==========================================================================
@@ -522,6 +548,7 @@ module wpq_tb;
         lat_last = longint'(obs.cycle) - longint'(rec.first_cycle);
       if (i > 0)
         merged_writes++;
+      bank_port_lines[{rec.addr[0], rec.addr[1]}][rec.src]++;
       unconsumed.delete(id);
       outstanding--;
       port_backlog[rec.addr[0]]--;
@@ -785,6 +812,7 @@ module wpq_tb;
             fail($sformatf("line %08h written on media port %0d", obs.addr, m));
           media_pend.push_back(obs);
           media_lines[m]++;
+          bank_lines[{obs.addr[0], obs.addr[1]}]++;
           if (win_on)
             win_media_lines++;
         end
@@ -1300,6 +1328,9 @@ module wpq_tb;
     longint taken0;
     longint ready1;
     longint taken1;
+    longint banks0 [NUM_BANKS];
+    longint lower;
+    longint upper;
     if (off == 0)
       set_media(MR_HIGH);
     else if (on == 0)
@@ -1309,6 +1340,7 @@ module wpq_tb;
     cycles(40);
     ready0 = pace_ready[0] + pace_ready[1];
     taken0 = pace_taken[0] + pace_taken[1];
+    banks0 = bank_lines;
     pace_on = 1'b1;
     cycles(len);
     pace_on = 1'b0;
@@ -1319,6 +1351,22 @@ module wpq_tb;
       fail($sformatf("%s: only %0d ready cycles with a backlog", what, ready1));
     else if (real'(taken1) < 0.97 * real'(ready1))
       fail($sformatf("%s: %0d of %0d ready cycles with a backlog took a line", what, taken1, ready1));
+
+    // Each bank can send half a line a cycle, so at two thirds of ready or
+    // less both banks of a media port stay backlogged and share it.
+    if (on <= 2 * off) begin
+      for (int m = 0; m < NUM_MEDIA; m++) begin
+        lower = bank_lines[2 * m] - banks0[2 * m];
+        upper = bank_lines[2 * m + 1] - banks0[2 * m + 1];
+        note($sformatf("%s: media port %0d took %0d lines of bank %0d and %0d of bank %0d",
+                       what, m, lower, 2 * m, upper, 2 * m + 1));
+        if (lower + upper < 40)
+          fail($sformatf("%s: media port %0d took only %0d lines", what, m, lower + upper));
+        else if (real'(lower) < 0.35 * real'(lower + upper) || real'(upper) < 0.35 * real'(lower + upper))
+          fail($sformatf("%s: media port %0d shared unevenly, %0d lines of bank %0d and %0d of bank %0d",
+                         what, m, lower, 2 * m, upper, 2 * m + 1));
+      end
+    end
   endtask
 
   task automatic run_media_ready();
@@ -1534,6 +1582,51 @@ module wpq_tb;
     wait_sent(4'hF, 500, "merge targets");
   endtask
 
+  // The drain path of a bank held full by one port's lines, with the media
+  // station and drain buffer of its sibling full in front of them.
+  task automatic fill_drain_path_from(int bank, int port);
+    for (int i = 0; i < 12; i++)
+      push_line(i % 4, fresh_addr(bank ^ 1, SCHEME_BOTH), '1);
+    wait_sent(4'hF, 2000, "drain path fill");
+    cycles(60);
+    for (int i = 0; i < 4; i++)
+      push_line(port, fresh_addr(bank, SCHEME_BOTH), '1);
+    wait_sent(4'hF, 2000, "drain path fill");
+    cycles(60);
+  endtask
+
+  // Every port but the filling one merges two writes into each of fifteen
+  // new entries. With the filling port moved on each round, every port
+  // merges into every one of its sixteen entries of the bank.
+  task automatic merge_every_entry(int bank);
+    logic [31:0] x;
+    longint      merged0;
+    for (int fill_port = 0; fill_port < NUM_HOSTS; fill_port++) begin
+      merged0 = merged_writes;
+      set_media(MR_LOW);
+      fill_drain_path_from(bank, fill_port);
+      drain_held = 1'b1;
+      for (int i = 0; i < ENTRIES_PER_SOURCE - 1; i++) begin
+        for (int p = 0; p < NUM_HOSTS; p++) begin
+          if (p != fill_port) begin
+            x = fresh_addr(bank, SCHEME_BOTH);
+            for (int w = 0; w < 3; w++)
+              push_line(p, x, {$urandom, $urandom});
+          end
+        end
+      end
+      wait_sent(4'hF, 3000, "merges into every entry");
+      wait_completions(1000, "merges into every entry");
+      cycles(20);
+      drain_held = 1'b0;
+      set_media(MR_HIGH);
+      wait_idle(5000, "merges into every entry");
+      if (merged_writes - merged0 != 6 * (ENTRIES_PER_SOURCE - 1))
+        fail($sformatf("bank %0d, drain path filled by port %0d: %0d writes merged, expected %0d",
+                       bank, fill_port, merged_writes - merged0, 6 * (ENTRIES_PER_SOURCE - 1)));
+    end
+  endtask
+
   task automatic run_merge_full();
     longint merged0;
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -1550,6 +1643,7 @@ module wpq_tb;
       note($sformatf("bank %0d: %0d writes merged", b, merged_writes - merged0));
       if (merged_writes - merged0 < 8)
         fail($sformatf("bank %0d: only %0d writes merged with the drain path full", b, merged_writes - merged0));
+      merge_every_entry(b);
     end
     make_pool(12);
     set_media(MR_RANDOM, 80);
@@ -1755,12 +1849,14 @@ module wpq_tb;
     apb_expect(REG_HASH_SEL, 32'(to_sel), 32'hffff_ffff, "HASH_SEL");
   endtask
 
-  // four ports streaming into one bank share its write port equally
+  // Four ports streaming into one bank share its write port equally, and
+  // with the media port slowed they share its drain picks.
   task automatic share_bank(int bank);
     longint beats [NUM_HOSTS];
     longint total;
+    longint lines [NUM_HOSTS];
     for (int p = 0; p < NUM_HOSTS; p++)
-      for (int i = 0; i < 110; i++)
+      for (int i = 0; i < 150; i++)
         push_line(p, fresh_addr(bank, SCHEME_BOTH), '1);
     cycles(60);
     for (int p = 0; p < NUM_HOSTS; p++)
@@ -1776,6 +1872,26 @@ module wpq_tb;
         fail($sformatf("bank %0d write port: port %0d took %0d of %0d beats", bank, p, beats[p], total));
     if (total < 280)
       fail($sformatf("bank %0d took %0d beats in 300 cycles", bank, total));
+
+    // a third of a line a cycle leaves every port's entries full
+    set_media_pattern(1, 2);
+    cycles(60);
+    for (int p = 0; p < NUM_HOSTS; p++)
+      lines[p] = bank_port_lines[bank][p];
+    cycles(450);
+    total = 0;
+    for (int p = 0; p < NUM_HOSTS; p++) begin
+      lines[p] = bank_port_lines[bank][p] - lines[p];
+      total += lines[p];
+    end
+    note($sformatf("bank %0d drain picks: %0d, %0d, %0d and %0d lines of ports 0 to 3",
+                   bank, lines[0], lines[1], lines[2], lines[3]));
+    if (total < 100)
+      fail($sformatf("bank %0d wrote %0d lines in 450 cycles at a third of media ready", bank, total));
+    for (int p = 0; p < NUM_HOSTS; p++)
+      if (real'(lines[p]) < 0.15 * real'(total))
+        fail($sformatf("bank %0d drain picks: port %0d took %0d of %0d lines", bank, p, lines[p], total));
+    set_media(MR_HIGH);
     wait_idle(3000, "four ports on one bank");
   endtask
 
@@ -2245,6 +2361,28 @@ module wpq_tb;
   // Run: open_edge
   // ==========================================================================
 
+  // Port p writes a line of bank p + r, then the line of bank p + r - 1 that
+  // port p - 1 has just written, its first beat d cycles after that port's.
+  // The second write then meets the first in each cycle around its drain, and
+  // sixteen lines at each step take every entry of the first port.
+  task automatic drain_edge_sweep();
+    logic [31:0] line [NUM_BANKS];
+    set_media(MR_HIGH);
+    for (int r = 0; r < NUM_BANKS; r++) begin
+      for (int d = 2; d < 10; d++) begin
+        for (int k = 0; k < ENTRIES_PER_SOURCE; k++) begin
+          for (int b = 0; b < NUM_BANKS; b++)
+            line[b] = fresh_addr(b, SCHEME_BOTH);
+          for (int p = 0; p < NUM_HOSTS; p++) begin
+            push_line(p, line[(p + r) % NUM_BANKS], rand_be());
+            push_line(p, line[(p + r + NUM_BANKS - 1) % NUM_BANKS], rand_be(), d - 2);
+          end
+          wait_idle(400, "second port against a drain");
+        end
+      end
+    end
+  endtask
+
   task automatic run_open_edge();
     logic [31:0] x;
     longint      merged0;
@@ -2279,6 +2417,7 @@ module wpq_tb;
       if (merged_writes - merged0 < 16)
         fail($sformatf("bank %0d: %0d writes merged at the open-flag edge, expected 16 at least", b, merged_writes - merged0));
     end
+    drain_edge_sweep();
   endtask
 
   // ==========================================================================
