@@ -194,7 +194,7 @@ ci-model-tests:
 	python3 -m pytest -q tests/test_model.py
 
 ci-bench:
-	$(SIGNOFF) run signoff/wpq_top.toml -j $(NUM_CORES) --only lock,design,bench --out $(CI_OUT)/bench
+	$(SIGNOFF) run signoff/wpq_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/bench
 
 ci-place: build/wpq_bank/5_2_check_func.log
 

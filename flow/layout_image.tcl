@@ -1,0 +1,7 @@
+# ============================================================================
+# layout_image.tcl : small picture of a placed level
+# ============================================================================
+
+read_db $::env(IMAGE_IN)
+
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_OUT)

@@ -1,0 +1,134 @@
+# ============================================================================
+# layout_setup.tcl : slow-corner views and wire models for layout
+# ============================================================================
+
+set level        $::env(LEVEL)
+set out          build/$level
+set platform_dir $::env(PLATFORM_DIR)
+
+# ----------------------------------------------------------------------------
+# Liberty, slow corner
+# ----------------------------------------------------------------------------
+
+suppress_message STA 1212
+set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
+foreach lib [concat $::env(WC_LIBS) $::env(MACRO_LIBS) $block_libs] {
+  read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Wire models
+# ----------------------------------------------------------------------------
+
+source $platform_dir/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops the grid
+# analysis (PSM-0021). The values are the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
+
+# ----------------------------------------------------------------------------
+# Cells kept out of repair
+# ----------------------------------------------------------------------------
+
+foreach pattern $::env(DONT_USE_CELLS) {
+  set cells [get_lib_cells -quiet */$pattern]
+  if {[llength $cells] > 0} {
+    set_dont_use $cells
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# The top signal layer is the one that the level's locked limits name. The
+# layers need tracks, so the stages call this once the floorplan exists.
+proc set_signal_layers {} {
+  global level signal_top_layer
+  set limits_file signoff/$level.limits.toml
+  set channel [open $limits_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\ntop_layer\s*=\s*"(M[0-9])"} $text -> signal_top_layer]} {
+    error "setup: no top_layer in $limits_file"
+  }
+  set_global_routing_layer_adjustment M2-$signal_top_layer 0.25
+  set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
+}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc layout_stage_begin {name} {
+  global layout_stage layout_start
+  set layout_stage $name
+  set layout_start [clock seconds]
+  puts "== $name"
+}
+
+proc layout_stage_end {} {
+  global layout_stage layout_start
+  puts [format "== %s done in %d s" $layout_stage [expr {[clock seconds] - $layout_start}]]
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc full_names {objects} {
+  set names {}
+  foreach object $objects {
+    lappend names [get_full_name $object]
+  }
+  return $names
+}
+
+proc db_insts {cells} {
+  set insts {}
+  foreach cell $cells {
+    lappend insts [sta::sta_to_db_inst $cell]
+  }
+  return $insts
+}
+
+proc by_name {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+proc block_insts {} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# cell and macro area over the core, taps counted as cells
+proc report_utilization {tag} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set util [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  puts [format "%s: core %.1f um2, cells %.1f um2, blocks %.1f um2, utilization %.1f%%" \
+          $tag $core_area $cell_area $macro_area $util]
+  return [list $core_area $cell_area $macro_area $util]
+}
