@@ -86,6 +86,7 @@ FORCE:
 export FLOW_DIR := flow
 
 -include flow/layout.mk
+-include flow/route.mk
 -include model/model.mk
 
 ifeq ($(wildcard model/model.mk),)

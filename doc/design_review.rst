@@ -10,7 +10,8 @@ work, by working concrete cases through it and recomputing its budgets.
 Each finding below came with a failing case and was fixed in the plan, and
 the Interlaken-WPQ specification carries the fixed design. The findings of
 the first review are DR-1 to DR-12. A second review of the revised plan gave
-R2-1 to R2-5. The drain-pick race is not a finding, because the requirements
+R2-1 to R2-5. I-1 to I-3 were found while the design was built and
+tested, and were fixed the same way. The drain-pick race is not a finding, because the requirements
 schedule its fix as the ECO (Interlaken-WPQ specification, section 12).
 
 The findings are listed in the following table. Bench runs are named by
@@ -54,7 +55,7 @@ their ``+test`` argument, and flow runs by their make target or check.
      - The completion is returned when the first beat leaves the crossbar
        register, where its order is fixed, since the bank's write pipeline
        never stalls.
-     - ``merge_full``
+     - ``random``
    * - DR-4
      - high
      - A hash change holds writes off, ``flush_req`` rises during its
@@ -181,3 +182,28 @@ their ``+test`` argument, and flow runs by their make target or check.
        normal hold-off and drain, with ``HASH_PENDING`` set until it is
        acknowledged.
      - ``reset_apb``
+   * - I-1
+     - medium
+     - After a core reset with ``HASH_SEL`` = 1 and ``flush_req`` high, the
+       replayed hash change waits for ``flush_req`` to fall. With
+       ``flush_done`` held low until the replay is acknowledged, the
+       power-fail logic never sees ``flush_done``.
+     - ``flush_done`` does not wait for the replay. Host ready still does.
+     - ``flush``, ``reset_core``
+   * - I-2
+     - medium
+     - ``host_wr_ready`` and the other handshake outputs come from registers
+       reset through the reset stations, so they stay high for two core
+       cycles after ``rst_core_n`` is asserted, and a beat taken then is
+       lost with the reset.
+     - The four handshake outputs are gated by the core reset
+       synchronizer's output, which falls asynchronously.
+     - ``reset_core``, ``reset_min``
+   * - I-3
+     - low
+     - ``FLUSH_BUSY`` compared the toggles directly while ``FLUSH_DONE``
+       was set one APB cycle after they matched, so a status read in that
+       cycle returned neither busy nor done.
+     - ``FLUSH_BUSY`` reads an outstanding flag cleared in the same edge
+       that sets ``FLUSH_DONE``.
+     - ``apb``, ``flush``

@@ -104,21 +104,21 @@ that rest on it are estimates, and it takes a 10% derate.
 Every flop uses a synchronous reset except the two asynchronous stages of
 each reset synchronizer, because no ASAP7 scan flop has an asynchronous
 reset. Each reset is synchronized in its own domain, and each domain
-receives a copy of the other domain's reset. A copy passes through a
-``wpq_reset_sync`` on the receiving clock, so it is asserted asynchronously,
-and then through a ``wpq_sync`` of two plain stages on the same clock, so
-that both of its edges are synchronous. Only the output of those plain
-stages is used in logic. The stages are listed in the following table.
+receives a copy of the other domain's reset. The copy is the other
+domain's synchronizer output, which is asserted asynchronously in its own
+domain, passed through a ``wpq_sync`` of two plain stages on the receiving
+clock, so that both of its edges are synchronous there. Only the output of
+those plain stages is used in logic. The stages are listed in the following table.
 
 ====================== =========== ======================================= ===================================
 Reset seen             Clock       Stages                                  Used by
 ====================== =========== ======================================= ===================================
 ``rst_core_n``         clk_core    2 asynchronous, 1 reset station in the  all core logic
                                    top, 1 register in each partition
-``rst_apb_n``          clk_apb     2 asynchronous                          APB register block
-core reset in APB      clk_apb     2 asynchronous, 2 plain                 ``CORE_RESET``, wait states,
+``rst_apb_n``          clk_apb     2 asynchronous, 1 APB station           APB register block
+core reset in APB      clk_apb     core synchronizer, 2 plain              ``CORE_RESET``, wait states,
                                                                            handshake idle, replay
-APB reset in core      clk_core    2 asynchronous, 2 plain                 crossing logic of the top, and the
+APB reset in core      clk_core    APB synchronizer, 2 plain, 1 register   crossing logic of the top, and the
                                                                            front end through ``cf_apb_rst``
 ====================== =========== ======================================= ===================================
 
@@ -134,12 +134,17 @@ While the core domain is in reset, ``host_wr_ready``, ``host_cpl_valid``,
 ``media_wr_valid`` and ``flush_done`` are low, and every resident line is
 lost. A host that was between the two beats of a line drops valid during
 the reset and restarts that line from its first beat, since the beat count
-of every port restarts at reset. The APB domain sees the reset through its
-copy. It sets ``STATUS.CORE_RESET``, idles its requests and holds writes to
-``SRC_EN``, ``HASH_SEL`` and ``FLUSH`` in wait states. An APB flush in
-progress, and a further one recorded behind it, are abandoned, because the
-lines they were to write are gone. ``FLUSH_BUSY`` clears and ``FLUSH_DONE``
-stays 0.
+of every port restarts at reset. The four handshake outputs are gated by the
+core reset synchronizer's output, so they fall as soon as ``rst_core_n`` is
+asserted, ahead of the reset stations. ``flush_done`` does not wait for the
+configuration replay, because a replayed hash change waits for ``flush_req``
+to fall and would otherwise hold ``flush_done`` low through a whole flush.
+The APB domain sees the reset through its copy. It sets
+``STATUS.CORE_RESET``, idles its requests and holds writes to ``SRC_EN``,
+``HASH_SEL`` and ``FLUSH`` in wait states. An APB flush in progress counts
+as completed, since the reset leaves nothing resident: ``FLUSH_BUSY``
+clears and ``FLUSH_DONE`` sets. A flush recorded behind it starts once the
+core is out of reset.
 
 When the APB domain sees the release, it replays ``SRC_EN`` and
 ``HASH_SEL`` into the core. Host ready stays low until the replay is
@@ -275,10 +280,11 @@ Cycle Level     Stage
 
 The media handshake is 13 cycles after the first beat's handshake, which
 leaves 2 of the 15 cycles that the flush hold-up budget allows. The
-completion is loaded into the front end's ``hs_cpl`` register when the first
-beat leaves the crossbar register (cycle 4), and into the host station's
-register in cycle 5, so ``host_cpl_valid`` is high in cycle 6, 5 cycles
-after the second beat's handshake.
+completion is loaded into the front end's ``hs_cpl`` register at the same
+edge as the crossbar register (end of cycle 3), which always passes the
+beat to the bank in the next cycle, and into the host station's register at
+the end of cycle 4, so ``host_cpl_valid`` is high in cycle 5, 4 cycles after
+the second beat's handshake. The testbench measures both figures.
 
 4.2 Credit loops
 ----------------
@@ -391,14 +397,14 @@ stays in the input buffer. It is left out of every empty condition
 Its second beat is accepted after the release, and it is hashed when it is
 sent.
 
-A cause completes after 4 consecutive cycles in which its hold-off is in
+A cause completes after 5 consecutive cycles in which its hold-off is in
 force and every empty flag is set (``bk_empty`` of each bank, ``st_empty``,
-the front end's own buffers and registers). The window is 4 cycles for the
-following reasons. The last beat can be taken at the end of the first hold
-cycle and shows in ``st_empty`` two cycles later. A beat or line entering a
-bank or a media station is missed by the registered flags for one more
-cycle. The fourth cycle covers a station that registers ``hs_hold`` before
-its ready.
+the front end's own buffers and registers). ``bk_empty`` and ``st_empty``
+are registered at the front end's pins. The host stations stop one cycle
+after ``hs_hold`` is set, and a beat taken at that edge reaches the
+registered ``st_empty`` two cycles later. A beat or line passing into a bank
+is missed by the registered flags for two cycles. Five cycles cover both
+with one to spare.
 
 ``flush_done`` is recomputed every cycle as the registered ``flush_req``
 with its cause complete, so it can never stay high over a released
@@ -542,8 +548,10 @@ reset stations are described in section 2.2.
 The APB block runs on ``clk_apb`` and holds the registers of the Interlaken-
 WPQ interface specification, section 4. The state of every request lives in
 the APB domain, so a status read in the first transfer after a write already
-shows it. ``FLUSH_BUSY`` is a trigger toggle that differs from a completion
-toggle synchronized back from the core. A ``FLUSH`` write while
+shows it. ``FLUSH_BUSY`` reads an outstanding flag that is set with the trigger
+toggle and cleared in the same edge that sets ``FLUSH_DONE``, once the
+completion toggle synchronized back from the core equals the trigger
+toggle, so busy and done never read 0 together after a trigger. A ``FLUSH`` write while
 ``FLUSH_BUSY`` is set is recorded in a pending bit instead of toggling, and
 on completion that flush is started, with ``FLUSH_BUSY`` set until it
 completes too. ``HASH_PENDING`` is a request that differs from its

@@ -27,6 +27,9 @@ if {$step eq "global"} {
     lappend options -timing_driven
   }
   global_placement {*}$options
+
+  # buffers from the timing-driven repair come without supply connections
+  global_connect
   write_db $out/5_1_gplace.odb
   layout_stage_end
   exit
