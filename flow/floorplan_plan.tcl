@@ -65,6 +65,15 @@ set plan(m6_strap_offset) 1.350
 set plan(m6_strap_width)  0.288
 set plan(m6_strap_space)  0.096
 
+# The top's M7 strap pairs, whose columns the bank pins also keep clear of,
+# so every outer-bank route drops from M7 straight onto its front-end pin.
+# The offset counts from the top's core edge (the banks' left edge) and puts
+# the bank middle, with its clock pin, halfway between two pairs.
+set plan(m7_strap_pitch)  20.736
+set plan(m7_strap_offset) 15.264
+set plan(m7_strap_width)  0.544
+set plan(m7_strap_space)  1.184
+
 # ----------------------------------------------------------------------------
 # Derived positions
 # ----------------------------------------------------------------------------
@@ -119,6 +128,17 @@ proc plan_clear_of_m5_straps {x} {
   return [expr {$phase > $pair + $clear && $phase < $plan(m5_strap_pitch) - $clear}]
 }
 
+# True when a pin at x (bank frame) lies outside the columns of the top's M7
+# strap pairs.
+proc plan_clear_of_m7_straps {x} {
+  global plan
+  set phase [expr {fmod($x - $plan(m7_strap_offset), $plan(m7_strap_pitch))}]
+  if {$phase < 0} { set phase [expr {$phase + $plan(m7_strap_pitch)}] }
+  set pair [expr {2 * $plan(m7_strap_width) + $plan(m7_strap_space)}]
+  set clear 0.3
+  return [expr {$phase > $pair + $clear && $phase < $plan(m7_strap_pitch) - $clear}]
+}
+
 # Even M5 tracks between x0 and x1 whose odd neighbour is free as well, so the
 # front end can take the second bank of a pair one track east.
 proc plan_bank_slots {x0 x1} {
@@ -129,7 +149,9 @@ proc plan_bank_slots {x0 x1} {
   for {set n $first} {1} {incr n} {
     set x [format %.3f [expr {$plan(m5_offset) + $n * $step}]]
     if {$x > $x1} { break }
-    if {[plan_clear_of_m5_straps $x] && [plan_clear_of_m5_straps [expr {$x + $plan(m5_pitch)}]]} {
+    set next [expr {$x + $plan(m5_pitch)}]
+    if {[plan_clear_of_m5_straps $x] && [plan_clear_of_m5_straps $next] &&
+        [plan_clear_of_m7_straps $x] && [plan_clear_of_m7_straps $next]} {
       lappend slots $x
     }
   }

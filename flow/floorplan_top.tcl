@@ -65,6 +65,27 @@ set fe_x [expr {$margin + $plan(fe_x0)}]
 place_macro -macro_name [$frontend getName] -location [list $fe_x $row_fe] -orientation R0 -exact
 $frontend setPlacementStatus FIRM
 
+# Each partition's abstract leaves out its M6 obstruction (views.tcl), which
+# is placed here over the same area, taken from its M5 obstruction.
+# Partitions are R0 or MX, so only the y of an obstruction flips.
+set m5 [[ord::get_db_tech] findLayer M5]
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [concat $banks $frontend] {
+  set placed [$inst getBBox]
+  set height [[$inst getMaster] getHeight]
+  foreach box [[$inst getMaster] getObstructions] {
+    if {[$box getTechLayer] ne $m5} continue
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {[$inst getOrient] eq "MX"} {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    odb::dbObstruction_create $block $m6 \
+      [expr {[$placed xMin] + [$box xMin]}] [expr {[$placed yMin] + $y0}] \
+      [expr {[$placed xMin] + [$box xMax]}] [expr {[$placed yMin] + $y1}]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Station regions
 # ----------------------------------------------------------------------------
@@ -160,6 +181,55 @@ make_region media_stations [list [expr {$fe_x + $fe_width + $halo}] $station_y0 
   {g_media* media_*}
 make_region north_strip [list $margin $row_north $core_x1 [expr {$row_north + $plan(north_height)}]] \
   {u_apb* u_config* u_reset* u_flush*}
+
+# Registers that no name assigns join the region whose registers they
+# mostly drive, so a station's enables and holds (unnamed after synthesis)
+# do not end up in the north strip beside their source.
+proc driven_groups {register} {
+  set counts [dict create]
+  set queue [list $register]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set next [$load getInst]
+        if {[dict exists $seen [$next getName]] || [[$next getMaster] isBlock]} continue
+        dict set seen [$next getName] 1
+        if {[is_register $next]} {
+          set group [$next getGroup]
+          if {$group ne "NULL"} {
+            dict incr counts [$group getName]
+          }
+        } else {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $counts
+}
+
+set adopted 0
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || [$inst getGroup] ne "NULL"} continue
+  set best ""
+  set most 0
+  dict for {name count} [driven_groups $inst] {
+    if {$count > $most} {
+      set best $name
+      set most $count
+    }
+  }
+  if {$best ne ""} {
+    [$block findGroup $best] addInst $inst
+    incr adopted
+  }
+}
+puts "floorplan: $adopted further registers joined the regions they drive"
 
 # ----------------------------------------------------------------------------
 # Pins

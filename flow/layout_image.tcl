@@ -4,4 +4,4 @@
 
 read_db $::env(IMAGE_IN)
 
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_OUT)
+save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_OUT)

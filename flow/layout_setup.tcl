@@ -55,6 +55,12 @@ proc set_signal_layers {} {
   }
   set_global_routing_layer_adjustment M2-$signal_top_layer 0.25
   set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
+
+  # Over the partitions the top has only M7, and its wires there run
+  # straight from bank to front end, so it keeps nearly all its tracks.
+  if {$signal_top_layer eq "M7"} {
+    set_global_routing_layer_adjustment M7 0.05
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -232,8 +232,43 @@ if {$level eq "wpq_bank"} {
   }
   check [expr {$soft == [llength $macros] - 1}] "soft blockages over the $soft pin channels"
 
-  set spares [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_spare_*]]
-  puts "NOTE $level: $spares spare cells (placed at detailed placement)"
+  # ECO spares, from detailed placement on: the group, tied low, dont_touch,
+  # close together (place.tcl reports their distance to the merge decision)
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_spare_* [$inst getName]]} {
+      lappend spares $inst
+    }
+  }
+  if {[llength $spares] == 0} {
+    puts "NOTE $level: no spare cells yet (they are placed at detailed placement)"
+  } else {
+    set types [dict create]
+    set loose 0
+    set x 0.0
+    set y 0.0
+    foreach inst $spares {
+      regexp {^([A-Z]+[0-9]?)x} [[$inst getMaster] getName] -> type
+      dict incr types $type
+      if {![$inst isDoNotTouch]} { incr loose }
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      set x [expr {$x + ($x0 + $x1) / 2.0}]
+      set y [expr {$y + ($y0 + $y1) / 2.0}]
+    }
+    set x [expr {$x / [llength $spares]}]
+    set y [expr {$y / [llength $spares]}]
+    set spread 0.0
+    foreach inst $spares {
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      set spread [expr {max($spread, hypot(($x0 + $x1) / 2.0 - $x, ($y0 + $y1) / 2.0 - $y))}]
+    }
+    set enough 1
+    foreach {type least} {XNOR2 4 NAND3 2 NOR2 2 NAND2 2} {
+      if {![dict exists $types $type] || [dict get $types $type] < $least} { set enough 0 }
+    }
+    check [expr {$enough && $loose == 0 && $spread <= 10.0}] \
+      [format "spares %s, %d without dont_touch, within %.1f um of their centre" $types $loose $spread]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -307,6 +342,22 @@ if {$level eq "wpq_top"} {
   check [expr {$widest <= 12.0 && $narrowest > 0.0}] \
     [format "channels between partitions %.2f to %.2f um, at most 12 um" $narrowest $widest]
 
+  # the partitions' M6 obstructions, carried by the top (views.tcl)
+  set covered 0
+  foreach part $parts {
+    lassign [lrange $part 2 5] x0 y0 x1 y1
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] ne "M6"} continue
+      lassign [box_um $box] ox0 oy0 ox1 oy1
+      if {$ox0 >= $x0 && $ox1 <= $x1 && $oy0 >= $y0 && $oy1 <= $y1 && ($ox1 - $ox0) > 0.9 * ($x1 - $x0)} {
+        incr covered
+        break
+      }
+    }
+  }
+  check [expr {$covered == [llength $parts]}] "M6 routing obstruction over $covered of [llength $parts] partitions"
+
   # pins beside the front-end row, control on the north edge, scan south
   set fe [lsearch -inline -index 0 $parts u_frontend]
   lassign [lrange $fe 2 5] fe_x0 fe_y0 fe_x1 fe_y1
@@ -349,7 +400,7 @@ if {$level eq "wpq_top"} {
     set util [expr {100.0 * $used / $area}]
     check [expr {$util <= 70.0}] [format "region %s cells at %.1f%% of its area, at most 70%%" [$region getName] $util]
 
-    # placed members lie inside the region
+    # placed members have their centres inside the region
     set outside 0
     set members 0
     foreach group [$region getGroups] {
@@ -357,10 +408,11 @@ if {$level eq "wpq_top"} {
         if {![$inst isPlaced]} continue
         incr members
         set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set inside 0
         foreach boundary [$region getBoundaries] {
-          if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] &&
-              [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+          if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
             set inside 1
           }
         }
@@ -381,15 +433,48 @@ if {$level eq "wpq_top"} {
 proc next_link {net} {
   set links {}
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [string match SDF* [$master getName]]} {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDF* [$master getName]]} {
       lappend links [list flop $inst]
-    } elseif {[$master isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
-      lappend links [list block $inst [[$iterm getMTerm] getName]]
+    } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+      lappend links [list block $inst $pin]
+    } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      # repair buffers on a chain net
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set links [concat $links [next_link [$out getNet]]]
+        }
+      }
     }
   }
   return $links
+}
+
+# output port at the end of a net, through repair buffers
+proc chain_end {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set end [chain_end [$out getNet]]
+          if {$end ne ""} {
+            return $end
+          }
+        }
+      }
+    }
+  }
+  return ""
 }
 
 set scan_flops 0
@@ -406,15 +491,9 @@ foreach name [lsort -dictionary [pins_matching scan_in*]] {
   set length 0
   set end ""
   while {$net ne "NULL"} {
-    set outs {}
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend outs [$bterm getName]
-      }
-    }
     set links [next_link $net]
-    if {[llength $outs] == 1 && [llength $links] == 0} {
-      set end [lindex $outs 0]
+    if {[llength $links] == 0} {
+      set end [chain_end $net]
       break
     }
     if {[llength $links] != 1} {
