@@ -16,13 +16,13 @@ the functional SDC, ideal clocks and no wires, so it only ranks paths.
 The cell counts at the first synthesis are given in the following table,
 with the requirements' estimates beside them.
 
-=============== ======== ============ ======= =========== ========= ==========
-Level           Cells    Logic cells  Flops   Clock gates SLVT      Estimate
-=============== ======== ============ ======= =========== ========= ==========
-``wpq_bank``    14,244   13,462       4,352   145         10.0%     22,000
-``wpq_frontend`` 51,783  48,669       18,057  50          8.0%      22,000
-``wpq_top``     26,390   24,784       9,069   27          8.3%      10,000
-=============== ======== ============ ======= =========== ========= ==========
+================ ======== ============ ======= =========== ========= ==========
+Level            Cells    Logic cells  Flops   Clock gates SLVT      Estimate
+================ ======== ============ ======= =========== ========= ==========
+``wpq_bank``     14,244   13,462       4,352   145         10.0%     22,000
+``wpq_frontend`` 51,783   48,669       18,057  50          8.0%      22,000
+``wpq_top``      26,390   24,784       9,069   27          8.3%      10,000
+================ ======== ============ ======= =========== ========= ==========
 
 The bank is under its estimate at the largest accepted
 ``ENTRIES_PER_SOURCE`` (16), so that value stays: 16 is the setting nearest
@@ -48,13 +48,13 @@ hold-off window grew from 4 to 5 cycles to cover the extra stage. The bank
 now decodes the tail slot of an arriving first beat from the registered
 source in the match cycle. The testbench passed unchanged on both.
 
-=============== =============== ==============
-Level           Before (ps)     After (ps)
-=============== =============== ==============
-``wpq_bank``    +207.3          +225.9
-``wpq_frontend`` +62.3          +137.6
-``wpq_top``     +336.5          +778.8
-=============== =============== ==============
+================ =============== ==============
+Level            Before (ps)     After (ps)
+================ =============== ==============
+``wpq_bank``     +207.3          +225.9
+``wpq_frontend`` +62.3           +137.6
+``wpq_top``      +336.5          +344.9
+================ =============== ==============
 
 Hold shows -15 ps at the inputs of every level with ideal clocks, which the
 clock-tree stage repairs. Paths into and out of the partitions at the top

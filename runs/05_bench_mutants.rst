@@ -15,13 +15,13 @@ most of it the Verilator build.
 All twelve runs print ``BENCH PASS``. The figures are given in the following
 table.
 
-===================== ========= ==========
-Figure                Goal      Measured
-===================== ========= ==========
-``bench_host_gbps``   >= 108.8  108.84
-``bench_media_gbps``  >= 108.8  108.84
-``bench_idle_latency_cycles`` <= 15 13
-===================== ========= ==========
+============================= ========= ==========
+Figure                        Goal      Measured
+============================= ========= ==========
+``bench_host_gbps``           >= 108.8  108.84
+``bench_media_gbps``          >= 108.8  108.84
+``bench_idle_latency_cycles`` <= 15     13
+============================= ========= ==========
 
 Coverage passes (lines and branches over 90%). The mutant check catches 20
 of 20 in control logic and 25 of 30 over all modules, against 26. The first

@@ -1,0 +1,21 @@
+====================
+Interlaken-WPQ runs
+====================
+
+The runs that decided something are listed in the following table, with a
+record of each. Slack is at SS in functional mode, in ns. A dash means that
+the stage did not produce the figure.
+
+=== ======================= ========== ======== ======== ====== ========= ===== ============
+Run Stage reached           Commit     WNS      TNS      Hold   Overflow  DRC   Area (um2)
+=== ======================= ========== ======== ======== ====== ========= ===== ============
+01  synthesis, all levels   e1bfd96    +0.138   0        -0.015 ..        ..    ..
+02  bank placement          ee511ef    +0.153   0        ..     0         ..    8,818 core
+03  front-end placement     ee511ef    +0.104   0        ..     0         ..    18,245 core
+04  top placement           ee511ef    +0.097   0        ..     0         ..    79,891 core
+05  bench and mutants       6912aae    ..       ..       ..     ..        ..    ..
+=== ======================= ========== ======== ======== ====== ========= ===== ============
+
+Run 01's slack is the worst of the three levels with ideal clocks and no
+wires (the front end's), and its hold is at the inputs before any repair.
+The placement runs time ideal clocks, so hold is not judged there.
