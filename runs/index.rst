@@ -14,6 +14,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  DRC   
 03  front-end placement     ee511ef    +0.104   0        ..     0         ..    18,245 core
 04  top placement           ee511ef    +0.097   0        ..     0         ..    79,891 core
 05  bench and mutants       6912aae    ..       ..       ..     ..        ..    ..
+06  floorplan check, bad    720f22c    ..       ..       ..     ..        ..    ..
 === ======================= ========== ======== ======== ====== ========= ===== ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
