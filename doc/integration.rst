@@ -131,8 +131,10 @@ table.
 ==================================== ===========================
 Item                                 Value
 ==================================== ===========================
-supply net names                     taken from the flow
-bump positions and pitch, metal 9    taken from the flow
+supply net names                     ``VDD``, ``VSS``
+bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 columns by 8 rows,
+                                     first centre at (13.92, 16.384) um, VDD and VSS in a
+                                     chessboard (``build/wpq_top/bumps.txt``)
 static drop, worst rail              measured in a later run
 power of the workload run            measured in a later run
 ==================================== ===========================

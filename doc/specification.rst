@@ -47,11 +47,11 @@ configuration. The synthesis size check allows 1.5 times that setting.
 
 =========== ============= ============= ============= ============== ===========================
 Level       Estimate      ``cells``     Register bits Register area  Synthesized cells
-            (cells)       setting       (derived)     (um2)
+            (cells)       setting       (derived)     (um2)          (flops), run 01
 =========== ============= ============= ============= ============== ===========================
-bank        22,000        44,000        4,130         1,505          measured in a later run
-front end   22,000        44,000        17,948        6,542          measured in a later run
-top (own)   10,000        20,000        7,750         2,825          measured in a later run
+bank        22,000        44,000        4,130         1,505          14,313 (4,282)
+front end   22,000        44,000        17,948        6,542          51,717 (18,065)
+top (own)   10,000        20,000        7,750         2,825          26,364 (9,062)
 =========== ============= ============= ============= ============== ===========================
 
 The front end is dominated by its buffers. Its input buffers hold
@@ -71,8 +71,8 @@ table.
 ======================== =========================================================
 Figure                   Value
 ======================== =========================================================
-``ENTRIES_PER_SOURCE``   16 in ``wpq_pkg``, final setting measured in a later run
-SLVT share of cells      at most 32%, measured in a later run
+``ENTRIES_PER_SOURCE``   16, the nearest accepted value to a 22,000-cell bank (run 01)
+SLVT share of cells      at most 32%; bank 10.1%, front end 8.0%, top 8.5% (run 01)
 ======================== =========================================================
 
 2 Clocks, resets and modes
@@ -703,16 +703,17 @@ The first sizes are listed in the following table. The floorplan script
 snaps them to a 1.728 um block grid, a multiple of the site width and of
 the metal 3 to metal 7 pitches, so that block pins land on the top's tracks.
 
-==================== ================ ============ ==================================
-Region               Size (um)        Target       Utilization, placed
-==================== ================ ============ ==================================
-bank, each           240 x 40         54%          measured in a later run
-front end            150 x 80         52%          measured in a later run
-station region, each 45 x 80          ..           measured in a later run
-north strip          240 x 12         ..           measured in a later run
-channel              8                <= 12        ..
-die                  240 x 292        ratio 1.2    ..
-==================== ================ ============ ==================================
+==================== ================ ============ ================= ==================================
+Region               First size (um)  Target       Placed size (um)  Utilization, placed (runs 02 to 04)
+==================== ================ ============ ================= ==================================
+bank, each           240 x 40         54%          260.9 x 36.3      54.9%
+front end            150 x 80         52%          172.8 x 108.9     51.7%
+host station region  45 x 80          ..           41.5 x 108.9 + ch 42%
+media station region 45 x 80          ..           46.7 x 108.9 + ch 45%
+north strip          240 x 12         ..           260.9 x 8.6       ..
+channel              8                <= 12        8.64              ..
+die                  240 x 292        ratio 1.2    267.8 x 312.8     ratio 1.17
+==================== ================ ============ ================= ==================================
 
 The width is 45 + 150 + 45 = 240 um. The height is four banks (160 um), the
 front-end row (80 um), five channels of 8 um (40 um) and the north strip
@@ -730,8 +731,12 @@ the 6,542 um2 that its registers alone take (section 1.1). Its row will
 therefore grow once the first synthesis is counted. With its muxes and
 buffers it is estimated at about 8,300 um2 of cells, which needs about
 16,000 um2, for example 166 x 96 um in a die of about
-256 x 292 um with banks of 256 x 36 um. The outline is fixed at RTL freeze
-from the measured cells.
+256 x 292 um with banks of 256 x 36 um. The first synthesis gave the front end
+9,470 um2 of cells after scan, so its row was set to 172.8 x 108.9 um for
+52%, and the core to 260.9 um wide. The banks came out smaller than
+estimated (2,635 um2 of cells), at 36.3 um tall for 54%. The outline is
+fixed at RTL freeze from the measured cells. The station regions also take
+the channel rows beside the front end.
 
 10 Power
 ========
