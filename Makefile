@@ -87,6 +87,7 @@ export FLOW_DIR := flow
 
 -include flow/layout.mk
 -include flow/route.mk
+-include flow/checks.mk
 -include model/model.mk
 
 ifeq ($(wildcard model/model.mk),)
@@ -195,7 +196,7 @@ ci-model-tests:
 	python3 -m pytest -q tests/test_model.py
 
 ci-bench:
-	$(SIGNOFF) run signoff/wpq_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/bench
+	$(SIGNOFF) run signoff/wpq_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
 
 ci-place: build/wpq_bank/5_2_check_func.log
 

@@ -65,7 +65,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests, `signoff run signoff/wpq_top.toml --only
-lock,design,bench,mutants`, the bank's flow through global placement with the
+lock,design,bench,coverage,mutants`, the bank's flow through global placement with the
 flow's own checks (unconstrained endpoints, constraints that match nothing,
 macro legality, unconnected supplies), `signoff run --early` on every level,
 and the floorplan check. Other targets:
