@@ -131,12 +131,18 @@ dict for {clock chains} $chains_by_clock {
     set tied [$out_term getNet]
     $out_term disconnect
     $out_term connect $net
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-      set tie [[lindex [$tied getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tied
-      }
+
+    # The tie that held the port low may sit behind the port buffer, so the
+    # buffers and the tie are removed back along the dead path.
+    set dead $tied
+    while {$dead ne "NULL" && [llength [$dead getBTerms]] == 0 && [llength [$dead getITerms]] == 1} {
+      set driver [[lindex [$dead getITerms] 0] getInst]
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(TIE|BUF)} $master]} break
+      set next [expr {[string match BUF* $master] ? [[$driver findITerm A] getNet] : "NULL"}]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $dead
+      set dead $next
     }
 
     puts $report "$scan_in $scan_out $clock [llength $links]"

@@ -1,0 +1,73 @@
+# ============================================================================
+# checks.mk : scan shift and four-state reset simulations
+# ============================================================================
+
+VERILATOR ?= verilator
+
+CHECKS_OUT := build/checks
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of the flat placed design
+# ----------------------------------------------------------------------------
+# SCAN_SHIFT_CASE names a sed script from tests/cases that edits a copy of the
+# bank netlist, so the check can be run on a known bad input.
+SCAN_SHIFT_CASE ?=
+SCAN_SHIFT_DIRS := $(CHECKS_OUT)/scan_shift $(CHECKS_OUT)/scan_shift_case
+SCAN_SHIFT_OUT  := $(word $(if $(SCAN_SHIFT_CASE),2,1),$(SCAN_SHIFT_DIRS))
+SCAN_NETLISTS   := $(foreach level,$(LEVELS),$(CHECKS_OUT)/scan_shift/$(level).v)
+SCAN_CHAIN_LISTS = $(foreach level,$(LEVELS),$(level)=build/$(level)/scan_chains.txt)
+
+# The placed databases are read as they stand and never rebuilt from here, so
+# make place or make signoff comes first. A netlist is written again only when
+# its database or the script is newer, which keeps the simulator build.
+$(SCAN_NETLISTS): $(CHECKS_OUT)/scan_shift/%.v: FORCE
+	@test -f build/$*/5_place.odb || { echo "build/$*/5_place.odb is missing, so the scan shift cannot run" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@if [ ! -f $@ ] || [ build/$*/5_place.odb -nt $@ ] || [ scripts/scan_netlist.tcl -nt $@ ]; then \
+	  echo "write $@ from build/$*/5_place.odb"; \
+	  NETLIST_LEVEL=$* NETLIST_ODB=build/$*/5_place.odb NETLIST_OUT=$@.part \
+	    $(OPENROAD_RUN) -log $(CHECKS_OUT)/scan_shift/$*_netlist.log scripts/scan_netlist.tcl > /dev/null; \
+	  grep "^NOTE" $(CHECKS_OUT)/scan_shift/$*_netlist.log || true; \
+	  mv $@.part $@; \
+	fi
+
+$(CHECKS_OUT)/scan_shift_case/wpq_bank.v: $(CHECKS_OUT)/scan_shift/wpq_bank.v $(SCAN_SHIFT_CASE)
+	@mkdir -p $(@D)
+	sed -f $(SCAN_SHIFT_CASE) $< > $@.part
+	@! cmp -s $< $@.part || { echo "$(SCAN_SHIFT_CASE) changes nothing in $<" >&2; exit 1; }
+	mv $@.part $@
+
+$(CHECKS_OUT)/scan_shift_case/%.v: $(CHECKS_OUT)/scan_shift/%.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addsuffix /cells.sv,$(SCAN_SHIFT_DIRS)): %/cells.sv: %/wpq_bank.v %/wpq_frontend.v %/wpq_top.v scripts/cell_models.py rtl/fakeregfile_64x64.sv $(WC_LIBS)
+	$(PYTHON) scripts/cell_models.py --liberty $(WC_LIBS) --netlist $(filter %.v,$^) rtl/fakeregfile_64x64.sv \
+	  --empty TAPCELL_ASAP7_75t_L --output $@
+
+# Lint warnings are off because the netlist is generated, and two-state
+# simulation is enough for shifting known values.
+$(addsuffix /scan_shift_sim,$(SCAN_SHIFT_DIRS)): %/scan_shift_sim: %/cells.sv %/wpq_bank.v %/wpq_frontend.v %/wpq_top.v scripts/scan_shift_tb.sv rtl/fakeregfile_64x64.sv
+	$(VERILATOR) --binary --timing -j $(NUM_CORES) -O3 --x-assign fast --x-initial fast \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -Mdir $*/obj -o scan_shift_sim \
+	  $*/cells.sv rtl/fakeregfile_64x64.sv $*/wpq_bank.v $*/wpq_frontend.v $*/wpq_top.v scripts/scan_shift_tb.sv \
+	  > $*/verilator.log 2>&1 || { tail -20 $*/verilator.log >&2; exit 1; }
+	cp $*/obj/scan_shift_sim $@
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_SHIFT_OUT)/scan_shift_sim $(foreach level,$(LEVELS),build/$(level)/scan_chains.txt)
+	$(PYTHON) scripts/scan_shift.py --out $(SCAN_SHIFT_OUT) \
+	  --netlists $(foreach level,$(LEVELS),$(SCAN_SHIFT_OUT)/$(level).v) --cells $(SCAN_SHIFT_OUT)/cells.sv \
+	  --chains $(SCAN_CHAIN_LISTS) --simulator $< | tee $(SCAN_SHIFT_OUT)/scan_shift.txt
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation of the top RTL
+# ----------------------------------------------------------------------------
+# RESET_XSIM_CASE names a patch from tests/cases applied to a copy of the RTL.
+RESET_XSIM_CASE ?=
+
+.PHONY: reset-xsim
+reset-xsim:
+	@mkdir -p $(CHECKS_OUT)/reset_xsim
+	$(PYTHON) scripts/reset_xsim.py --out $(CHECKS_OUT)/reset_xsim $(if $(RESET_XSIM_CASE),--case $(RESET_XSIM_CASE)) \
+	  | tee $(CHECKS_OUT)/reset_xsim/reset_xsim$(if $(RESET_XSIM_CASE),_case).txt
