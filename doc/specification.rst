@@ -787,18 +787,21 @@ in its RTL with ``scan_out`` tied low. Scan pins are on the south edge.
 
 The 12 chains and their top ports are listed in the following table.
 
-=================== ========== ============ =================================
-Chains              Clock      Top bits     Register bits (derived)
-=================== ========== ============ =================================
-each bank           clk_core   ``2b+1:2b``  about 2,065 per chain
-``u_frontend``      clk_core   9:8          about 8,974 per chain
-top, core           clk_core   10           about 7,650
-top, APB            clk_apb    11           about 100
-=================== ========== ============ =================================
+=================== ========== ============ ========================= =====================
+Chains              Clock      Top bits     Register bits (derived)   Stitched (run 04)
+=================== ========== ============ ========================= =====================
+each bank           clk_core   ``2b+1:2b``  about 2,065 per chain     2,141 per chain
+``u_frontend``      clk_core   9:8          about 8,974 per chain     9,032 and 9,033
+top, core           clk_core   10           about 7,650               9,027
+top, APB            clk_apb    11           about 100                 31
+=================== ========== ============ ========================= =====================
 
-The unscanned flops are the two stages of each of the four reset
-synchronizers (``rst_core_n`` and the APB domain's copy of it,
-``rst_apb_n`` and the core domain's copy of it), eight flops in all. The
+The unscanned flops are the two stages of each reset synchronizer:
+``rst_core_n`` (the core's own, and one each for the host and media
+stations, which gate the handshake outputs at once), and ``rst_apb_n``,
+eight flops in all. The copies of each reset in the other domain are plain
+``wpq_sync`` stages and are scanned. ``make scan-shift`` shifts a pattern
+through every chain of the flat placed netlist. The
 plain stages after the reset synchronizers and every ``wpq_sync`` are
 scanned. In ``shift`` mode both clocks run at 10 ns, so the longest chain
 takes about 90 us to load.

@@ -11,8 +11,10 @@ module wpq_reset_sync (
   logic stage1;
   logic stage2;
 
-  // these two stages are the only asynchronous-reset flops and carry no scan
-  always_ff @(posedge clk or negedge rst_in_n) begin
+  // These two stages are the only asynchronous-reset flops and carry no scan.
+  // They are kept, so that synthesis does not merge synchronizers of one
+  // reset that are placed at different edges.
+  (* keep *) always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;

@@ -127,15 +127,31 @@ module wpq_top
 
   // The handshake outputs fall as soon as rst_core_n is asserted, ahead of the
   // reset stations, so that no transfer is taken while the core goes into reset.
+  // The west and east edges each have their own synchronizer, placed with their
+  // stations, because one in the north strip is too far from both edges.
   logic                 core_sync_n;
+  logic                 host_output_sync_n;
+  logic                 media_output_sync_n;
   logic [NUM_HOSTS-1:0] host_ready_q;
   logic [NUM_HOSTS-1:0] host_cpl_q;
   logic [NUM_MEDIA-1:0] media_valid_q;
   logic                 flush_done_q;
 
-  assign host_wr_ready  = host_ready_q & {NUM_HOSTS{core_sync_n}};
-  assign host_cpl_valid = host_cpl_q & {NUM_HOSTS{core_sync_n}};
-  assign media_wr_valid = media_valid_q & {NUM_MEDIA{core_sync_n}};
+  wpq_reset_sync host_output_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (host_output_sync_n)
+  );
+
+  wpq_reset_sync media_output_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (media_output_sync_n)
+  );
+
+  assign host_wr_ready  = host_ready_q & {NUM_HOSTS{host_output_sync_n}};
+  assign host_cpl_valid = host_cpl_q & {NUM_HOSTS{host_output_sync_n}};
+  assign media_wr_valid = media_valid_q & {NUM_MEDIA{media_output_sync_n}};
   assign flush_done     = flush_done_q & core_sync_n;
 
   // ==========================================================================
