@@ -6,7 +6,7 @@ Run 07: top outputs behind one reset
 ==============
 
 ``make -j2 place`` after the scan stitch began to remove the port buffers
-and tie that held each ``scan_out`` low (commit ``0584188``). The
+and tie that held each ``scan_out`` low (commit ``0584188``), then again at ``9f19cde`` after the fix below. The
 partitions placed as before (bank +0.153 ns, merge decision +0.291 ns,
 front end +0.104 ns), and the top was placed again on their new views.
 

@@ -13,7 +13,7 @@ two hardened partition types, `wpq_bank` (four instances, nine
 
 ## Status
 
-The figures below come from commit `ee511ef` (runs listed in `runs/index.rst`).
+The figures below come from commit `9f19cde` (runs listed in `runs/index.rst`).
 The RTL is complete and passes its testbench, and the three levels are placed
 at the requirements' clock with positive setup slack (ideal clocks). Clock
 trees, routing, GDS and the full sign-off are not done yet, so nothing here
@@ -28,7 +28,7 @@ estimates.
 | Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | run 05, `idle_latency` |
 | Setup at SS after placement, bank | within about 5% of 1.176 ns (WNS >= -0.06 ns) | +0.153 ns | run 02 |
 | Setup at SS after placement, front end | WNS >= -0.06 ns | +0.104 ns | run 03 |
-| Setup at SS after placement, top | WNS >= -0.06 ns | +0.097 ns | run 04 |
+| Setup at SS after placement, top | WNS >= -0.06 ns | +0.192 ns | run 07 |
 | Bank cells (estimate) | 22,000 | 14,313 at 16 entries per source | run 01 |
 | Front-end cells (estimate) | 22,000 | 51,717 | run 01 |
 | Top's own cells (estimate) | 10,000 | 26,364 | run 01 |
@@ -54,7 +54,10 @@ reported as measured.
   survivors change no port output, and the command skipped its equivalence
   analysis at this design size (testbench description, section 7).
 - Clock trees, routing, views from routed partitions, GDS and the full
-  `signoff run` at every level and mode.
+  `signoff run` at every level and mode. The scan-shift simulation
+  (`make scan-shift`, all 12 chains pass on the placed netlists) and the
+  four-state reset simulation (`make reset-xsim`, passes) exist, but
+  `make signoff` does not yet run them.
 - The known drain-pick erratum (interface specification, section 3.4), which
   the ECO removes after sign-off.
 
