@@ -15,7 +15,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  DRC   
 04  top placement           ee511ef    +0.097   0        ..     0         ..    79,891 core
 05  bench and mutants       6912aae    ..       ..       ..     ..        ..    ..
 06  floorplan check, bad    720f22c    ..       ..       ..     ..        ..    ..
-07  top placement, resets   9f19cde  +0.192   0        ..     0         ..    79,891 core
+07  top placement, resets   9f19cde    +0.192   0        ..     0         ..    79,891 core
 === ======================= ========== ======== ======== ====== ========= ===== ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
