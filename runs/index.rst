@@ -16,6 +16,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  DRC   
 05  bench and mutants       6912aae    ..       ..       ..     ..        ..    ..
 06  floorplan check, bad    720f22c    ..       ..       ..     ..        ..    ..
 07  top placement, resets   9f19cde    +0.192   0        ..     0         ..    79,891 core
+08  bank global route       ee511ef    +0.009   0        -0.003 0         ..    ..
 === ======================= ========== ======== ======== ====== ========= ===== ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no

@@ -1,0 +1,36 @@
+# ============================================================================
+# finish.tcl : filler cells and final views
+# ============================================================================
+
+read_db $::env(FINISH_IN)
+source flow/layout_setup.tcl
+layout_stage_begin finish
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires above them.
+set fillers {}
+foreach vt {L SL} {
+  foreach size {FILLER FILLERxp5} {
+    lappend fillers ${size}_ASAP7_75t_$vt
+  }
+}
+filler_placement -prefix FILLER_ $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+write_db $out/8_final.odb
+write_def $out/final.def
+write_verilog -remove_cells [list {*}$fillers] $out/final.v
+
+report_utilization final
+layout_stage_end

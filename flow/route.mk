@@ -1,0 +1,70 @@
+# ============================================================================
+# route.mk : clock tree, routing, fill and GDS
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------------
+
+# database the tree starts from, overridable for a run from a copy
+$(foreach level,$(LEVELS),$(eval CTS_IN_$(level) ?= build/$(level)/5_place.odb))
+
+# hold margin (ps) for the 4 to 6 ps that flat timing loses against a block
+CTS_HOLD_MARGIN  ?= 10
+CTS_SETUP_MARGIN ?= 5
+
+# detailed routing results depend on the thread count, so it is fixed
+ROUTE_THREADS ?= 4
+
+KLAYOUT ?= klayout
+
+# cell layout to merge; the register file ships no GDS and stays a black box
+CELL_GDS        := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeregfile_.*
+block_gds        = $(if $(filter wpq_top,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/final.gds))
+
+route_env = $(call layout_env,$(1)) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN)
+
+ROUTE_SHARED := flow/layout_setup.tcl
+
+# ----------------------------------------------------------------------------
+# Stages 6 to 8
+# ----------------------------------------------------------------------------
+
+define route_stages
+build/$(1)/6_cts.odb: $$(CTS_IN_$(1)) flow/cts.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc $(WC_LIBS) $(BC_LIBS)
+	$(call route_env,$(1)) CTS_IN=$$< \
+	  $(OPENROAD_RUN) -log build/$(1)/6_cts.log flow/cts.tcl
+
+build/$(1)/7_1_groute.odb: build/$(1)/6_cts.odb flow/route.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc
+	$(call route_env,$(1)) ROUTE_STEP=global ROUTE_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD_RUN) -log build/$(1)/7_1_groute.log flow/route.tcl
+
+build/$(1)/7_route.odb: build/$(1)/7_1_groute.odb flow/route.tcl $(ROUTE_SHARED)
+	$(call route_env,$(1)) ROUTE_STEP=detail ROUTE_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD_RUN) -log build/$(1)/7_route.log flow/route.tcl
+
+build/$(1)/8_final.odb: build/$(1)/7_route.odb flow/finish.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc
+	$(call route_env,$(1)) FINISH_IN=$$< \
+	  $(OPENROAD_RUN) -log build/$(1)/8_final.log flow/finish.tcl
+
+build/$(1)/final.def build/$(1)/final.v: build/$(1)/8_final.odb ;
+
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $(call block_gds,$(1))
+	MACRO_LEFS="$(MACRO_LEFS) $(call block_lefs,$(1))" CELL_GDS="$(CELL_GDS) $(call block_gds,$(1))" \
+	  GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  $(KLAYOUT) -zz -r flow/gds.py -rd level=$(1) -rd def_file=$$< -rd out_file=$$@ \
+	  -rd work_dir=build/$(1)/gds > build/$(1)/final_gds.log 2>&1 || { tail -20 build/$(1)/final_gds.log >&2; exit 1; }
+	@tail -3 build/$(1)/final_gds.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_stages,$(level))))
+
+# ----------------------------------------------------------------------------
+# Shortcuts
+# ----------------------------------------------------------------------------
+
+.PHONY: $(foreach stage,cts route final gds,$(addprefix $(stage)-,$(LEVELS)))
+$(addprefix cts-,$(LEVELS)):   cts-%:   build/%/6_cts.odb
+$(addprefix route-,$(LEVELS)): route-%: build/%/7_route.odb
+$(addprefix final-,$(LEVELS)): final-%: build/%/8_final.odb
+$(addprefix gds-,$(LEVELS)):   gds-%:   build/%/final.gds
