@@ -54,7 +54,10 @@ reported as measured.
   survivors change no port output, and the command skipped its equivalence
   analysis at this design size (testbench description, section 7).
 - Clock trees, routing, views from routed partitions, GDS and the full
-  `signoff run` at every level and mode. The scan-shift simulation
+  `signoff run` at every level and mode. The bank has had a first clock
+  tree and global route (run 08): +9.3 ps setup at SS and -2.7 ps hold at
+  FF, with its insertion (about 415 ps against 280) and the macro clock-pin
+  slew (82.5 ps against 60) over their budgets. The scan-shift simulation
   (`make scan-shift`, all 12 chains pass on the placed netlists) and the
   four-state reset simulation (`make reset-xsim`, passes) exist, but
   `make signoff` does not yet run them.
