@@ -88,6 +88,7 @@ export FLOW_DIR := flow
 -include flow/layout.mk
 -include flow/route.mk
 -include flow/checks.mk
+-include flow/signoff_checks.mk
 -include model/model.mk
 
 ifeq ($(wildcard model/model.mk),)
@@ -212,10 +213,56 @@ ci-floorplan: $(call GPLACED_ODB,wpq_bank)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-.PHONY: signoff
+# Every level is built to GDS and run through the sign-off command, then the
+# project's own checks run on the final layouts. Each step records its exit
+# status under build/signoff_status, so a failing partition still lets the
+# top and the other checks run, and the summary fails if any step failed.
+SIGNOFF_STATUS := build/signoff_status
+SIGNOFF_STEPS  := $(addprefix signoff-,$(LEVELS)) signoff-power-sources signoff-scan-shift \
+                  signoff-reset-xsim signoff-flat-timing signoff-layout-figures
+
+signoff_inputs = build/$(1)/final.gds build/$(1)/final.odb build/$(1)/1_synth.v \
+                 $(if $(filter wpq_top,$(1)),$(call stage_view_libs,SS,final) $(call stage_view_libs,FF,final) \
+                   $(call stage_view_libs,TT,final) $(addprefix signoff-,$(PARTITIONS)))
+
+define signoff_level
+.PHONY: signoff-$(1)
+signoff-$(1): $(call signoff_inputs,$(1))
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) > build/signoff_$(1).log 2>&1; \
+	  echo $$$$? > $(SIGNOFF_STATUS)/$(1); tail -1 build/signoff_$(1).log
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+
+# own checks, each with the make target that runs it
+signoff_check_target = $(patsubst signoff-%,%,$(1))
+.PHONY: signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures
+signoff-power-sources: build/wpq_top/4_pdn.odb
+signoff-scan-shift signoff-flat-timing signoff-layout-figures: $(addprefix signoff-,$(LEVELS))
+signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures:
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory $(call signoff_check_target,$@) SCAN_STAGE=8_final > build/$@.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS)/$(call signoff_check_target,$@); tail -3 build/$@.log
+
+.PHONY: power-sources power-sources-update
+power-sources: build/wpq_top/4_pdn.odb
+	$(PYTHON) flow/power_sources.py build/wpq_top/power_sources.txt signoff/wpq_top.toml --check
+power-sources-update: build/wpq_top/4_pdn.odb
+	$(PYTHON) flow/power_sources.py build/wpq_top/power_sources.txt signoff/wpq_top.toml
+
+.PHONY: signoff signoff-steps
 signoff:
-	@echo "make signoff rebuilds every level to GDS; its layout stages are not in place yet" >&2
-	@exit 1
+	@rm -rf $(SIGNOFF_STATUS)
+	-$(MAKE) -k signoff-steps
+	@status=0; \
+	for step in $(patsubst signoff-%,%,$(SIGNOFF_STEPS)); do \
+	  if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then echo "signoff: $$step did not run"; status=1; \
+	  elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "signoff: $$step failed"; status=1; \
+	  else echo "signoff: $$step passed"; fi; \
+	done; \
+	exit $$status
+
+signoff-steps: $(SIGNOFF_STEPS)
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -17,15 +17,17 @@ SCAN_SHIFT_OUT  := $(word $(if $(SCAN_SHIFT_CASE),2,1),$(SCAN_SHIFT_DIRS))
 SCAN_NETLISTS   := $(foreach level,$(LEVELS),$(CHECKS_OUT)/scan_shift/$(level).v)
 SCAN_CHAIN_LISTS = $(foreach level,$(LEVELS),$(level)=build/$(level)/scan_chains.txt)
 
-# The placed databases are read as they stand and never rebuilt from here, so
-# make place or make signoff comes first. A netlist is written again only when
-# its database or the script is newer, which keeps the simulator build.
+# The databases are read as they stand and never rebuilt from here, so make
+# place or make signoff comes first; make signoff reads the final ones. A
+# netlist is written again only when its database or the script is newer,
+# which keeps the simulator build.
+SCAN_STAGE ?= 5_place
 $(SCAN_NETLISTS): $(CHECKS_OUT)/scan_shift/%.v: FORCE
-	@test -f build/$*/5_place.odb || { echo "build/$*/5_place.odb is missing, so the scan shift cannot run" >&2; exit 1; }
+	@test -f build/$*/$(SCAN_STAGE).odb || { echo "build/$*/$(SCAN_STAGE).odb is missing, so the scan shift cannot run" >&2; exit 1; }
 	@mkdir -p $(@D)
-	@if [ ! -f $@ ] || [ build/$*/5_place.odb -nt $@ ] || [ scripts/scan_netlist.tcl -nt $@ ]; then \
-	  echo "write $@ from build/$*/5_place.odb"; \
-	  NETLIST_LEVEL=$* NETLIST_ODB=build/$*/5_place.odb NETLIST_OUT=$@.part \
+	@if [ ! -f $@ ] || [ build/$*/$(SCAN_STAGE).odb -nt $@ ] || [ scripts/scan_netlist.tcl -nt $@ ]; then \
+	  echo "write $@ from build/$*/$(SCAN_STAGE).odb"; \
+	  NETLIST_LEVEL=$* NETLIST_ODB=build/$*/$(SCAN_STAGE).odb NETLIST_OUT=$@.part \
 	    $(OPENROAD_RUN) -log $(CHECKS_OUT)/scan_shift/$*_netlist.log scripts/scan_netlist.tcl > /dev/null; \
 	  grep "^NOTE" $(CHECKS_OUT)/scan_shift/$*_netlist.log || true; \
 	  mv $@.part $@; \

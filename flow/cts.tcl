@@ -35,11 +35,13 @@ set_wire_rc -clock -layer M5
 # Macro clock pins out of the tree
 # ----------------------------------------------------------------------------
 
-# The tree builder would put the macros on a tree of its own with no control
-# of its offset, so their clock pins leave the net here and get an early
-# subtree once the register tree stands.
+# The register tree would take the macros in with no control of their
+# offset, so their clock pins leave the net here and get an early subtree
+# once the register tree stands. The top's blocks are partitions, which its
+# own trunk reaches.
 set macro_clock_pins {}
-foreach inst [block_insts] {
+set macros [expr {$level eq "wpq_top" ? {} : [block_insts]}]
+foreach inst $macros {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal]} {
@@ -60,14 +62,25 @@ puts [format "cts: %d macro clock pins taken off the clock net" [llength $macro_
 # Tree
 # ----------------------------------------------------------------------------
 
-# The platform's dummy loads have no layout, so none are added.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_options [list -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-                   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load]
-if {[info exists ::env(CTS_OPTIONS)]} {
-  set cts_options $::env(CTS_OPTIONS)
+# registers in groups of 32 behind a gate or its stand-in, leaves of 8 groups
+set clock_drive_cell    BUFx12f_ASAP7_75t_L
+set clock_gate_stand_in BUFx2_ASAP7_75t_L
+set clock_tree_cell     BUFx12f_ASAP7_75t_L
+source flow/clock_tree.tcl
+if {$level eq "wpq_top"} {
+  source flow/clock_tree_top.tcl
+} else {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        clock_groups [[$bterm getNet] getName] 32
+        clock_tree [[$bterm getNet] getName] 8
+      }
+    }
+  }
 }
-clock_tree_synthesis {*}$cts_options
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -130,7 +143,7 @@ foreach clock [all_clocks] {
 # needs at least 42 ps of early clock at FF, and every picosecond beyond that
 # comes off the setup of the paths into the macros.
 set macro_root_cell  BUFx12f_ASAP7_75t_L
-set macro_leaf_cell  BUFx4_ASAP7_75t_L
+set macro_leaf_cell  BUFx12f_ASAP7_75t_L
 set macro_delay_cell BUFx2_ASAP7_75t_L
 
 proc place_cell {master name x y} {
@@ -307,6 +320,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports -quiet scan_en]
 estimate_parasitics -placement
+
+# The resizer leaves hold on a path from a port alone, since it puts no
+# buffer on a port's own net, so every data port gets a buffer at its pin.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # Every input pin's minimum delay counts from the mean arrival, and every
 # shift path is a bare QN to SI hop, so hold takes several thousand buffers:

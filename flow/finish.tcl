@@ -30,6 +30,19 @@ check_placement -verbose
 
 write_db $out/8_final.odb
 write_def $out/final.def
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules hold one corner, so one SPEF serves every view.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+file delete -force $out/final.spef
+write_spef $out/final.spef
+if {![file exists $out/final.spef]} {
+  error "finish: no parasitics were extracted"
+}
 write_verilog -remove_cells [list {*}$fillers] $out/final.v
 
 report_utilization final

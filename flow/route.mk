@@ -14,7 +14,9 @@ CTS_HOLD_MARGIN  ?= 10
 CTS_SETUP_MARGIN ?= 5
 
 # detailed routing results depend on the thread count, so it is fixed
-ROUTE_THREADS ?= 4
+ROUTE_THREADS_wpq_bank     ?= 6
+ROUTE_THREADS_wpq_frontend ?= 8
+ROUTE_THREADS_wpq_top      ?= 8
 
 KLAYOUT ?= klayout
 
@@ -23,7 +25,9 @@ CELL_GDS        := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_D
 GDS_ALLOW_EMPTY := fakeregfile_.*
 block_gds        = $(if $(filter wpq_top,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/final.gds))
 
-route_env = $(call layout_env,$(1)) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN)
+# the top's tree and repair read the partitions' views after their trees
+route_block_libs = $(if $(filter wpq_top,$(1)),$(call stage_view_libs,SS,route))
+route_env = $(call layout_env,$(1)) $(if $(filter wpq_top,$(1)),BLOCK_LIBS="$(call route_block_libs,$(1))") CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN)
 
 ROUTE_SHARED := flow/layout_setup.tcl
 
@@ -32,23 +36,27 @@ ROUTE_SHARED := flow/layout_setup.tcl
 # ----------------------------------------------------------------------------
 
 define route_stages
-build/$(1)/6_cts.odb: $$(CTS_IN_$(1)) flow/cts.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc $(WC_LIBS) $(BC_LIBS)
+build/$(1)/6_cts.odb: $$(CTS_IN_$(1)) flow/cts.tcl flow/clock_tree.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc $(WC_LIBS) $(BC_LIBS) \
+                      $(call route_block_libs,$(1)) $(subst _SS,_FF,$(call route_block_libs,$(1)))
 	$(call route_env,$(1)) CTS_IN=$$< \
 	  $(OPENROAD_RUN) -log build/$(1)/6_cts.log flow/cts.tcl
 
 build/$(1)/7_1_groute.odb: build/$(1)/6_cts.odb flow/route.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc
-	$(call route_env,$(1)) ROUTE_STEP=global ROUTE_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS) \
+	$(call route_env,$(1)) ROUTE_STEP=global ROUTE_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS_$(1)) \
 	  $(OPENROAD_RUN) -log build/$(1)/7_1_groute.log flow/route.tcl
 
 build/$(1)/7_route.odb: build/$(1)/7_1_groute.odb flow/route.tcl $(ROUTE_SHARED)
-	$(call route_env,$(1)) ROUTE_STEP=detail ROUTE_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS) \
+	$(call route_env,$(1)) ROUTE_STEP=detail ROUTE_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS_$(1)) \
 	  $(OPENROAD_RUN) -log build/$(1)/7_route.log flow/route.tcl
 
 build/$(1)/8_final.odb: build/$(1)/7_route.odb flow/finish.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc
 	$(call route_env,$(1)) FINISH_IN=$$< \
 	  $(OPENROAD_RUN) -log build/$(1)/8_final.log flow/finish.tcl
 
-build/$(1)/final.def build/$(1)/final.v: build/$(1)/8_final.odb ;
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/8_final.odb ;
+
+build/$(1)/final.odb: build/$(1)/8_final.odb
+	ln -sfn 8_final.odb $$@
 
 build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $(call block_gds,$(1))
 	MACRO_LEFS="$(MACRO_LEFS) $(call block_lefs,$(1))" CELL_GDS="$(CELL_GDS) $(call block_gds,$(1))" \

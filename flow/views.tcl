@@ -3,7 +3,7 @@
 # ============================================================================
 
 set level  $::env(LEVEL)
-set out    build/$level
+set out    [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/$level"}]
 set corner $::env(VIEW_CORNER)
 read_db $::env(VIEW_IN)
 
@@ -37,6 +37,7 @@ foreach line [split $text \n] {
   }
 }
 close $copy
+set ::clock_tree_built [expr {[info exists ::env(VIEW_CLOCKED)] && $::env(VIEW_CLOCKED)}]
 read_sdc $out/views_$corner.sdc
 
 # ----------------------------------------------------------------------------

@@ -47,19 +47,547 @@ input_ns  = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The grid is fed at the supply bumps, 16 um pads on a 40 um grid, at every
+# point of their M9 straps under each pad.
+[power]
+# --- feed points, written by flow/power_sources.py from the power-grid stage ---
+sources.VDD = [
+  ["M9", 17.456, 12.384],
+  ["M9", 17.456, 16.384],
+  ["M9", 17.456, 20.384],
+  ["M9", 17.456, 24.384],
+  ["M9", 9.456, 12.384],
+  ["M9", 9.456, 16.384],
+  ["M9", 9.456, 20.384],
+  ["M9", 9.456, 24.384],
+  ["M9", 97.456, 12.384],
+  ["M9", 97.456, 16.384],
+  ["M9", 97.456, 20.384],
+  ["M9", 97.456, 24.384],
+  ["M9", 89.456, 12.384],
+  ["M9", 89.456, 16.384],
+  ["M9", 89.456, 20.384],
+  ["M9", 89.456, 24.384],
+  ["M9", 177.456, 12.384],
+  ["M9", 177.456, 16.384],
+  ["M9", 177.456, 20.384],
+  ["M9", 177.456, 24.384],
+  ["M9", 169.456, 12.384],
+  ["M9", 169.456, 16.384],
+  ["M9", 169.456, 20.384],
+  ["M9", 169.456, 24.384],
+  ["M9", 257.456, 12.384],
+  ["M9", 257.456, 16.384],
+  ["M9", 257.456, 20.384],
+  ["M9", 257.456, 24.384],
+  ["M9", 249.456, 12.384],
+  ["M9", 249.456, 16.384],
+  ["M9", 249.456, 20.384],
+  ["M9", 249.456, 24.384],
+  ["M9", 57.456, 48.384],
+  ["M9", 57.456, 52.384],
+  ["M9", 57.456, 56.384],
+  ["M9", 57.456, 60.384],
+  ["M9", 57.456, 64.384],
+  ["M9", 49.456, 48.384],
+  ["M9", 49.456, 52.384],
+  ["M9", 49.456, 56.384],
+  ["M9", 49.456, 60.384],
+  ["M9", 49.456, 64.384],
+  ["M9", 137.456, 48.384],
+  ["M9", 137.456, 52.384],
+  ["M9", 137.456, 56.384],
+  ["M9", 137.456, 60.384],
+  ["M9", 137.456, 64.384],
+  ["M9", 129.456, 48.384],
+  ["M9", 129.456, 52.384],
+  ["M9", 129.456, 56.384],
+  ["M9", 129.456, 60.384],
+  ["M9", 129.456, 64.384],
+  ["M9", 217.456, 48.384],
+  ["M9", 217.456, 52.384],
+  ["M9", 217.456, 56.384],
+  ["M9", 217.456, 60.384],
+  ["M9", 217.456, 64.384],
+  ["M9", 209.456, 48.384],
+  ["M9", 209.456, 52.384],
+  ["M9", 209.456, 56.384],
+  ["M9", 209.456, 60.384],
+  ["M9", 209.456, 64.384],
+  ["M9", 17.456, 88.384],
+  ["M9", 17.456, 92.384],
+  ["M9", 17.456, 96.384],
+  ["M9", 17.456, 100.384],
+  ["M9", 17.456, 104.384],
+  ["M9", 9.456, 88.384],
+  ["M9", 9.456, 92.384],
+  ["M9", 9.456, 96.384],
+  ["M9", 9.456, 100.384],
+  ["M9", 9.456, 104.384],
+  ["M9", 97.456, 88.384],
+  ["M9", 97.456, 92.384],
+  ["M9", 97.456, 96.384],
+  ["M9", 97.456, 100.384],
+  ["M9", 97.456, 104.384],
+  ["M9", 89.456, 88.384],
+  ["M9", 89.456, 92.384],
+  ["M9", 89.456, 96.384],
+  ["M9", 89.456, 100.384],
+  ["M9", 89.456, 104.384],
+  ["M9", 177.456, 88.384],
+  ["M9", 177.456, 92.384],
+  ["M9", 177.456, 96.384],
+  ["M9", 177.456, 100.384],
+  ["M9", 177.456, 104.384],
+  ["M9", 169.456, 88.384],
+  ["M9", 169.456, 92.384],
+  ["M9", 169.456, 96.384],
+  ["M9", 169.456, 100.384],
+  ["M9", 169.456, 104.384],
+  ["M9", 257.456, 88.384],
+  ["M9", 257.456, 92.384],
+  ["M9", 257.456, 96.384],
+  ["M9", 257.456, 100.384],
+  ["M9", 257.456, 104.384],
+  ["M9", 249.456, 88.384],
+  ["M9", 249.456, 92.384],
+  ["M9", 249.456, 96.384],
+  ["M9", 249.456, 100.384],
+  ["M9", 249.456, 104.384],
+  ["M9", 57.456, 128.384],
+  ["M9", 57.456, 132.384],
+  ["M9", 57.456, 136.384],
+  ["M9", 57.456, 140.384],
+  ["M9", 57.456, 144.384],
+  ["M9", 49.456, 128.384],
+  ["M9", 49.456, 132.384],
+  ["M9", 49.456, 136.384],
+  ["M9", 49.456, 140.384],
+  ["M9", 49.456, 144.384],
+  ["M9", 137.456, 128.384],
+  ["M9", 137.456, 132.384],
+  ["M9", 137.456, 136.384],
+  ["M9", 137.456, 140.384],
+  ["M9", 137.456, 144.384],
+  ["M9", 129.456, 128.384],
+  ["M9", 129.456, 132.384],
+  ["M9", 129.456, 136.384],
+  ["M9", 129.456, 140.384],
+  ["M9", 129.456, 144.384],
+  ["M9", 217.456, 128.384],
+  ["M9", 217.456, 132.384],
+  ["M9", 217.456, 136.384],
+  ["M9", 217.456, 140.384],
+  ["M9", 217.456, 144.384],
+  ["M9", 209.456, 128.384],
+  ["M9", 209.456, 132.384],
+  ["M9", 209.456, 136.384],
+  ["M9", 209.456, 140.384],
+  ["M9", 209.456, 144.384],
+  ["M9", 17.456, 168.384],
+  ["M9", 17.456, 172.384],
+  ["M9", 17.456, 176.384],
+  ["M9", 17.456, 180.384],
+  ["M9", 17.456, 184.384],
+  ["M9", 9.456, 168.384],
+  ["M9", 9.456, 172.384],
+  ["M9", 9.456, 176.384],
+  ["M9", 9.456, 180.384],
+  ["M9", 9.456, 184.384],
+  ["M9", 97.456, 168.384],
+  ["M9", 97.456, 172.384],
+  ["M9", 97.456, 176.384],
+  ["M9", 97.456, 180.384],
+  ["M9", 97.456, 184.384],
+  ["M9", 89.456, 168.384],
+  ["M9", 89.456, 172.384],
+  ["M9", 89.456, 176.384],
+  ["M9", 89.456, 180.384],
+  ["M9", 89.456, 184.384],
+  ["M9", 177.456, 168.384],
+  ["M9", 177.456, 172.384],
+  ["M9", 177.456, 176.384],
+  ["M9", 177.456, 180.384],
+  ["M9", 177.456, 184.384],
+  ["M9", 169.456, 168.384],
+  ["M9", 169.456, 172.384],
+  ["M9", 169.456, 176.384],
+  ["M9", 169.456, 180.384],
+  ["M9", 169.456, 184.384],
+  ["M9", 257.456, 168.384],
+  ["M9", 257.456, 172.384],
+  ["M9", 257.456, 176.384],
+  ["M9", 257.456, 180.384],
+  ["M9", 257.456, 184.384],
+  ["M9", 249.456, 168.384],
+  ["M9", 249.456, 172.384],
+  ["M9", 249.456, 176.384],
+  ["M9", 249.456, 180.384],
+  ["M9", 249.456, 184.384],
+  ["M9", 57.456, 208.384],
+  ["M9", 57.456, 212.384],
+  ["M9", 57.456, 216.384],
+  ["M9", 57.456, 220.384],
+  ["M9", 57.456, 224.384],
+  ["M9", 49.456, 208.384],
+  ["M9", 49.456, 212.384],
+  ["M9", 49.456, 216.384],
+  ["M9", 49.456, 220.384],
+  ["M9", 49.456, 224.384],
+  ["M9", 137.456, 208.384],
+  ["M9", 137.456, 212.384],
+  ["M9", 137.456, 216.384],
+  ["M9", 137.456, 220.384],
+  ["M9", 137.456, 224.384],
+  ["M9", 129.456, 208.384],
+  ["M9", 129.456, 212.384],
+  ["M9", 129.456, 216.384],
+  ["M9", 129.456, 220.384],
+  ["M9", 129.456, 224.384],
+  ["M9", 217.456, 208.384],
+  ["M9", 217.456, 212.384],
+  ["M9", 217.456, 216.384],
+  ["M9", 217.456, 220.384],
+  ["M9", 217.456, 224.384],
+  ["M9", 209.456, 208.384],
+  ["M9", 209.456, 212.384],
+  ["M9", 209.456, 216.384],
+  ["M9", 209.456, 220.384],
+  ["M9", 209.456, 224.384],
+  ["M9", 17.456, 248.384],
+  ["M9", 17.456, 252.384],
+  ["M9", 17.456, 256.384],
+  ["M9", 17.456, 260.384],
+  ["M9", 17.456, 264.384],
+  ["M9", 9.456, 248.384],
+  ["M9", 9.456, 252.384],
+  ["M9", 9.456, 256.384],
+  ["M9", 9.456, 260.384],
+  ["M9", 9.456, 264.384],
+  ["M9", 97.456, 248.384],
+  ["M9", 97.456, 252.384],
+  ["M9", 97.456, 256.384],
+  ["M9", 97.456, 260.384],
+  ["M9", 97.456, 264.384],
+  ["M9", 89.456, 248.384],
+  ["M9", 89.456, 252.384],
+  ["M9", 89.456, 256.384],
+  ["M9", 89.456, 260.384],
+  ["M9", 89.456, 264.384],
+  ["M9", 177.456, 248.384],
+  ["M9", 177.456, 252.384],
+  ["M9", 177.456, 256.384],
+  ["M9", 177.456, 260.384],
+  ["M9", 177.456, 264.384],
+  ["M9", 169.456, 248.384],
+  ["M9", 169.456, 252.384],
+  ["M9", 169.456, 256.384],
+  ["M9", 169.456, 260.384],
+  ["M9", 169.456, 264.384],
+  ["M9", 257.456, 248.384],
+  ["M9", 257.456, 252.384],
+  ["M9", 257.456, 256.384],
+  ["M9", 257.456, 260.384],
+  ["M9", 257.456, 264.384],
+  ["M9", 249.456, 248.384],
+  ["M9", 249.456, 252.384],
+  ["M9", 249.456, 256.384],
+  ["M9", 249.456, 260.384],
+  ["M9", 249.456, 264.384],
+  ["M9", 57.456, 288.384],
+  ["M9", 57.456, 292.384],
+  ["M9", 57.456, 296.384],
+  ["M9", 49.456, 288.384],
+  ["M9", 49.456, 292.384],
+  ["M9", 49.456, 296.384],
+  ["M9", 137.456, 288.384],
+  ["M9", 137.456, 292.384],
+  ["M9", 137.456, 296.384],
+  ["M9", 129.456, 288.384],
+  ["M9", 129.456, 292.384],
+  ["M9", 129.456, 296.384],
+  ["M9", 217.456, 288.384],
+  ["M9", 217.456, 292.384],
+  ["M9", 217.456, 296.384],
+  ["M9", 209.456, 288.384],
+  ["M9", 209.456, 292.384],
+  ["M9", 209.456, 296.384],
+]
+sources.VSS = [
+  ["M9", 61.456, 8.384],
+  ["M9", 61.456, 12.384],
+  ["M9", 61.456, 16.384],
+  ["M9", 61.456, 20.384],
+  ["M9", 61.456, 24.384],
+  ["M9", 53.456, 8.384],
+  ["M9", 53.456, 12.384],
+  ["M9", 53.456, 16.384],
+  ["M9", 53.456, 20.384],
+  ["M9", 53.456, 24.384],
+  ["M9", 141.456, 8.384],
+  ["M9", 141.456, 12.384],
+  ["M9", 141.456, 16.384],
+  ["M9", 141.456, 20.384],
+  ["M9", 141.456, 24.384],
+  ["M9", 133.456, 8.384],
+  ["M9", 133.456, 12.384],
+  ["M9", 133.456, 16.384],
+  ["M9", 133.456, 20.384],
+  ["M9", 133.456, 24.384],
+  ["M9", 221.456, 8.384],
+  ["M9", 221.456, 12.384],
+  ["M9", 221.456, 16.384],
+  ["M9", 221.456, 20.384],
+  ["M9", 221.456, 24.384],
+  ["M9", 213.456, 8.384],
+  ["M9", 213.456, 12.384],
+  ["M9", 213.456, 16.384],
+  ["M9", 213.456, 20.384],
+  ["M9", 213.456, 24.384],
+  ["M9", 21.456, 48.384],
+  ["M9", 21.456, 52.384],
+  ["M9", 21.456, 56.384],
+  ["M9", 21.456, 60.384],
+  ["M9", 21.456, 64.384],
+  ["M9", 13.456, 48.384],
+  ["M9", 13.456, 52.384],
+  ["M9", 13.456, 56.384],
+  ["M9", 13.456, 60.384],
+  ["M9", 13.456, 64.384],
+  ["M9", 101.456, 48.384],
+  ["M9", 101.456, 52.384],
+  ["M9", 101.456, 56.384],
+  ["M9", 101.456, 60.384],
+  ["M9", 101.456, 64.384],
+  ["M9", 93.456, 48.384],
+  ["M9", 93.456, 52.384],
+  ["M9", 93.456, 56.384],
+  ["M9", 93.456, 60.384],
+  ["M9", 93.456, 64.384],
+  ["M9", 181.456, 48.384],
+  ["M9", 181.456, 52.384],
+  ["M9", 181.456, 56.384],
+  ["M9", 181.456, 60.384],
+  ["M9", 181.456, 64.384],
+  ["M9", 173.456, 48.384],
+  ["M9", 173.456, 52.384],
+  ["M9", 173.456, 56.384],
+  ["M9", 173.456, 60.384],
+  ["M9", 173.456, 64.384],
+  ["M9", 261.456, 48.384],
+  ["M9", 261.456, 52.384],
+  ["M9", 261.456, 56.384],
+  ["M9", 261.456, 60.384],
+  ["M9", 261.456, 64.384],
+  ["M9", 253.456, 48.384],
+  ["M9", 253.456, 52.384],
+  ["M9", 253.456, 56.384],
+  ["M9", 253.456, 60.384],
+  ["M9", 253.456, 64.384],
+  ["M9", 61.456, 88.384],
+  ["M9", 61.456, 92.384],
+  ["M9", 61.456, 96.384],
+  ["M9", 61.456, 100.384],
+  ["M9", 61.456, 104.384],
+  ["M9", 53.456, 88.384],
+  ["M9", 53.456, 92.384],
+  ["M9", 53.456, 96.384],
+  ["M9", 53.456, 100.384],
+  ["M9", 53.456, 104.384],
+  ["M9", 141.456, 88.384],
+  ["M9", 141.456, 92.384],
+  ["M9", 141.456, 96.384],
+  ["M9", 141.456, 100.384],
+  ["M9", 141.456, 104.384],
+  ["M9", 133.456, 88.384],
+  ["M9", 133.456, 92.384],
+  ["M9", 133.456, 96.384],
+  ["M9", 133.456, 100.384],
+  ["M9", 133.456, 104.384],
+  ["M9", 221.456, 88.384],
+  ["M9", 221.456, 92.384],
+  ["M9", 221.456, 96.384],
+  ["M9", 221.456, 100.384],
+  ["M9", 221.456, 104.384],
+  ["M9", 213.456, 88.384],
+  ["M9", 213.456, 92.384],
+  ["M9", 213.456, 96.384],
+  ["M9", 213.456, 100.384],
+  ["M9", 213.456, 104.384],
+  ["M9", 21.456, 128.384],
+  ["M9", 21.456, 132.384],
+  ["M9", 21.456, 136.384],
+  ["M9", 21.456, 140.384],
+  ["M9", 21.456, 144.384],
+  ["M9", 13.456, 128.384],
+  ["M9", 13.456, 132.384],
+  ["M9", 13.456, 136.384],
+  ["M9", 13.456, 140.384],
+  ["M9", 13.456, 144.384],
+  ["M9", 101.456, 128.384],
+  ["M9", 101.456, 132.384],
+  ["M9", 101.456, 136.384],
+  ["M9", 101.456, 140.384],
+  ["M9", 101.456, 144.384],
+  ["M9", 93.456, 128.384],
+  ["M9", 93.456, 132.384],
+  ["M9", 93.456, 136.384],
+  ["M9", 93.456, 140.384],
+  ["M9", 93.456, 144.384],
+  ["M9", 181.456, 128.384],
+  ["M9", 181.456, 132.384],
+  ["M9", 181.456, 136.384],
+  ["M9", 181.456, 140.384],
+  ["M9", 181.456, 144.384],
+  ["M9", 173.456, 128.384],
+  ["M9", 173.456, 132.384],
+  ["M9", 173.456, 136.384],
+  ["M9", 173.456, 140.384],
+  ["M9", 173.456, 144.384],
+  ["M9", 261.456, 128.384],
+  ["M9", 261.456, 132.384],
+  ["M9", 261.456, 136.384],
+  ["M9", 261.456, 140.384],
+  ["M9", 261.456, 144.384],
+  ["M9", 253.456, 128.384],
+  ["M9", 253.456, 132.384],
+  ["M9", 253.456, 136.384],
+  ["M9", 253.456, 140.384],
+  ["M9", 253.456, 144.384],
+  ["M9", 61.456, 168.384],
+  ["M9", 61.456, 172.384],
+  ["M9", 61.456, 176.384],
+  ["M9", 61.456, 180.384],
+  ["M9", 61.456, 184.384],
+  ["M9", 53.456, 168.384],
+  ["M9", 53.456, 172.384],
+  ["M9", 53.456, 176.384],
+  ["M9", 53.456, 180.384],
+  ["M9", 53.456, 184.384],
+  ["M9", 141.456, 168.384],
+  ["M9", 141.456, 172.384],
+  ["M9", 141.456, 176.384],
+  ["M9", 141.456, 180.384],
+  ["M9", 141.456, 184.384],
+  ["M9", 133.456, 168.384],
+  ["M9", 133.456, 172.384],
+  ["M9", 133.456, 176.384],
+  ["M9", 133.456, 180.384],
+  ["M9", 133.456, 184.384],
+  ["M9", 221.456, 168.384],
+  ["M9", 221.456, 172.384],
+  ["M9", 221.456, 176.384],
+  ["M9", 221.456, 180.384],
+  ["M9", 221.456, 184.384],
+  ["M9", 213.456, 168.384],
+  ["M9", 213.456, 172.384],
+  ["M9", 213.456, 176.384],
+  ["M9", 213.456, 180.384],
+  ["M9", 213.456, 184.384],
+  ["M9", 21.456, 208.384],
+  ["M9", 21.456, 212.384],
+  ["M9", 21.456, 216.384],
+  ["M9", 21.456, 220.384],
+  ["M9", 21.456, 224.384],
+  ["M9", 13.456, 208.384],
+  ["M9", 13.456, 212.384],
+  ["M9", 13.456, 216.384],
+  ["M9", 13.456, 220.384],
+  ["M9", 13.456, 224.384],
+  ["M9", 101.456, 208.384],
+  ["M9", 101.456, 212.384],
+  ["M9", 101.456, 216.384],
+  ["M9", 101.456, 220.384],
+  ["M9", 101.456, 224.384],
+  ["M9", 93.456, 208.384],
+  ["M9", 93.456, 212.384],
+  ["M9", 93.456, 216.384],
+  ["M9", 93.456, 220.384],
+  ["M9", 93.456, 224.384],
+  ["M9", 181.456, 208.384],
+  ["M9", 181.456, 212.384],
+  ["M9", 181.456, 216.384],
+  ["M9", 181.456, 220.384],
+  ["M9", 181.456, 224.384],
+  ["M9", 173.456, 208.384],
+  ["M9", 173.456, 212.384],
+  ["M9", 173.456, 216.384],
+  ["M9", 173.456, 220.384],
+  ["M9", 173.456, 224.384],
+  ["M9", 261.456, 208.384],
+  ["M9", 261.456, 212.384],
+  ["M9", 261.456, 216.384],
+  ["M9", 261.456, 220.384],
+  ["M9", 261.456, 224.384],
+  ["M9", 253.456, 208.384],
+  ["M9", 253.456, 212.384],
+  ["M9", 253.456, 216.384],
+  ["M9", 253.456, 220.384],
+  ["M9", 253.456, 224.384],
+  ["M9", 61.456, 248.384],
+  ["M9", 61.456, 252.384],
+  ["M9", 61.456, 256.384],
+  ["M9", 61.456, 260.384],
+  ["M9", 61.456, 264.384],
+  ["M9", 53.456, 248.384],
+  ["M9", 53.456, 252.384],
+  ["M9", 53.456, 256.384],
+  ["M9", 53.456, 260.384],
+  ["M9", 53.456, 264.384],
+  ["M9", 141.456, 248.384],
+  ["M9", 141.456, 252.384],
+  ["M9", 141.456, 256.384],
+  ["M9", 141.456, 260.384],
+  ["M9", 141.456, 264.384],
+  ["M9", 133.456, 248.384],
+  ["M9", 133.456, 252.384],
+  ["M9", 133.456, 256.384],
+  ["M9", 133.456, 260.384],
+  ["M9", 133.456, 264.384],
+  ["M9", 221.456, 248.384],
+  ["M9", 221.456, 252.384],
+  ["M9", 221.456, 256.384],
+  ["M9", 221.456, 260.384],
+  ["M9", 221.456, 264.384],
+  ["M9", 213.456, 248.384],
+  ["M9", 213.456, 252.384],
+  ["M9", 213.456, 256.384],
+  ["M9", 213.456, 260.384],
+  ["M9", 213.456, 264.384],
+  ["M9", 21.456, 288.384],
+  ["M9", 21.456, 292.384],
+  ["M9", 13.456, 288.384],
+  ["M9", 13.456, 292.384],
+  ["M9", 101.456, 288.384],
+  ["M9", 101.456, 292.384],
+  ["M9", 93.456, 288.384],
+  ["M9", 93.456, 292.384],
+  ["M9", 181.456, 288.384],
+  ["M9", 181.456, 292.384],
+  ["M9", 173.456, 288.384],
+  ["M9", 173.456, 292.384],
+  ["M9", 261.456, 288.384],
+  ["M9", 261.456, 292.384],
+  ["M9", 253.456, 288.384],
+  ["M9", 253.456, 292.384],
+]
+# --- end of feed points ---
+# ----------------------------------------------------------------------------
 # Hardened partitions and the register file inside the bank
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "wpq_bank"
 lef  = "build/wpq_bank/wpq_bank.lef"
 gds  = "build/wpq_bank/final.gds"
-lib  = { slow = "build/wpq_bank/wpq_bank_SS.lib", typical = "build/wpq_bank/wpq_bank_TT.lib", fast = "build/wpq_bank/wpq_bank_FF.lib" }
+lib  = { slow = "build/wpq_bank/views_final/wpq_bank_SS.lib", typical = "build/wpq_bank/views_final/wpq_bank_TT.lib", fast = "build/wpq_bank/views_final/wpq_bank_FF.lib" }
 
 [[macro]]
 name = "wpq_frontend"
 lef  = "build/wpq_frontend/wpq_frontend.lef"
 gds  = "build/wpq_frontend/final.gds"
-lib  = { slow = "build/wpq_frontend/wpq_frontend_SS.lib", typical = "build/wpq_frontend/wpq_frontend_TT.lib", fast = "build/wpq_frontend/wpq_frontend_FF.lib" }
+lib  = { slow = "build/wpq_frontend/views_final/wpq_frontend_SS.lib", typical = "build/wpq_frontend/views_final/wpq_frontend_TT.lib", fast = "build/wpq_frontend/views_final/wpq_frontend_FF.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
