@@ -217,7 +217,10 @@ ci-floorplan: $(call GPLACED_ODB,wpq_bank)
 # project's own checks run on the final layouts. Each step records its exit
 # status under build/signoff_status, so a failing partition still lets the
 # top and the other checks run, and the summary fails if any step failed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
+# later runs are held to.
 SIGNOFF_STATUS := build/signoff_status
+SIGNOFF_FLAGS  ?=
 SIGNOFF_STEPS  := $(addprefix signoff-,$(LEVELS)) signoff-power-sources signoff-scan-shift \
                   signoff-reset-xsim signoff-flat-timing signoff-layout-figures
 
@@ -229,7 +232,7 @@ define signoff_level
 .PHONY: signoff-$(1)
 signoff-$(1): $(call signoff_inputs,$(1))
 	@mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) > build/signoff_$(1).log 2>&1; \
+	$(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1; \
 	  echo $$$$? > $(SIGNOFF_STATUS)/$(1); tail -1 build/signoff_$(1).log
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))

@@ -40,7 +40,6 @@
       "rtl/wpq_top_host.sv",
       "rtl/wpq_top_media.sv",
       "rtl/wpq_top.sv",
-      "tb/wpq_tb_pkg.sv",
       "tb/wpq_tb.sv"
     ],
     "inc": [],

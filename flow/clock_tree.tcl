@@ -40,14 +40,19 @@ proc clock_halves {entries} {
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-# groups of at most limit sinks, split into halves until small enough
-proc clock_sink_groups {entries limit} {
-  if {[llength $entries] <= $limit} {
+# groups of at most limit sinks and span_um across (width plus height),
+# split into halves until small enough
+proc clock_sink_groups {entries limit span_um} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] == 1 || ([llength $entries] <= $limit && $span <= [dbu $span_um])} {
     return [list $entries]
   }
   set groups {}
   foreach half [clock_halves $entries] {
-    lappend groups {*}[clock_sink_groups $half $limit]
+    lappend groups {*}[clock_sink_groups $half $limit $span_um]
   }
   return $groups
 }
@@ -83,7 +88,7 @@ proc clock_move {group net} {
 # drive buffer at the group's centre feeds the group. An ungated group has a
 # small buffer in the gate's place, so every register sits two stages below
 # its group's root pin.
-proc clock_groups {root_name limit} {
+proc clock_groups {root_name limit span_um} {
   set block [ord::get_db_block]
   set gates 0
   set clones 0
@@ -105,7 +110,7 @@ proc clock_groups {root_name limit} {
     }
     incr gates
     set index 0
-    foreach group [clock_sink_groups $entries $limit] {
+    foreach group [clock_sink_groups $entries $limit $span_um] {
       lassign [clock_group_centre $group] x y
       if {$index == 0} {
         set gate $inst
@@ -138,7 +143,7 @@ proc clock_groups {root_name limit} {
     }
   }
   set index 0
-  foreach group [clock_sink_groups $entries $limit] {
+  foreach group [clock_sink_groups $entries $limit $span_um] {
     lassign [clock_group_centre $group] x y
     set gate_net [clock_cell $::clock_gate_stand_in clkgroup_$index $root [expr {$x - [dbu 2.0]}] $y]
     set drive [clock_cell $::clock_drive_cell clkgroup_${index}_drive $gate_net $x $y]
@@ -146,8 +151,8 @@ proc clock_groups {root_name limit} {
     incr index
     incr ungated
   }
-  puts [format "clock_tree: %d gates with %d clones, %d ungated groups, at most %d registers a group" \
-          $gates $clones $ungated $limit]
+  puts [format "clock_tree: %d gates with %d clones, %d ungated groups, at most %d registers and %.0f um a group" \
+          $gates $clones $ungated $limit $span_um]
 }
 
 # ----------------------------------------------------------------------------

@@ -62,7 +62,8 @@ puts [format "cts: %d macro clock pins taken off the clock net" [llength $macro_
 # Tree
 # ----------------------------------------------------------------------------
 
-# registers in groups of 32 behind a gate or its stand-in, leaves of 8 groups
+# Registers in groups of at most 32 and 20 um across behind a gate or its
+# stand-in, so that the slew at a clock pin stays under 60 ps at TT.
 set clock_drive_cell    BUFx12f_ASAP7_75t_L
 set clock_gate_stand_in BUFx2_ASAP7_75t_L
 set clock_tree_cell     BUFx12f_ASAP7_75t_L
@@ -74,7 +75,7 @@ if {$level eq "wpq_top"} {
     foreach source [get_property $clock sources] {
       set bterm [$block findBTerm [get_full_name $source]]
       if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        clock_groups [[$bterm getNet] getName] 32
+        clock_groups [[$bterm getNet] getName] 32 20.0
         clock_tree [[$bterm getNet] getName] 8
       }
     }
