@@ -36,7 +36,7 @@ ROUTE_SHARED := flow/layout_setup.tcl
 # ----------------------------------------------------------------------------
 
 define route_stages
-build/$(1)/6_cts.odb: $$(CTS_IN_$(1)) flow/cts.tcl flow/clock_tree.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc $(WC_LIBS) $(BC_LIBS) \
+build/$(1)/6_cts.odb: $$(CTS_IN_$(1)) flow/cts.tcl flow/clock_tree.tcl $(if $(filter wpq_top,$(1)),flow/clock_tree_top.tcl) $(ROUTE_SHARED) constraints/$(1)_func.sdc $(WC_LIBS) $(BC_LIBS) \
                       $(call route_block_libs,$(1)) $(subst _SS,_FF,$(call route_block_libs,$(1)))
 	$(call route_env,$(1)) CTS_IN=$$< \
 	  $(OPENROAD_RUN) -log build/$(1)/6_cts.log flow/cts.tcl

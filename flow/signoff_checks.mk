@@ -1,0 +1,169 @@
+# ============================================================================
+# signoff_checks.mk : flat timing and layout figures after sign-off
+# ============================================================================
+
+OWN_CHECKS_OUT ?= build/checks
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# The sign-off run of each level leaves its final netlist and parasitics in
+# its output folder, build/signoff/LEVEL by default.
+FLAT_INPUTS  ?= build/signoff
+FLAT_SDC     ?= constraints/wpq_top_func.sdc
+FLAT_CORNERS := SS FF
+FLAT_OUT      = $(OWN_CHECKS_OUT)/flat_timing
+
+flat_libs_SS := $(WC_LIBS) $(MACRO_LIBS)
+flat_libs_FF := $(BC_LIBS) $(MACRO_LIBS)
+
+flat_netlists = $(foreach level,$(LEVELS),$(1)/$(level)/layout/final.v)
+flat_spefs    = $(foreach level,$(LEVELS),$(foreach corner,$(FLAT_CORNERS),$(1)/$(level)/parasitics/$(corner).spef))
+
+# one sta session a corner: FLAT_CORNER, inputs folder, report folder, SDC
+flat_run = FLAT_CORNER=$(1) FLAT_INPUTS=$(2) FLAT_OUT=$(3) FLAT_SDC=$(4) FLAT_LIBS="$(flat_libs_$(1))" \
+  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(3)/flat_timing_$(1).log 2>&1
+
+$(call flat_netlists,$(FLAT_INPUTS)) $(call flat_spefs,$(FLAT_INPUTS)):
+	@echo "$@ is missing: the sign-off run of its level writes it" >&2
+	@exit 1
+
+# Setup and hold at both corners, insertion at SS, in parallel sessions.
+.PHONY: flat-timing
+flat-timing: $(call flat_netlists,$(FLAT_INPUTS)) $(call flat_spefs,$(FLAT_INPUTS)) scripts/flat_timing.tcl $(FLAT_SDC) \
+             $(WC_LIBS) $(BC_LIBS)
+	@mkdir -p $(FLAT_OUT)
+	@status=0; \
+	$(call flat_run,SS,$(FLAT_INPUTS),$(FLAT_OUT),$(FLAT_SDC)) & slow=$$!; \
+	$(call flat_run,FF,$(FLAT_INPUTS),$(FLAT_OUT),$(FLAT_SDC)) & fast=$$!; \
+	wait $$slow || status=1; \
+	wait $$fast || status=1; \
+	for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_OUT)/flat_timing_$$corner.log; \
+	  grep "^FLAT" $$log || tail -5 $$log; \
+	  grep -q "^FLAT PASS $$corner: every check passed" $$log || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Flat timing inputs from the placed levels
+# ----------------------------------------------------------------------------
+# Netlists and estimated parasitics of the placed databases, in the folder
+# layout of a sign-off run, for work before routing and for the bad-input
+# cases. The databases are read as they stand and never rebuilt from here.
+FLAT_PLACED = $(OWN_CHECKS_OUT)/flat_placed
+
+$(FLAT_PLACED)/%/layout/final.v: FORCE
+	@test -f build/$*/5_place.odb || { echo "build/$*/5_place.odb is missing, so no placed inputs" >&2; exit 1; }
+	@if [ ! -f $@ ] || [ build/$*/5_place.odb -nt $@ ] || [ tests/cases/flat_timing_placed_inputs.tcl -nt $@ ]; then \
+	  echo "write $(FLAT_PLACED)/$* from build/$*/5_place.odb"; \
+	  rm -rf $(FLAT_PLACED)/$*.part && mkdir -p $(FLAT_PLACED)/$*.part; \
+	  LEVEL=$* PLACED_ODB=build/$*/5_place.odb PLACED_OUT=$(FLAT_PLACED)/$*.part BLOCK_LIBS="$(call block_libs,$*)" \
+	    $(OPENROAD_RUN) -log $(FLAT_PLACED)/$*.part/placed.log tests/cases/flat_timing_placed_inputs.tcl > /dev/null; \
+	  rm -rf $(FLAT_PLACED)/$* && mv $(FLAT_PLACED)/$*.part $(FLAT_PLACED)/$*; \
+	fi
+
+.PHONY: flat-placed-inputs
+flat-placed-inputs: $(call flat_netlists,$(FLAT_PLACED))
+
+# ----------------------------------------------------------------------------
+# Layout figures
+# ----------------------------------------------------------------------------
+# SLVT share, partition utilization and the top's channels, read from each
+# level's database at LAYOUT_STAGE.
+LAYOUT_STAGE ?= 8_final
+LAYOUT_OUT    = $(OWN_CHECKS_OUT)/layout_figures
+
+layout_odbs = $(foreach level,$(LEVELS),$(level) build/$(level)/$(1).odb)
+
+.PHONY: layout-figures
+layout-figures: $(foreach level,$(LEVELS),build/$(level)/$(LAYOUT_STAGE).odb) scripts/layout_figures.tcl
+	@mkdir -p $(LAYOUT_OUT)
+	@status=0; \
+	LAYOUT_OUT=$(LAYOUT_OUT) LAYOUT_ODBS="$(call layout_odbs,$(LAYOUT_STAGE))" \
+	  $(OPENROAD_RUN) -log $(LAYOUT_OUT)/layout_figures.log scripts/layout_figures.tcl > /dev/null || status=$$?; \
+	grep "^LAYOUT" $(LAYOUT_OUT)/layout_figures.log || tail -5 $(LAYOUT_OUT)/layout_figures.log; \
+	grep -q "^LAYOUT PASS: every check passed" $(LAYOUT_OUT)/layout_figures.log || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each case runs one script on a broken copy of good inputs, and passes only
+# when the script fails on the items expected. The flat cases copy
+# OWN_BAD_FLAT_BASE and time the slow corner. On the placed inputs the slack
+# and insertion items fail without the break too, so those cases prove their
+# point only on the routed inputs (OWN_BAD_FLAT_BASE=build/signoff).
+OWN_BAD_OUT        = $(OWN_CHECKS_OUT)/own_bad
+OWN_BAD_FLAT_BASE ?= $(FLAT_PLACED)
+OWN_BAD_STAGE     ?= 5_place
+
+OWN_BAD_FLAT   := flat_timing_unlinked flat_timing_unannotated flat_timing_resistive_top flat_timing_uncertainty \
+                  flat_timing_missing_spef
+OWN_BAD_LAYOUT := layout_figures_bad_top layout_figures_missing_odb
+
+# file of the copy that tests/cases/CASE.sed edits, or that is left out
+# where the case has no script, and the items that must fail
+bad_file_flat_timing_unlinked       := wpq_top/layout/final.v
+bad_file_flat_timing_unannotated    := wpq_frontend/parasitics/SS.spef
+bad_file_flat_timing_resistive_top  := wpq_top/parasitics/SS.spef
+bad_file_flat_timing_uncertainty    := wpq_top_func.sdc
+bad_file_flat_timing_missing_spef   := wpq_bank/parasitics/SS.spef
+
+bad_items_flat_timing_unlinked       := link
+bad_items_flat_timing_unannotated    := parasitics
+bad_items_flat_timing_resistive_top  := insertion
+bad_items_flat_timing_uncertainty    := setup hold
+bad_items_flat_timing_missing_spef   := parasitics
+bad_items_layout_figures_bad_top     := slvt placed channels
+bad_items_layout_figures_missing_odb := inputs
+
+# case, prefix of the script's lines, its log; needs status in the shell
+define expect_failure
+if [ $$status -eq 0 ]; then echo "BAD CASE $(1): the script passed" >&2; exit 1; fi; \
+for item in $(bad_items_$(1)); do \
+  grep -q "^$(2) FAIL $$item" $(3) || { echo "BAD CASE $(1): no $(2) FAIL $$item in $(3)" >&2; exit 1; }; \
+done; \
+grep "^$(2) FAIL" $(3); \
+echo "BAD CASE $(1): failed as expected on $(bad_items_$(1))"
+endef
+
+.PHONY: check-own-bad $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT))
+check-own-bad: $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT))
+
+$(addprefix own-bad-,$(OWN_BAD_FLAT)): own-bad-%: $(call flat_netlists,$(OWN_BAD_FLAT_BASE)) scripts/flat_timing.tcl
+	@rm -rf $(OWN_BAD_OUT)/$* && mkdir -p $(OWN_BAD_OUT)/$*
+	@cp -rs $(abspath $(OWN_BAD_FLAT_BASE)) $(OWN_BAD_OUT)/$*/inputs
+	@cp $(FLAT_SDC) $(OWN_BAD_OUT)/$*/inputs/wpq_top_func.sdc
+	@edited=$(OWN_BAD_OUT)/$*/inputs/$(bad_file_$*); \
+	if [ -f tests/cases/$*.sed ]; then \
+	  sed -f tests/cases/$*.sed $$edited > $$edited.part; \
+	  ! cmp -s $$edited $$edited.part || { echo "tests/cases/$*.sed changes nothing in $$edited" >&2; exit 1; }; \
+	  mv $$edited.part $$edited; \
+	else \
+	  rm $$edited; \
+	fi
+	@status=0; \
+	$(call flat_run,SS,$(OWN_BAD_OUT)/$*/inputs,$(OWN_BAD_OUT)/$*,$(OWN_BAD_OUT)/$*/inputs/wpq_top_func.sdc) || status=$$?; \
+	$(call expect_failure,$*,FLAT,$(OWN_BAD_OUT)/$*/flat_timing_SS.log)
+
+own-bad-layout_figures_bad_top: own-bad-%: scripts/layout_figures.tcl tests/cases/layout_figures_bad_top.tcl
+	@rm -rf $(OWN_BAD_OUT)/$* && mkdir -p $(OWN_BAD_OUT)/$*
+	@for level in $(LEVELS); do \
+	  test -f build/$$level/$(OWN_BAD_STAGE).odb || { echo "build/$$level/$(OWN_BAD_STAGE).odb is missing" >&2; exit 1; }; \
+	done
+	@BAD_IN=build/wpq_top/$(OWN_BAD_STAGE).odb BAD_OUT=$(OWN_BAD_OUT)/$*/wpq_top.odb \
+	  $(OPENROAD_RUN) -log $(OWN_BAD_OUT)/$*/break.log tests/cases/layout_figures_bad_top.tcl > /dev/null
+	@status=0; \
+	LAYOUT_OUT=$(OWN_BAD_OUT)/$* \
+	LAYOUT_ODBS="$(filter-out wpq_top build/wpq_top/%,$(call layout_odbs,$(OWN_BAD_STAGE))) wpq_top $(OWN_BAD_OUT)/$*/wpq_top.odb" \
+	  $(OPENROAD_RUN) -log $(OWN_BAD_OUT)/$*/layout_figures.log scripts/layout_figures.tcl > /dev/null || status=$$?; \
+	$(call expect_failure,$*,LAYOUT,$(OWN_BAD_OUT)/$*/layout_figures.log)
+
+own-bad-layout_figures_missing_odb: own-bad-%: scripts/layout_figures.tcl
+	@rm -rf $(OWN_BAD_OUT)/$* && mkdir -p $(OWN_BAD_OUT)/$*
+	@status=0; \
+	LAYOUT_OUT=$(OWN_BAD_OUT)/$* \
+	LAYOUT_ODBS="$(filter-out wpq_bank build/wpq_bank/%,$(call layout_odbs,$(OWN_BAD_STAGE))) wpq_bank $(OWN_BAD_OUT)/$*/none.odb" \
+	  $(OPENROAD_RUN) -log $(OWN_BAD_OUT)/$*/layout_figures.log scripts/layout_figures.tcl > /dev/null || status=$$?; \
+	$(call expect_failure,$*,LAYOUT,$(OWN_BAD_OUT)/$*/layout_figures.log)
