@@ -45,8 +45,20 @@
     "inc": [],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=media_ready",
+      "+test=idle_latency",
+      "+test=random +seed=2",
+      "+test=merge_full",
+      "+test=flush +seed=3",
+      "+test=hash_srcen",
+      "+test=apb",
+      "+test=reset_core +seed=4",
+      "+test=reset_apb +seed=5",
+      "+test=reset_min +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=open_edge"
+    ],
+    "seconds": 40
   },
   "spec": "doc/specification.rst",
   "model": "model/wpq_model.py",

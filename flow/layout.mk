@@ -81,9 +81,9 @@ $(foreach corner,$(VIEW_CORNERS),build/$(1)/$(1)_$(corner).lib): build/$(1)/$(1)
 endef
 $(foreach block,$(PARTITIONS),$(eval $(call partition_views,$(block))))
 
-# Views of the partition after its tree (global-route database, placement
-# estimates) serve the top's tree and repair, so the top need not wait for
-# detailed routing. Sign-off at the top reads the final views, from the
+# Views of the partition after its tree (placement estimates) serve the
+# top's tree and repair, so the top need not wait for the partition's
+# routing. Sign-off at the top reads the final views, from the
 # routed database and its extracted parasitics.
 define partition_stage_views
 build/$(1)/views_$(2)/$(1).lef: build/$(1)/$(3).odb $(4) flow/views.tcl constraints/$(1)_func.sdc $(WC_LIBS) $(TC_LIBS) $(BC_LIBS)
@@ -94,7 +94,7 @@ build/$(1)/views_$(2)/$(1).lef: build/$(1)/$(3).odb $(4) flow/views.tcl constrai
 
 $(foreach corner,$(VIEW_CORNERS),build/$(1)/views_$(2)/$(1)_$(corner).lib): build/$(1)/views_$(2)/$(1).lef ;
 endef
-$(foreach block,$(PARTITIONS),$(eval $(call partition_stage_views,$(block),route,7_1_groute,)))
+$(foreach block,$(PARTITIONS),$(eval $(call partition_stage_views,$(block),tree,6_cts,)))
 $(foreach block,$(PARTITIONS),$(eval $(call partition_stage_views,$(block),final,8_final,build/$(block)/final.spef)))
 
 stage_view_libs = $(foreach block,$(PARTITIONS),build/$(block)/views_$(2)/$(block)_$(1).lib)
@@ -106,12 +106,12 @@ build/wpq_top/2_scan.hash: $(call block_lefs,wpq_top) $(call block_libs,wpq_top)
 # Shortcuts
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan pdn place views views-route views-final pictures $(addprefix place-,$(LEVELS))
+.PHONY: floorplan pdn place views views-tree views-final pictures $(addprefix place-,$(LEVELS))
 floorplan: $(foreach level,$(LEVELS),build/$(level)/3_floorplan.odb)
 pdn:       $(foreach level,$(LEVELS),build/$(level)/4_pdn.odb)
 place:     $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
 views:     $(foreach block,$(PARTITIONS),build/$(block)/$(block).lef)
-views-route: $(foreach block,$(PARTITIONS),build/$(block)/views_route/$(block).lef)
+views-tree:  $(foreach block,$(PARTITIONS),build/$(block)/views_tree/$(block).lef)
 views-final: $(foreach block,$(PARTITIONS),build/$(block)/views_final/$(block).lef)
 pictures:  $(foreach level,$(LEVELS),build/$(level)/layout.png)
 $(addprefix place-,$(LEVELS)): place-%: build/%/5_place.odb

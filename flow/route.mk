@@ -26,7 +26,7 @@ GDS_ALLOW_EMPTY := fakeregfile_.*
 block_gds        = $(if $(filter wpq_top,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/final.gds))
 
 # the top's tree and repair read the partitions' views after their trees
-route_block_libs = $(if $(filter wpq_top,$(1)),$(call stage_view_libs,SS,route))
+route_block_libs = $(if $(filter wpq_top,$(1)),$(call stage_view_libs,SS,tree))
 route_env = $(call layout_env,$(1)) $(if $(filter wpq_top,$(1)),BLOCK_LIBS="$(call route_block_libs,$(1))") CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN)
 
 ROUTE_SHARED := flow/layout_setup.tcl
@@ -49,7 +49,11 @@ build/$(1)/7_route.odb: build/$(1)/7_1_groute.odb flow/route.tcl $(ROUTE_SHARED)
 	$(call route_env,$(1)) ROUTE_STEP=detail ROUTE_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS_$(1)) \
 	  $(OPENROAD_RUN) -log build/$(1)/7_route.log flow/route.tcl
 
-build/$(1)/8_final.odb: build/$(1)/7_route.odb flow/finish.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc
+build/$(1)/7_2_eco.odb: build/$(1)/7_route.odb flow/eco.tcl $(wildcard flow/eco_$(1).tcl) $(ROUTE_SHARED)
+	$(call route_env,$(1)) ECO_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS_$(1)) \
+	  $(OPENROAD_RUN) -log build/$(1)/7_2_eco.log flow/eco.tcl
+
+build/$(1)/8_final.odb: build/$(1)/7_2_eco.odb flow/finish.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc
 	$(call route_env,$(1)) FINISH_IN=$$< \
 	  $(OPENROAD_RUN) -log build/$(1)/8_final.log flow/finish.tcl
 
