@@ -224,16 +224,23 @@ SIGNOFF_FLAGS  ?=
 SIGNOFF_STEPS  := $(addprefix signoff-,$(LEVELS)) signoff-power-sources signoff-scan-shift \
                   signoff-reset-xsim signoff-flat-timing signoff-layout-figures
 
+design_config = $(if $(filter wpq_top,$(1)),design.json,designs/$(1).json)
 signoff_inputs = build/$(1)/final.gds build/$(1)/final.odb build/$(1)/1_synth.v \
+                 signoff/$(1).toml signoff/$(1).limits.toml $(call design_config,$(1)) $(call sdc_files,$(1)) \
+                 $(wildcard rtl/*.sv) $(wildcard tb/*.sv) \
                  $(if $(filter wpq_top,$(1)),$(call stage_view_libs,SS,final) $(call stage_view_libs,FF,final) \
-                   $(call stage_view_libs,TT,final) $(addprefix signoff-,$(PARTITIONS)))
+                   $(call stage_view_libs,TT,final) $(foreach block,$(PARTITIONS),$(SIGNOFF_STATUS)/$(block)))
 
+# A level's run is repeated only when one of its inputs changed, and its
+# exit status is kept beside the report.
 define signoff_level
-.PHONY: signoff-$(1)
-signoff-$(1): $(call signoff_inputs,$(1))
+$(SIGNOFF_STATUS)/$(1): $(call signoff_inputs,$(1))
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1; \
-	  echo $$$$? > $(SIGNOFF_STATUS)/$(1); tail -1 build/signoff_$(1).log
+	  echo $$$$? > $$@; tail -1 build/signoff_$(1).log
+
+.PHONY: signoff-$(1)
+signoff-$(1): $(SIGNOFF_STATUS)/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
@@ -244,6 +251,7 @@ signoff-power-sources: build/wpq_top/4_pdn.odb
 signoff-scan-shift signoff-flat-timing signoff-layout-figures: $(addprefix signoff-,$(LEVELS))
 signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures:
 	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/$(call signoff_check_target,$@)
 	$(MAKE) --no-print-directory $(call signoff_check_target,$@) SCAN_STAGE=8_final > build/$@.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STATUS)/$(call signoff_check_target,$@); tail -3 build/$@.log
 
@@ -255,7 +263,6 @@ power-sources-update: build/wpq_top/4_pdn.odb
 
 .PHONY: signoff signoff-steps
 signoff:
-	@rm -rf $(SIGNOFF_STATUS)
 	-$(MAKE) -k signoff-steps
 	@status=0; \
 	for step in $(patsubst signoff-%,%,$(SIGNOFF_STEPS)); do \

@@ -13,6 +13,12 @@ $(foreach level,$(LEVELS),$(eval CTS_IN_$(level) ?= build/$(level)/5_place.odb))
 CTS_HOLD_MARGIN  ?= 10
 CTS_SETUP_MARGIN ?= 5
 
+# Hold repair on global-route parasitics routes again after every buffer.
+# On the front end, with about 10,000 endpoints left near the margin after
+# the tree stage, it had not finished after 85 minutes, so there it repairs
+# only paths worse than 20 ps at global route.
+GROUTE_HOLD_MARGIN_wpq_frontend ?= -20
+
 # detailed routing results depend on the thread count, so it is fixed
 ROUTE_THREADS_wpq_bank     ?= 6
 ROUTE_THREADS_wpq_frontend ?= 8
@@ -42,7 +48,7 @@ build/$(1)/6_cts.odb: $$(CTS_IN_$(1)) flow/cts.tcl flow/clock_tree.tcl $(if $(fi
 	  $(OPENROAD_RUN) -log build/$(1)/6_cts.log flow/cts.tcl
 
 build/$(1)/7_1_groute.odb: build/$(1)/6_cts.odb flow/route.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc
-	$(call route_env,$(1)) ROUTE_STEP=global ROUTE_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS_$(1)) \
+	$(call route_env,$(1)) $(if $(GROUTE_HOLD_MARGIN_$(1)),CTS_HOLD_MARGIN=$(GROUTE_HOLD_MARGIN_$(1))) ROUTE_STEP=global ROUTE_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS_$(1)) \
 	  $(OPENROAD_RUN) -log build/$(1)/7_1_groute.log flow/route.tcl
 
 build/$(1)/7_route.odb: build/$(1)/7_1_groute.odb flow/route.tcl $(ROUTE_SHARED)
