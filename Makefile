@@ -229,10 +229,13 @@ signoff_inputs = build/$(1)/final.gds build/$(1)/final.odb build/$(1)/1_synth.v 
                  signoff/$(1).toml signoff/$(1).limits.toml $(call design_config,$(1)) $(call sdc_files,$(1)) \
                  $(wildcard rtl/*.sv) $(wildcard tb/*.sv) \
                  $(if $(filter wpq_top,$(1)),$(call stage_view_libs,SS,final) $(call stage_view_libs,FF,final) \
-                   $(call stage_view_libs,TT,final) $(foreach block,$(PARTITIONS),$(SIGNOFF_STATUS)/$(block)))
+                   $(call stage_view_libs,TT,final))
 
 # A level's run is repeated only when one of its inputs changed, and its
-# exit status is kept beside the report.
+# exit status is kept beside the report. The top's run does not wait for the
+# partitions' runs, so with make -j they run side by side, and its levels
+# check reads the partitions' reports as they stand when it gets there:
+# run make signoff-wpq_top again once they have ended.
 define signoff_level
 $(SIGNOFF_STATUS)/$(1): $(call signoff_inputs,$(1))
 	@mkdir -p $(SIGNOFF_STATUS)

@@ -207,3 +207,39 @@ their ``+test`` argument, and flow runs by their make target or check.
      - ``FLUSH_BUSY`` reads an outstanding flag cleared in the same edge
        that sets ``FLUSH_DONE``.
      - ``apb``, ``flush``
+
+2 Results of the named runs
+===========================
+
+The result of each finding's run is listed in the following table. The
+bench runs are from the top's sign-off configuration (all twelve runs pass)
+and the flow runs are named by their record in ``runs/``.
+
+========= =================================================================
+ID        Result
+========= =================================================================
+DR-1      ``workload``: 108.84 GB/s at the host and the media ports
+DR-2      ``media_ready`` passes; setup at SS passes at the top (run 10)
+DR-3      ``random`` passes
+DR-4      ``flush`` and ``hash_srcen`` pass
+DR-5      ``apb`` passes
+DR-6      ``reset_core``, ``reset_apb`` and ``reset_min`` pass
+DR-7      ``random``, ``flush`` pass; ``idle_latency`` gives 13 cycles
+DR-8      macro lead 45.6 to 61.5 ps at FF; the bank's sign-off hold at FF
+          passes at +5.3 ps (run 09). The flat timing script has not run,
+          since the front end is not routed
+DR-9      floorplan check passes in CI
+DR-10     291 ps into the merge decision at placement (run 02)
+DR-11     not yet measured flat; the top's registers are at 492 to 528 ps
+          late at SS (run 10), an estimate on the front end's tree views
+DR-12     ``make model`` and ``open_edge`` pass
+R2-1      ``flush`` and ``hash_srcen`` pass
+R2-2      sign-off crossings passes on the bank (run 09); the top's run is
+          not done; ``reset_min`` passes
+R2-3      ``apb`` and ``flush`` pass
+R2-4      ``reset_core`` passes
+R2-5      ``reset_apb`` passes
+I-1       ``flush`` and ``reset_core`` pass
+I-2       ``reset_core`` and ``reset_min`` pass
+I-3       ``apb`` and ``flush`` pass
+========= =================================================================

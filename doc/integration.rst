@@ -80,8 +80,8 @@ given in the following table once measured.
 ==================================== ===========================
 Figure                               Value
 ==================================== ===========================
-skew at port registers, SS and FF    measured in a later run
-setup and hold slack at the ports    measured in a later run
+skew at port registers, SS and FF    46 ps at the top (run 10)
+setup and hold slack at the ports    not measured flat yet
 ==================================== ===========================
 
 4 Clocks
@@ -100,9 +100,9 @@ the driving cell). The measured figures are listed in the following table.
 ==================================== ===========================
 Figure                               Value
 ==================================== ===========================
-``clk_core`` insertion, SS, late     measured in a later run
-``clk_core`` insertion, FF, early    measured in a later run
-``clk_apb`` insertion, SS            measured in a later run
+``clk_core`` insertion, SS, late     not measured flat yet (top registers 492 to 528 ps, run 10)
+``clk_core`` insertion, FF, early    not measured flat yet
+``clk_apb`` insertion, SS            not measured flat yet
 ==================================== ===========================
 
 5 Resets
@@ -135,8 +135,8 @@ supply net names                     ``VDD``, ``VSS``
 bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 columns by 8 rows,
                                      first centre at (13.92, 16.384) um, VDD and VSS in a
                                      chessboard (``build/wpq_top/bumps.txt``)
-static drop, worst rail              measured in a later run
-power of the workload run            measured in a later run
+static drop, worst rail              bank 0.82% (run 09), top not measured yet
+power of the workload run            bank 66.3 mW (run 09), top not measured yet
 ==================================== ===========================
 
 7 Erratum and ECO
@@ -168,11 +168,11 @@ following table.
 ================================================== ===========================
 Item                                               State
 ================================================== ===========================
-sign-off of ``wpq_bank``, frozen                   not yet run
-sign-off of ``wpq_frontend``                       not yet run
-sign-off of ``wpq_top``, flat timing               not yet run
+sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS (run 09)
+sign-off of ``wpq_frontend``                       not yet run, detailed route open
+sign-off of ``wpq_top``, flat timing               timing groups only (run 10)
 insertion, port skew and clock slew, flat          not yet run
 static IR drop with the real bumps                 not yet run
-scan shift simulation through every chain          not yet run
+scan shift simulation through every chain          not yet run on the routed levels
 sign-off of the ECO                                not yet run
 ================================================== ===========================

@@ -634,14 +634,24 @@ and ``ren_in``, lose that 70 ps of setup at SS and are timed with it.
 
 The measured clock figures are listed in the following table.
 
-============================================== ===========================
+Each partition builds its own tree by location: clock gates are cloned
+until each drives at most 32 registers within 20 um, ungated registers sit
+behind a small buffer in a gate's place, and a tree with four branches a
+node and equal depth reaches every group. The top's trunk runs from the
+north-edge pin down the channels, taps each partition pin, and clocks the
+top's registers with the partitions' latest flops.
+
+============================================== ==========================================
 Figure                                         Value
-============================================== ===========================
-insertion, late, SS, flat                      measured in a later run
-macro lead over bank flop mean, FF             measured in a later run
-skew at port registers                         measured in a later run
-clock-pin slew at typical (limit 60 ps)        measured in a later run
-============================================== ===========================
+============================================== ==========================================
+bank register latency, SS (sign-off)           240 ps, skew 75 ps (run 09)
+macro lead over bank flop mean, FF             45.6 to 61.5 ps (run 09)
+partition pins at the top, SS, late            188 to 227 ps (run 10)
+top registers, SS, late                        492 to 528 ps (run 10, estimate)
+insertion, late, SS, flat                      not measured: the front end is not routed
+skew at port registers (sign-off)              bank 48 ps, top 46 ps (runs 09, 10)
+clock-pin slew at typical (limit 60 ps)        bank 31.3 ps, top 33.8 ps (runs 09, 10)
+============================================== ==========================================
 
 9 Floorplan
 ===========
@@ -738,6 +748,19 @@ estimated (2,635 um2 of cells), at 36.3 um tall for 54%. The outline is
 fixed at RTL freeze from the measured cells. The station regions also take
 the channel rows beside the front end.
 
+The RTL is frozen at commit ``9f19cde``. No run of the first full pass
+called for an RTL change: the bank signs off with every check, and the
+top's bench, coverage and mutants pass. The outline stays as placed, with
+the following utilization at freeze (cells, taps and macros over the core,
+fill excluded).
+
+========================= ============ ======================================
+Partition                 Floorplan    Measured at freeze
+========================= ============ ======================================
+``wpq_bank``              54%          61.1% routed (run 09)
+``wpq_frontend``          52%          65.7% after its tree (run 11)
+========================= ============ ======================================
+
 10 Power
 ========
 
@@ -764,14 +787,15 @@ Each macro is counted at 1.5 mW, 13.5 mW a bank and 54 mW for the 36
 macros. The bump positions and the measured drops are listed in the
 following table.
 
-============================== ===========================
+============================== ===========================================
 Figure                         Value
-============================== ===========================
-bump positions on metal 9      taken from the flow
-drop, bank                     measured in a later run
-drop, front end                measured in a later run
-drop, top                      measured in a later run
-============================== ===========================
+============================== ===========================================
+bump positions on metal 9      taken from the flow, kept in the top's
+                               sign-off configuration
+drop, bank                     0.82% (run 09, after the ECO stage)
+drop, front end                not measured: not routed
+drop, top                      not measured: needs the front end's GDS
+============================== ===========================================
 
 11 Scan
 =======

@@ -6,7 +6,8 @@ Run 09: bank to GDS with its own clock tree
 ==============
 
 ``make build/wpq_bank/final.gds`` and ``make signoff-wpq_bank`` at commit
-``0885f2a`` (the RTL of ``9f19cde``), from the bank's placed database: clock
+``0885f2a``, then the ECO stage and the recorded sign-off run at ``9596d16``
+(the RTL of ``9f19cde``), from the bank's placed database: clock
 tree, repair, global route with repair, detailed route on 6 threads, fill,
 extraction and GDS, then ``signoff run signoff/wpq_bank.toml`` with every
 check. Detailed routing took 14 minutes and ended with no violation.
@@ -55,18 +56,23 @@ Hold buffers, tree stage       3,959            2,090
 Hold buffers, global route     1,711            1,131
 Cells at global route          21,298           19,197
 Detailed route                 over 110 min     14 min
-Setup, sign-off SS             ..               +26.8 ps
-Hold, sign-off FF              ..               +4.2 ps
-Utilization (no fill)          ..               60.0%
+Setup, sign-off SS             ..               +28.2 ps
+Hold, sign-off FF              ..               +5.3 ps
+Static drop, VDD               ..               0.82% (1.52% before the ECO)
+Clock-pin slew, TT             82.5 ps          31.3 ps
+Utilization (sign-off)         ..               61.1%
 ============================== ================ ==================
 
-4 What failed or went unchecked
-===============================
+4 Result and what went unchecked
+================================
 
-* Static drop on VDD is 1.52% against the 1% limit, at the macro subtree's
-  root and leaf, which shared a site by the north edge. An ECO stage moves
-  the root (``flow/eco_wpq_bank.tcl``).
-* Mutants caught 13 of 30 over all logic and 8 of 20 in control logic,
-  because the bank's bench ran only the workload. The bank's and the front
-  end's benches now run all twelve testbench runs.
-* ``record`` had no row in ``runs/signoff.csv`` yet.
+The recorded run ends in ``SIGNOFF PASS wpq_bank: 27 passed`` (report
+excerpt in ``runs/reports/signoff_wpq_bank.txt``), with the figures in
+``runs/signoff.csv``. Before it, the drop on VDD was 1.52% against 1% at the
+macro subtree's root and leaf, which shared a site by the north edge, and
+the ECO stage (``flow/eco_wpq_bank.tcl``) moved the root. Mutants first
+caught 13 of 30, because the bank's bench ran only the workload; with all
+twelve runs they pass (survivors 8, 94 and 96 are listed in the report).
+
+The flat timing, flat insertion and scan shift need the front end's routed
+netlist and have not run (run 11).

@@ -17,8 +17,13 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  DRC   
 06  floorplan check, bad    720f22c    ..       ..       ..     ..        ..    ..
 07  top placement, resets   9f19cde    +0.192   0        ..     0         ..    79,891 core
 08  bank global route       ee511ef    +0.009   0        -0.003 0         ..    ..
+09  bank sign-off           9596d16    +0.028   0        +0.005 0         0     8,818 core
+10  top route, timing only  67f4bae    +0.107   0        -0.009 0         ..    79,891 core
+11  front-end route, open   67f4bae    +0.002   0        -0.010 1,406     ..    18,245 core
 === ======================= ========== ======== ======== ====== ========= ===== ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
 wires (the front end's), and its hold is at the inputs before any repair.
-The placement runs time ideal clocks, so hold is not judged there.
+The placement runs time ideal clocks, so hold is not judged there. Runs 09
+and 10 give sign-off's extracted figures (run 10 against the front end's
+tree-stage views), run 11 the flow's estimate at global route.
