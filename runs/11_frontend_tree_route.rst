@@ -35,8 +35,12 @@ detailed router works off slowly:
    M5   475584   149046   31.34%   0 / 13 / 526
    Total 2330098 1031625  44.27%  20 / 24 / 1406
 
-Detailed routing went from 15,722 violations to 15,412, 10,246, 9,105 and
-8,422 over its first iterations, at 7 to 9 minutes an iteration.
+Nearly all of the overflow lies in three corners of the row, where the pin
+edges meet: 1,213 in the 20 um square at the south-west corner, 1,323 along
+the south edge east of x = 140 um and 353 at the north-east corner.
+Detailed routing went from 15,722 violations to 15,412, 10,246, 9,105,
+8,422, 7,838 and 7,586 over its first iterations, at 5 to 9 minutes an
+iteration.
 
 3 Figures
 =========
@@ -60,7 +64,8 @@ Register latency at SS  ..         258 to 278 ps  ..
 
 * The 3,820 input and 2,581 output buffers at the pins, and 14,017 hold
   buffers, most of them on the host and bank inputs, whose minimum delay
-  counts from the mean clock arrival, crowd M3 beside the pins. The
+  counts from the mean clock arrival, crowd M3 and M5 in the corners where
+  two pin edges meet. The
   overflow and the slow detailed route follow from them. Fewer hold
   buffers, from the delay cells that the top already uses or from a hold
   budget at the partition pins, are the next step.
