@@ -39,7 +39,7 @@ Nearly all of the overflow lies in three corners of the row, where the pin
 edges meet: 1,213 in the 20 um square at the south-west corner, 1,323 along
 the south edge east of x = 140 um and 353 at the north-east corner.
 Detailed routing went from 15,722 violations to 15,412, 10,246, 9,105,
-8,422, 7,838 and 7,586 over its first iterations, at 5 to 9 minutes an
+8,422, 7,838, 7,586 and 7,035 over its first iterations, at 5 to 9 minutes an
 iteration.
 
 3 Figures
