@@ -2,8 +2,20 @@
 # eco.tcl : placement edits on the routed database
 # ============================================================================
 
+# Slow views for setup and fast ones for hold, as in the tree stage. At the
+# top, the partitions' views are their final ones.
+define_corners SS FF
 read_db $::env(ECO_IN)
+rename read_liberty read_liberty_corner
+proc read_liberty {args} {
+  read_liberty_corner -corner SS {*}$args
+}
 source flow/layout_setup.tcl
+rename read_liberty {}
+rename read_liberty_corner read_liberty
+foreach lib [concat $::env(BC_LIBS) $::env(MACRO_LIBS) [string map {_SS.lib _FF.lib} $block_libs]] {
+  read_liberty -corner FF $lib
+}
 layout_stage_begin eco
 set block [ord::get_db_block]
 set_signal_layers
@@ -30,6 +42,41 @@ proc eco_move {name dx_um dy_um} {
   $inst setLocation [expr {$x + [dbu $dx_um]}] [expr {$y + [dbu $dy_um]}]
   lappend edited $inst
   puts [format "eco: %s moved by %.3f %.3f um" $name $dx_um $dy_um]
+}
+
+# Hold repair on the routed wires: the database is extracted, both corners
+# read the result, and the resizer's new cells join the edited ones. The
+# scan enable is left free, so shift paths are repaired as well.
+proc eco_hold {margin_ps max_percent} {
+  global edited out
+  set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports -quiet scan_en]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out/7_2_eco_in.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/7_2_eco_in.spef
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: before repair %s hold worst %.1f ps" $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $max_percent
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend edited $inst
+      incr added
+    }
+  }
+  puts "eco: $added hold cells added"
 }
 
 global_route -start_incremental

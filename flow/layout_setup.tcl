@@ -3,7 +3,8 @@
 # ============================================================================
 
 set level        $::env(LEVEL)
-set out          build/$level
+# trial runs may write elsewhere
+set out          [expr {[info exists ::env(LAYOUT_OUT)] ? $::env(LAYOUT_OUT) : "build/$level"}]
 set platform_dir $::env(PLATFORM_DIR)
 
 # ----------------------------------------------------------------------------
@@ -36,6 +37,13 @@ foreach pattern $::env(DONT_USE_CELLS) {
   if {[llength $cells] > 0} {
     set_dont_use $cells
   }
+}
+
+# The dont-use list bars the HB*xp67 delay cells with the other weak cells.
+# Where hold repair needs thousands of buffers on port paths, one delay cell
+# takes the place of two or three BUFx2, and the pin edges stay routable.
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS)} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
 
 # ----------------------------------------------------------------------------

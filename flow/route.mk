@@ -11,6 +11,10 @@ $(foreach level,$(LEVELS),$(eval CTS_IN_$(level) ?= build/$(level)/5_place.odb))
 
 # hold margin (ps) for the 4 to 6 ps that flat timing loses against a block
 CTS_HOLD_MARGIN  ?= 10
+# The front end's port paths put over 10,000 endpoints within 10 ps of hold
+# after the tree; at 5 ps, half of them. Its ECO stage repairs the rest on
+# the routed wires (flow/eco_wpq_frontend.tcl).
+CTS_HOLD_MARGIN_wpq_frontend ?= 5
 CTS_SETUP_MARGIN ?= 5
 
 # Hold repair on global-route parasitics routes again after every buffer.
@@ -18,6 +22,11 @@ CTS_SETUP_MARGIN ?= 5
 # the tree stage, it had not finished after 85 minutes, so there it repairs
 # only paths worse than 20 ps at global route.
 GROUTE_HOLD_MARGIN_wpq_frontend ?= -20
+
+# Delay cells for hold repair where the port paths need thousands of
+# buffers (see layout_setup.tcl). The front end's drain and host inputs
+# took 14,017 BUFx2 without them.
+HOLD_DELAY_CELLS_wpq_frontend ?= 1
 
 # detailed routing results depend on the thread count, so it is fixed
 ROUTE_THREADS_wpq_bank     ?= 6
@@ -33,7 +42,10 @@ block_gds        = $(if $(filter wpq_top,$(1)),$(foreach block,$(PARTITIONS),bui
 
 # the top's tree and repair read the partitions' views after their trees
 route_block_libs = $(if $(filter wpq_top,$(1)),$(call stage_view_libs,SS,tree))
-route_env = $(call layout_env,$(1)) $(if $(filter wpq_top,$(1)),BLOCK_LIBS="$(call route_block_libs,$(1))") CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN)
+# the top's ECO reads the partitions' final views
+eco_block_libs = $(if $(filter wpq_top,$(1)),$(call stage_view_libs,SS,final))
+route_env = $(call layout_env,$(1)) $(if $(filter wpq_top,$(1)),BLOCK_LIBS="$(call route_block_libs,$(1))") CTS_HOLD_MARGIN=$(or $(CTS_HOLD_MARGIN_$(1)),$(CTS_HOLD_MARGIN)) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) \
+  $(if $(HOLD_DELAY_CELLS_$(1)),HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS_$(1)))
 
 ROUTE_SHARED := flow/layout_setup.tcl
 
@@ -55,8 +67,9 @@ build/$(1)/7_route.odb: build/$(1)/7_1_groute.odb flow/route.tcl $(ROUTE_SHARED)
 	$(call route_env,$(1)) ROUTE_STEP=detail ROUTE_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS_$(1)) \
 	  $(OPENROAD_RUN) -log build/$(1)/7_route.log flow/route.tcl
 
-build/$(1)/7_2_eco.odb: build/$(1)/7_route.odb flow/eco.tcl $(wildcard flow/eco_$(1).tcl) $(ROUTE_SHARED)
-	$(call route_env,$(1)) ECO_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS_$(1)) \
+build/$(1)/7_2_eco.odb: build/$(1)/7_route.odb flow/eco.tcl $(wildcard flow/eco_$(1).tcl) $(ROUTE_SHARED) \
+                         $(call eco_block_libs,$(1)) $(subst _SS,_FF,$(call eco_block_libs,$(1)))
+	$(call route_env,$(1)) $(if $(filter wpq_top,$(1)),BLOCK_LIBS="$(call eco_block_libs,$(1))") ECO_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS_$(1)) \
 	  $(OPENROAD_RUN) -log build/$(1)/7_2_eco.log flow/eco.tcl
 
 build/$(1)/8_final.odb: build/$(1)/7_2_eco.odb flow/finish.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc
