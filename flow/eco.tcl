@@ -44,8 +44,8 @@ proc eco_move {name dx_um dy_um} {
   puts [format "eco: %s moved by %.3f %.3f um" $name $dx_um $dy_um]
 }
 
-# Hold repair on the routed wires: the database is extracted, both corners
-# read the result, and the resizer's new cells join the edited ones. The
+# Hold repair on the routed wires: both corners read the routed database's
+# parasitics (eco_extract.tcl), and the resizer's new cells join the edited ones. The
 # scan enable is left free, so shift paths are repaired as well.
 proc eco_hold {margin_ps max_percent} {
   global edited out
@@ -53,16 +53,15 @@ proc eco_hold {margin_ps max_percent} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports -quiet scan_en]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $out/7_2_eco_in.spef
+  puts "eco: [rename_nets_apart] nets renamed apart from instances"
   foreach corner {SS FF} {
-    read_spef -corner $corner $out/7_2_eco_in.spef
+    read_spef -corner $corner $out/7_route.spef
   }
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
+  set connections [net_connections]
   foreach corner {SS FF} {
     set scene [sta::find_scene $corner]
     puts [format "eco: before repair %s hold worst %.1f ps" $corner \
@@ -77,8 +76,34 @@ proc eco_hold {margin_ps max_percent} {
     }
   }
   puts "eco: $added hold cells added"
+
+  # The resizer can hand a routed net's loads to a new net, so every net
+  # whose pins changed loses its wires, whatever cell it reaches.
+  global changed_nets
+  set after [net_connections]
+  dict for {id pins} $after {
+    if {![dict exists $connections $id] || [dict get $connections $id] ne $pins} {
+      lappend changed_nets [odb::dbNet_getNet $block $id]
+    }
+  }
 }
 
+proc net_connections {} {
+  set result {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set result [$net getId] [lsort $pins]
+  }
+  return $result
+}
+
+set changed_nets {}
 global_route -start_incremental
 source $edits
 set locked {}
@@ -95,14 +120,17 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set nets 0
+set touched $changed_nets
 foreach inst $edited {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr nets
-    }
+    lappend touched [$iterm getNet]
+  }
+}
+set nets 0
+foreach net [lsort -unique $touched] {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr nets
   }
 }
 puts "eco: wires of $nets nets taken up"

@@ -28,21 +28,7 @@ check_placement -verbose
 # Net names
 # ----------------------------------------------------------------------------
 
-# SPEF names a net's inner nodes net:index, so a reader takes a net that
-# shares its name with an instance for that instance's pin and drops its
-# parasitics. The tree stages name a buffer and its output alike, so those
-# nets get a suffix here.
-set instance_names {}
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  if {[dict exists $instance_names [$net getName]]} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
+set renamed [rename_nets_apart]
 puts "finish: $renamed nets renamed apart from instances"
 
 # ----------------------------------------------------------------------------

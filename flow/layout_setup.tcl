@@ -75,6 +75,26 @@ proc set_signal_layers {} {
 # Helpers
 # ----------------------------------------------------------------------------
 
+# SPEF names a net's inner nodes net:index, so a reader takes a net that
+# shares its name with an instance for that instance's pin and drops its
+# parasitics. The tree stages name a buffer and its output alike, so those
+# nets get a suffix before any extraction.
+proc rename_nets_apart {} {
+  set block [ord::get_db_block]
+  set instance_names {}
+  foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+  }
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
 proc layout_stage_begin {name} {
   global layout_stage layout_start
   set layout_stage $name
