@@ -144,7 +144,11 @@ about 2 s of wall time on the RTL.
        replay of the enables and the XOR hash, no spurious flush with the
        flush toggle at either value, a 40 ns core reset followed by an APB
        write and host beats in the first cycle after it, and a core reset
-       during an APB flush.
+       during an APB flush. Last, a core reset is asserted a quarter
+       period before a rising core edge while ``flush_req`` is high and
+       ``flush_done`` is set. ``flush_done`` must be low at that edge and
+       rise again after the reset with ``flush_req`` still high, ahead of
+       the hash replay, which must take effect once ``flush_req`` falls.
      - DR-6, R2-4
    * - reset_apb
      - A 100 ns APB reset in traffic (traffic goes on), reset values read in
@@ -246,12 +250,10 @@ once the first reset has acted. They are listed in the following table.
 Check                                           Condition
 =============================================== ========================================================
 media valid/ready                               a line not taken stays valid and unchanged
-host ready in reset                             ``host_wr_ready`` is 0 at every edge at which
-                                                ``rst_core_n`` is low, other than one at the
-                                                instant at which it falls
-outputs in reset                                ``media_wr_valid``, ``host_cpl_valid`` and
-                                                ``flush_done`` are 0 once ``rst_core_n`` has been low
-                                                for 16 cycles
+outputs in reset                                ``host_wr_ready``, ``media_wr_valid``,
+                                                ``host_cpl_valid`` and ``flush_done`` are 0 at every
+                                                edge at which ``rst_core_n`` is low, other than one
+                                                at the instant at which it falls
 APB ready in reset                              ``apb_pready`` is 0 at every ``clk_apb`` edge at
                                                 which ``rst_apb_n`` is low, with the same
                                                 exception
@@ -309,27 +311,28 @@ testbench.
 
 With the runs of section 2, the sign-off mutation check catches 25 of the
 30 mutants drawn over all modules (26 are required) and 20 of the 20 drawn
-in control logic. The five survivors are listed in the following table. In
-each the change cannot reach a port from a reset state under the host and
-media protocols, so no run can catch it. The sign-off proof did not settle
-them on this design.
+in control logic. Mutant 18, which leaves the second stage of the core reset
+synchronizer without its asynchronous reset, is caught by ``reset_core``,
+because ``flush_done`` then stays high until the next core edge. The five
+survivors are listed in the following table. In each the change cannot
+reach a port from a reset state under the host and media protocols, so no
+run can catch it. The sign-off proof did not settle them on this design.
 
 ======== ====================================== =========================================================
 Mutant   Change                                 Why no port shows it
 ======== ====================================== =========================================================
-11       host station 0, ``skid_valid[0]``      It feeds only the station's empty flag. A beat waits in
-         with ``skid_read`` inverted            the skid buffer only while the station has no input
-                                                credit, and then at least two beats are in the front
-                                                end's input buffer, which clears ``all_empty`` itself.
-                                                The flag differs for at most one cycle, within the
-                                                five-cycle window of a flush or hash change.
-15       arbiter of bank 3, ``masked[3]`` read  Bit 3 of the pick is ANDed with ``masked[3]``, so it
+10       host station 0, ``skid_valid[0]``      It feeds only the station's empty flag. A beat waits in
+         with ``skid_read`` inverted            the skid buffer only while all six input credits of the
+                                                port are out, so a whole line of that port is ahead of
+                                                it in the front end. That line keeps ``all_empty`` low
+                                                until well after the skid buffer has emptied.
+14       arbiter of bank 3, ``masked[3]`` read  Bit 3 of the pick is ANDed with ``masked[3]``, so it
          as 1 in ``~masked``                    can differ only when ``masked[3]`` is 1, and then the
                                                 input is 1 anyway. The lower bits do not depend on
                                                 bit 3. The change is logically void.
-16       media merge 0, reset value of          It differs only in the first cycle after the front
-         ``credit_available`` inverted          end's reset, when both drain buffers are empty and no
-                                                pop can happen.
+15       media merge 0, reset value of          It differs only in reset and in the first cycle after
+         ``credit_available`` inverted          the front end's reset, when both drain buffers are empty
+                                                and no pop can happen.
 20       bank 1, bit 4 of the entry that        The entry is that of port 1, always 16 to 31, whose
          port 1's second beat writes stuck at 1 bit 4 is 1.
 29       bank 1, entry 26, ``draining`` not     The flag still rises for the drain cycle and falls

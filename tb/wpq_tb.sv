@@ -663,8 +663,6 @@ module wpq_tb;
   // Monitor and scoreboard
   // ==========================================================================
 
-  localparam int RESET_LAG = 16;
-
   logic [NUM_MEDIA-1:0] pm_valid = '0;
   logic [NUM_MEDIA-1:0] pm_ready = '0;
   logic [LINE_W-1:0]    pm_data [NUM_MEDIA];
@@ -694,13 +692,9 @@ module wpq_tb;
     // Reset state of the ports. An edge at the very instant at which the
     // reset falls is not judged, since either order is then legal.
     if (rst_seen && !rst_core_n && core_rst_fall != $realtime) begin
-      assert (host_wr_ready == '0)
-      else fail($sformatf("host_wr_ready %b while rst_core_n is low", host_wr_ready));
-    end
-    if (rst_seen && core_low_run >= RESET_LAG) begin
-      assert (media_wr_valid == '0 && host_cpl_valid == '0 && flush_done == 1'b0)
-      else fail($sformatf("outputs active in core reset: media_wr_valid %b host_cpl_valid %b flush_done %b",
-                          media_wr_valid, host_cpl_valid, flush_done));
+      assert (host_wr_ready == '0 && media_wr_valid == '0 && host_cpl_valid == '0 && flush_done == 1'b0)
+      else fail($sformatf("outputs active in core reset: host_wr_ready %b media_wr_valid %b host_cpl_valid %b flush_done %b",
+                          host_wr_ready, media_wr_valid, host_cpl_valid, flush_done));
     end
     if (rst_seen && rst_core_n && core_high_run > 1) begin
       assert (!$isunknown({host_wr_ready, host_cpl_valid, media_wr_valid, flush_done}))
@@ -2174,6 +2168,22 @@ module wpq_tb;
     check_no_holdoff(4'hF, "after core reset in flush");
     wait_idle(3000, "after hold-off check");
     expect_hash(1'b1, "hash after three core resets");
+
+    // core reset with flush_done high, asserted between two core edges
+    set_media(MR_RANDOM, 70);
+    random_traffic(60, 4'hF, 1, 0);
+    flush_req = 1'b1;
+    wait_flush_done(3000, "sideband flush before a core reset");
+    cycles(20);
+    #(period_ns / 4.0);
+    core_reset(40.0);
+    wait_flush_done(200, "sideband flush held across a core reset");
+    cycles(20);
+    flush_req = 1'b0;
+    set_media(MR_HIGH);
+    poll_status(ST_PENDING, 32'h0, 300, "hash replay after the flush");
+    wait_idle(3000, "after core reset in a sideband flush");
+    expect_hash(1'b1, "hash after a core reset in a sideband flush");
   endtask
 
   // ==========================================================================
