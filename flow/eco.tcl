@@ -44,11 +44,14 @@ proc eco_move {name dx_um dy_um} {
   puts [format "eco: %s moved by %.3f %.3f um" $name $dx_um $dy_um]
 }
 
-# Hold repair on the routed wires: both corners read the routed database's
-# parasitics (eco_extract.tcl), and the resizer's new cells join the edited ones. The
-# scan enable is left free, so shift paths are repaired as well.
-proc eco_hold {margin_ps max_percent} {
-  global edited out
+# Repair on the routed wires: both corners read the routed database's
+# parasitics (eco_extract.tcl), and the resizer's new cells join the edited
+# ones. The scan enable is left free, so shift paths are repaired as well.
+# Options: -design (slew and capacitance), -setup MARGIN, -hold MARGIN and
+# -percent (the cap on hold cells, in percent of the instances).
+proc eco_repair {args} {
+  global edited out changed_nets
+  set options [dict merge {-design 0 -setup {} -hold {} -percent 5} $args]
   set block [ord::get_db_block]
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FUNC)
@@ -62,12 +65,19 @@ proc eco_hold {margin_ps max_percent} {
     dict set before [$inst getName] 1
   }
   set connections [net_connections]
-  foreach corner {SS FF} {
-    set scene [sta::find_scene $corner]
-    puts [format "eco: before repair %s hold worst %.1f ps" $corner \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  eco_report_slack before
+
+  if {[dict get $options -design]} {
+    repair_design
   }
-  repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $max_percent
+  if {[dict get $options -setup] ne ""} {
+    repair_timing -setup -setup_margin [dict get $options -setup]
+  }
+  if {[dict get $options -hold] ne ""} {
+    repair_timing -hold -hold_margin [dict get $options -hold] -max_buffer_percent [dict get $options -percent]
+  }
+  eco_report_slack after
+
   set added 0
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -75,17 +85,31 @@ proc eco_hold {margin_ps max_percent} {
       incr added
     }
   }
-  puts "eco: $added hold cells added"
+  puts "eco: $added cells added"
 
-  # The resizer can hand a routed net's loads to a new net, so every net
-  # whose pins changed loses its wires, whatever cell it reaches.
-  global changed_nets
+  # The resizer can hand a routed net's loads to a new net, and a resized
+  # cell can change its pins' shapes, so every net whose pins changed loses
+  # its wires.
   set after [net_connections]
   dict for {id pins} $after {
     if {![dict exists $connections $id] || [dict get $connections $id] ne $pins} {
       lappend changed_nets [odb::dbNet_getNet $block $id]
     }
   }
+}
+
+proc eco_hold {margin_ps max_percent} {
+  eco_repair -hold $margin_ps -percent $max_percent
+}
+
+proc eco_report_slack {when} {
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s repair %s setup worst %.1f ps, hold worst %.1f ps" $when $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts "eco: $when repair [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
 
 proc net_connections {} {

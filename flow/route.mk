@@ -69,7 +69,7 @@ build/$(1)/7_route.odb: build/$(1)/7_1_groute.odb flow/route.tcl $(ROUTE_SHARED)
 
 build/$(1)/7_2_eco.odb: build/$(1)/7_route.odb flow/eco.tcl flow/eco_extract.tcl $(wildcard flow/eco_$(1).tcl) $(ROUTE_SHARED) \
                          $(call eco_block_libs,$(1)) $(subst _SS,_FF,$(call eco_block_libs,$(1)))
-	$(if $(shell grep -s eco_hold flow/eco_$(1).tcl),$(call route_env,$(1)) ECO_IN=$$< \
+	$(if $(shell grep -s -E 'eco_(hold|repair)' flow/eco_$(1).tcl),$(call route_env,$(1)) ECO_IN=$$< \
 	  $(OPENROAD_RUN) -log build/$(1)/7_2_eco_extract.log flow/eco_extract.tcl)
 	$(call route_env,$(1)) $(if $(filter wpq_top,$(1)),BLOCK_LIBS="$(call eco_block_libs,$(1))") ECO_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS_$(1)) \
 	  $(OPENROAD_RUN) -log build/$(1)/7_2_eco.log flow/eco.tcl
