@@ -45,7 +45,7 @@ $(CHECKS_OUT)/scan_shift_case/%.v: $(CHECKS_OUT)/scan_shift/%.v
 
 $(addsuffix /cells.sv,$(SCAN_SHIFT_DIRS)): %/cells.sv: %/wpq_bank.v %/wpq_frontend.v %/wpq_top.v scripts/cell_models.py rtl/fakeregfile_64x64.sv $(WC_LIBS)
 	$(PYTHON) scripts/cell_models.py --liberty $(WC_LIBS) --netlist $(filter %.v,$^) rtl/fakeregfile_64x64.sv \
-	  --empty TAPCELL_ASAP7_75t_L --output $@
+	  --empty TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL --output $@
 
 # Lint warnings are off because the netlist is generated, and two-state
 # simulation is enough for shifting known values.

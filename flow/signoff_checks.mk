@@ -77,10 +77,10 @@ LAYOUT_OUT    = $(OWN_CHECKS_OUT)/layout_figures
 layout_odbs = $(foreach level,$(LEVELS),$(level) build/$(level)/$(1).odb)
 
 .PHONY: layout-figures
-layout-figures: $(foreach level,$(LEVELS),build/$(level)/$(LAYOUT_STAGE).odb) scripts/layout_figures.tcl
+layout-figures: $(foreach level,$(LEVELS),build/$(level)/$(LAYOUT_STAGE).odb) build/wpq_top/3_floorplan.odb scripts/layout_figures.tcl
 	@mkdir -p $(LAYOUT_OUT)
 	@status=0; \
-	LAYOUT_OUT=$(LAYOUT_OUT) LAYOUT_ODBS="$(call layout_odbs,$(LAYOUT_STAGE))" \
+	LAYOUT_OUT=$(LAYOUT_OUT) LAYOUT_ODBS="$(call layout_odbs,$(LAYOUT_STAGE))" LAYOUT_REGIONS_ODB=build/wpq_top/3_floorplan.odb \
 	  $(OPENROAD_RUN) -log $(LAYOUT_OUT)/layout_figures.log scripts/layout_figures.tcl > /dev/null || status=$$?; \
 	grep "^LAYOUT" $(LAYOUT_OUT)/layout_figures.log || tail -5 $(LAYOUT_OUT)/layout_figures.log; \
 	grep -q "^LAYOUT PASS: every check passed" $(LAYOUT_OUT)/layout_figures.log || status=1; \

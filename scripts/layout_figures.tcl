@@ -228,7 +228,23 @@ if {[llength $unplaced]} {
 # cut the space between two sides, only the open stretches count, and only
 # those at least as long as the gap is wide: a narrower opening is a channel
 # running the other way and is measured between the other pair of sides.
-foreach region [$top getRegions] {
+# The tree stage takes the station regions out of the top's database once
+# their cells are placed, so they are read from LAYOUT_REGIONS_ODB, the
+# top's floorplan, when it is given.
+set region_block $top
+if {[info exists ::env(LAYOUT_REGIONS_ODB)]} {
+  set region_db [odb::dbDatabase_create]
+  if {[catch {odb::read_db $region_db $::env(LAYOUT_REGIONS_ODB)} message] || [$region_db getChip] eq "NULL"} {
+    fail inputs "$::env(LAYOUT_REGIONS_ODB) cannot be read: $message"
+    finish
+  }
+  set region_block [[$region_db getChip] getBlock]
+}
+if {[llength [$region_block getRegions]] == 0} {
+  fail channels "no station region in [$region_block getName]'s database"
+  finish
+}
+foreach region [$region_block getRegions] {
   foreach box [$region getBoundaries] {
     lappend objects [list [$region getName] region {*}[box_um wpq_top $box]]
   }
