@@ -219,23 +219,23 @@ and the flow runs are named by their record in ``runs/``.
 ID        Result
 ========= =================================================================
 DR-1      ``workload``: 108.84 GB/s at the host and the media ports
-DR-2      ``media_ready`` passes; setup at SS passes at the top (run 10)
+DR-2      ``media_ready`` passes; setup at SS passes at the top (run 13)
 DR-3      ``random`` passes
 DR-4      ``flush`` and ``hash_srcen`` pass
 DR-5      ``apb`` passes
 DR-6      ``reset_core``, ``reset_apb`` and ``reset_min`` pass
 DR-7      ``random``, ``flush`` pass; ``idle_latency`` gives 13 cycles
-DR-8      macro lead 45.6 to 61.5 ps at FF; the bank's sign-off hold at FF
-          passes at +5.3 ps (run 09). The flat timing script has not run,
-          since the front end is not routed
+DR-8      macro lead 45.6 to 61.5 ps at FF; sign-off hold at FF passes
+          in the bank (run 09), and flat hold at FF passes at +0.1 ps over
+          the whole design (run 13)
 DR-9      floorplan check passes in CI
 DR-10     291 ps into the merge decision at placement (run 02)
-DR-11     not yet measured flat; the top's registers are at 492 to 528 ps
-          late at SS (run 10), an estimate on the front end's tree views
+DR-11     flat insertion of ``clk_core``, late at SS, is 318.6 to 512.8 ps
+          against 595 ps (run 13)
 DR-12     ``make model`` and ``open_edge`` pass
 R2-1      ``flush`` and ``hash_srcen`` pass
-R2-2      sign-off crossings passes on the bank (run 09); the top's run is
-          not done; ``reset_min`` passes
+R2-2      sign-off crossings passes at every level (runs 09, 12 and 13);
+          ``reset_min`` passes
 R2-3      ``apb`` and ``flush`` pass
 R2-4      ``reset_core`` passes
 R2-5      ``reset_apb`` passes

@@ -80,8 +80,8 @@ given in the following table once measured.
 ==================================== ===========================
 Figure                               Value
 ==================================== ===========================
-skew at port registers, SS and FF    46 ps at the top (run 10)
-setup and hold slack at the ports    not measured flat yet
+skew at port registers, SS and FF    43.6 ps and 27.2 ps, flat (run 13)
+setup and hold slack, flat           +6.9 ps at SS, +0.1 ps at FF (run 13)
 ==================================== ===========================
 
 4 Clocks
@@ -100,9 +100,9 @@ the driving cell). The measured figures are listed in the following table.
 ==================================== ===========================
 Figure                               Value
 ==================================== ===========================
-``clk_core`` insertion, SS, late     not measured flat yet (top registers 492 to 528 ps, run 10)
-``clk_core`` insertion, FF, early    not measured flat yet
-``clk_apb`` insertion, SS            not measured flat yet
+``clk_core`` insertion, SS, late     318.6 to 512.8 ps (run 13)
+``clk_core`` insertion, FF, early    176.6 to 279.1 ps (run 13)
+``clk_apb`` insertion, SS            136.5 to 216.0 ps (run 13)
 ==================================== ===========================
 
 5 Resets
@@ -135,7 +135,7 @@ supply net names                     ``VDD``, ``VSS``
 bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 columns by 8 rows,
                                      first centre at (13.92, 16.384) um, VDD and VSS in a
                                      chessboard (``build/wpq_top/bumps.txt``)
-static drop, worst rail              bank 0.82% (run 09), top not measured yet
+static drop, worst rail              bank 0.82%, front end 0.32%, top 13.9% (runs 09, 12, 13)
 power of the workload run            bank 66.3 mW (run 09), top not measured yet
 ==================================== ===========================
 
@@ -169,10 +169,10 @@ following table.
 Item                                               State
 ================================================== ===========================
 sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS (run 09)
-sign-off of ``wpq_frontend``                       not yet run, detailed route open
-sign-off of ``wpq_top``, flat timing               timing groups only (run 10)
-insertion, port skew and clock slew, flat          not yet run
-static IR drop with the real bumps                 not yet run
-scan shift simulation through every chain          not yet run on the routed levels
+sign-off of ``wpq_frontend``                       finished checks pass, audit open (run 12)
+sign-off of ``wpq_top``, flat timing               fails ``ir``, flat timing passes (run 13)
+insertion, port skew and clock slew, flat          pass (run 13)
+static IR drop with the real bumps                 13.9% at the top (run 13)
+scan shift simulation through every chain          passes on the final netlists (run 13)
 sign-off of the ECO                                not yet run
 ================================================== ===========================

@@ -647,8 +647,8 @@ Figure                                         Value
 bank register latency, SS (sign-off)           240 ps, skew 75 ps (run 09)
 macro lead over bank flop mean, FF             45.6 to 61.5 ps (run 09)
 partition pins at the top, SS, late            188 to 227 ps (run 10)
-top registers, SS, late                        492 to 528 ps (run 10, estimate)
-insertion, late, SS, flat                      not measured: the front end is not routed
+top port registers, SS, late, flat             461.2 to 504.8 ps (run 13)
+insertion, late, SS, flat                      318.6 to 512.8 ps (run 13, limit 595 ps)
 skew at port registers (sign-off)              bank 48 ps, top 46 ps (runs 09, 10)
 clock-pin slew at typical (limit 60 ps)        bank 31.3 ps, top 33.8 ps (runs 09, 10)
 ============================================== ==========================================
@@ -758,7 +758,7 @@ fill excluded).
 Partition                 Floorplan    Measured at freeze
 ========================= ============ ======================================
 ``wpq_bank``              54%          61.1% routed (run 09)
-``wpq_frontend``          52%          65.7% after its tree (run 11)
+``wpq_frontend``          52%          62.6% routed (run 12)
 ========================= ============ ======================================
 
 10 Power
@@ -793,7 +793,7 @@ Figure                         Value
 bump positions on metal 9      taken from the flow, kept in the top's
                                sign-off configuration
 drop, bank                     0.82% (run 09, after the ECO stage)
-drop, front end                not measured: not routed
+drop, front end                0.32% (run 12)
 drop, top                      not measured: needs the front end's GDS
 ============================== ===========================================
 

@@ -20,10 +20,14 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  DRC   
 09  bank sign-off           9596d16    +0.028   0        +0.005 0         0     8,818 core
 10  top route, timing only  67f4bae    +0.107   0        -0.009 0         ..    79,891 core
 11  front-end route, open   67f4bae    +0.002   0        -0.010 1,406     ..    18,245 core
+12  front-end sign-off      d231dc3    +0.007   0        +0.003 0         0     18,245 core
+13  top sign-off, own       54d544e    +0.107   0        +0.002 0         ..    79,891 core
 === ======================= ========== ======== ======== ====== ========= ===== ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
 wires (the front end's), and its hold is at the inputs before any repair.
 The placement runs time ideal clocks, so hold is not judged there. Runs 09
 and 10 give sign-off's extracted figures (run 10 against the front end's
-tree-stage views), run 11 the flow's estimate at global route.
+tree-stage views), run 11 the flow's estimate at global route. Runs 12
+and 13 give sign-off's figures, the top's against the partitions' final
+views.

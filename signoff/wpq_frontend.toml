@@ -4,6 +4,7 @@
 
 include = "signoff/wpq_frontend.limits.toml"
 design  = "designs/wpq_frontend.json"
+patience = 3                       # the audit of 6,402 ports ran past an hour
 
 [files]
 synth = "build/wpq_frontend/1_synth.v"

@@ -11,45 +11,56 @@ two hardened partition types, `wpq_bank` (four instances, nine
 
 ![wpq_top after routing](doc/layout_top_routed.png)
 
+![wpq_frontend after routing](doc/layout_frontend_routed.png)
+
 ## Status
 
 The RTL is frozen at commit `9f19cde`: no run of the first full pass called
-for an RTL change. The bank is signed off (`SIGNOFF PASS`, every check,
-run 09, flow of commit `9596d16`). The top is routed with no router
-violation, and a sign-off run of its timing groups against the front end's
-tree-stage views passes setup and misses hold by up to 8.9 ps (run 10, flow
-of commit `67f4bae`). The front end's detailed route is not finished (run
-11), so the front end has no GDS or sign-off run, the top's full sign-off
-and `make signoff` have not completed, and the block as a whole is not
-signed off. The figures below come from those runs (listed in
-`runs/index.rst`); figures that rest on the macro's typical-only Liberty or
-on a partition's tree-stage views are estimates.
+for an RTL change. All three levels are routed to GDS and have been through
+`signoff run` with every check in both modes (`func`, `shift`). The bank
+and the front end pass every check that has finished. The top fails its
+static drop check (13.9% against 2.0%), its mutant check is a listed miss
+(25 of 30 against 26), and its `levels` check needs the front end's run to
+end with SIGNOFF PASS. The front end's constraint audit had not ended when
+these figures were taken. The block as a whole is therefore not signed
+off. The project's own checks pass on the final databases: flat timing and
+insertion, scan shift through every chain, layout figures, the four-state
+reset simulation and the bump check.
+
+The figures below come from runs 09, 12 and 13 (listed in `runs/index.rst`),
+with the flow of commit `d231dc3` and the sign-off configuration of commit
+`54d544e`. Figures that rest on the macro's typical-only Liberty are
+estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Host throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | run 05, `workload` |
 | Media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | run 05, `workload` |
 | Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | run 05, `idle_latency` |
-| Sign-off, `wpq_bank` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 09 |
+| Sign-off, `wpq_bank` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 09, repeated in run 13 |
+| Sign-off, `wpq_frontend` (both modes) | SIGNOFF PASS | every finished check passes; constraint audit open | run 12 |
+| Sign-off, `wpq_top` (both modes) | SIGNOFF PASS | fails `ir`; `mutants` listed | run 13 |
 | Setup / hold, bank, sign-off | at least 0 | +28.2 ps SS / +5.3 ps FF | run 09 |
-| Static drop, bank | at most 1.0% | 0.82% | run 09 |
-| Setup / hold, top, sign-off timing only | at least 0 | +106.9 ps SS / -8.9 ps FF (estimate) | run 10 |
+| Setup / hold, front end, sign-off | at least 0 | +6.9 ps SS / +3.0 ps FF | run 12 |
+| Setup / hold, top, sign-off (partition views) | at least 0 | +107.0 ps SS / +2.2 ps FF | run 13 |
+| Setup / hold, flat, SS / FF | at least 0 | +6.9 ps / +0.1 ps | run 13, `make flat-timing` |
+| Clock insertion, flat, SS late | at most 595 ps | 318.6 to 512.8 ps | run 13, `make flat-timing` |
+| Static drop, bank / front end | at most 1.0% | 0.82% / 0.32% | runs 09, 12 |
+| Static drop, top | at most 2.0% | 13.9% VDD, 11.5% VSS | run 13 |
 | Clock-pin slew at TT | at most 60 ps | bank 31.3 ps, top 33.8 ps | runs 09, 10 |
-| Skew at port registers | ASAP7 bar of sign-off | bank 48 ps, top 46 ps | runs 09, 10 |
+| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 43.6 ps / 27.2 ps | run 13 |
 | Macro lead over bank flops at FF | at least 42 ps | 45.6 to 61.5 ps | run 09 |
-| Clock insertion, flat, SS late | at most 595 ps | not measured; top registers 492 to 528 ps | run 10 |
-| Static drop, top | at most 2.0% | not measured | |
-| Sign-off, `wpq_frontend` and `wpq_top` | SIGNOFF PASS | not run | run 11 |
 | Bank cells (estimate) | 22,000 | 14,313 at 16 entries per source | run 01 |
 | Front-end cells (estimate) | 22,000 | 51,717 | run 01 |
 | Top's own cells (estimate) | 10,000 | 26,364 | run 01 |
-| SLVT share of cells | at most 32% | 5.2% over the placed design | `make layout-figures`, placed |
-| Utilization, bank | 54% floorplan | 54.9% placed, 61.1% routed | runs 02, 09 |
-| Utilization, front end | 52% floorplan | 51.7% placed, 65.7% after its tree | runs 03, 11 |
-| Channels between partitions | at most 12 um | 8.64 um | run 04, floorplan check |
+| SLVT share of cells | at most 32% | 3.84% over the final design | run 13, `make layout-figures` |
+| Utilization, bank | 54% floorplan | 54.9% placed, 61.15% routed | runs 02, 13 |
+| Utilization, front end | 52% floorplan | 51.7% placed, 62.62% routed | runs 03, 13 |
+| Channels between partitions | at most 12 um | 8.64 um | run 13, `make layout-figures` |
+| Scan shift through every chain | every chain returns its pattern | 12 chains, final netlists | run 13, `make scan-shift` |
 | ECO setup reserve into the merge decision | at least 165 ps | 291 ps | run 02 |
-| Testbench, mutants | 26 of 30, 14 of 20 in control | top 25 of 30, 20 of 20; bank passes | runs 05, 09 |
-| Coverage of lines and branches | 90% | passed (in CI) | run 05 |
+| Testbench, mutants | 26 of 30, 14 of 20 in control | top 25 of 30, 20 of 20; bank and front end pass | runs 09, 12, 13 |
+| Coverage of lines and branches | 90% | 100% lines, 99.6% branches | run 13 |
 
 `ENTRIES_PER_SOURCE` stays at 16, the largest accepted value, because the bank
 is under its 22,000-cell estimate at 16. The front end and the top are over
@@ -61,17 +72,19 @@ reported as measured.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- The front end's detailed route (run 11): global routing left 1,406
-  overflows beside the pins, where 6,401 port buffers and most of its
-  14,017 hold buffers sit, and detailed routing converges slowly. Its
-  sign-off, and with it the top's GDS, DRC, LVS, power, IR and levels
-  checks, the flat timing and insertion, and the scan shift on the routed
-  levels, wait for it.
-- `wpq_top:slack`: hold at FF misses by up to 8.9 ps on 82 paths into the
-  front end's host pins (against the front end's tree-stage views).
-- `wpq_top:mutants:all`: 25 of 30 caught. The five survivors change no port
-  output, and the command skipped its equivalence analysis at this design
-  size (testbench description, section 7).
+- `wpq_top:ir`: static drop of 13.9% (VDD) and 11.5% (VSS) against 2.0%.
+  The worst node of each bank is at its centre, where the analysis applies
+  the bank's 66.3 mW at one node of its M6 pins, fed by M7 straps on a
+  20.7 um pitch. Top cells reach 4.2%. The next top grid needs more M7 and
+  M8 over the partitions and the station regions (run 13).
+- `wpq_top:mutants:all`: 25 of 30 caught. The five survivors of the draw by
+  sign-off 1.6d change no port output, and the command skipped its
+  equivalence analysis at this design size (testbench description,
+  section 7).
+- The front end's constraint audit (`sdc`, `constrained`, `exceptions`,
+  `clocks`) ran for over half an hour on its 6,402 ports without an end,
+  so the front end's configuration now has `patience = 3`, and its run and
+  then the top's `levels` check are to be repeated.
 - The known drain-pick erratum (interface specification, section 3.4), which
   the ECO removes after sign-off.
 
