@@ -135,8 +135,8 @@ supply net names                     ``VDD``, ``VSS``
 bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 columns by 8 rows,
                                      first centre at (13.92, 16.384) um, VDD and VSS in a
                                      chessboard (``build/wpq_top/bumps.txt``)
-static drop, worst rail              bank 0.82%, front end 0.32%, top 13.9% (runs 09, 12, 13)
-power of the workload run            bank 66.3 mW (run 09), top not measured yet
+static drop, worst rail              bank 0.82%, front end 0.32%, top 13.9% (runs 09, 12, 13, top an estimate)
+power of the workload run            bank 66.3 mW, front end 34.9 mW (runs 09, 12), block 284.4 mW (run 13, estimate)
 ==================================== ===========================
 
 7 Erratum and ECO
@@ -170,7 +170,7 @@ Item                                               State
 ================================================== ===========================
 sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS (run 09)
 sign-off of ``wpq_frontend``                       finished checks pass, audit open (run 12)
-sign-off of ``wpq_top``, flat timing               fails ``ir``, flat timing passes (run 13)
+sign-off of ``wpq_top``, flat timing               fails ``ir``, ``drc``, ``lvs``, ``levels``; flat timing passes (run 13)
 insertion, port skew and clock slew, flat          pass (run 13)
 static IR drop with the real bumps                 13.9% at the top (run 13)
 scan shift simulation through every chain          passes on the final netlists (run 13)

@@ -31,8 +31,7 @@ two endpoints within its 5 ps margin and added one delay cell:
    RSZ-0046 Found 2 endpoints with hold violations.
    eco: 0 router violations
 
-The first full run failed three checks, and each one was fixed before the run
-that counts:
+The first full run failed three checks, each fixed before the final run:
 
 * ``structure``: 27 constant outputs (``apb_prdata`` bits 31 to 5) and 30
   unread inputs (``apb_paddr`` bits 1:0, ``apb_pwdata`` bits 31 to 4). The
@@ -60,6 +59,28 @@ four banks' centres and in the channel beside them, with 2.6 to 2.7% in the
 host-station region. The next top grid needs more M7 and M8 over the
 partitions and the station regions.
 
+The final run then failed three more checks, also listed in
+``signoff/pending``:
+
+.. code-block:: text
+
+   fail shorts: 123 shorts: bk_cr_free[13] to bk_cr_free[14] to bk_cr_free[15] to bk_cr_merge[12], ...
+   fail rule/V6.S.1-2-3: 12145 of 'Min. spacing between V6 : 45nm' at (18.65, 133.92) in wpq_top, ...
+   fail rule/M6.AUX.3: 66 of 'M6 may not bend' at (109.41, 39.68) in wpq_top, ...
+   fail wpq_frontend: no run of its own has judged this GDS
+
+The shorts lie at the front end's pins. Its abstract obstructs only its
+core, so the top reaches a pin through the band between the core and the
+partition's edge, and the front end's own router has put pin-access wires
+in that band on 6,626 nets (``bk_cr_free[13]`` has an M4 jog at 0.49 um
+from the edge, beside its pin). The M4, M5, V4, V5 and M6 spacing markers
+at the front end's west and east edges come from the same band. The V6
+markers sit in the top grid's via arrays, whose M2 to M7 and M6 to M7
+connections take pdngen's default cut pitch (34 nm against 45 nm). The
+``levels`` check read the front end's run before it had ended. Each of
+these needs a new route of the front end and of the top, which did not fit
+in this pass.
+
 3 Figures
 =========
 
@@ -74,7 +95,8 @@ flat setup, SS                               +6.9 ps
 flat hold, FF                                +0.1 ps
 flat insertion of ``clk_core``, SS, late     318.6 to 512.8 ps (limit 595)
 flat port-register skew, SS / FF             43.6 ps / 27.2 ps
-static drop, VDD / VSS                       13.9% / 11.5% (limit 2.0%)
+static drop, VDD / VSS                       13.9% / 11.5% (limit 2.0%, estimate)
+power of the workload run                    284.4 mW (estimate)
 scan shift, final netlists                   12 chains pass, 9,106 cycles
 SLVT share of cells                          3.84%
 utilization, bank / front end, routed        61.15% / 62.62%
@@ -85,7 +107,9 @@ mutants, top                                 25 of 30, 20 of 20 in control
 4 What failed or went unchecked
 ===============================
 
-* ``ir`` at the top, as above.
+* ``ir``, ``lvs``, ``drc`` and ``levels`` at the top, as above. The top's
+  power and drop count the front end's power from its Liberty view, since
+  the front end's own run had not ended, so both are estimates.
 * ``mutants`` at the top, 25 of 30 against 26, a listed miss whose five
   survivors change no port output.
 * The SDC sets no limit on clock-path slew, so the flat script checks

@@ -21,7 +21,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  DRC   
 10  top route, timing only  67f4bae    +0.107   0        -0.009 0         ..    79,891 core
 11  front-end route, open   67f4bae    +0.002   0        -0.010 1,406     ..    18,245 core
 12  front-end sign-off      d231dc3    +0.007   0        +0.003 0         0     18,245 core
-13  top sign-off, own       54d544e    +0.107   0        +0.002 0         ..    79,891 core
+13  top sign-off, own       54d544e    +0.107   0        +0.002 0         12231 79,891 core
 === ======================= ========== ======== ======== ====== ========= ===== ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no

@@ -18,19 +18,22 @@ two hardened partition types, `wpq_bank` (four instances, nine
 The RTL is frozen at commit `9f19cde`: no run of the first full pass called
 for an RTL change. All three levels are routed to GDS and have been through
 `signoff run` with every check in both modes (`func`, `shift`). The bank
-and the front end pass every check that has finished. The top fails its
-static drop check (13.9% against 2.0%), its mutant check is a listed miss
-(25 of 30 against 26), and its `levels` check needs the front end's run to
-end with SIGNOFF PASS. The front end's constraint audit had not ended when
-these figures were taken. The block as a whole is therefore not signed
-off. The project's own checks pass on the final databases: flat timing and
-insertion, scan shift through every chain, layout figures, the four-state
-reset simulation and the bump check.
+passes every check. The front end passes every check that has finished,
+and its constraint audit had not ended after an hour when these figures
+were taken. The top passes timing, power and 24 checks in all, and fails
+four: static drop (13.9% against 2.0%), LVS (123 shorts at the front end's
+edges), DRC (mostly V6 spacing in its grid's via arrays) and `levels`
+(which waits for the front end's own run). Its mutant check is a listed
+miss. The block as a whole is therefore not signed off. The project's own
+checks pass on the final databases: flat timing and insertion, scan shift
+through every chain, layout figures, the four-state reset simulation and
+the bump check.
 
 The figures below come from runs 09, 12 and 13 (listed in `runs/index.rst`),
 with the flow of commit `d231dc3` and the sign-off configuration of commit
 `54d544e`. Figures that rest on the macro's typical-only Liberty are
-estimates.
+estimates, and so are the top's power and drop, since the front end's own
+run had not ended and the top counted the front end's power from Liberty.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -39,14 +42,15 @@ estimates.
 | Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | run 05, `idle_latency` |
 | Sign-off, `wpq_bank` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 09, repeated in run 13 |
 | Sign-off, `wpq_frontend` (both modes) | SIGNOFF PASS | every finished check passes; constraint audit open | run 12 |
-| Sign-off, `wpq_top` (both modes) | SIGNOFF PASS | fails `ir`; `mutants` listed | run 13 |
+| Sign-off, `wpq_top` (both modes) | SIGNOFF PASS | SIGNOFF FAIL: `ir`, `drc`, `lvs`, `levels`; `mutants` listed | run 13 |
 | Setup / hold, bank, sign-off | at least 0 | +28.2 ps SS / +5.3 ps FF | run 09 |
 | Setup / hold, front end, sign-off | at least 0 | +6.9 ps SS / +3.0 ps FF | run 12 |
 | Setup / hold, top, sign-off (partition views) | at least 0 | +107.0 ps SS / +2.2 ps FF | run 13 |
 | Setup / hold, flat, SS / FF | at least 0 | +6.9 ps / +0.1 ps | run 13, `make flat-timing` |
 | Clock insertion, flat, SS late | at most 595 ps | 318.6 to 512.8 ps | run 13, `make flat-timing` |
 | Static drop, bank / front end | at most 1.0% | 0.82% / 0.32% | runs 09, 12 |
-| Static drop, top | at most 2.0% | 13.9% VDD, 11.5% VSS | run 13 |
+| Static drop, top | at most 2.0% | 13.9% VDD, 11.5% VSS (estimate) | run 13 |
+| Power of the workload run | .. | bank 66.3 mW, front end 34.9 mW, block 284.4 mW (estimate) | runs 09, 12, 13 |
 | Clock-pin slew at TT | at most 60 ps | bank 31.3 ps, top 33.8 ps | runs 09, 10 |
 | Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 43.6 ps / 27.2 ps | run 13 |
 | Macro lead over bank flops at FF | at least 42 ps | 45.6 to 61.5 ps | run 09 |
@@ -77,6 +81,16 @@ Every miss stands in `signoff/pending` with its figure.
   the bank's 66.3 mW at one node of its M6 pins, fed by M7 straps on a
   20.7 um pitch. Top cells reach 4.2%. The next top grid needs more M7 and
   M8 over the partitions and the station regions (run 13).
+- `wpq_top:lvs`: 123 shorts at the front end's edges. The partitions'
+  abstracts obstruct only their cores, and the top routes to a pin through
+  the band between core and edge, where the front end's router has run
+  pin-access wires on 6,626 nets. The partitions need routing blockages
+  over that band, or abstracts that obstruct it outside each pin.
+- `wpq_top:drc`: 12,145 V6 spacing markers in the top grid's via arrays
+  (pdngen's default cut pitch), 66 bent M6 wires, and 20 spacing markers at
+  the front end's edges from the same band as the shorts.
+- `wpq_top:levels`: the front end's own run had not ended when the top's
+  check read it.
 - `wpq_top:mutants:all`: 25 of 30 caught. The five survivors of the draw by
   sign-off 1.6d change no port output, and the command skipped its
   equivalence analysis at this design size (testbench description,
