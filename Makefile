@@ -217,6 +217,8 @@ ci-floorplan: $(call GPLACED_ODB,wpq_bank)
 # project's own checks run on the final layouts. Each step records its exit
 # status under build/signoff_status, so a failing partition still lets the
 # top and the other checks run, and the summary fails if any step failed.
+# The recipes' shell stops at the first failing command, so each step keeps
+# its exit status by hand.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
 # later runs are held to.
 SIGNOFF_STATUS := build/signoff_status
@@ -239,8 +241,8 @@ signoff_inputs = build/$(1)/final.gds build/$(1)/final.odb build/$(1)/1_synth.v 
 define signoff_level
 $(SIGNOFF_STATUS)/$(1): $(call signoff_inputs,$(1))
 	@mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1; \
-	  echo $$$$? > $$@; tail -1 build/signoff_$(1).log
+	status=0; $(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1 || status=$$$$?; \
+	  echo $$$$status > $$@; tail -1 build/signoff_$(1).log
 
 .PHONY: signoff-$(1)
 signoff-$(1): $(SIGNOFF_STATUS)/$(1)
@@ -255,8 +257,8 @@ signoff-scan-shift signoff-flat-timing signoff-layout-figures: $(addprefix signo
 signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/$(call signoff_check_target,$@)
-	$(MAKE) --no-print-directory $(call signoff_check_target,$@) SCAN_STAGE=8_final > build/$@.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS)/$(call signoff_check_target,$@); tail -3 build/$@.log
+	status=0; $(MAKE) --no-print-directory $(call signoff_check_target,$@) SCAN_STAGE=8_final > build/$@.log 2>&1 || status=$$?; \
+	  echo $$status > $(SIGNOFF_STATUS)/$(call signoff_check_target,$@); tail -3 build/$@.log
 
 .PHONY: power-sources power-sources-update
 power-sources: build/wpq_top/4_pdn.odb

@@ -169,7 +169,7 @@ following table.
 Item                                               State
 ================================================== ===========================
 sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS (run 09)
-sign-off of ``wpq_frontend``                       finished checks pass, audit open (run 12)
+sign-off of ``wpq_frontend``                       22 checks pass, constraint audit timed out (run 12)
 sign-off of ``wpq_top``, flat timing               fails ``ir``, ``drc``, ``lvs``, ``levels``; flat timing passes (run 13)
 insertion, port skew and clock slew, flat          pass (run 13)
 static IR drop with the real bumps                 13.9% at the top (run 13)

@@ -77,9 +77,23 @@ Setup at SS             ..           +23.4 ps     +6.9 ps
 Hold at FF              ..           +3.0 ps      +3.0 ps
 ======================= ============ ============ ===============
 
+The second sign-off run passed 22 checks, timing, DRC, LVS, drop and
+mutants among them, and failed the four that rest on the constraint audit:
+
+.. code-block:: text
+
+   ERROR sdc          0 of 1 items passed, 4185 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
 4 What failed or went unchecked
 ===============================
 
+* The constraint audit (``sdc``, ``constrained``, ``exceptions``,
+  ``clocks``) ran out of time in both modes. The front end's SDC gives each
+  of its 6,402 ports its own reference pin, and the bank's audit, with
+  about 950 ports, took 3 minutes. The front end's configuration now has
+  ``patience = 10`` for the next run. The four checks stand in
+  ``signoff/pending``.
 * The first sign-off run's slew and setup misses, repaired by the ECO
   stage as above.
 * The top's ECO stage (run 13) ran against the front end's views from

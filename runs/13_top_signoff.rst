@@ -77,7 +77,8 @@ from the edge, beside its pin). The M4, M5, V4, V5 and M6 spacing markers
 at the front end's west and east edges come from the same band. The V6
 markers sit in the top grid's via arrays, whose M2 to M7 and M6 to M7
 connections take pdngen's default cut pitch (34 nm against 45 nm). The
-``levels`` check read the front end's run before it had ended. Each of
+``levels`` check read the front end's run before it had ended, and that
+run then ended with SIGNOFF FAIL on its constraint audit (run 12). Each of
 these needs a new route of the front end and of the top, which did not fit
 in this pass.
 

@@ -4,7 +4,7 @@
 
 include = "signoff/wpq_frontend.limits.toml"
 design  = "designs/wpq_frontend.json"
-patience = 3                       # the audit of 6,402 ports ran past an hour
+patience = 10                      # the audit of 6,402 ports ran past 60 minutes at 3
 
 [files]
 synth = "build/wpq_frontend/1_synth.v"

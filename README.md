@@ -17,23 +17,25 @@ two hardened partition types, `wpq_bank` (four instances, nine
 
 The RTL is frozen at commit `9f19cde`: no run of the first full pass called
 for an RTL change. All three levels are routed to GDS and have been through
-`signoff run` with every check in both modes (`func`, `shift`). The bank
-passes every check. The front end passes every check that has finished,
-and its constraint audit had not ended after an hour when these figures
-were taken. The top passes timing, power and 24 checks in all, and fails
-four: static drop (13.9% against 2.0%), LVS (123 shorts at the front end's
-edges), DRC (mostly V6 spacing in its grid's via arrays) and `levels`
-(which waits for the front end's own run). Its mutant check is a listed
-miss. The block as a whole is therefore not signed off. The project's own
-checks pass on the final databases: flat timing and insertion, scan shift
-through every chain, layout figures, the four-state reset simulation and
-the bump check.
+`signoff run` with every check in both modes (`func`, `shift`), and `make
+signoff` has run the project's own checks on the final databases. The bank
+passes every check. The front end passes 22 checks, timing, DRC, LVS and
+drop among them, and its constraint audit (`sdc`, `constrained`,
+`exceptions`, `clocks`) did not finish within its 60-minute limit. The top
+passes timing, power and 24 checks in all, and fails four: static drop
+(13.9% against 2.0%), LVS (123 shorts at the front end's edges), DRC
+(mostly V6 spacing in its grid's via arrays) and `levels` (the front end's
+run did not pass). Its mutant check is a listed miss. The block as a whole
+is therefore not signed off. The project's own checks pass: flat timing and
+insertion, scan shift through every chain, layout figures, the four-state
+reset simulation and the bump check.
 
 The figures below come from runs 09, 12 and 13 (listed in `runs/index.rst`),
 with the flow of commit `d231dc3` and the sign-off configuration of commit
 `54d544e`. Figures that rest on the macro's typical-only Liberty are
 estimates, and so are the top's power and drop, since the front end's own
-run had not ended and the top counted the front end's power from Liberty.
+run had not ended when the top's run read it, and the top counted the
+front end's power from Liberty.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -41,7 +43,7 @@ run had not ended and the top counted the front end's power from Liberty.
 | Media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | run 05, `workload` |
 | Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | run 05, `idle_latency` |
 | Sign-off, `wpq_bank` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 09, repeated in run 13 |
-| Sign-off, `wpq_frontend` (both modes) | SIGNOFF PASS | every finished check passes; constraint audit open | run 12 |
+| Sign-off, `wpq_frontend` (both modes) | SIGNOFF PASS | SIGNOFF FAIL: constraint audit timed out; 22 checks pass | run 12 |
 | Sign-off, `wpq_top` (both modes) | SIGNOFF PASS | SIGNOFF FAIL: `ir`, `drc`, `lvs`, `levels`; `mutants` listed | run 13 |
 | Setup / hold, bank, sign-off | at least 0 | +28.2 ps SS / +5.3 ps FF | run 09 |
 | Setup / hold, front end, sign-off | at least 0 | +6.9 ps SS / +3.0 ps FF | run 12 |
@@ -90,15 +92,15 @@ Every miss stands in `signoff/pending` with its figure.
   (pdngen's default cut pitch), 66 bent M6 wires, and 20 spacing markers at
   the front end's edges from the same band as the shorts.
 - `wpq_top:levels`: the front end's own run had not ended when the top's
-  check read it.
+  check read it, and then ended with SIGNOFF FAIL on its audit.
 - `wpq_top:mutants:all`: 25 of 30 caught. The five survivors of the draw by
   sign-off 1.6d change no port output, and the command skipped its
   equivalence analysis at this design size (testbench description,
   section 7).
-- The front end's constraint audit (`sdc`, `constrained`, `exceptions`,
-  `clocks`) ran for over half an hour on its 6,402 ports without an end,
-  so the front end's configuration now has `patience = 3`, and its run and
-  then the top's `levels` check are to be repeated.
+- `wpq_frontend:sdc`, `constrained`, `exceptions`, `clocks`: the
+  constraint audit did not finish within 60 minutes (patience 3) on the
+  front end's 6,402 ports, each with its own reference pin; the bank's took
+  3 minutes. The next run needs a longer patience.
 - The known drain-pick erratum (interface specification, section 3.4), which
   the ECO removes after sign-off.
 
