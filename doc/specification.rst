@@ -749,8 +749,11 @@ fixed at RTL freeze from the measured cells. The station regions also take
 the channel rows beside the front end.
 
 The RTL is frozen at commit ``9f19cde``. No run of the first full pass
-called for an RTL change: the bank signs off with every check, and the
-top's bench, coverage and mutants pass. The outline stays as placed, with
+called for an RTL change: the bank signs off with every check, the front
+end passes every check but its constraint audit, which ran out of time, and
+the top's bench, coverage, equivalence and timing pass. The top's misses
+(drop, DRC, LVS) lie in its grid and at the partition edges. The outline
+stays as placed, with
 the following utilization at freeze (cells, taps and macros over the core,
 fill excluded).
 
@@ -794,7 +797,7 @@ bump positions on metal 9      taken from the flow, kept in the top's
                                sign-off configuration
 drop, bank                     0.82% (run 09, after the ECO stage)
 drop, front end                0.32% (run 12)
-drop, top                      not measured: needs the front end's GDS
+drop, top                      13.9% (run 13, estimate, limit 2.0%)
 ============================== ===========================================
 
 11 Scan
