@@ -10,7 +10,7 @@ LAYOUT_SHARED := flow/layout_setup.tcl flow/floorplan_plan.tcl
 
 floorplan_script_wpq_bank     := flow/floorplan_bank.tcl
 floorplan_script_wpq_frontend := flow/floorplan_frontend.tcl
-floorplan_script_wpq_top      := flow/floorplan_top.tcl
+floorplan_script_wpq_top      := flow/floorplan_top.tcl flow/partition_band.tcl
 pdn_script_wpq_bank           := flow/pdn_partition.tcl
 pdn_script_wpq_frontend       := flow/pdn_partition.tcl
 pdn_script_wpq_top            := flow/pdn_top.tcl
@@ -43,7 +43,7 @@ layout_env = LEVEL=$(1) BLOCK_LIBS="$(call block_libs,$(1))" SDC_FUNC=constraint
 
 define layout_stages
 build/$(1)/3_floorplan.odb: build/$(1)/2_scan.odb $(floorplan_script_$(1)) $(LAYOUT_SHARED)
-	$(call layout_env,$(1)) $(OPENROAD_RUN) -log build/$(1)/3_floorplan.log $(floorplan_script_$(1))
+	$(call layout_env,$(1)) $(OPENROAD_RUN) -log build/$(1)/3_floorplan.log $(firstword $(floorplan_script_$(1)))
 
 build/$(1)/4_pdn.odb: build/$(1)/3_floorplan.odb $(pdn_script_$(1)) $(LAYOUT_SHARED)
 	$(call layout_env,$(1)) $(OPENROAD_RUN) -log build/$(1)/4_pdn.log $(pdn_script_$(1))
@@ -72,7 +72,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_stages,$(level))))
 # ----------------------------------------------------------------------------
 
 define partition_views
-build/$(1)/$(1).lef: build/$(1)/$(VIEW_STAGE).odb flow/views.tcl constraints/$(1)_func.sdc $(WC_LIBS) $(TC_LIBS) $(BC_LIBS)
+build/$(1)/$(1).lef: build/$(1)/$(VIEW_STAGE).odb flow/views.tcl flow/partition_band.tcl constraints/$(1)_func.sdc $(WC_LIBS) $(TC_LIBS) $(BC_LIBS)
 	$(foreach corner,$(VIEW_CORNERS),\
 	  $(call layout_env,$(1)) VIEW_IN=$$< VIEW_CORNER=$(corner) \
 	    $(OPENROAD_RUN) -log build/$(1)/views_$(corner).log flow/views.tcl &&) true
@@ -86,7 +86,7 @@ $(foreach block,$(PARTITIONS),$(eval $(call partition_views,$(block))))
 # routing. Sign-off at the top reads the final views, from the
 # routed database and its extracted parasitics.
 define partition_stage_views
-build/$(1)/views_$(2)/$(1).lef: build/$(1)/$(3).odb $(4) flow/views.tcl constraints/$(1)_func.sdc $(WC_LIBS) $(TC_LIBS) $(BC_LIBS)
+build/$(1)/views_$(2)/$(1).lef: build/$(1)/$(3).odb $(4) flow/views.tcl flow/partition_band.tcl constraints/$(1)_func.sdc $(WC_LIBS) $(TC_LIBS) $(BC_LIBS)
 	mkdir -p $$(@D)
 	$(foreach corner,$(VIEW_CORNERS),\
 	  $(call layout_env,$(1)) VIEW_IN=$$< VIEW_CORNER=$(corner) VIEW_DIR=$$(@D) VIEW_CLOCKED=1 $(if $(4),VIEW_SPEF=$(4)) \

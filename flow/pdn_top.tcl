@@ -25,17 +25,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 rails in the top's own rows (channels, station regions, north
 # strip), M7 vertical straps over everything, and M8 and M9 meshes under the
 # bumps. The M7 straps leave the columns of the bank pins free (shared
-# plan). Vias above M6 get cut pitches, because pdngen's default arrays
-# break the via spacing rules there.
+# plan). M8 and M9 carry no signals, so their straps are as dense as their
+# spacing allows: a pair every 8 um on each. Vias up to M7 and above it get
+# cut pitches, because pdngen's default arrays put V6 cuts 34 nm apart,
+# where the rules want 45 nm.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $plan(m7_strap_width) -spacing $plan(m7_strap_space) \
   -pitch $plan(m7_strap_pitch) -offset $plan(m7_strap_offset)
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch 16.000 -offset 4.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch  8.000 -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch  8.000 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.080 0.080}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.100
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -52,22 +52,41 @@ if {[info exists ::env(VIEW_SPEF)]} {
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
 # The abstract blocks every layer that the partition uses over its whole
-# area, so the top routes only M7 across it. write_abstract_lef lets that
-# obstruction cover the signal pins as well, so it is cut back to the core.
-# Outside the core the partition holds nothing but its pins and the ends of
-# its M6 supply pins. The M6 obstruction is left out: the global router
-# derates the layer above a block's highest obstruction, which would close
-# M7 over the partitions, so the top's floorplan puts the same M6
-# obstruction over each partition as a routing obstruction of its own.
+# area, so the top routes only M7 across it. The partition's own router runs
+# pin-access wires in the band between its core and its edge, so the routing
+# layers stay blocked there too, except for a window around each signal pin
+# on that layer, through which the top reaches the pin from outside
+# (partition_band.tcl). The implant layers are cut back to the core. The M6
+# obstruction is left out: the global router derates the layer above a
+# block's highest obstruction, which would close M7 over the partitions, so
+# the top's floorplan puts the same M6 obstruction over each partition as a
+# routing obstruction of its own.
 if {$corner eq "SS"} {
+  source flow/partition_band.tcl
   write_abstract_lef -bloat_occupied_layers $out/$level.lef.part
   set block  [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set core   [$block getCoreArea]
+  set die    [$block getDieArea]
   set limits [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
     expr {double($value) / $micron}
   }]
   lassign $limits core_x0 core_y0 core_x1 core_y1
+
+  # signal pins on each layer, in the block's own coordinates
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend pins [[$box getTechLayer] getName] \
+          [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+                [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+      }
+    }
+  }
+  # the end-of-line and wide-metal spacing of M4 to M6 beyond a pin's end
+  set depth_halo [expr {round(0.072 * $micron)}]
 
   set source [open $out/$level.lef.part]
   set lines [split [read $source] \n]
@@ -75,6 +94,7 @@ if {$corner eq "SS"} {
   set target [open $out/$level.lef w]
   set in_obs 0
   set skip 0
+  set routing 0
   foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obs 1
@@ -83,8 +103,19 @@ if {$corner eq "SS"} {
     }
     if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
       set skip [expr {$layer eq "M6"}]
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set routing [expr {$tech_layer ne "NULL" && [$tech_layer getType] eq "ROUTING"}]
+      if {$routing && !$skip} {
+        puts $target [format "    LAYER %s DESIGNRULEWIDTH %.3f ;" $layer [expr {double([$tech_layer getWidth]) / $micron}]]
+        set layer_pins [expr {[dict exists $pins $layer] ? [dict get $pins $layer] : {}}]
+        foreach box [band_obstructions [$die dx] [$die dy] $layer_pins [$tech_layer getSpacing] $depth_halo] {
+          puts $target [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+                          {*}[lmap value $box { expr {double($value) / $micron} }]]
+        }
+        continue
+      }
     }
-    if {$in_obs && $skip} continue
+    if {$in_obs && ($skip || $routing) && ![regexp {^\s*END\s*$} $line]} continue
     if {$in_obs && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
       set line [format "%s%.3f %.3f %.3f %.3f%s" $head [expr {max($x0, $core_x0)}] [expr {max($y0, $core_y0)}] \
                   [expr {min($x1, $core_x1)}] [expr {min($y1, $core_y1)}] $tail]
