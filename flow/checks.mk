@@ -73,3 +73,24 @@ reset-xsim:
 	@mkdir -p $(CHECKS_OUT)/reset_xsim
 	$(PYTHON) scripts/reset_xsim.py --out $(CHECKS_OUT)/reset_xsim $(if $(RESET_XSIM_CASE),--case $(RESET_XSIM_CASE)) \
 	  | tee $(CHECKS_OUT)/reset_xsim/reset_xsim$(if $(RESET_XSIM_CASE),_case).txt
+
+# ----------------------------------------------------------------------------
+# Top drop with each partition's power spread over its straps
+# ----------------------------------------------------------------------------
+# Stands in for the sign-off drop check at the top (signoff/pending,
+# wpq_top:ir): the same solver and inputs, read from that run's ir folder,
+# with each partition's power drawn along its supply straps. TOP_IR_STEP=0
+# puts it at one point per strap, as the sign-off analysis does, which is
+# the known bad input.
+TOP_IR_STEP  ?= 5.184
+TOP_IR_SETUP := build/signoff/wpq_top/ir
+TOP_IR_OUT   := $(CHECKS_OUT)/top_ir$(if $(filter 0,$(TOP_IR_STEP)),_lumped)
+
+.PHONY: top-ir
+top-ir:
+	@mkdir -p $(TOP_IR_OUT)
+	@status=0; for net in VDD VSS; do \
+	  IR_NET=$$net IR_SETUP=$(TOP_IR_SETUP)/$$net.tcl IR_ODB=build/wpq_top/final.odb IR_OUT=$(TOP_IR_OUT) \
+	    IR_STEP=$(TOP_IR_STEP) $(OPENROAD_RUN) -log $(TOP_IR_OUT)/$$net.log scripts/top_ir.tcl > /dev/null 2>&1 || status=1; \
+	  grep "^top_ir: \(PASS\|FAIL\)" $(TOP_IR_OUT)/$$net.log || { echo "top_ir: FAIL $$net gave no verdict"; status=1; }; \
+	done; exit $$status

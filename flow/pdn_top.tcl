@@ -25,8 +25,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 rails in the top's own rows (channels, station regions, north
 # strip), M7 vertical straps over everything, and M8 and M9 meshes under the
 # bumps. The M7 straps leave the columns of the bank pins free (shared
-# plan). M8 and M9 carry no signals, so their straps are as dense as their
-# spacing allows: a pair every 8 um on each. Vias up to M7 and above it get
+# plan), and one more pair stands near each end of the core, where the rails
+# of the host and media station regions would otherwise hang 15 um beyond
+# the last strap. M8 and M9 carry no signals: their straps have the layers'
+# greatest width (2 um), a pair every 8 um on each. Vias up to M7 and above it get
 # cut pitches, because pdngen's default arrays put V6 cuts 34 nm apart,
 # where the rules want 45 nm.
 define_pdn_grid -name core -voltage_domains CORE
@@ -34,8 +36,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $plan(m7_strap_width) -spacing $plan(m7_strap_space) \
   -pitch $plan(m7_strap_pitch) -offset $plan(m7_strap_offset)
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch  8.000 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch  8.000 -offset 2.000
+set edge_offset 1.000
+set edge_pitch [expr {$plan(core_width) - 2 * $edge_offset - 2 * $plan(m7_strap_width) - $plan(m7_strap_space)}]
+add_pdn_stripe -grid core -layer M7 -width $plan(m7_strap_width) -spacing $plan(m7_strap_space) \
+  -pitch $edge_pitch -offset $edge_offset -number_of_straps 2
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 2.000 -pitch  8.000 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 2.000 -pitch  8.000 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.080 0.080}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.100

@@ -299,21 +299,33 @@ sources.VDD = [
   ["M9", 57.456, 288.384],
   ["M9", 57.456, 292.384],
   ["M9", 57.456, 296.384],
+  ["M9", 57.456, 300.384],
+  ["M9", 57.456, 304.384],
   ["M9", 49.456, 288.384],
   ["M9", 49.456, 292.384],
   ["M9", 49.456, 296.384],
+  ["M9", 49.456, 300.384],
+  ["M9", 49.456, 304.384],
   ["M9", 137.456, 288.384],
   ["M9", 137.456, 292.384],
   ["M9", 137.456, 296.384],
+  ["M9", 137.456, 300.384],
+  ["M9", 137.456, 304.384],
   ["M9", 129.456, 288.384],
   ["M9", 129.456, 292.384],
   ["M9", 129.456, 296.384],
+  ["M9", 129.456, 300.384],
+  ["M9", 129.456, 304.384],
   ["M9", 217.456, 288.384],
   ["M9", 217.456, 292.384],
   ["M9", 217.456, 296.384],
+  ["M9", 217.456, 300.384],
+  ["M9", 217.456, 304.384],
   ["M9", 209.456, 288.384],
   ["M9", 209.456, 292.384],
   ["M9", 209.456, 296.384],
+  ["M9", 209.456, 300.384],
+  ["M9", 209.456, 304.384],
 ]
 sources.VSS = [
   ["M9", 61.456, 8.384],
@@ -558,20 +570,36 @@ sources.VSS = [
   ["M9", 213.456, 264.384],
   ["M9", 21.456, 288.384],
   ["M9", 21.456, 292.384],
+  ["M9", 21.456, 296.384],
+  ["M9", 21.456, 300.384],
   ["M9", 13.456, 288.384],
   ["M9", 13.456, 292.384],
+  ["M9", 13.456, 296.384],
+  ["M9", 13.456, 300.384],
   ["M9", 101.456, 288.384],
   ["M9", 101.456, 292.384],
+  ["M9", 101.456, 296.384],
+  ["M9", 101.456, 300.384],
   ["M9", 93.456, 288.384],
   ["M9", 93.456, 292.384],
+  ["M9", 93.456, 296.384],
+  ["M9", 93.456, 300.384],
   ["M9", 181.456, 288.384],
   ["M9", 181.456, 292.384],
+  ["M9", 181.456, 296.384],
+  ["M9", 181.456, 300.384],
   ["M9", 173.456, 288.384],
   ["M9", 173.456, 292.384],
+  ["M9", 173.456, 296.384],
+  ["M9", 173.456, 300.384],
   ["M9", 261.456, 288.384],
   ["M9", 261.456, 292.384],
+  ["M9", 261.456, 296.384],
+  ["M9", 261.456, 300.384],
   ["M9", 253.456, 288.384],
   ["M9", 253.456, 292.384],
+  ["M9", 253.456, 296.384],
+  ["M9", 253.456, 300.384],
 ]
 # --- end of feed points ---
 # ----------------------------------------------------------------------------
