@@ -101,6 +101,7 @@ OWN_BAD_STAGE     ?= 5_place
 OWN_BAD_FLAT   := flat_timing_unlinked flat_timing_unannotated flat_timing_resistive_top flat_timing_uncertainty \
                   flat_timing_missing_spef
 OWN_BAD_LAYOUT := layout_figures_bad_top layout_figures_missing_odb
+OWN_BAD_IR     := top_ir_lumped top_ir_missing_setup
 
 # file of the copy that tests/cases/CASE.sed edits, or that is left out
 # where the case has no script, and the items that must fail
@@ -117,6 +118,8 @@ bad_items_flat_timing_uncertainty    := setup hold
 bad_items_flat_timing_missing_spef   := parasitics
 bad_items_layout_figures_bad_top     := slvt placed channels
 bad_items_layout_figures_missing_odb := inputs
+bad_items_top_ir_lumped              := VDD
+bad_items_top_ir_missing_setup       := no
 
 # case, prefix of the script's lines, its log; needs status in the shell
 define expect_failure
@@ -128,8 +131,19 @@ grep "^$(2) FAIL" $(3); \
 echo "BAD CASE $(1): failed as expected on $(bad_items_$(1))"
 endef
 
-.PHONY: check-own-bad $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT))
-check-own-bad: $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT))
+.PHONY: check-own-bad $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT) $(OWN_BAD_IR))
+check-own-bad: $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT) $(OWN_BAD_IR))
+
+# The top's drop with each partition's power at one point per strap, as the
+# sign-off analysis puts it, and with no sign-off input to read.
+own-bad-top_ir_lumped own-bad-top_ir_missing_setup: own-bad-%: scripts/top_ir.tcl
+	@rm -rf $(OWN_BAD_OUT)/$* && mkdir -p $(OWN_BAD_OUT)/$*
+	@status=0; \
+	IR_NET=VDD IR_ODB=build/wpq_top/final.odb IR_OUT=$(OWN_BAD_OUT)/$* \
+	IR_SETUP=$(if $(filter top_ir_lumped,$*),$(TOP_IR_SETUP)/VDD.tcl,$(OWN_BAD_OUT)/$*/none.tcl) \
+	IR_STEP=$(if $(filter top_ir_lumped,$*),0,5.184) \
+	  $(OPENROAD_RUN) -log $(OWN_BAD_OUT)/$*/top_ir.log scripts/top_ir.tcl > /dev/null || status=$$?; \
+	$(call expect_failure,$*,top_ir:,$(OWN_BAD_OUT)/$*/top_ir.log)
 
 $(addprefix own-bad-,$(OWN_BAD_FLAT)): own-bad-%: $(call flat_netlists,$(OWN_BAD_FLAT_BASE)) scripts/flat_timing.tcl
 	@rm -rf $(OWN_BAD_OUT)/$* && mkdir -p $(OWN_BAD_OUT)/$*
