@@ -20,11 +20,14 @@ wpq_frontend,bench_media_gbps,108.84
 wpq_frontend,cell_area_um2,11367.4
 wpq_frontend,core_area_um2,18244.8
 wpq_frontend,die_area_um2,18811.7
+wpq_frontend,excepted_endpoints,0
+wpq_frontend,exceptions,2
 wpq_frontend,hold_slack_ns,0.003001
 wpq_frontend,period_ns,1.176
 wpq_frontend,power_mw,34.9103
 wpq_frontend,setup_slack_ns,0.006863
 wpq_frontend,synth_cells,51717
+wpq_frontend,timed_endpoints,80420
 wpq_frontend,wire_length_um,560505
 wpq_top,bench_host_gbps,108.84
 wpq_top,bench_idle_latency_cycles,13
