@@ -67,39 +67,14 @@ $frontend setPlacementStatus FIRM
 
 # Each partition's abstract leaves out its M6 obstruction (views.tcl), which
 # is placed here over the same area: the whole partition but for a window
-# around each of its M6 signal pins (partition_band.tcl), with the layer's
-# minimum width as its design-rule width. Partitions are R0 or MX, so only
-# the y of an obstruction flips.
+# around each of its M6 signal pins (partition_band.tcl). The detailed
+# router spaces wires from a routing obstruction of the top by the
+# obstruction's real width, whatever design-rule width it carries, so the
+# window reaches the wide-metal spacing (0.072 um) beside the pin; at the
+# M6 pitch of 0.064 um that still leaves only the pin's own track free.
+# Partitions are R0 or MX, so only the y of an obstruction flips.
 source flow/partition_band.tcl
-set m6 [[ord::get_db_tech] findLayer M6]
-set micron [$block getDbUnitsPerMicron]
-foreach inst [concat $banks $frontend] {
-  set master [$inst getMaster]
-  set placed [$inst getBBox]
-  set height [$master getHeight]
-  set pins {}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne $m6} continue
-        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  set boxes [band_obstructions [$master getWidth] $height $pins [$m6 getSpacing] [expr {round(0.072 * $micron)}]]
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {[$inst getOrient] eq "MX"} {
-      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-    }
-    set obstruction [odb::dbObstruction_create $block $m6 \
-      [expr {[$placed xMin] + $x0}] [expr {[$placed yMin] + $y0}] \
-      [expr {[$placed xMin] + $x1}] [expr {[$placed yMin] + $y1}]]
-    $obstruction setEffectiveWidth [$m6 getWidth]
-  }
-  puts [format "floorplan: %s M6 obstruction of %d boxes around %d pins" [$inst getName] [llength $boxes] [llength $pins]]
-}
+partition_m6_obstructions $block [concat $banks $frontend]
 
 # ----------------------------------------------------------------------------
 # Station regions

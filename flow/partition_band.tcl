@@ -125,3 +125,41 @@ proc band_box {side width height depth s0 s1 skip} {
     north { return [list $s0 [expr {$height - $depth}] $s1 [expr {$height - $skip}]] }
   }
 }
+
+# The top's M6 obstruction over each partition instance (R0 or MX), with
+# the wide-metal spacing as both margins: the detailed router spaces wires
+# from a routing obstruction of the top by its real width.
+proc partition_m6_obstructions {block insts} {
+  set m6 [[$block getTech] findLayer M6]
+  set wide [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set placed [$inst getBBox]
+    set height [$master getHeight]
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $m6} continue
+          lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      error "partition_m6_obstructions: [$inst getName] is [$inst getOrient], not R0 or MX"
+    }
+    set boxes [band_obstructions [$master getWidth] $height $pins $wide $wide]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$inst getOrient] eq "MX"} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      odb::dbObstruction_create $block $m6 \
+        [expr {[$placed xMin] + $x0}] [expr {[$placed yMin] + $y0}] \
+        [expr {[$placed xMin] + $x1}] [expr {[$placed yMin] + $y1}]
+    }
+    puts [format "partition_band: %s M6 obstruction of %d boxes around %d pins" \
+            [$inst getName] [llength $boxes] [llength $pins]]
+  }
+}
