@@ -43,6 +43,18 @@ SDC               bank, front end, top         ``LEVEL_func.sdc``,              
 GDS               top, flat                    frozen design and ECO                ``signoff``
 ================= ============================ ==================================== ===================
 
+A partition's LEF abstract blocks metal 1 to 5 over the whole block,
+including the band between its core and its edge, where its own router runs
+pin-access wires, except for a window around each signal pin on that layer:
+the pin grown along the edge by the layer's minimum spacing and inward by
+0.072 um, with the layer's minimum width as design-rule width. An
+integrator reaches each pin from outside the block on the pin's own layer
+and track. Metal 6 is left out of the abstract, because the global router
+derates the layer above a block's highest obstruction; the top places the
+same obstruction on metal 6 as a routing obstruction of its own, with
+0.072 um beside each pin, since the detailed router spaces a top-level
+obstruction by its real width.
+
 Each Liberty view is written in an OpenROAD session with only its own
 corner loaded, because with several corners loaded the fast view gets the
 slow clock-to-output and hides hold misses at the next level. The views are

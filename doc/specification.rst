@@ -775,6 +775,21 @@ metal 6 pins, and metal 8 and 9 meshes fed at bump positions on metal 9,
 which are given to sign-off as the power sources. Signals stay on metal 1
 to 6 in the partitions and metal 1 to 7 at the top.
 
+The top's metal 7 straps are 0.544 um wide in pairs every 20.736 um,
+placed clear of the bank pin columns, with one more pair near each end of
+the core so that the rails of the station regions are fed from both sides.
+Metal 8 and 9 carry no signals: their straps are 2.0 um wide, the layers'
+greatest width, with a pair every 8 um on each. Every via array above
+metal 5 has a cut pitch, since pdngen's default arrays break the V6 spacing
+rule.
+
+A partition's abstract blocks each of its routing layers over the whole
+block, the band between core and edge included, where the partition's own
+router runs pin-access wires, except for a window around each signal pin on
+that layer through which the top reaches the pin from outside. The top puts
+the same obstruction on metal 6 over each partition as a routing
+obstruction of its own.
+
 The static drop limit of 3% per rail is split as listed in the following
 table, since the drops of the levels add.
 

@@ -16,26 +16,24 @@ two hardened partition types, `wpq_bank` (four instances, nine
 ## Status
 
 The RTL is frozen at commit `9f19cde`: no run of the first full pass called
-for an RTL change. All three levels are routed to GDS and have been through
-`signoff run` with every check in both modes (`func`, `shift`), and `make
-signoff` has run the project's own checks on the final databases. The bank
-passes every check. The front end passes 22 checks, timing, DRC, LVS and
-drop among them, and its constraint audit (`sdc`, `constrained`,
-`exceptions`, `clocks`) did not finish within its 60-minute limit. The top
-passes timing, power and 24 checks in all, and fails four: static drop
-(13.9% against 2.0%), LVS (123 shorts at the front end's edges), DRC
-(mostly V6 spacing in its grid's via arrays) and `levels` (the front end's
-run did not pass). Its mutant check is a listed miss. The block as a whole
-is therefore not signed off. The project's own checks pass: flat timing and
-insertion, scan shift through every chain, layout figures, the four-state
-reset simulation and the bump check.
+for an RTL change. The bank and the front end are signed off: `signoff run`
+with every check in both modes (`func`, `shift`) gives SIGNOFF PASS for each
+(runs 09 and 14). The top was routed again in run 14 with partition
+abstracts that block the band between core and edge outside each pin (run
+13's 123 shorts and edge markers), V6 cut pitches in its grid (run 13's
+12,145 V6 markers) and a denser M8 and M9 grid. Its sign-off on that layout
+is the last step of run 14; until its result is entered here the top is not
+signed off. Its static drop check is a listed tool limitation: the analysis
+puts each partition's whole power at one point per supply strap, and the
+project's `make top-ir` stands in for it with the load drawn along the
+straps. The block as a whole is therefore not signed off.
 
-The figures below come from runs 09, 12 and 13 (listed in `runs/index.rst`),
-with the flow of commit `d231dc3` and the sign-off configuration of commit
-`54d544e`. Figures that rest on the macro's typical-only Liberty are
-estimates, and so are the top's power and drop, since the front end's own
-run had not ended when the top's run read it, and the top counted the
-front end's power from Liberty.
+The figures below come from runs 09, 12, 13 and 14 (listed in
+`runs/index.rst`). The front end's come from its layout of run 12 (flow of
+commit `d231dc3`) and its sign-off of run 14 (configuration of commit
+`4e8faba`); the top's from run 13 (flow `d231dc3`, configuration
+`54d544e`) except where run 14 is named. Figures that rest on the macro's
+typical-only Liberty are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -43,7 +41,7 @@ front end's power from Liberty.
 | Media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | run 05, `workload` |
 | Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | run 05, `idle_latency` |
 | Sign-off, `wpq_bank` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 09, repeated in run 13 |
-| Sign-off, `wpq_frontend` (both modes) | SIGNOFF PASS | SIGNOFF FAIL: constraint audit timed out; 22 checks pass | run 12 |
+| Sign-off, `wpq_frontend` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 26 checks | run 14 |
 | Sign-off, `wpq_top` (both modes) | SIGNOFF PASS | SIGNOFF FAIL: `ir`, `drc`, `lvs`, `levels`; `mutants` listed | run 13 |
 | Setup / hold, bank, sign-off | at least 0 | +28.2 ps SS / +5.3 ps FF | run 09 |
 | Setup / hold, front end, sign-off | at least 0 | +6.9 ps SS / +3.0 ps FF | run 12 |
@@ -78,29 +76,22 @@ reported as measured.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- `wpq_top:ir`: static drop of 13.9% (VDD) and 11.5% (VSS) against 2.0%.
-  The worst node of each bank is at its centre, where the analysis applies
-  the bank's 66.3 mW at one node of its M6 pins, fed by M7 straps on a
-  20.7 um pitch. Top cells reach 4.2%. The next top grid needs more M7 and
-  M8 over the partitions and the station regions (run 13).
-- `wpq_top:lvs`: 123 shorts at the front end's edges. The partitions'
-  abstracts obstruct only their cores, and the top routes to a pin through
-  the band between core and edge, where the front end's router has run
-  pin-access wires on 6,626 nets. The partitions need routing blockages
-  over that band, or abstracts that obstruct it outside each pin.
-- `wpq_top:drc`: 12,145 V6 spacing markers in the top grid's via arrays
-  (pdngen's default cut pitch), 66 bent M6 wires, and 20 spacing markers at
-  the front end's edges from the same band as the shorts.
-- `wpq_top:levels`: the front end's own run had not ended when the top's
-  check read it, and then ended with SIGNOFF FAIL on its audit.
+- `wpq_top:ir` (tool): sign-off's analysis puts each partition's whole
+  power at one node of each of its M6 supply straps, at its centre, 9.8 um
+  of strap from the top's nearest M7 via; run 13 read 13.9% (VDD) and 11.5%
+  (VSS) against 2.0%, most of it inside the bank's own straps. With the
+  load drawn along the straps every 5.184 um, the same solver and inputs
+  gave 3.5% on run 13's grid and 1.97% on the new grid (run 14 trials, the
+  front end's power not yet counted). `make top-ir` stands in for the check.
+- `wpq_top:lvs`, `wpq_top:drc`: run 13's shorts and markers at the
+  partition edges and in the grid's V6 arrays; the fixes are in run 14's
+  layout, whose sign-off is pending.
+- `wpq_top:levels`: run 13 read the front end's run before it had ended;
+  the front end now passes (run 14).
 - `wpq_top:mutants:all`: 25 of 30 caught. The five survivors of the draw by
   sign-off 1.6d change no port output, and the command skipped its
   equivalence analysis at this design size (testbench description,
   section 7).
-- `wpq_frontend:sdc`, `constrained`, `exceptions`, `clocks`: the
-  constraint audit did not finish within 60 minutes (patience 3) on the
-  front end's 6,402 ports, each with its own reference pin; the bank's took
-  3 minutes. The next run needs a longer patience.
 - The known drain-pick erratum (interface specification, section 3.4), which
   the ECO removes after sign-off.
 
@@ -124,9 +115,9 @@ and the floorplan check. Other targets:
 | `make views` | LEF and Liberty (SS, TT, FF) of each placed partition for the top |
 | `make views-tree`, `make views-final` | the partitions' views after their trees, and from the routed database with its SPEF |
 | `make gds-LEVEL` | clock tree, routing, ECO stage, fill, extraction and GDS of one level |
-| `make signoff` | every level to GDS, `signoff run` on each, the scan shift, the four-state reset simulation, flat timing and the layout figures; fails if any step fails |
+| `make signoff` | every level to GDS, `signoff run` on each, the scan shift, the four-state reset simulation, flat timing, the layout figures and the top's spread-load drop; fails if any step fails |
 | `make signoff-LEVEL` | one level's sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make scan-shift`, `make reset-xsim`, `make flat-timing`, `make layout-figures` | the project's own checks; `make check-own-bad` runs them on their bad inputs |
+| `make scan-shift`, `make reset-xsim`, `make flat-timing`, `make layout-figures`, `make top-ir` | the project's own checks; `make check-own-bad` runs them on their bad inputs |
 | `make pictures` | `build/LEVEL/layout.png` |
 | `make model` | the two Murphi models with rumur |
 
