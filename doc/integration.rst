@@ -147,9 +147,18 @@ supply net names                     ``VDD``, ``VSS``
 bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 columns by 8 rows,
                                      first centre at (13.92, 16.384) um, VDD and VSS in a
                                      chessboard (``build/wpq_top/bumps.txt``)
-static drop, worst rail              bank 0.82%, front end 0.32%, top 13.9% (runs 09, 12, 13, top an estimate)
+static drop, worst rail              bank 0.82%, front end 0.32% (runs 09, 12); top 13.9% in sign-off's
+                                     analysis and 3.5% with the load spread (run 13), see the note below
 power of the workload run            bank 66.3 mW, front end 34.9 mW (runs 09, 12), block 284.4 mW (run 13, estimate)
 ==================================== ===========================
+
+Sign-off's drop analysis at the top puts each partition's whole power at
+one point of each of its metal 6 supply straps, at the partition's centre,
+which no grid of this stack feeds within 2%. The project's ``make top-ir``
+solves the same grid with the power drawn along the straps, the way the
+partition's own cells draw it, and stands in for that check until the
+command models a hardened block's load. A chip that feeds the block
+through other bumps should repeat that analysis with its own bump map.
 
 7 Erratum and ECO
 =================

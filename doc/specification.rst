@@ -812,7 +812,12 @@ bump positions on metal 9      taken from the flow, kept in the top's
                                sign-off configuration
 drop, bank                     0.82% (run 09, after the ECO stage)
 drop, front end                0.32% (run 12)
-drop, top                      13.9% (run 13, estimate, limit 2.0%)
+drop, top, sign-off            13.9% (run 13, the partitions' power at
+                               one point per strap, limit 2.0%)
+drop, top, spread load         3.5% VDD, 3.0% VSS on run 13's grid;
+                               1.97% VDD on the run-14 grid in a trial
+                               without the front end's power
+                               (``make top-ir``, run 14)
 ============================== ===========================================
 
 11 Scan

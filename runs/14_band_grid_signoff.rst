@@ -128,3 +128,67 @@ at the die's west edge, where the rails hung 15 um beyond the last M7
 strap. The last row is the new grid (2.0 um is the layers' greatest width).
 The sign-off row ``wpq_top:ir`` stays open with a ``tool:`` reason, and
 ``make top-ir`` stands in for it.
+
+``make top-ir`` on run 13's layout and inputs (both nets) gives the
+figure that the new grid is to improve on:
+
+.. code-block:: text
+
+   top_ir: FAIL VDD worst drop 3.505% (24.53 mV) at top_ir_sink_1009/VDD (52.7060, 20.7320) ..., step 5.184 um, limit 2.0%
+   top_ir: FAIL VSS worst drop 3.038% (21.27 mV) at top_ir_sink_1183/VSS (177.1220, 15.7160) ..., step 5.184 um, limit 2.0%
+
+3 Figures
+=========
+
+The front end's sign-off figures of this run are given in the following
+table, with its layout of run 12.
+
+============================================ ==============================
+Figure                                       Value
+============================================ ==============================
+verdict                                      SIGNOFF PASS, 26 checks
+setup, SS / hold, FF                         +6.9 ps / +3.0 ps
+constraint audit                             4,733 s at patience 10
+power of the workload run                    34.91 mW
+============================================ ==============================
+
+The top's route of this run, with the new abstracts and grid, is given in
+the following table.
+
+============================================ ==============================
+Figure                                       Value
+============================================ ==============================
+global-route overflow                        0
+setup / hold at global route, SS             +57.2 ps / +24.8 ps
+setup / hold at global route, FF             +276.5 ps / +7.9 ps
+hold buffers at global route                 97
+partition pins without an access point       0 (``#macroNoAp``)           
+router markers after iteration 1             3,807 (M6: 4 spacing)
+============================================ ==============================
+
+Detailed routing of the top, from the global-route database with the
+renewed M6 obstruction, brought the router's markers down as follows, by
+iteration; the last ones are M3 spacing and shorts (23 and 17 at 40):
+
+.. code-block:: text
+
+   17363  3807  2818  344  84  42  40  39 (iteration 7, part way)
+
+4 What failed or went unchecked
+===============================
+
+* The top's detailed routing had not ended when this pass stopped, so the
+  top's ECO stage, fill, extraction, GDS and its sign-off on this layout did
+  not run, nor did ``make signoff``'s own checks on it. ``wpq_top:lvs``,
+  ``wpq_top:drc`` and ``wpq_top:levels`` stay open with run 13's figures,
+  and the new grid's drop (1.97% VDD) is a trial on run 13's layout that
+  counted no power for the front end, not a result of this layout.
+* The top's route of this run has a global-route database whose M6
+  obstruction was renewed after global routing (section 2.2), and it was
+  driven with ``make -o`` past the floorplan and the partitions' views,
+  whose scripts had changed in ways that do not touch their output (the
+  shared procedure was added to ``partition_band.tcl``). A build from the
+  floorplan places the new obstruction before global routing.
+* ``wpq_top:ir`` stays a ``tool:`` row, with ``make top-ir`` standing in;
+  on run 13's layout it fails (3.5% VDD, 3.0% VSS).
+* ``wpq_top:mutants:all`` was not run again.
