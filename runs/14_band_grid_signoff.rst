@@ -164,22 +164,26 @@ setup / hold at global route, FF             +276.5 ps / +7.9 ps
 hold buffers at global route                 97
 partition pins without an access point       0 (``#macroNoAp``)           
 router markers after iteration 1             3,807 (M6: 4 spacing)
+router markers at the end of detailed route  0, after 29 iterations
 ============================================ ==============================
 
 Detailed routing of the top, from the global-route database with the
-renewed M6 obstruction, brought the router's markers down as follows, by
-iteration; the last ones are M3 spacing and shorts (23 and 17 at 40):
+renewed M6 obstruction, ended clean after 29 iterations in 85 minutes (8
+threads, 30 GB peak). The router's markers by iteration were as follows;
+from the sixth on they were M3 spacing and shorts only:
 
 .. code-block:: text
 
-   17363  3807  2818  344  84  42  40  39 (iteration 7, part way)
+   17363 3807 2818 344 84 42 40 39 39 11 11 4 4 3 3 3 3 12 8 8 6 4 4 3 3 5 11 1 0
+   route: 0 router violations
+   == detailed_route done in 5111 s
 
 4 What failed or went unchecked
 ===============================
 
-* The top's detailed routing had not ended when this pass stopped, so the
-  top's ECO stage, fill, extraction, GDS and its sign-off on this layout did
-  not run, nor did ``make signoff``'s own checks on it. ``wpq_top:lvs``,
+* The top's detailed routing ended clean, but its ECO stage was still
+  running when this pass stopped, so fill, extraction, GDS and its sign-off
+  on this layout did not run, nor did ``make signoff``'s own checks on it. ``wpq_top:lvs``,
   ``wpq_top:drc`` and ``wpq_top:levels`` stay open with run 13's figures,
   and the new grid's drop (1.97% VDD) is a trial on run 13's layout that
   counted no power for the front end, not a result of this layout.

@@ -21,9 +21,9 @@ with every check in both modes (`func`, `shift`) gives SIGNOFF PASS for each
 (runs 09 and 14). The top was routed again in run 14 with partition
 abstracts that block the band between core and edge outside each pin (run
 13's 123 shorts and edge markers), V6 cut pitches in its grid (run 13's
-12,145 V6 markers) and a denser M8 and M9 grid. Its sign-off on that layout
-is the last step of run 14; until its result is entered here the top is not
-signed off. Its static drop check is a listed tool limitation: the analysis
+12,145 V6 markers) and a denser M8 and M9 grid; its detailed routing ended
+with no router marker. Its ECO stage, GDS and sign-off on that layout have
+not run yet, so the top is not signed off. Its static drop check is a listed tool limitation: the analysis
 puts each partition's whole power at one point per supply strap, and the
 project's `make top-ir` stands in for it with the load drawn along the
 straps. The block as a whole is therefore not signed off.
@@ -85,7 +85,7 @@ Every miss stands in `signoff/pending` with its figure.
   front end's power not yet counted). `make top-ir` stands in for the check.
 - `wpq_top:lvs`, `wpq_top:drc`: run 13's shorts and markers at the
   partition edges and in the grid's V6 arrays; the fixes are in run 14's
-  layout, whose sign-off is pending.
+  layout, routed clean by the detailed router, whose sign-off has not run.
 - `wpq_top:levels`: run 13 read the front end's run before it had ended;
   the front end now passes (run 14).
 - `wpq_top:mutants:all`: 25 of 30 caught. The five survivors of the draw by
