@@ -178,12 +178,28 @@ from the sixth on they were M3 spacing and shorts only:
    route: 0 router violations
    == detailed_route done in 5111 s
 
+The top's ECO stage then read its own extraction of that route with the
+partitions' final views, and added one delay cell for hold:
+
+.. code-block:: text
+
+   eco: before repair SS setup worst 95.7 ps, hold worst 9.0 ps
+   eco: before repair FF setup worst 298.5 ps, hold worst 4.9 ps
+   eco: before repair 2 slew and 0 capacitance misses
+   eco: after repair FF setup worst 298.5 ps, hold worst 5.3 ps
+   eco: after repair 2 slew and 0 capacitance misses
+
+The top's ECO script repairs hold only, so the two slew misses stay; if
+sign-off's electrical check sees them too, the top's ECO needs its slew
+repair as the front end's has.
+
 4 What failed or went unchecked
 ===============================
 
 * The top's detailed routing ended clean, but its ECO stage was still
-  running when this pass stopped, so fill, extraction, GDS and its sign-off
-  on this layout did not run, nor did ``make signoff``'s own checks on it. ``wpq_top:lvs``,
+  routing its one new cell when this pass stopped, so fill, extraction, GDS
+  and its sign-off on this layout did not run, nor did ``make signoff``'s
+  own checks on it. ``wpq_top:lvs``,
   ``wpq_top:drc`` and ``wpq_top:levels`` stay open with run 13's figures,
   and the new grid's drop (1.97% VDD) is a trial on run 13's layout that
   counted no power for the front end, not a result of this layout.
