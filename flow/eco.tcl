@@ -159,7 +159,38 @@ foreach net [lsort -unique $touched] {
 }
 puts "eco: wires of $nets nets taken up"
 global_route -end_incremental
-detailed_route -output_drc $out/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the edits did not touch. That net's wires are taken up as well and the
+# route is run again, at most five times; any other error stops the stage.
+proc eco_detailed_route {} {
+  global out
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    if {$attempt == 6 || ![regexp {DRT-1231|does not have access point} $message]} {
+      error $message
+    }
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error "eco: no pin named in: $message"
+    }
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which is not a connected pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: route attempt $attempt stopped at $pin without access point; wires of [$net getName] taken up"
+  }
+}
+eco_detailed_route
 
 set violations 0
 if {[file exists $out/7_2_eco_drc.rpt]} {

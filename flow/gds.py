@@ -82,6 +82,11 @@ for cell in streamed.each_cell():
         print("gds: ERROR orphan cell %s" % cell.name)
         errors += 1
 
-streamed.write(out_file)
+# Without dates in the library and cell headers, the same layout streams to
+# the same bytes, so a rebuilt GDS keeps the digest that sign-off recorded.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+streamed.write(out_file, save_options)
 print("gds: %s written, %d cells, %d errors" % (out_file, streamed.cells(), errors))
 sys.exit(1 if errors else 0)
