@@ -166,14 +166,19 @@ global_route -end_incremental
 proc eco_detailed_route {} {
   global out
   for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    # the error names the pin only in the log, so the router's output is
+    # kept as well as printed
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {$attempt == 6 || ![regexp {DRT-1231|does not have access point} $message]} {
+    if {$attempt == 6 || ![regexp {DRT-1231} $message]} {
       error $message
     }
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-      error "eco: no pin named in: $message"
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error "eco: DRT-1231 without a pin name in the router's output"
     }
     set block [ord::get_db_block]
     set iterm [$block findITerm $pin]
