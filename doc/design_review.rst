@@ -219,22 +219,24 @@ and the flow runs are named by their record in ``runs/``.
 ID        Result
 ========= =================================================================
 DR-1      ``workload``: 108.84 GB/s at the host and the media ports
-DR-2      ``media_ready`` passes; setup at SS passes at the top (run 13)
+DR-2      ``media_ready`` passes; setup at SS passes at the top (run 15)
 DR-3      ``random`` passes
 DR-4      ``flush`` and ``hash_srcen`` pass
 DR-5      ``apb`` passes
 DR-6      ``reset_core``, ``reset_apb`` and ``reset_min`` pass
 DR-7      ``random``, ``flush`` pass; ``idle_latency`` gives 13 cycles
 DR-8      macro lead 45.6 to 61.5 ps at FF; sign-off hold at FF passes
-          in the bank (run 09), and flat hold at FF passes at +0.1 ps over
-          the whole design (run 13)
+          in the bank (run 09); flat hold at FF passed at +0.1 ps over the
+          whole design in run 13 and misses by 0.1 ps in run 15, on one
+          path from the front end's media data into the top's media
+          buffer, not a macro path (listed as ``flat-timing``)
 DR-9      floorplan check passes in CI
 DR-10     291 ps into the merge decision at placement (run 02)
-DR-11     flat insertion of ``clk_core``, late at SS, is 318.6 to 512.8 ps
-          against 595 ps (run 13)
+DR-11     flat insertion of ``clk_core``, late at SS, is 325.8 to 512.8 ps
+          against 595 ps (run 15)
 DR-12     ``make model`` and ``open_edge`` pass
 R2-1      ``flush`` and ``hash_srcen`` pass
-R2-2      sign-off crossings passes at every level (runs 09, 12 and 13);
+R2-2      sign-off crossings passes at every level (run 15);
           ``reset_min`` passes
 R2-3      ``apb`` and ``flush`` pass
 R2-4      ``reset_core`` passes

@@ -92,8 +92,8 @@ given in the following table once measured.
 ==================================== ===========================
 Figure                               Value
 ==================================== ===========================
-skew at port registers, SS and FF    43.6 ps and 27.2 ps, flat (run 13)
-setup and hold slack, flat           +6.9 ps at SS, +0.1 ps at FF (run 13)
+skew at port registers, SS and FF    42.1 ps and 26.9 ps, flat (run 15)
+setup and hold slack, flat           +6.9 ps at SS, -0.1 ps at FF on one path (run 15, listed)
 ==================================== ===========================
 
 4 Clocks
@@ -112,9 +112,9 @@ the driving cell). The measured figures are listed in the following table.
 ==================================== ===========================
 Figure                               Value
 ==================================== ===========================
-``clk_core`` insertion, SS, late     318.6 to 512.8 ps (run 13)
-``clk_core`` insertion, FF, early    176.6 to 279.1 ps (run 13)
-``clk_apb`` insertion, SS            136.5 to 216.0 ps (run 13)
+``clk_core`` insertion, SS, late     325.8 to 512.8 ps (run 15)
+``clk_core`` insertion, FF, early    175.7 to 279.5 ps (run 15)
+``clk_apb`` insertion, SS            136.7 to 219.5 ps (run 15)
 ==================================== ===========================
 
 5 Resets
@@ -147,9 +147,9 @@ supply net names                     ``VDD``, ``VSS``
 bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 columns by 8 rows,
                                      first centre at (13.92, 16.384) um, VDD and VSS in a
                                      chessboard (``build/wpq_top/bumps.txt``)
-static drop, worst rail              bank 0.82%, front end 0.32% (runs 09, 12); top 13.9% in sign-off's
-                                     analysis and 3.5% with the load spread (run 13), see the note below
-power of the workload run            bank 66.3 mW, front end 34.9 mW (runs 09, 12), block 284.4 mW (run 13, estimate)
+static drop, worst rail              bank 0.82%, front end 0.32% (runs 09, 12); top 5.71% in sign-off's
+                                     analysis and 1.96% with the load spread (run 15), see the note below
+power of the workload run            bank 66.3 mW, front end 34.9 mW (runs 09, 12), block 319.3 mW (run 15, estimate)
 ==================================== ===========================
 
 Sign-off's drop analysis at the top puts each partition's whole power at
@@ -189,11 +189,12 @@ following table.
 ================================================== ===========================
 Item                                               State
 ================================================== ===========================
-sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS (run 09)
-sign-off of ``wpq_frontend``                       22 checks pass, constraint audit timed out (run 12)
-sign-off of ``wpq_top``, flat timing               fails ``ir``, ``drc``, ``lvs``, ``levels``; flat timing passes (run 13)
-insertion, port skew and clock slew, flat          pass (run 13)
-static IR drop with the real bumps                 13.9% at the top (run 13)
-scan shift simulation through every chain          passes on the final netlists (run 13)
+sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS (runs 09, 15)
+sign-off of ``wpq_frontend``                       SIGNOFF PASS (runs 14, 15)
+sign-off of ``wpq_top``                            SIGNOFF OPEN: ``ir`` and ``mutants``, both tool limits (run 15)
+flat timing                                        hold at FF misses by 0.1 ps on one path (run 15)
+insertion, port skew and clock slew, flat          pass (run 15)
+static IR drop with the real bumps                 1.96% at the top with the load spread (run 15)
+scan shift simulation through every chain          passes on the final netlists (run 15)
 sign-off of the ECO                                not yet run
 ================================================== ===========================

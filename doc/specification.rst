@@ -647,8 +647,8 @@ Figure                                         Value
 bank register latency, SS (sign-off)           240 ps, skew 75 ps (run 09)
 macro lead over bank flop mean, FF             45.6 to 61.5 ps (run 09)
 partition pins at the top, SS, late            188 to 227 ps (run 10)
-top port registers, SS, late, flat             461.2 to 504.8 ps (run 13)
-insertion, late, SS, flat                      318.6 to 512.8 ps (run 13, limit 595 ps)
+top port registers, SS, late, flat             462.3 to 504.4 ps (run 15)
+insertion, late, SS, flat                      325.8 to 512.8 ps (run 15, limit 595 ps)
 skew at port registers (sign-off)              bank 48 ps, top 46 ps (runs 09, 10)
 clock-pin slew at typical (limit 60 ps)        bank 31.3 ps, top 33.8 ps (runs 09, 10)
 ============================================== ==========================================
@@ -749,11 +749,11 @@ fixed at RTL freeze from the measured cells. The station regions also take
 the channel rows beside the front end.
 
 The RTL is frozen at commit ``9f19cde``. No run of the first full pass
-called for an RTL change: the bank signs off with every check, the front
-end passes every check but its constraint audit, which ran out of time, and
-the top's bench, coverage, equivalence and timing pass. The top's misses
-(drop, DRC, LVS) lie in its grid and at the partition edges. The outline
-stays as placed, with
+called for an RTL change: the bank and the front end sign off with every
+check, and the top passes every check but its drop analysis and its mutant
+draw, both listed tool limitations (run 15). The one miss of the project's
+own checks, 0.1 ps of flat hold on a front-end-to-media path, lies in the
+top's hold repair, not in the RTL. The outline stays as placed, with
 the following utilization at freeze (cells, taps and macros over the core,
 fill excluded).
 
@@ -812,12 +812,11 @@ bump positions on metal 9      taken from the flow, kept in the top's
                                sign-off configuration
 drop, bank                     0.82% (run 09, after the ECO stage)
 drop, front end                0.32% (run 12)
-drop, top, sign-off            13.9% (run 13, the partitions' power at
-                               one point per strap, limit 2.0%)
-drop, top, spread load         3.5% VDD, 3.0% VSS on run 13's grid;
-                               1.97% VDD on the run-14 grid in a trial
-                               without the front end's power
-                               (``make top-ir``, run 14)
+drop, top, sign-off            5.71% VDD, 5.31% VSS (run 15, the
+                               partitions' power at one point per strap,
+                               limit 2.0%)
+drop, top, spread load         1.96% VDD, 1.70% VSS (``make top-ir``,
+                               run 15; 3.5% and 3.0% on run 13's grid)
 ============================== ===========================================
 
 11 Scan

@@ -22,7 +22,8 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  DRC   
 11  front-end route, open   67f4bae    +0.002   0        -0.010 1,406     ..    18,245 core
 12  front-end sign-off      d231dc3    +0.007   0        +0.003 0         0     18,245 core
 13  top sign-off, own       54d544e    +0.107   0        +0.002 0         12231 79,891 core
-14  band, grid, FE sign-off  9924dc6    +0.007   0        +0.003 0         0     18,245 core
+14  band, grid, FE signoff  9924dc6    +0.007   0        +0.003 0         0     18,245 core
+15  top ECO, all sign-off   9ea6acd    +0.104   0        +0.001 0         0     79,891 core
 === ======================= ========== ======== ======== ====== ========= ===== ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
@@ -33,4 +34,7 @@ tree-stage views), run 11 the flow's estimate at global route. Runs 12
 and 13 give sign-off's figures, the top's against the partitions' final
 views. Run 14's row gives the front end's sign-off figures on its run-12
 layout, and its DRC column the top's router markers at the end of its
-detailed route; the top's sign-off figures are entered once it has run.
+detailed route; the top's sign-off ran in run 15. Run 15's row gives the
+top's sign-off figures against the partitions' final views, and its DRC
+column sign-off's DRC result (the deck's draw of windows); the ECO route
+itself ended with 299 router markers (run 15, section 2.4).

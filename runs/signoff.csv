@@ -32,16 +32,16 @@ wpq_frontend,wire_length_um,560505
 wpq_top,bench_host_gbps,108.84
 wpq_top,bench_idle_latency_cycles,13
 wpq_top,bench_media_gbps,108.84
-wpq_top,cell_area_um2,5946.69
+wpq_top,cell_area_um2,5947.2
 wpq_top,core_area_um2,79890.9
 wpq_top,die_area_um2,83771.8
 wpq_top,excepted_endpoints,88
 wpq_top,exceptions,14
-wpq_top,hold_slack_ns,0.002237
+wpq_top,hold_slack_ns,0.000912
 wpq_top,max_delays_ns,1.176
 wpq_top,period_ns,1.176
-wpq_top,power_mw,284.404
-wpq_top,setup_slack_ns,0.106982
+wpq_top,power_mw,319.334
+wpq_top,setup_slack_ns,0.104102
 wpq_top,synth_cells,26397
 wpq_top,timed_endpoints,49188
-wpq_top,wire_length_um,430646
+wpq_top,wire_length_um,430231

@@ -18,52 +18,54 @@ two hardened partition types, `wpq_bank` (four instances, nine
 The RTL is frozen at commit `9f19cde`: no run of the first full pass called
 for an RTL change. The bank and the front end are signed off: `signoff run`
 with every check in both modes (`func`, `shift`) gives SIGNOFF PASS for each
-(runs 09 and 14). The top was routed again in run 14 with partition
-abstracts that block the band between core and edge outside each pin (run
-13's 123 shorts and edge markers), V6 cut pitches in its grid (run 13's
-12,145 V6 markers) and a denser M8 and M9 grid; its detailed routing ended
-with no router marker. Its ECO stage, GDS and sign-off on that layout have
-not run yet, so the top is not signed off. Its static drop check is a listed tool limitation: the analysis
-puts each partition's whole power at one point per supply strap, and the
-project's `make top-ir` stands in for it with the load drawn along the
-straps. The block as a whole is therefore not signed off.
+(run 15, on GDS streamed without dates). The top went through its ECO stage,
+fill and GDS in run 15 and through `signoff run` with every check in both
+modes: every check passes but two, each a listed tool limitation, so its
+verdict is SIGNOFF OPEN and the block is not signed off. Its static drop
+check puts each partition's whole power at one point per supply strap
+(5.71% against 2.0%); the project's `make top-ir` stands in with the load
+drawn along the straps (1.96%). Its mutant draw leaves five survivors that
+change no port output (25 of 30 against 26). One `make signoff` run (run
+15) gave a sign-off report for every level in both modes and ran the
+project's own checks; all pass but flat timing, which misses hold at FF by
+0.1 ps on one path from the front end into the top's media buffer (listed
+as `flat-timing`).
 
-The figures below come from runs 09, 12, 13 and 14 (listed in
-`runs/index.rst`). The front end's come from its layout of run 12 (flow of
-commit `d231dc3`) and its sign-off of run 14 (configuration of commit
-`4e8faba`); the top's from run 13 (flow `d231dc3`, configuration
-`54d544e`) except where run 14 is named. Figures that rest on the macro's
-typical-only Liberty are estimates.
+The figures below come from the runs named in each row (listed in
+`runs/index.rst`). Run 15's come from the flow of commit `9ea6acd` and the
+sign-off configuration of commit `5520c5f`; the bank's layout is
+run 09's, the front end's run 12's, both signed off again in run 15. Figures
+that rest on the macro's typical-only Liberty are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Host throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | run 05, `workload` |
 | Media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | run 05, `workload` |
 | Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | run 05, `idle_latency` |
-| Sign-off, `wpq_bank` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 09, repeated in run 13 |
-| Sign-off, `wpq_frontend` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 26 checks | run 14 |
-| Sign-off, `wpq_top` (both modes) | SIGNOFF PASS | SIGNOFF FAIL: `ir`, `drc`, `lvs`, `levels`; `mutants` listed | run 13 |
+| Sign-off, `wpq_bank` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 09, repeated in runs 13 and 15 |
+| Sign-off, `wpq_frontend` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 26 checks | run 14, repeated in run 15 |
+| Sign-off, `wpq_top` (both modes) | SIGNOFF PASS | SIGNOFF OPEN: `ir` and `mutants` listed (tool) | run 15 |
 | Setup / hold, bank, sign-off | at least 0 | +28.2 ps SS / +5.3 ps FF | run 09 |
 | Setup / hold, front end, sign-off | at least 0 | +6.9 ps SS / +3.0 ps FF | run 12 |
-| Setup / hold, top, sign-off (partition views) | at least 0 | +107.0 ps SS / +2.2 ps FF | run 13 |
-| Setup / hold, flat, SS / FF | at least 0 | +6.9 ps / +0.1 ps | run 13, `make flat-timing` |
-| Clock insertion, flat, SS late | at most 595 ps | 318.6 to 512.8 ps | run 13, `make flat-timing` |
+| Setup / hold, top, sign-off (partition views) | at least 0 | +104.1 ps SS / +0.9 ps FF | run 15 |
+| Setup / hold, flat, SS / FF | at least 0 | +6.9 ps / **-0.1 ps** (one path, listed) | run 15, `make flat-timing` |
+| Clock insertion, flat, SS late | at most 595 ps | 325.8 to 512.8 ps | run 15, `make flat-timing` |
 | Static drop, bank / front end | at most 1.0% | 0.82% / 0.32% | runs 09, 12 |
-| Static drop, top | at most 2.0% | 13.9% VDD, 11.5% VSS (estimate) | run 13 |
-| Power of the workload run | .. | bank 66.3 mW, front end 34.9 mW, block 284.4 mW (estimate) | runs 09, 12, 13 |
+| Static drop, top | at most 2.0% | sign-off 5.71% VDD, 5.31% VSS (one point per strap); `make top-ir` 1.96% VDD, 1.70% VSS | run 15 |
+| Power of the workload run | .. | bank 66.3 mW, front end 34.9 mW, block 319.3 mW (estimate) | runs 09, 12, 15 |
 | Clock-pin slew at TT | at most 60 ps | bank 31.3 ps, top 33.8 ps | runs 09, 10 |
-| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 43.6 ps / 27.2 ps | run 13 |
+| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 42.1 ps / 26.9 ps | run 15 |
 | Macro lead over bank flops at FF | at least 42 ps | 45.6 to 61.5 ps | run 09 |
 | Bank cells (estimate) | 22,000 | 14,313 at 16 entries per source | run 01 |
 | Front-end cells (estimate) | 22,000 | 51,717 | run 01 |
 | Top's own cells (estimate) | 10,000 | 26,364 | run 01 |
-| SLVT share of cells | at most 32% | 3.84% over the final design | run 13, `make layout-figures` |
-| Utilization, bank | 54% floorplan | 54.9% placed, 61.15% routed | runs 02, 13 |
-| Utilization, front end | 52% floorplan | 51.7% placed, 62.62% routed | runs 03, 13 |
-| Channels between partitions | at most 12 um | 8.64 um | run 13, `make layout-figures` |
-| Scan shift through every chain | every chain returns its pattern | 12 chains, final netlists | run 13, `make scan-shift` |
+| SLVT share of cells | at most 32% | 3.84% over the final design | run 15, `make layout-figures` |
+| Utilization, bank | 54% floorplan | 54.9% placed, 61.15% routed | runs 02, 15 |
+| Utilization, front end | 52% floorplan | 51.7% placed, 62.62% routed | runs 03, 15 |
+| Channels between partitions | at most 12 um | 8.64 um | run 15, `make layout-figures` |
+| Scan shift through every chain | every chain returns its pattern | 12 chains, final netlists | run 15, `make scan-shift` |
 | ECO setup reserve into the merge decision | at least 165 ps | 291 ps | run 02 |
-| Testbench, mutants | 26 of 30, 14 of 20 in control | top 25 of 30, 20 of 20; bank and front end pass | runs 09, 12, 13 |
+| Testbench, mutants | 26 of 30, 14 of 20 in control | top 25 of 30, 20 of 20; bank and front end pass | run 15 |
 | Coverage of lines and branches | 90% | 100% lines, 99.6% branches | run 13 |
 
 `ENTRIES_PER_SOURCE` stays at 16, the largest accepted value, because the bank
@@ -78,20 +80,32 @@ Every miss stands in `signoff/pending` with its figure.
 
 - `wpq_top:ir` (tool): sign-off's analysis puts each partition's whole
   power at one node of each of its M6 supply straps, at its centre, 9.8 um
-  of strap from the top's nearest M7 via; run 13 read 13.9% (VDD) and 11.5%
-  (VSS) against 2.0%, most of it inside the bank's own straps. With the
-  load drawn along the straps every 5.184 um, the same solver and inputs
-  gave 3.5% on run 13's grid and 1.97% on the new grid (run 14 trials, the
-  front end's power not yet counted). `make top-ir` stands in for the check.
-- `wpq_top:lvs`, `wpq_top:drc`: run 13's shorts and markers at the
-  partition edges and in the grid's V6 arrays; the fixes are in run 14's
-  layout, routed clean by the detailed router, whose sign-off has not run.
-- `wpq_top:levels`: run 13 read the front end's run before it had ended;
-  the front end now passes (run 14).
-- `wpq_top:mutants:all`: 25 of 30 caught. The five survivors of the draw by
-  sign-off 1.6d change no port output, and the command skipped its
+  of strap from the top's nearest M7 via; run 15 reads 5.71% (VDD) and
+  5.31% (VSS) against 2.0%, most of it inside the bank's own straps. With
+  the load drawn along the straps every 5.184 um, the same solver and
+  inputs give 1.96% (VDD) and 1.70% (VSS) on run 15's layout; `make
+  top-ir` stands in for the check. The margin is thin.
+- `flat-timing`: hold at FF, flat, -0.1 ps from
+  `u_frontend/ms_data[422]_reg` to `g_media[0].u_media.buffer_entry[1][422]_reg`,
+  where the top's sign-off against the front end's timing view reads at
+  worst +0.9 ps. The top's ECO repairs hold against the views with a 5 ps
+  margin, which the flat clock arrival inside the front end undercuts on
+  this path; the next ECO round repairs it from flat timing.
+- `wpq_top:mutants:all` (tool): 25 of 30 caught. The five survivors of the
+  draw by sign-off 1.6d change no port output, and the command skipped its
   equivalence analysis at this design size (testbench description,
   section 7).
+- The top's ECO route ends with 299 router markers (M1 and M2 spacing to
+  the rails beside clock nets, one M6 short to the obstruction over the
+  front end, two cut spacings) that the routing session before it did not
+  report; sign-off's LVS and its DRC (on the deck's draw of 173 of the
+  die's 864 windows) pass on the GDS (run 15, section 2.4).
+  The stage also restarts its router twice on DRT-1231.
+- The top's detailed route is run 14's, made from a global-route database
+  whose M6 obstruction was renewed after global routing; a build from the
+  floorplan gave the same obstruction, global-route figures and router
+  markers up to the seventh iteration, where it was stopped (run 15,
+  section 2.5).
 - The known drain-pick erratum (interface specification, section 3.4), which
   the ECO removes after sign-off.
 
