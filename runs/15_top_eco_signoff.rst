@@ -79,15 +79,16 @@ The top's ECO script now repairs slew and capacitance before hold
 2.4 Router markers after the ECO route
 --------------------------------------
 
-The ECO route ended with 299 router markers, the same count from its
-fifth iteration to its 64th:
+The ECO route ended with 299 router markers, the same count from the
+fourth iteration of its last start to its 64th:
 
 .. code-block:: text
 
    303 299 | 455 451 451 299 299 ... 299
    eco: 299 router violations
 
-(the bar marks the second start, after the first DRT-1231). 296 are metal
+(the first start stopped within its first iteration; the bar marks the
+third start, after the second DRT-1231). 296 are metal
 spacing, 251 of them on M2 and 44 on M1, nearly all between a clock net of
 the tree (``clknet_*``) or a net beside it and the VDD or VSS rail; one is
 a short between ``net10095`` and the M6 obstruction over the front end at
