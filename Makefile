@@ -234,12 +234,13 @@ signoff_inputs = build/$(1)/final.gds build/$(1)/final.odb build/$(1)/1_synth.v 
                    $(call stage_view_libs,TT,final))
 
 # A level's run is repeated only when one of its inputs changed, and its
-# exit status is kept beside the report. The top's run does not wait for the
-# partitions' runs, so with make -j they run side by side, and its levels
-# check reads the partitions' reports as they stand when it gets there:
-# run make signoff-wpq_top again once they have ended.
+# exit status is kept beside the report. The top's levels check reads the
+# partitions' sign-off reports, so the top's run depends on the partitions'
+# finished runs (their status files, written whether they pass or fail) and
+# starts only once both have ended.
+signoff_after = $(if $(filter wpq_top,$(1)),$(addprefix $(SIGNOFF_STATUS)/,$(PARTITIONS)))
 define signoff_level
-$(SIGNOFF_STATUS)/$(1): $(call signoff_inputs,$(1))
+$(SIGNOFF_STATUS)/$(1): $(call signoff_inputs,$(1)) $(call signoff_after,$(1))
 	@mkdir -p $(SIGNOFF_STATUS)
 	status=0; $(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1 || status=$$$$?; \
 	  echo $$$$status > $$@; tail -1 build/signoff_$(1).log

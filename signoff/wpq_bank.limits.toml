@@ -24,3 +24,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 54% utilization of the frozen design, within one point
+[[goal]]
+figure = "die_area_um2"
+min = 9450
+max = 9810

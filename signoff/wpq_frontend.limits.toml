@@ -21,3 +21,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 52% utilization of the frozen design, within one point
+[[goal]]
+figure = "die_area_um2"
+min = 18350
+max = 19070
