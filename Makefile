@@ -224,7 +224,8 @@ ci-floorplan: $(call GPLACED_ODB,wpq_bank)
 SIGNOFF_STATUS := build/signoff_status
 SIGNOFF_FLAGS  ?=
 SIGNOFF_STEPS  := $(addprefix signoff-,$(LEVELS)) signoff-power-sources signoff-scan-shift \
-                  signoff-reset-xsim signoff-flat-timing signoff-layout-figures signoff-top-ir
+                  signoff-reset-xsim signoff-flat-timing signoff-layout-figures signoff-top-ir \
+                  signoff-router-markers
 
 design_config = $(if $(filter wpq_top,$(1)),design.json,designs/$(1).json)
 signoff_inputs = build/$(1)/final.gds build/$(1)/final.odb build/$(1)/1_synth.v \
@@ -253,11 +254,12 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 # own checks, each with the make target that runs it
 signoff_check_target = $(patsubst signoff-%,%,$(1))
 .PHONY: signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures \
-        signoff-top-ir
+        signoff-top-ir signoff-router-markers
 signoff-power-sources: build/wpq_top/4_pdn.odb
 signoff-scan-shift signoff-flat-timing signoff-layout-figures: $(addprefix signoff-,$(LEVELS))
 signoff-top-ir: signoff-wpq_top
-signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures signoff-top-ir:
+signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures signoff-top-ir \
+signoff-router-markers:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/$(call signoff_check_target,$@)
 	status=0; $(MAKE) --no-print-directory $(call signoff_check_target,$@) SCAN_STAGE=8_final > build/$@.log 2>&1 || status=$$?; \

@@ -431,8 +431,12 @@ foreach name $tree_nets {
     $inst setPlacementStatus FIRM
   }
 }
+# The subtrees' root nets get no double-spacing rule. A router session that
+# reads their routed wires again applies the rule to the pin-access wires
+# beside the M1 and M2 rails as well, which the session that drew them had
+# not, and left 296 spacing markers that it could not clear (run 15).
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 dict for {inst status} $drivers {
   $inst setPlacementStatus $status
 }

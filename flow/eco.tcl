@@ -169,7 +169,7 @@ proc eco_detailed_route {} {
     # the error names the pin only in the log, so the router's output is
     # kept as well as printed
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {route_detailed $out/7_2_eco_drc.rpt} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
       return

@@ -14,7 +14,7 @@ if {$step eq "detail"} {
   layout_stage_begin detailed_route
   set_signal_layers
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $out/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+  route_detailed $out/7_route_drc.rpt
   write_db $out/7_route.odb
 
   set violations 0
@@ -55,7 +55,7 @@ layout_stage_begin global_route
 
 # A handful of overflows remain where the middle pins meet the dense south
 # rows. The detailed router clears them, so global routing goes on.
-pin_access
+pin_access -bottom_routing_layer M2 -top_routing_layer $signal_top_layer
 global_route -congestion_report_file $out/7_1_groute_congestion.rpt -verbose -allow_congestion
 
 # ----------------------------------------------------------------------------

@@ -87,6 +87,18 @@ layout-figures: $(foreach level,$(LEVELS),build/$(level)/$(LAYOUT_STAGE).odb) bu
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+# Markers that each level's detailed route and ECO route left, read from the
+# router's own reports.
+route_reports = $(foreach level,$(LEVELS),$(level)_route=build/$(level)/7_route_drc.rpt \
+                  $(level)_eco=build/$(level)/7_2_eco_drc.rpt)
+
+.PHONY: router-markers
+router-markers: $(foreach level,$(LEVELS),build/$(level)/7_2_eco.odb) scripts/router_markers.py
+	$(PYTHON) scripts/router_markers.py $(route_reports)
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each case runs one script on a broken copy of good inputs, and passes only
@@ -102,6 +114,7 @@ OWN_BAD_FLAT   := flat_timing_unlinked flat_timing_unannotated flat_timing_resis
                   flat_timing_missing_spef
 OWN_BAD_LAYOUT := layout_figures_bad_top layout_figures_missing_odb
 OWN_BAD_IR     := top_ir_lumped top_ir_missing_setup
+OWN_BAD_ROUTE  := router_markers_one router_markers_unparsed
 
 # file of the copy that tests/cases/CASE.sed edits, or that is left out
 # where the case has no script, and the items that must fail
@@ -120,6 +133,8 @@ bad_items_layout_figures_bad_top     := slvt placed channels
 bad_items_layout_figures_missing_odb := inputs
 bad_items_top_ir_lumped              := VDD
 bad_items_top_ir_missing_setup       := no
+bad_items_router_markers_one         := wpq_top_eco
+bad_items_router_markers_unparsed    := wpq_top_eco
 
 # case, prefix of the script's lines, its log; needs status in the shell
 define expect_failure
@@ -131,8 +146,16 @@ grep "^$(2) FAIL" $(3); \
 echo "BAD CASE $(1): failed as expected on $(bad_items_$(1))"
 endef
 
-.PHONY: check-own-bad $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT) $(OWN_BAD_IR))
-check-own-bad: $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT) $(OWN_BAD_IR))
+.PHONY: check-own-bad $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT) $(OWN_BAD_IR) $(OWN_BAD_ROUTE))
+check-own-bad: $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT) $(OWN_BAD_IR) $(OWN_BAD_ROUTE))
+
+# One marker in a report, and a report line that is not the router's.
+$(addprefix own-bad-,$(OWN_BAD_ROUTE)): own-bad-%: scripts/router_markers.py tests/cases/%.rpt
+	@rm -rf $(OWN_BAD_OUT)/$* && mkdir -p $(OWN_BAD_OUT)/$*
+	@status=0; \
+	$(PYTHON) scripts/router_markers.py wpq_bank_eco=tests/cases/router_markers_none.rpt \
+	  wpq_top_eco=tests/cases/$*.rpt > $(OWN_BAD_OUT)/$*/markers.log || status=$$?; \
+	$(call expect_failure,$*,MARKERS,$(OWN_BAD_OUT)/$*/markers.log)
 
 # The top's drop with each partition's power at one point per strap, as the
 # sign-off analysis puts it, and with no sign-off input to read.
