@@ -251,6 +251,22 @@ signoff-$(1): $(SIGNOFF_STATUS)/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
+# Two more draws of the DRC deck's windows on each level's final GDS, each
+# run in a folder of its own.
+DRC_SEEDS := 2 3
+define signoff_drc_draw
+$(SIGNOFF_STATUS)/drc_seed$(2)_$(1): build/$(1)/final.gds build/$(1)/final.odb signoff/$(1).toml signoff/$(1).limits.toml
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; $(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) --only drc --seed $(2) --out build/signoff_drc_seed$(2)/$(1) \
+	  > build/signoff_drc_seed$(2)_$(1).log 2>&1 || status=$$$$?; \
+	  echo $$$$status > $$@; tail -1 build/signoff_drc_seed$(2)_$(1).log
+endef
+$(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),$(eval $(call signoff_drc_draw,$(level),$(seed)))))
+DRC_DRAWS := $(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),drc_seed$(seed)_$(level)))
+
+.PHONY: signoff-drc-draws
+signoff-drc-draws: $(addprefix $(SIGNOFF_STATUS)/,$(DRC_DRAWS))
+
 # own checks, each with the make target that runs it
 signoff_check_target = $(patsubst signoff-%,%,$(1))
 .PHONY: signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures \
@@ -275,14 +291,14 @@ power-sources-update: build/wpq_top/4_pdn.odb
 signoff:
 	-$(MAKE) -k signoff-steps
 	@status=0; \
-	for step in $(patsubst signoff-%,%,$(SIGNOFF_STEPS)); do \
+	for step in $(patsubst signoff-%,%,$(SIGNOFF_STEPS)) $(DRC_DRAWS); do \
 	  if [ ! -f $(SIGNOFF_STATUS)/$$step ]; then echo "signoff: $$step did not run"; status=1; \
 	  elif [ "$$(cat $(SIGNOFF_STATUS)/$$step)" != 0 ]; then echo "signoff: $$step failed"; status=1; \
 	  else echo "signoff: $$step passed"; fi; \
 	done; \
 	exit $$status
 
-signoff-steps: $(SIGNOFF_STEPS)
+signoff-steps: $(SIGNOFF_STEPS) signoff-drc-draws
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -109,7 +109,7 @@ foreach port [full_names [get_ports *]] {
     lappend control $port
   }
 }
-set middle [expr {$plan(core_width) / 2.0 - $plan(fe_x0)}]
+set middle [expr {[plan_middle_x] - $plan(fe_x0)}]
 set gap_slots [plan_bank_slots [expr {$middle - 1.4}] [expr {$middle + 1.4}]]
 set centre [lsearch -real -sorted -increasing -bisect $gap_slots $middle]
 set half [expr {[llength $control] / 2}]

@@ -14,6 +14,7 @@ set plan(site_width)      0.054
 set plan(m4_pitch)        0.048
 set plan(m5_pitch)        0.048
 set plan(m6_pitch)        0.064
+set plan(m7_pitch)        0.064
 set plan(m5_offset)       0.012
 set plan(m4_offset)       0.012
 set plan(m6_offset)       0.016
@@ -74,6 +75,13 @@ set plan(m7_strap_offset) 15.264
 set plan(m7_strap_width)  0.544
 set plan(m7_strap_space)  1.184
 
+# One more pair straddles the die's vertical centre line, with its two
+# straps at close spacing, because the drop analysis draws each partition's
+# power at the partition's centre. The clock, reset and scan pins of the
+# row, and the clock trunk with them, sit this far west of the centre line.
+set plan(m7_centre_space) 0.200
+set plan(middle_offset)   2.600
+
 # ----------------------------------------------------------------------------
 # Derived positions
 # ----------------------------------------------------------------------------
@@ -128,6 +136,22 @@ proc plan_clear_of_m5_straps {x} {
   return [expr {$phase > $pair + $clear && $phase < $plan(m5_strap_pitch) - $clear}]
 }
 
+# x (bank frame) of the middle pins and the clock trunk
+proc plan_middle_x {} {
+  global plan
+  return [expr {$plan(core_width) / 2.0 - $plan(middle_offset)}]
+}
+
+# West edge (bank frame) of the centre pair, on the M7 track grid of the
+# regular pairs.
+proc plan_m7_centre_pair {} {
+  global plan
+  set pair [expr {2 * $plan(m7_strap_width) + $plan(m7_centre_space)}]
+  set target [expr {($plan(core_width) - $pair) / 2.0}]
+  set tracks [expr {round(($target - $plan(m7_strap_offset)) / $plan(m7_pitch))}]
+  return [format %.3f [expr {$plan(m7_strap_offset) + $tracks * $plan(m7_pitch)}]]
+}
+
 # True when a pin at x (bank frame) lies outside the columns of the top's M7
 # strap pairs.
 proc plan_clear_of_m7_straps {x} {
@@ -136,6 +160,11 @@ proc plan_clear_of_m7_straps {x} {
   if {$phase < 0} { set phase [expr {$phase + $plan(m7_strap_pitch)}] }
   set pair [expr {2 * $plan(m7_strap_width) + $plan(m7_strap_space)}]
   set clear 0.3
+  set centre_pair [expr {2 * $plan(m7_strap_width) + $plan(m7_centre_space)}]
+  set start [plan_m7_centre_pair]
+  if {$x > $start - $clear && $x < $start + $centre_pair + $clear} {
+    return 0
+  }
   return [expr {$phase > $pair + $clear && $phase < $plan(m7_strap_pitch) - $clear}]
 }
 
@@ -176,7 +205,7 @@ proc plan_spread {names slots} {
 # Name and x (bank die frame) of every bank pin.
 proc plan_bank_pins {} {
   global plan
-  set mid [expr {$plan(core_width) / 2.0}]
+  set mid [plan_middle_x]
   set gap 1.5
   set edge 1.0
   set write  [plan_spread [plan_bank_write_pins] [plan_bank_slots [expr {$plan(fe_x0) + $edge}] [expr {$mid - $gap}]]]

@@ -262,8 +262,8 @@ foreach {side names} [list west $host_pins east $media_pins] {
 }
 
 # Clocks, resets, flush sideband and APB on the north edge, scan on the
-# south edge, both centred on the die's vertical centre line where the
-# clock trunk runs. clk_core is in the middle.
+# south edge, both centred on the partitions' middle pins, where the clock
+# trunk runs. clk_core is in the middle.
 set north_pins {}
 set south_pins {}
 foreach port [full_names [get_ports *]] {
@@ -277,7 +277,7 @@ foreach port [full_names [get_ports *]] {
 set half [expr {[llength $north_pins] / 2}]
 set north_pins [concat [lrange $north_pins 0 [expr {$half - 1}]] clk_core [lrange $north_pins $half end]]
 set step [expr {4 * $plan(m5_pitch)}]
-set middle [expr {$die_width / 2.0}]
+set middle [expr {$margin + [plan_middle_x]}]
 foreach {edge names} [list north $north_pins south $south_pins] {
   set y [expr {$edge eq "north" ? $die_height - $pin_depth / 2.0 : $pin_depth / 2.0}]
   set centre [lsearch -exact $names clk_core]

@@ -27,10 +27,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # bumps. The M7 straps leave the columns of the bank pins free (shared
 # plan), and one more pair stands near each end of the core, where the rails
 # of the host and media station regions would otherwise hang 15 um beyond
-# the last strap. M8 and M9 carry no signals: their straps have the layers'
-# greatest width (2 um), a pair every 8 um on each. Vias up to M7 and above it get
-# cut pitches, because pdngen's default arrays put V6 cuts 34 nm apart,
-# where the rules want 45 nm.
+# the last strap. One more pair straddles the centre line, where the
+# partitions' middle pins and the clock trunk would otherwise stand.
+# M8 and M9 carry no signals: their straps have the layers' greatest width
+# (2 um) and the wide-metal spacing of 1 um, a pair every 6 um on each, since
+# the spread from the bumps is most of the top's drop. Vias up to M7 and above it get cut
+# pitches, because pdngen's default arrays put V6 cuts 34 nm apart, where
+# the rules want 45 nm.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -40,8 +43,10 @@ set edge_offset 1.000
 set edge_pitch [expr {$plan(core_width) - 2 * $edge_offset - 2 * $plan(m7_strap_width) - $plan(m7_strap_space)}]
 add_pdn_stripe -grid core -layer M7 -width $plan(m7_strap_width) -spacing $plan(m7_strap_space) \
   -pitch $edge_pitch -offset $edge_offset -number_of_straps 2
-add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 2.000 -pitch  8.000 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 2.000 -pitch  8.000 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width $plan(m7_strap_width) -spacing $plan(m7_centre_space) \
+  -pitch $plan(m7_strap_pitch) -offset [plan_m7_centre_pair] -number_of_straps 1
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch  6.000 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch  6.000 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.080 0.080}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.100

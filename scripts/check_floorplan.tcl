@@ -166,9 +166,9 @@ if {$level eq "wpq_bank"} {
   check [expr {abs($util - 100.0 * $plan(util_bank)) <= 4.0}] \
     [format "utilization %.1f%% within 4 points of %.0f%%" $util [expr {100.0 * $plan(util_bank)}]]
 
-  # pins: south edge, write side west of the middle, drain side east of it,
-  # all over the front end, clock in the middle
-  set middle [expr {($die_x0 + $die_x1) / 2.0}]
+  # pins: south edge, write side west of the middle pins, drain side east
+  # of them, all over the front end, clock in the middle
+  set middle [expr {$die_x0 + [plan_middle_x]}]
   on_edge * south
   in_x_range * $plan(fe_x0) $plan(fe_x1) [format "over the front end (%.3f to %.3f um)" $plan(fe_x0) $plan(fe_x1)]
   foreach pattern {wr_* cr_*} {
@@ -177,7 +177,7 @@ if {$level eq "wpq_bank"} {
   foreach pattern {dr_* empty} {
     in_x_range $pattern $middle $plan(fe_x1) "in the east half"
   }
-  in_x_range clk_core [expr {$middle - 1.0}] [expr {$middle + 1.0}] "within 1 um of the middle"
+  in_x_range clk_core [expr {$middle - 1.0}] [expr {$middle + 1.0}] "within 1 um of the middle pins"
 
   # macros: one row along the north edge, R0, every signal pin on the west
   # edge, channels of at most 12 um, rows a halo away

@@ -54,552 +54,748 @@ output_ns = [0.0, 0.47]
 [power]
 # --- feed points, written by flow/power_sources.py from the power-grid stage ---
 sources.VDD = [
-  ["M9", 17.456, 12.384],
-  ["M9", 17.456, 16.384],
-  ["M9", 17.456, 20.384],
-  ["M9", 17.456, 24.384],
-  ["M9", 9.456, 12.384],
-  ["M9", 9.456, 16.384],
-  ["M9", 9.456, 20.384],
-  ["M9", 9.456, 24.384],
-  ["M9", 97.456, 12.384],
-  ["M9", 97.456, 16.384],
-  ["M9", 97.456, 20.384],
-  ["M9", 97.456, 24.384],
-  ["M9", 89.456, 12.384],
-  ["M9", 89.456, 16.384],
-  ["M9", 89.456, 20.384],
-  ["M9", 89.456, 24.384],
-  ["M9", 177.456, 12.384],
-  ["M9", 177.456, 16.384],
-  ["M9", 177.456, 20.384],
-  ["M9", 177.456, 24.384],
-  ["M9", 169.456, 12.384],
-  ["M9", 169.456, 16.384],
-  ["M9", 169.456, 20.384],
-  ["M9", 169.456, 24.384],
-  ["M9", 257.456, 12.384],
-  ["M9", 257.456, 16.384],
-  ["M9", 257.456, 20.384],
-  ["M9", 257.456, 24.384],
-  ["M9", 249.456, 12.384],
-  ["M9", 249.456, 16.384],
-  ["M9", 249.456, 20.384],
-  ["M9", 249.456, 24.384],
-  ["M9", 57.456, 48.384],
-  ["M9", 57.456, 52.384],
-  ["M9", 57.456, 56.384],
-  ["M9", 57.456, 60.384],
-  ["M9", 57.456, 64.384],
-  ["M9", 49.456, 48.384],
-  ["M9", 49.456, 52.384],
-  ["M9", 49.456, 56.384],
-  ["M9", 49.456, 60.384],
-  ["M9", 49.456, 64.384],
-  ["M9", 137.456, 48.384],
-  ["M9", 137.456, 52.384],
-  ["M9", 137.456, 56.384],
-  ["M9", 137.456, 60.384],
-  ["M9", 137.456, 64.384],
-  ["M9", 129.456, 48.384],
-  ["M9", 129.456, 52.384],
-  ["M9", 129.456, 56.384],
-  ["M9", 129.456, 60.384],
-  ["M9", 129.456, 64.384],
-  ["M9", 217.456, 48.384],
-  ["M9", 217.456, 52.384],
-  ["M9", 217.456, 56.384],
-  ["M9", 217.456, 60.384],
-  ["M9", 217.456, 64.384],
-  ["M9", 209.456, 48.384],
-  ["M9", 209.456, 52.384],
-  ["M9", 209.456, 56.384],
-  ["M9", 209.456, 60.384],
-  ["M9", 209.456, 64.384],
-  ["M9", 17.456, 88.384],
-  ["M9", 17.456, 92.384],
-  ["M9", 17.456, 96.384],
-  ["M9", 17.456, 100.384],
-  ["M9", 17.456, 104.384],
-  ["M9", 9.456, 88.384],
-  ["M9", 9.456, 92.384],
-  ["M9", 9.456, 96.384],
-  ["M9", 9.456, 100.384],
-  ["M9", 9.456, 104.384],
-  ["M9", 97.456, 88.384],
-  ["M9", 97.456, 92.384],
-  ["M9", 97.456, 96.384],
-  ["M9", 97.456, 100.384],
-  ["M9", 97.456, 104.384],
-  ["M9", 89.456, 88.384],
-  ["M9", 89.456, 92.384],
-  ["M9", 89.456, 96.384],
-  ["M9", 89.456, 100.384],
-  ["M9", 89.456, 104.384],
-  ["M9", 177.456, 88.384],
-  ["M9", 177.456, 92.384],
-  ["M9", 177.456, 96.384],
-  ["M9", 177.456, 100.384],
-  ["M9", 177.456, 104.384],
-  ["M9", 169.456, 88.384],
-  ["M9", 169.456, 92.384],
-  ["M9", 169.456, 96.384],
-  ["M9", 169.456, 100.384],
-  ["M9", 169.456, 104.384],
-  ["M9", 257.456, 88.384],
-  ["M9", 257.456, 92.384],
-  ["M9", 257.456, 96.384],
-  ["M9", 257.456, 100.384],
-  ["M9", 257.456, 104.384],
-  ["M9", 249.456, 88.384],
-  ["M9", 249.456, 92.384],
-  ["M9", 249.456, 96.384],
-  ["M9", 249.456, 100.384],
-  ["M9", 249.456, 104.384],
-  ["M9", 57.456, 128.384],
-  ["M9", 57.456, 132.384],
-  ["M9", 57.456, 136.384],
-  ["M9", 57.456, 140.384],
-  ["M9", 57.456, 144.384],
-  ["M9", 49.456, 128.384],
-  ["M9", 49.456, 132.384],
-  ["M9", 49.456, 136.384],
-  ["M9", 49.456, 140.384],
-  ["M9", 49.456, 144.384],
-  ["M9", 137.456, 128.384],
-  ["M9", 137.456, 132.384],
-  ["M9", 137.456, 136.384],
-  ["M9", 137.456, 140.384],
-  ["M9", 137.456, 144.384],
-  ["M9", 129.456, 128.384],
-  ["M9", 129.456, 132.384],
-  ["M9", 129.456, 136.384],
-  ["M9", 129.456, 140.384],
-  ["M9", 129.456, 144.384],
-  ["M9", 217.456, 128.384],
-  ["M9", 217.456, 132.384],
-  ["M9", 217.456, 136.384],
-  ["M9", 217.456, 140.384],
-  ["M9", 217.456, 144.384],
-  ["M9", 209.456, 128.384],
-  ["M9", 209.456, 132.384],
-  ["M9", 209.456, 136.384],
-  ["M9", 209.456, 140.384],
-  ["M9", 209.456, 144.384],
-  ["M9", 17.456, 168.384],
-  ["M9", 17.456, 172.384],
-  ["M9", 17.456, 176.384],
-  ["M9", 17.456, 180.384],
-  ["M9", 17.456, 184.384],
-  ["M9", 9.456, 168.384],
-  ["M9", 9.456, 172.384],
-  ["M9", 9.456, 176.384],
-  ["M9", 9.456, 180.384],
-  ["M9", 9.456, 184.384],
-  ["M9", 97.456, 168.384],
-  ["M9", 97.456, 172.384],
-  ["M9", 97.456, 176.384],
-  ["M9", 97.456, 180.384],
-  ["M9", 97.456, 184.384],
-  ["M9", 89.456, 168.384],
-  ["M9", 89.456, 172.384],
-  ["M9", 89.456, 176.384],
-  ["M9", 89.456, 180.384],
-  ["M9", 89.456, 184.384],
-  ["M9", 177.456, 168.384],
-  ["M9", 177.456, 172.384],
-  ["M9", 177.456, 176.384],
-  ["M9", 177.456, 180.384],
-  ["M9", 177.456, 184.384],
-  ["M9", 169.456, 168.384],
-  ["M9", 169.456, 172.384],
-  ["M9", 169.456, 176.384],
-  ["M9", 169.456, 180.384],
-  ["M9", 169.456, 184.384],
-  ["M9", 257.456, 168.384],
-  ["M9", 257.456, 172.384],
-  ["M9", 257.456, 176.384],
-  ["M9", 257.456, 180.384],
-  ["M9", 257.456, 184.384],
-  ["M9", 249.456, 168.384],
-  ["M9", 249.456, 172.384],
-  ["M9", 249.456, 176.384],
-  ["M9", 249.456, 180.384],
-  ["M9", 249.456, 184.384],
-  ["M9", 57.456, 208.384],
-  ["M9", 57.456, 212.384],
-  ["M9", 57.456, 216.384],
-  ["M9", 57.456, 220.384],
-  ["M9", 57.456, 224.384],
-  ["M9", 49.456, 208.384],
-  ["M9", 49.456, 212.384],
-  ["M9", 49.456, 216.384],
-  ["M9", 49.456, 220.384],
-  ["M9", 49.456, 224.384],
-  ["M9", 137.456, 208.384],
-  ["M9", 137.456, 212.384],
-  ["M9", 137.456, 216.384],
-  ["M9", 137.456, 220.384],
-  ["M9", 137.456, 224.384],
-  ["M9", 129.456, 208.384],
-  ["M9", 129.456, 212.384],
-  ["M9", 129.456, 216.384],
-  ["M9", 129.456, 220.384],
-  ["M9", 129.456, 224.384],
-  ["M9", 217.456, 208.384],
-  ["M9", 217.456, 212.384],
-  ["M9", 217.456, 216.384],
-  ["M9", 217.456, 220.384],
-  ["M9", 217.456, 224.384],
-  ["M9", 209.456, 208.384],
-  ["M9", 209.456, 212.384],
-  ["M9", 209.456, 216.384],
-  ["M9", 209.456, 220.384],
-  ["M9", 209.456, 224.384],
-  ["M9", 17.456, 248.384],
-  ["M9", 17.456, 252.384],
-  ["M9", 17.456, 256.384],
-  ["M9", 17.456, 260.384],
-  ["M9", 17.456, 264.384],
-  ["M9", 9.456, 248.384],
-  ["M9", 9.456, 252.384],
-  ["M9", 9.456, 256.384],
-  ["M9", 9.456, 260.384],
-  ["M9", 9.456, 264.384],
-  ["M9", 97.456, 248.384],
-  ["M9", 97.456, 252.384],
-  ["M9", 97.456, 256.384],
-  ["M9", 97.456, 260.384],
-  ["M9", 97.456, 264.384],
-  ["M9", 89.456, 248.384],
-  ["M9", 89.456, 252.384],
-  ["M9", 89.456, 256.384],
-  ["M9", 89.456, 260.384],
-  ["M9", 89.456, 264.384],
-  ["M9", 177.456, 248.384],
-  ["M9", 177.456, 252.384],
-  ["M9", 177.456, 256.384],
-  ["M9", 177.456, 260.384],
-  ["M9", 177.456, 264.384],
-  ["M9", 169.456, 248.384],
-  ["M9", 169.456, 252.384],
-  ["M9", 169.456, 256.384],
-  ["M9", 169.456, 260.384],
-  ["M9", 169.456, 264.384],
-  ["M9", 257.456, 248.384],
-  ["M9", 257.456, 252.384],
-  ["M9", 257.456, 256.384],
-  ["M9", 257.456, 260.384],
-  ["M9", 257.456, 264.384],
-  ["M9", 249.456, 248.384],
-  ["M9", 249.456, 252.384],
-  ["M9", 249.456, 256.384],
-  ["M9", 249.456, 260.384],
-  ["M9", 249.456, 264.384],
-  ["M9", 57.456, 288.384],
-  ["M9", 57.456, 292.384],
-  ["M9", 57.456, 296.384],
-  ["M9", 57.456, 300.384],
-  ["M9", 57.456, 304.384],
-  ["M9", 49.456, 288.384],
-  ["M9", 49.456, 292.384],
-  ["M9", 49.456, 296.384],
-  ["M9", 49.456, 300.384],
-  ["M9", 49.456, 304.384],
-  ["M9", 137.456, 288.384],
-  ["M9", 137.456, 292.384],
-  ["M9", 137.456, 296.384],
-  ["M9", 137.456, 300.384],
-  ["M9", 137.456, 304.384],
-  ["M9", 129.456, 288.384],
-  ["M9", 129.456, 292.384],
-  ["M9", 129.456, 296.384],
-  ["M9", 129.456, 300.384],
-  ["M9", 129.456, 304.384],
-  ["M9", 217.456, 288.384],
-  ["M9", 217.456, 292.384],
-  ["M9", 217.456, 296.384],
-  ["M9", 217.456, 300.384],
-  ["M9", 217.456, 304.384],
-  ["M9", 209.456, 288.384],
-  ["M9", 209.456, 292.384],
-  ["M9", 209.456, 296.384],
-  ["M9", 209.456, 300.384],
-  ["M9", 209.456, 304.384],
+  ["M9", 20.456, 8.384],
+  ["M9", 20.456, 12.384],
+  ["M9", 20.456, 16.384],
+  ["M9", 20.456, 20.384],
+  ["M9", 20.456, 24.384],
+  ["M9", 14.456, 8.384],
+  ["M9", 14.456, 12.384],
+  ["M9", 14.456, 16.384],
+  ["M9", 14.456, 20.384],
+  ["M9", 14.456, 24.384],
+  ["M9", 8.456, 8.384],
+  ["M9", 8.456, 12.384],
+  ["M9", 8.456, 16.384],
+  ["M9", 8.456, 20.384],
+  ["M9", 8.456, 24.384],
+  ["M9", 98.456, 8.384],
+  ["M9", 98.456, 12.384],
+  ["M9", 98.456, 16.384],
+  ["M9", 98.456, 20.384],
+  ["M9", 98.456, 24.384],
+  ["M9", 92.456, 8.384],
+  ["M9", 92.456, 12.384],
+  ["M9", 92.456, 16.384],
+  ["M9", 92.456, 20.384],
+  ["M9", 92.456, 24.384],
+  ["M9", 86.456, 8.384],
+  ["M9", 86.456, 12.384],
+  ["M9", 86.456, 16.384],
+  ["M9", 86.456, 20.384],
+  ["M9", 86.456, 24.384],
+  ["M9", 176.456, 8.384],
+  ["M9", 176.456, 12.384],
+  ["M9", 176.456, 16.384],
+  ["M9", 176.456, 20.384],
+  ["M9", 176.456, 24.384],
+  ["M9", 170.456, 8.384],
+  ["M9", 170.456, 12.384],
+  ["M9", 170.456, 16.384],
+  ["M9", 170.456, 20.384],
+  ["M9", 170.456, 24.384],
+  ["M9", 260.456, 8.384],
+  ["M9", 260.456, 12.384],
+  ["M9", 260.456, 16.384],
+  ["M9", 260.456, 20.384],
+  ["M9", 260.456, 24.384],
+  ["M9", 254.456, 8.384],
+  ["M9", 254.456, 12.384],
+  ["M9", 254.456, 16.384],
+  ["M9", 254.456, 20.384],
+  ["M9", 254.456, 24.384],
+  ["M9", 248.456, 8.384],
+  ["M9", 248.456, 12.384],
+  ["M9", 248.456, 16.384],
+  ["M9", 248.456, 20.384],
+  ["M9", 248.456, 24.384],
+  ["M9", 56.456, 48.384],
+  ["M9", 56.456, 52.384],
+  ["M9", 56.456, 56.384],
+  ["M9", 56.456, 60.384],
+  ["M9", 56.456, 64.384],
+  ["M9", 50.456, 48.384],
+  ["M9", 50.456, 52.384],
+  ["M9", 50.456, 56.384],
+  ["M9", 50.456, 60.384],
+  ["M9", 50.456, 64.384],
+  ["M9", 140.456, 48.384],
+  ["M9", 140.456, 52.384],
+  ["M9", 140.456, 56.384],
+  ["M9", 140.456, 60.384],
+  ["M9", 140.456, 64.384],
+  ["M9", 134.456, 48.384],
+  ["M9", 134.456, 52.384],
+  ["M9", 134.456, 56.384],
+  ["M9", 134.456, 60.384],
+  ["M9", 134.456, 64.384],
+  ["M9", 128.456, 48.384],
+  ["M9", 128.456, 52.384],
+  ["M9", 128.456, 56.384],
+  ["M9", 128.456, 60.384],
+  ["M9", 128.456, 64.384],
+  ["M9", 218.456, 48.384],
+  ["M9", 218.456, 52.384],
+  ["M9", 218.456, 56.384],
+  ["M9", 218.456, 60.384],
+  ["M9", 218.456, 64.384],
+  ["M9", 212.456, 48.384],
+  ["M9", 212.456, 52.384],
+  ["M9", 212.456, 56.384],
+  ["M9", 212.456, 60.384],
+  ["M9", 212.456, 64.384],
+  ["M9", 206.456, 48.384],
+  ["M9", 206.456, 52.384],
+  ["M9", 206.456, 56.384],
+  ["M9", 206.456, 60.384],
+  ["M9", 206.456, 64.384],
+  ["M9", 20.456, 88.384],
+  ["M9", 20.456, 92.384],
+  ["M9", 20.456, 96.384],
+  ["M9", 20.456, 100.384],
+  ["M9", 20.456, 104.384],
+  ["M9", 14.456, 88.384],
+  ["M9", 14.456, 92.384],
+  ["M9", 14.456, 96.384],
+  ["M9", 14.456, 100.384],
+  ["M9", 14.456, 104.384],
+  ["M9", 8.456, 88.384],
+  ["M9", 8.456, 92.384],
+  ["M9", 8.456, 96.384],
+  ["M9", 8.456, 100.384],
+  ["M9", 8.456, 104.384],
+  ["M9", 98.456, 88.384],
+  ["M9", 98.456, 92.384],
+  ["M9", 98.456, 96.384],
+  ["M9", 98.456, 100.384],
+  ["M9", 98.456, 104.384],
+  ["M9", 92.456, 88.384],
+  ["M9", 92.456, 92.384],
+  ["M9", 92.456, 96.384],
+  ["M9", 92.456, 100.384],
+  ["M9", 92.456, 104.384],
+  ["M9", 86.456, 88.384],
+  ["M9", 86.456, 92.384],
+  ["M9", 86.456, 96.384],
+  ["M9", 86.456, 100.384],
+  ["M9", 86.456, 104.384],
+  ["M9", 176.456, 88.384],
+  ["M9", 176.456, 92.384],
+  ["M9", 176.456, 96.384],
+  ["M9", 176.456, 100.384],
+  ["M9", 176.456, 104.384],
+  ["M9", 170.456, 88.384],
+  ["M9", 170.456, 92.384],
+  ["M9", 170.456, 96.384],
+  ["M9", 170.456, 100.384],
+  ["M9", 170.456, 104.384],
+  ["M9", 260.456, 88.384],
+  ["M9", 260.456, 92.384],
+  ["M9", 260.456, 96.384],
+  ["M9", 260.456, 100.384],
+  ["M9", 260.456, 104.384],
+  ["M9", 254.456, 88.384],
+  ["M9", 254.456, 92.384],
+  ["M9", 254.456, 96.384],
+  ["M9", 254.456, 100.384],
+  ["M9", 254.456, 104.384],
+  ["M9", 248.456, 88.384],
+  ["M9", 248.456, 92.384],
+  ["M9", 248.456, 96.384],
+  ["M9", 248.456, 100.384],
+  ["M9", 248.456, 104.384],
+  ["M9", 56.456, 128.384],
+  ["M9", 56.456, 132.384],
+  ["M9", 56.456, 136.384],
+  ["M9", 56.456, 140.384],
+  ["M9", 56.456, 144.384],
+  ["M9", 50.456, 128.384],
+  ["M9", 50.456, 132.384],
+  ["M9", 50.456, 136.384],
+  ["M9", 50.456, 140.384],
+  ["M9", 50.456, 144.384],
+  ["M9", 140.456, 128.384],
+  ["M9", 140.456, 132.384],
+  ["M9", 140.456, 136.384],
+  ["M9", 140.456, 140.384],
+  ["M9", 140.456, 144.384],
+  ["M9", 134.456, 128.384],
+  ["M9", 134.456, 132.384],
+  ["M9", 134.456, 136.384],
+  ["M9", 134.456, 140.384],
+  ["M9", 134.456, 144.384],
+  ["M9", 128.456, 128.384],
+  ["M9", 128.456, 132.384],
+  ["M9", 128.456, 136.384],
+  ["M9", 128.456, 140.384],
+  ["M9", 128.456, 144.384],
+  ["M9", 218.456, 128.384],
+  ["M9", 218.456, 132.384],
+  ["M9", 218.456, 136.384],
+  ["M9", 218.456, 140.384],
+  ["M9", 218.456, 144.384],
+  ["M9", 212.456, 128.384],
+  ["M9", 212.456, 132.384],
+  ["M9", 212.456, 136.384],
+  ["M9", 212.456, 140.384],
+  ["M9", 212.456, 144.384],
+  ["M9", 206.456, 128.384],
+  ["M9", 206.456, 132.384],
+  ["M9", 206.456, 136.384],
+  ["M9", 206.456, 140.384],
+  ["M9", 206.456, 144.384],
+  ["M9", 20.456, 168.384],
+  ["M9", 20.456, 172.384],
+  ["M9", 20.456, 176.384],
+  ["M9", 20.456, 180.384],
+  ["M9", 20.456, 184.384],
+  ["M9", 14.456, 168.384],
+  ["M9", 14.456, 172.384],
+  ["M9", 14.456, 176.384],
+  ["M9", 14.456, 180.384],
+  ["M9", 14.456, 184.384],
+  ["M9", 8.456, 168.384],
+  ["M9", 8.456, 172.384],
+  ["M9", 8.456, 176.384],
+  ["M9", 8.456, 180.384],
+  ["M9", 8.456, 184.384],
+  ["M9", 98.456, 168.384],
+  ["M9", 98.456, 172.384],
+  ["M9", 98.456, 176.384],
+  ["M9", 98.456, 180.384],
+  ["M9", 98.456, 184.384],
+  ["M9", 92.456, 168.384],
+  ["M9", 92.456, 172.384],
+  ["M9", 92.456, 176.384],
+  ["M9", 92.456, 180.384],
+  ["M9", 92.456, 184.384],
+  ["M9", 86.456, 168.384],
+  ["M9", 86.456, 172.384],
+  ["M9", 86.456, 176.384],
+  ["M9", 86.456, 180.384],
+  ["M9", 86.456, 184.384],
+  ["M9", 176.456, 168.384],
+  ["M9", 176.456, 172.384],
+  ["M9", 176.456, 176.384],
+  ["M9", 176.456, 180.384],
+  ["M9", 176.456, 184.384],
+  ["M9", 170.456, 168.384],
+  ["M9", 170.456, 172.384],
+  ["M9", 170.456, 176.384],
+  ["M9", 170.456, 180.384],
+  ["M9", 170.456, 184.384],
+  ["M9", 260.456, 168.384],
+  ["M9", 260.456, 172.384],
+  ["M9", 260.456, 176.384],
+  ["M9", 260.456, 180.384],
+  ["M9", 260.456, 184.384],
+  ["M9", 254.456, 168.384],
+  ["M9", 254.456, 172.384],
+  ["M9", 254.456, 176.384],
+  ["M9", 254.456, 180.384],
+  ["M9", 254.456, 184.384],
+  ["M9", 248.456, 168.384],
+  ["M9", 248.456, 172.384],
+  ["M9", 248.456, 176.384],
+  ["M9", 248.456, 180.384],
+  ["M9", 248.456, 184.384],
+  ["M9", 56.456, 208.384],
+  ["M9", 56.456, 212.384],
+  ["M9", 56.456, 216.384],
+  ["M9", 56.456, 220.384],
+  ["M9", 56.456, 224.384],
+  ["M9", 50.456, 208.384],
+  ["M9", 50.456, 212.384],
+  ["M9", 50.456, 216.384],
+  ["M9", 50.456, 220.384],
+  ["M9", 50.456, 224.384],
+  ["M9", 140.456, 208.384],
+  ["M9", 140.456, 212.384],
+  ["M9", 140.456, 216.384],
+  ["M9", 140.456, 220.384],
+  ["M9", 140.456, 224.384],
+  ["M9", 134.456, 208.384],
+  ["M9", 134.456, 212.384],
+  ["M9", 134.456, 216.384],
+  ["M9", 134.456, 220.384],
+  ["M9", 134.456, 224.384],
+  ["M9", 128.456, 208.384],
+  ["M9", 128.456, 212.384],
+  ["M9", 128.456, 216.384],
+  ["M9", 128.456, 220.384],
+  ["M9", 128.456, 224.384],
+  ["M9", 218.456, 208.384],
+  ["M9", 218.456, 212.384],
+  ["M9", 218.456, 216.384],
+  ["M9", 218.456, 220.384],
+  ["M9", 218.456, 224.384],
+  ["M9", 212.456, 208.384],
+  ["M9", 212.456, 212.384],
+  ["M9", 212.456, 216.384],
+  ["M9", 212.456, 220.384],
+  ["M9", 212.456, 224.384],
+  ["M9", 206.456, 208.384],
+  ["M9", 206.456, 212.384],
+  ["M9", 206.456, 216.384],
+  ["M9", 206.456, 220.384],
+  ["M9", 206.456, 224.384],
+  ["M9", 20.456, 248.384],
+  ["M9", 20.456, 252.384],
+  ["M9", 20.456, 256.384],
+  ["M9", 20.456, 260.384],
+  ["M9", 20.456, 264.384],
+  ["M9", 14.456, 248.384],
+  ["M9", 14.456, 252.384],
+  ["M9", 14.456, 256.384],
+  ["M9", 14.456, 260.384],
+  ["M9", 14.456, 264.384],
+  ["M9", 8.456, 248.384],
+  ["M9", 8.456, 252.384],
+  ["M9", 8.456, 256.384],
+  ["M9", 8.456, 260.384],
+  ["M9", 8.456, 264.384],
+  ["M9", 98.456, 248.384],
+  ["M9", 98.456, 252.384],
+  ["M9", 98.456, 256.384],
+  ["M9", 98.456, 260.384],
+  ["M9", 98.456, 264.384],
+  ["M9", 92.456, 248.384],
+  ["M9", 92.456, 252.384],
+  ["M9", 92.456, 256.384],
+  ["M9", 92.456, 260.384],
+  ["M9", 92.456, 264.384],
+  ["M9", 86.456, 248.384],
+  ["M9", 86.456, 252.384],
+  ["M9", 86.456, 256.384],
+  ["M9", 86.456, 260.384],
+  ["M9", 86.456, 264.384],
+  ["M9", 176.456, 248.384],
+  ["M9", 176.456, 252.384],
+  ["M9", 176.456, 256.384],
+  ["M9", 176.456, 260.384],
+  ["M9", 176.456, 264.384],
+  ["M9", 170.456, 248.384],
+  ["M9", 170.456, 252.384],
+  ["M9", 170.456, 256.384],
+  ["M9", 170.456, 260.384],
+  ["M9", 170.456, 264.384],
+  ["M9", 260.456, 248.384],
+  ["M9", 260.456, 252.384],
+  ["M9", 260.456, 256.384],
+  ["M9", 260.456, 260.384],
+  ["M9", 260.456, 264.384],
+  ["M9", 254.456, 248.384],
+  ["M9", 254.456, 252.384],
+  ["M9", 254.456, 256.384],
+  ["M9", 254.456, 260.384],
+  ["M9", 254.456, 264.384],
+  ["M9", 248.456, 248.384],
+  ["M9", 248.456, 252.384],
+  ["M9", 248.456, 256.384],
+  ["M9", 248.456, 260.384],
+  ["M9", 248.456, 264.384],
+  ["M9", 56.456, 288.384],
+  ["M9", 56.456, 292.384],
+  ["M9", 56.456, 296.384],
+  ["M9", 56.456, 300.384],
+  ["M9", 56.456, 304.384],
+  ["M9", 50.456, 288.384],
+  ["M9", 50.456, 292.384],
+  ["M9", 50.456, 296.384],
+  ["M9", 50.456, 300.384],
+  ["M9", 50.456, 304.384],
+  ["M9", 140.456, 288.384],
+  ["M9", 140.456, 292.384],
+  ["M9", 140.456, 296.384],
+  ["M9", 140.456, 300.384],
+  ["M9", 140.456, 304.384],
+  ["M9", 134.456, 288.384],
+  ["M9", 134.456, 292.384],
+  ["M9", 134.456, 296.384],
+  ["M9", 134.456, 300.384],
+  ["M9", 134.456, 304.384],
+  ["M9", 128.456, 288.384],
+  ["M9", 128.456, 292.384],
+  ["M9", 128.456, 296.384],
+  ["M9", 128.456, 300.384],
+  ["M9", 128.456, 304.384],
+  ["M9", 218.456, 288.384],
+  ["M9", 218.456, 292.384],
+  ["M9", 218.456, 296.384],
+  ["M9", 218.456, 300.384],
+  ["M9", 218.456, 304.384],
+  ["M9", 212.456, 288.384],
+  ["M9", 212.456, 292.384],
+  ["M9", 212.456, 296.384],
+  ["M9", 212.456, 300.384],
+  ["M9", 212.456, 304.384],
+  ["M9", 206.456, 288.384],
+  ["M9", 206.456, 292.384],
+  ["M9", 206.456, 296.384],
+  ["M9", 206.456, 300.384],
+  ["M9", 206.456, 304.384],
 ]
 sources.VSS = [
-  ["M9", 61.456, 8.384],
-  ["M9", 61.456, 12.384],
-  ["M9", 61.456, 16.384],
-  ["M9", 61.456, 20.384],
-  ["M9", 61.456, 24.384],
+  ["M9", 59.456, 8.384],
+  ["M9", 59.456, 12.384],
+  ["M9", 59.456, 16.384],
+  ["M9", 59.456, 20.384],
+  ["M9", 59.456, 24.384],
   ["M9", 53.456, 8.384],
   ["M9", 53.456, 12.384],
   ["M9", 53.456, 16.384],
   ["M9", 53.456, 20.384],
   ["M9", 53.456, 24.384],
-  ["M9", 141.456, 8.384],
-  ["M9", 141.456, 12.384],
-  ["M9", 141.456, 16.384],
-  ["M9", 141.456, 20.384],
-  ["M9", 141.456, 24.384],
-  ["M9", 133.456, 8.384],
-  ["M9", 133.456, 12.384],
-  ["M9", 133.456, 16.384],
-  ["M9", 133.456, 20.384],
-  ["M9", 133.456, 24.384],
+  ["M9", 47.456, 8.384],
+  ["M9", 47.456, 12.384],
+  ["M9", 47.456, 16.384],
+  ["M9", 47.456, 20.384],
+  ["M9", 47.456, 24.384],
+  ["M9", 137.456, 8.384],
+  ["M9", 137.456, 12.384],
+  ["M9", 137.456, 16.384],
+  ["M9", 137.456, 20.384],
+  ["M9", 137.456, 24.384],
+  ["M9", 131.456, 8.384],
+  ["M9", 131.456, 12.384],
+  ["M9", 131.456, 16.384],
+  ["M9", 131.456, 20.384],
+  ["M9", 131.456, 24.384],
   ["M9", 221.456, 8.384],
   ["M9", 221.456, 12.384],
   ["M9", 221.456, 16.384],
   ["M9", 221.456, 20.384],
   ["M9", 221.456, 24.384],
-  ["M9", 213.456, 8.384],
-  ["M9", 213.456, 12.384],
-  ["M9", 213.456, 16.384],
-  ["M9", 213.456, 20.384],
-  ["M9", 213.456, 24.384],
-  ["M9", 21.456, 48.384],
-  ["M9", 21.456, 52.384],
-  ["M9", 21.456, 56.384],
-  ["M9", 21.456, 60.384],
-  ["M9", 21.456, 64.384],
-  ["M9", 13.456, 48.384],
-  ["M9", 13.456, 52.384],
-  ["M9", 13.456, 56.384],
-  ["M9", 13.456, 60.384],
-  ["M9", 13.456, 64.384],
+  ["M9", 215.456, 8.384],
+  ["M9", 215.456, 12.384],
+  ["M9", 215.456, 16.384],
+  ["M9", 215.456, 20.384],
+  ["M9", 215.456, 24.384],
+  ["M9", 209.456, 8.384],
+  ["M9", 209.456, 12.384],
+  ["M9", 209.456, 16.384],
+  ["M9", 209.456, 20.384],
+  ["M9", 209.456, 24.384],
+  ["M9", 17.456, 48.384],
+  ["M9", 17.456, 52.384],
+  ["M9", 17.456, 56.384],
+  ["M9", 17.456, 60.384],
+  ["M9", 17.456, 64.384],
+  ["M9", 11.456, 48.384],
+  ["M9", 11.456, 52.384],
+  ["M9", 11.456, 56.384],
+  ["M9", 11.456, 60.384],
+  ["M9", 11.456, 64.384],
   ["M9", 101.456, 48.384],
   ["M9", 101.456, 52.384],
   ["M9", 101.456, 56.384],
   ["M9", 101.456, 60.384],
   ["M9", 101.456, 64.384],
-  ["M9", 93.456, 48.384],
-  ["M9", 93.456, 52.384],
-  ["M9", 93.456, 56.384],
-  ["M9", 93.456, 60.384],
-  ["M9", 93.456, 64.384],
-  ["M9", 181.456, 48.384],
-  ["M9", 181.456, 52.384],
-  ["M9", 181.456, 56.384],
-  ["M9", 181.456, 60.384],
-  ["M9", 181.456, 64.384],
+  ["M9", 95.456, 48.384],
+  ["M9", 95.456, 52.384],
+  ["M9", 95.456, 56.384],
+  ["M9", 95.456, 60.384],
+  ["M9", 95.456, 64.384],
+  ["M9", 89.456, 48.384],
+  ["M9", 89.456, 52.384],
+  ["M9", 89.456, 56.384],
+  ["M9", 89.456, 60.384],
+  ["M9", 89.456, 64.384],
+  ["M9", 179.456, 48.384],
+  ["M9", 179.456, 52.384],
+  ["M9", 179.456, 56.384],
+  ["M9", 179.456, 60.384],
+  ["M9", 179.456, 64.384],
   ["M9", 173.456, 48.384],
   ["M9", 173.456, 52.384],
   ["M9", 173.456, 56.384],
   ["M9", 173.456, 60.384],
   ["M9", 173.456, 64.384],
-  ["M9", 261.456, 48.384],
-  ["M9", 261.456, 52.384],
-  ["M9", 261.456, 56.384],
-  ["M9", 261.456, 60.384],
-  ["M9", 261.456, 64.384],
-  ["M9", 253.456, 48.384],
-  ["M9", 253.456, 52.384],
-  ["M9", 253.456, 56.384],
-  ["M9", 253.456, 60.384],
-  ["M9", 253.456, 64.384],
-  ["M9", 61.456, 88.384],
-  ["M9", 61.456, 92.384],
-  ["M9", 61.456, 96.384],
-  ["M9", 61.456, 100.384],
-  ["M9", 61.456, 104.384],
+  ["M9", 167.456, 48.384],
+  ["M9", 167.456, 52.384],
+  ["M9", 167.456, 56.384],
+  ["M9", 167.456, 60.384],
+  ["M9", 167.456, 64.384],
+  ["M9", 257.456, 48.384],
+  ["M9", 257.456, 52.384],
+  ["M9", 257.456, 56.384],
+  ["M9", 257.456, 60.384],
+  ["M9", 257.456, 64.384],
+  ["M9", 251.456, 48.384],
+  ["M9", 251.456, 52.384],
+  ["M9", 251.456, 56.384],
+  ["M9", 251.456, 60.384],
+  ["M9", 251.456, 64.384],
+  ["M9", 59.456, 88.384],
+  ["M9", 59.456, 92.384],
+  ["M9", 59.456, 96.384],
+  ["M9", 59.456, 100.384],
+  ["M9", 59.456, 104.384],
   ["M9", 53.456, 88.384],
   ["M9", 53.456, 92.384],
   ["M9", 53.456, 96.384],
   ["M9", 53.456, 100.384],
   ["M9", 53.456, 104.384],
-  ["M9", 141.456, 88.384],
-  ["M9", 141.456, 92.384],
-  ["M9", 141.456, 96.384],
-  ["M9", 141.456, 100.384],
-  ["M9", 141.456, 104.384],
-  ["M9", 133.456, 88.384],
-  ["M9", 133.456, 92.384],
-  ["M9", 133.456, 96.384],
-  ["M9", 133.456, 100.384],
-  ["M9", 133.456, 104.384],
+  ["M9", 47.456, 88.384],
+  ["M9", 47.456, 92.384],
+  ["M9", 47.456, 96.384],
+  ["M9", 47.456, 100.384],
+  ["M9", 47.456, 104.384],
+  ["M9", 137.456, 88.384],
+  ["M9", 137.456, 92.384],
+  ["M9", 137.456, 96.384],
+  ["M9", 137.456, 100.384],
+  ["M9", 137.456, 104.384],
+  ["M9", 131.456, 88.384],
+  ["M9", 131.456, 92.384],
+  ["M9", 131.456, 96.384],
+  ["M9", 131.456, 100.384],
+  ["M9", 131.456, 104.384],
   ["M9", 221.456, 88.384],
   ["M9", 221.456, 92.384],
   ["M9", 221.456, 96.384],
   ["M9", 221.456, 100.384],
   ["M9", 221.456, 104.384],
-  ["M9", 213.456, 88.384],
-  ["M9", 213.456, 92.384],
-  ["M9", 213.456, 96.384],
-  ["M9", 213.456, 100.384],
-  ["M9", 213.456, 104.384],
-  ["M9", 21.456, 128.384],
-  ["M9", 21.456, 132.384],
-  ["M9", 21.456, 136.384],
-  ["M9", 21.456, 140.384],
-  ["M9", 21.456, 144.384],
-  ["M9", 13.456, 128.384],
-  ["M9", 13.456, 132.384],
-  ["M9", 13.456, 136.384],
-  ["M9", 13.456, 140.384],
-  ["M9", 13.456, 144.384],
+  ["M9", 215.456, 88.384],
+  ["M9", 215.456, 92.384],
+  ["M9", 215.456, 96.384],
+  ["M9", 215.456, 100.384],
+  ["M9", 215.456, 104.384],
+  ["M9", 209.456, 88.384],
+  ["M9", 209.456, 92.384],
+  ["M9", 209.456, 96.384],
+  ["M9", 209.456, 100.384],
+  ["M9", 209.456, 104.384],
+  ["M9", 17.456, 128.384],
+  ["M9", 17.456, 132.384],
+  ["M9", 17.456, 136.384],
+  ["M9", 17.456, 140.384],
+  ["M9", 17.456, 144.384],
+  ["M9", 11.456, 128.384],
+  ["M9", 11.456, 132.384],
+  ["M9", 11.456, 136.384],
+  ["M9", 11.456, 140.384],
+  ["M9", 11.456, 144.384],
   ["M9", 101.456, 128.384],
   ["M9", 101.456, 132.384],
   ["M9", 101.456, 136.384],
   ["M9", 101.456, 140.384],
   ["M9", 101.456, 144.384],
-  ["M9", 93.456, 128.384],
-  ["M9", 93.456, 132.384],
-  ["M9", 93.456, 136.384],
-  ["M9", 93.456, 140.384],
-  ["M9", 93.456, 144.384],
-  ["M9", 181.456, 128.384],
-  ["M9", 181.456, 132.384],
-  ["M9", 181.456, 136.384],
-  ["M9", 181.456, 140.384],
-  ["M9", 181.456, 144.384],
+  ["M9", 95.456, 128.384],
+  ["M9", 95.456, 132.384],
+  ["M9", 95.456, 136.384],
+  ["M9", 95.456, 140.384],
+  ["M9", 95.456, 144.384],
+  ["M9", 89.456, 128.384],
+  ["M9", 89.456, 132.384],
+  ["M9", 89.456, 136.384],
+  ["M9", 89.456, 140.384],
+  ["M9", 89.456, 144.384],
+  ["M9", 179.456, 128.384],
+  ["M9", 179.456, 132.384],
+  ["M9", 179.456, 136.384],
+  ["M9", 179.456, 140.384],
+  ["M9", 179.456, 144.384],
   ["M9", 173.456, 128.384],
   ["M9", 173.456, 132.384],
   ["M9", 173.456, 136.384],
   ["M9", 173.456, 140.384],
   ["M9", 173.456, 144.384],
-  ["M9", 261.456, 128.384],
-  ["M9", 261.456, 132.384],
-  ["M9", 261.456, 136.384],
-  ["M9", 261.456, 140.384],
-  ["M9", 261.456, 144.384],
-  ["M9", 253.456, 128.384],
-  ["M9", 253.456, 132.384],
-  ["M9", 253.456, 136.384],
-  ["M9", 253.456, 140.384],
-  ["M9", 253.456, 144.384],
-  ["M9", 61.456, 168.384],
-  ["M9", 61.456, 172.384],
-  ["M9", 61.456, 176.384],
-  ["M9", 61.456, 180.384],
-  ["M9", 61.456, 184.384],
+  ["M9", 167.456, 128.384],
+  ["M9", 167.456, 132.384],
+  ["M9", 167.456, 136.384],
+  ["M9", 167.456, 140.384],
+  ["M9", 167.456, 144.384],
+  ["M9", 257.456, 128.384],
+  ["M9", 257.456, 132.384],
+  ["M9", 257.456, 136.384],
+  ["M9", 257.456, 140.384],
+  ["M9", 257.456, 144.384],
+  ["M9", 251.456, 128.384],
+  ["M9", 251.456, 132.384],
+  ["M9", 251.456, 136.384],
+  ["M9", 251.456, 140.384],
+  ["M9", 251.456, 144.384],
+  ["M9", 59.456, 168.384],
+  ["M9", 59.456, 172.384],
+  ["M9", 59.456, 176.384],
+  ["M9", 59.456, 180.384],
+  ["M9", 59.456, 184.384],
   ["M9", 53.456, 168.384],
   ["M9", 53.456, 172.384],
   ["M9", 53.456, 176.384],
   ["M9", 53.456, 180.384],
   ["M9", 53.456, 184.384],
-  ["M9", 141.456, 168.384],
-  ["M9", 141.456, 172.384],
-  ["M9", 141.456, 176.384],
-  ["M9", 141.456, 180.384],
-  ["M9", 141.456, 184.384],
-  ["M9", 133.456, 168.384],
-  ["M9", 133.456, 172.384],
-  ["M9", 133.456, 176.384],
-  ["M9", 133.456, 180.384],
-  ["M9", 133.456, 184.384],
+  ["M9", 47.456, 168.384],
+  ["M9", 47.456, 172.384],
+  ["M9", 47.456, 176.384],
+  ["M9", 47.456, 180.384],
+  ["M9", 47.456, 184.384],
+  ["M9", 137.456, 168.384],
+  ["M9", 137.456, 172.384],
+  ["M9", 137.456, 176.384],
+  ["M9", 137.456, 180.384],
+  ["M9", 137.456, 184.384],
+  ["M9", 131.456, 168.384],
+  ["M9", 131.456, 172.384],
+  ["M9", 131.456, 176.384],
+  ["M9", 131.456, 180.384],
+  ["M9", 131.456, 184.384],
   ["M9", 221.456, 168.384],
   ["M9", 221.456, 172.384],
   ["M9", 221.456, 176.384],
   ["M9", 221.456, 180.384],
   ["M9", 221.456, 184.384],
-  ["M9", 213.456, 168.384],
-  ["M9", 213.456, 172.384],
-  ["M9", 213.456, 176.384],
-  ["M9", 213.456, 180.384],
-  ["M9", 213.456, 184.384],
-  ["M9", 21.456, 208.384],
-  ["M9", 21.456, 212.384],
-  ["M9", 21.456, 216.384],
-  ["M9", 21.456, 220.384],
-  ["M9", 21.456, 224.384],
-  ["M9", 13.456, 208.384],
-  ["M9", 13.456, 212.384],
-  ["M9", 13.456, 216.384],
-  ["M9", 13.456, 220.384],
-  ["M9", 13.456, 224.384],
+  ["M9", 215.456, 168.384],
+  ["M9", 215.456, 172.384],
+  ["M9", 215.456, 176.384],
+  ["M9", 215.456, 180.384],
+  ["M9", 215.456, 184.384],
+  ["M9", 209.456, 168.384],
+  ["M9", 209.456, 172.384],
+  ["M9", 209.456, 176.384],
+  ["M9", 209.456, 180.384],
+  ["M9", 209.456, 184.384],
+  ["M9", 17.456, 208.384],
+  ["M9", 17.456, 212.384],
+  ["M9", 17.456, 216.384],
+  ["M9", 17.456, 220.384],
+  ["M9", 17.456, 224.384],
+  ["M9", 11.456, 208.384],
+  ["M9", 11.456, 212.384],
+  ["M9", 11.456, 216.384],
+  ["M9", 11.456, 220.384],
+  ["M9", 11.456, 224.384],
   ["M9", 101.456, 208.384],
   ["M9", 101.456, 212.384],
   ["M9", 101.456, 216.384],
   ["M9", 101.456, 220.384],
   ["M9", 101.456, 224.384],
-  ["M9", 93.456, 208.384],
-  ["M9", 93.456, 212.384],
-  ["M9", 93.456, 216.384],
-  ["M9", 93.456, 220.384],
-  ["M9", 93.456, 224.384],
-  ["M9", 181.456, 208.384],
-  ["M9", 181.456, 212.384],
-  ["M9", 181.456, 216.384],
-  ["M9", 181.456, 220.384],
-  ["M9", 181.456, 224.384],
+  ["M9", 95.456, 208.384],
+  ["M9", 95.456, 212.384],
+  ["M9", 95.456, 216.384],
+  ["M9", 95.456, 220.384],
+  ["M9", 95.456, 224.384],
+  ["M9", 89.456, 208.384],
+  ["M9", 89.456, 212.384],
+  ["M9", 89.456, 216.384],
+  ["M9", 89.456, 220.384],
+  ["M9", 89.456, 224.384],
+  ["M9", 179.456, 208.384],
+  ["M9", 179.456, 212.384],
+  ["M9", 179.456, 216.384],
+  ["M9", 179.456, 220.384],
+  ["M9", 179.456, 224.384],
   ["M9", 173.456, 208.384],
   ["M9", 173.456, 212.384],
   ["M9", 173.456, 216.384],
   ["M9", 173.456, 220.384],
   ["M9", 173.456, 224.384],
-  ["M9", 261.456, 208.384],
-  ["M9", 261.456, 212.384],
-  ["M9", 261.456, 216.384],
-  ["M9", 261.456, 220.384],
-  ["M9", 261.456, 224.384],
-  ["M9", 253.456, 208.384],
-  ["M9", 253.456, 212.384],
-  ["M9", 253.456, 216.384],
-  ["M9", 253.456, 220.384],
-  ["M9", 253.456, 224.384],
-  ["M9", 61.456, 248.384],
-  ["M9", 61.456, 252.384],
-  ["M9", 61.456, 256.384],
-  ["M9", 61.456, 260.384],
-  ["M9", 61.456, 264.384],
+  ["M9", 167.456, 208.384],
+  ["M9", 167.456, 212.384],
+  ["M9", 167.456, 216.384],
+  ["M9", 167.456, 220.384],
+  ["M9", 167.456, 224.384],
+  ["M9", 257.456, 208.384],
+  ["M9", 257.456, 212.384],
+  ["M9", 257.456, 216.384],
+  ["M9", 257.456, 220.384],
+  ["M9", 257.456, 224.384],
+  ["M9", 251.456, 208.384],
+  ["M9", 251.456, 212.384],
+  ["M9", 251.456, 216.384],
+  ["M9", 251.456, 220.384],
+  ["M9", 251.456, 224.384],
+  ["M9", 59.456, 248.384],
+  ["M9", 59.456, 252.384],
+  ["M9", 59.456, 256.384],
+  ["M9", 59.456, 260.384],
+  ["M9", 59.456, 264.384],
   ["M9", 53.456, 248.384],
   ["M9", 53.456, 252.384],
   ["M9", 53.456, 256.384],
   ["M9", 53.456, 260.384],
   ["M9", 53.456, 264.384],
-  ["M9", 141.456, 248.384],
-  ["M9", 141.456, 252.384],
-  ["M9", 141.456, 256.384],
-  ["M9", 141.456, 260.384],
-  ["M9", 141.456, 264.384],
-  ["M9", 133.456, 248.384],
-  ["M9", 133.456, 252.384],
-  ["M9", 133.456, 256.384],
-  ["M9", 133.456, 260.384],
-  ["M9", 133.456, 264.384],
+  ["M9", 47.456, 248.384],
+  ["M9", 47.456, 252.384],
+  ["M9", 47.456, 256.384],
+  ["M9", 47.456, 260.384],
+  ["M9", 47.456, 264.384],
+  ["M9", 137.456, 248.384],
+  ["M9", 137.456, 252.384],
+  ["M9", 137.456, 256.384],
+  ["M9", 137.456, 260.384],
+  ["M9", 137.456, 264.384],
+  ["M9", 131.456, 248.384],
+  ["M9", 131.456, 252.384],
+  ["M9", 131.456, 256.384],
+  ["M9", 131.456, 260.384],
+  ["M9", 131.456, 264.384],
   ["M9", 221.456, 248.384],
   ["M9", 221.456, 252.384],
   ["M9", 221.456, 256.384],
   ["M9", 221.456, 260.384],
   ["M9", 221.456, 264.384],
-  ["M9", 213.456, 248.384],
-  ["M9", 213.456, 252.384],
-  ["M9", 213.456, 256.384],
-  ["M9", 213.456, 260.384],
-  ["M9", 213.456, 264.384],
-  ["M9", 21.456, 288.384],
-  ["M9", 21.456, 292.384],
-  ["M9", 21.456, 296.384],
-  ["M9", 21.456, 300.384],
-  ["M9", 13.456, 288.384],
-  ["M9", 13.456, 292.384],
-  ["M9", 13.456, 296.384],
-  ["M9", 13.456, 300.384],
+  ["M9", 215.456, 248.384],
+  ["M9", 215.456, 252.384],
+  ["M9", 215.456, 256.384],
+  ["M9", 215.456, 260.384],
+  ["M9", 215.456, 264.384],
+  ["M9", 209.456, 248.384],
+  ["M9", 209.456, 252.384],
+  ["M9", 209.456, 256.384],
+  ["M9", 209.456, 260.384],
+  ["M9", 209.456, 264.384],
+  ["M9", 17.456, 288.384],
+  ["M9", 17.456, 292.384],
+  ["M9", 17.456, 296.384],
+  ["M9", 17.456, 300.384],
+  ["M9", 17.456, 304.384],
+  ["M9", 11.456, 288.384],
+  ["M9", 11.456, 292.384],
+  ["M9", 11.456, 296.384],
+  ["M9", 11.456, 300.384],
+  ["M9", 11.456, 304.384],
   ["M9", 101.456, 288.384],
   ["M9", 101.456, 292.384],
   ["M9", 101.456, 296.384],
   ["M9", 101.456, 300.384],
-  ["M9", 93.456, 288.384],
-  ["M9", 93.456, 292.384],
-  ["M9", 93.456, 296.384],
-  ["M9", 93.456, 300.384],
-  ["M9", 181.456, 288.384],
-  ["M9", 181.456, 292.384],
-  ["M9", 181.456, 296.384],
-  ["M9", 181.456, 300.384],
+  ["M9", 101.456, 304.384],
+  ["M9", 95.456, 288.384],
+  ["M9", 95.456, 292.384],
+  ["M9", 95.456, 296.384],
+  ["M9", 95.456, 300.384],
+  ["M9", 95.456, 304.384],
+  ["M9", 89.456, 288.384],
+  ["M9", 89.456, 292.384],
+  ["M9", 89.456, 296.384],
+  ["M9", 89.456, 300.384],
+  ["M9", 89.456, 304.384],
+  ["M9", 179.456, 288.384],
+  ["M9", 179.456, 292.384],
+  ["M9", 179.456, 296.384],
+  ["M9", 179.456, 300.384],
+  ["M9", 179.456, 304.384],
   ["M9", 173.456, 288.384],
   ["M9", 173.456, 292.384],
   ["M9", 173.456, 296.384],
   ["M9", 173.456, 300.384],
-  ["M9", 261.456, 288.384],
-  ["M9", 261.456, 292.384],
-  ["M9", 261.456, 296.384],
-  ["M9", 261.456, 300.384],
-  ["M9", 253.456, 288.384],
-  ["M9", 253.456, 292.384],
-  ["M9", 253.456, 296.384],
-  ["M9", 253.456, 300.384],
+  ["M9", 173.456, 304.384],
+  ["M9", 167.456, 288.384],
+  ["M9", 167.456, 292.384],
+  ["M9", 167.456, 296.384],
+  ["M9", 167.456, 300.384],
+  ["M9", 167.456, 304.384],
+  ["M9", 257.456, 288.384],
+  ["M9", 257.456, 292.384],
+  ["M9", 257.456, 296.384],
+  ["M9", 257.456, 300.384],
+  ["M9", 257.456, 304.384],
+  ["M9", 251.456, 288.384],
+  ["M9", 251.456, 292.384],
+  ["M9", 251.456, 296.384],
+  ["M9", 251.456, 300.384],
+  ["M9", 251.456, 304.384],
 ]
 # --- end of feed points ---
 # ----------------------------------------------------------------------------
