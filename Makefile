@@ -274,6 +274,7 @@ signoff_check_target = $(patsubst signoff-%,%,$(1))
 signoff-power-sources: build/wpq_top/4_pdn.odb
 signoff-scan-shift signoff-flat-timing signoff-layout-figures: $(addprefix signoff-,$(LEVELS))
 signoff-top-ir: signoff-wpq_top
+signoff-router-markers: $(foreach level,$(LEVELS),build/$(level)/7_2_eco.odb)
 signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures signoff-top-ir \
 signoff-router-markers:
 	@mkdir -p $(SIGNOFF_STATUS)
