@@ -593,11 +593,14 @@ no port may accept a transfer while the logic behind it is in reset.
 ======================
 
 The ``clk_core`` tree starts at the north-edge port and runs a trunk down
-the die's vertical centre line, with buffers in the north strip and in the
-channels. Branches in the channels reach each partition's clock pin at the
-middle of its front-end-facing edge, and the station regions beside the
-front end. Clock gates are ``ICGx1_ASAP7_75t_L`` with ``SE`` on
-``scan_en``.
+the column of the partitions' middle pins, 2.6 um west of the die's
+vertical centre line, with buffers in the north strip and in the channels.
+Branches in the channels reach each partition's clock pin in that column,
+and the station regions beside the front end. Clock gates are
+``ICGx1_ASAP7_75t_L`` with ``SE`` on ``scan_en``. The tree builder's
+subtrees at the top get no non-default rule, because a router session that
+reads their routed wires again applies the rule's spacing to pin-access
+wires beside the rails, which the session that drew them did not (run 16).
 
 The insertion cap is 595 ps at SS, measured flat as the late arrival from
 the port to every flop and macro clock pin, with derates and the port's
@@ -631,6 +634,14 @@ Tree delays shrink at FF while the typical-only hold figure does not, so the
 offset is set at FF, and comes to about 70 ps at SS. The paths into the
 macros, from the write-stage flops and from the drain pick to ``raddr_in``
 and ``ren_in``, lose that 70 ps of setup at SS and are timed with it.
+
+The top times its boundary against the partitions' views, and flat timing
+reads hold up to 9.3 ps worse on the top's endpoints than the views do
+(run 16, the front end's outputs into the media stations). The top's ECO
+stage therefore repairs hold to 12 ps against the final views, so that
+flat hold keeps at least 2 ps. Inside the partitions the tree stages repair
+hold to 10 ps (5 ps on the front end, whose ECO stage repairs the rest on
+the routed wires).
 
 The measured clock figures are listed in the following table.
 
@@ -778,10 +789,15 @@ to 6 in the partitions and metal 1 to 7 at the top.
 The top's metal 7 straps are 0.544 um wide in pairs every 20.736 um,
 placed clear of the bank pin columns, with one more pair near each end of
 the core so that the rails of the station regions are fed from both sides.
-Metal 8 and 9 carry no signals: their straps are 2.0 um wide, the layers'
-greatest width, with a pair every 8 um on each. Every via array above
-metal 5 has a cut pitch, since pdngen's default arrays break the V6 spacing
-rule.
+One more pair, its straps 0.2 um apart, straddles the die's vertical centre
+line, because the sign-off drop analysis draws each partition's power at
+the partition's centre. The partitions' clock, reset and scan pins and the
+clock trunk stand 2.6 um west of it. Metal 8 and 9 carry no signals: their
+straps are 2.0 um wide, the layers' greatest width, at the 1.0 um spacing
+that the rules give wide metal, a pair every 6 um on each. The spread of
+the current from the bumps through these two layers is most of the top's
+drop (run 16). Every via array above metal 5 has a cut pitch, since
+pdngen's default arrays break the V6 spacing rule.
 
 A partition's abstract blocks each of its routing layers over the whole
 block, the band between core and edge included, where the partition's own

@@ -24,6 +24,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  DRC   
 13  top sign-off, own       54d544e    +0.107   0        +0.002 0         12231 79,891 core
 14  band, grid, FE signoff  9924dc6    +0.007   0        +0.003 0         0     18,245 core
 15  top ECO, all sign-off   9ea6acd    +0.104   0        +0.001 0         0     79,891 core
+16  probes on run 15's top  e7fb6a5    ..       ..       ..     ..        ..    ..
 === ======================= ========== ======== ======== ====== ========= ===== ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
