@@ -64,6 +64,10 @@ build/$(1)/5_place.odb: build/$(1)/5_2_scan.odb flow/place.tcl $(LAYOUT_SHARED) 
 build/$(1)/layout.png: build/$(1)/5_place.odb flow/layout_image.tcl
 	LEVEL=$(1) IMAGE_IN=$$< IMAGE_OUT=$$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_RUN) -log build/$(1)/layout_image.log flow/layout_image.tcl
+
+build/$(1)/layout_final.png: build/$(1)/8_final.odb flow/layout_image.tcl
+	LEVEL=$(1) IMAGE_IN=$$< IMAGE_OUT=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) -log build/$(1)/layout_final_image.log flow/layout_image.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_stages,$(level))))
 
@@ -106,7 +110,7 @@ build/wpq_top/2_scan.hash: $(call block_lefs,wpq_top) $(call block_libs,wpq_top)
 # Shortcuts
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan pdn place views views-tree views-final pictures $(addprefix place-,$(LEVELS))
+.PHONY: floorplan pdn place views views-tree views-final pictures pictures-final $(addprefix place-,$(LEVELS))
 floorplan: $(foreach level,$(LEVELS),build/$(level)/3_floorplan.odb)
 pdn:       $(foreach level,$(LEVELS),build/$(level)/4_pdn.odb)
 place:     $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
@@ -114,6 +118,7 @@ views:     $(foreach block,$(PARTITIONS),build/$(block)/$(block).lef)
 views-tree:  $(foreach block,$(PARTITIONS),build/$(block)/views_tree/$(block).lef)
 views-final: $(foreach block,$(PARTITIONS),build/$(block)/views_final/$(block).lef)
 pictures:  $(foreach level,$(LEVELS),build/$(level)/layout.png)
+pictures-final: $(foreach level,$(LEVELS),build/$(level)/layout_final.png)
 $(addprefix place-,$(LEVELS)): place-%: build/%/5_place.odb
 
 # Floorplan and scan targets of every level placed at CHECK_STAGE. The bank

@@ -72,12 +72,10 @@ proc set_signal_layers {} {
 }
 
 # The detailed route and every later route on its wires (the ECO stage)
-# share layers and options, so a new session judges the wires as the one
-# that drew them.
+# share options, and take their layers from set_signal_layers, so a new
+# session judges the wires as the one that drew them.
 proc route_detailed {report} {
-  global signal_top_layer
-  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $signal_top_layer \
-    -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
 }
 
 # ----------------------------------------------------------------------------

@@ -55,7 +55,7 @@ layout_stage_begin global_route
 
 # A handful of overflows remain where the middle pins meet the dense south
 # rows. The detailed router clears them, so global routing goes on.
-pin_access -bottom_routing_layer M2 -top_routing_layer $signal_top_layer
+pin_access
 global_route -congestion_report_file $out/7_1_groute_congestion.rpt -verbose -allow_congestion
 
 # ----------------------------------------------------------------------------
