@@ -207,6 +207,77 @@ their ``+test`` argument, and flow runs by their make target or check.
      - ``FLUSH_BUSY`` reads an outstanding flag cleared in the same edge
        that sets ``FLUSH_DONE``.
      - ``apb``, ``flush``
+   * - ECO-1
+     - high
+     - In the review of the ECO plan (specification, section 12), a
+       same-port rewrite matched in its line's pick cycle was refused and
+       allocated blocked, linked as the picked entry's successor. Each
+       entry's link flops are enabled only by its own other-source hit, and
+       the routed netlist keeps no per-entry pick flag, so the link cannot
+       be built for 64 entries. Without it the new entry stays blocked at
+       its source's head, the port's entry credits for the bank run out and
+       ``flush_done`` never rises.
+     - The refused write allocates unblocked and unlinked. Its source's
+       order keeps it behind the picked entry, which is that source's head
+       (specification, section 12.1).
+     - ``pick_cycle`` (ECO bench), pipeline model (``make model``),
+       reference model tests
+   * - ECO-2
+     - medium
+     - In the review of the ECO plan, the veto needed a 6-bit compare of
+       the hit entry with the pick and ``pick_valid``, against four XNOR2
+       spares. The hit entry's index is not a net of the routed netlist,
+       and each source's merge result reaches its consumers through 11
+       partial nets of both polarities, against two NAND2 and two NOR2. An
+       ungated ``cr_merge`` returns a credit still held, and a 17th line
+       then reloads a resident entry. An ungated ``write_alloc`` keeps the
+       previous occupant's mask bits, and an unswitched target entry, valid
+       flag or tail loses the write.
+     - The RTL clears each entry's merge hit while the entry is picked,
+       before the hits form the merge decision, so every consumer sees the
+       refusal. The bank logic is synthesized again and placed as a
+       placement ECO (specification, sections 12.2 and 12.3).
+     - ECO bench, with same-port rewrites in ``random``, ``flush``,
+       ``merge_full`` and ``hash_srcen``, and ``pick_cycle``
+   * - ECO-3
+     - medium
+     - In the review of the ECO plan, the 165 ps reserve had been read at
+       placement on ``write_alloc_reg`` and ``cr_merge`` only (291 ps, run
+       02). At frozen sign-off the nets that the veto must gate have 163.8
+       to 286.7 ps of setup slack, the veto's inputs arrive up to 95 ps
+       after the merge result of source 0, the four gates take 151 ps into
+       10 fF, and the spares stand up to 79 um from the gated drivers. The
+       gated merge comes out about 95 ps negative.
+     - No metal-only ECO. The reserve is judged on the routed database
+       through every gated net, with the arrival of the veto's inputs, and
+       the ECO is a placement ECO of the resynthesized bank logic in which
+       only new and resized cells move.
+     - setup at SS in the ECO bank's sign-off
+   * - ECO-4
+     - low
+     - In the review of the ECO plan, the directed case of the pick-cycle
+       window gave completions in cycles 6 and 9. A completion comes 4
+       cycles after the second beat's handshake (specification, section
+       4.1), here cycles 1 and 4, so a test coded from the case failed on
+       both designs.
+     - The case gives cycles 5 and 8. The reference model's completion,
+       also one cycle late, now comes 4 cycles after the second beat.
+     - ``pick_cycle``, ``idle_latency``, reference model tests
+   * - ECO-5
+     - low
+     - In the review of the ECO plan, the pipeline model's ECO variant
+       wrote the picked entry's successor and cleared its youngest flag,
+       which the change cannot build. With the buildable change the picked
+       entry stays youngest through its drain cycle beside the new entry,
+       and the model's hit search, which kept the last youngest match, let
+       the draining entry win and reported a false order failure after
+       219,022 states.
+     - The model's ECO variant allocates the refused write unblocked,
+       leaves the picked entry's flags as the RTL does, and matches only
+       pending entries, as the bank's OR of per-entry hits does. The
+       youngest-flag rule of specification section 6.2 allows the draining
+       entry.
+     - pipeline model (``make model``)
 
 2 Results of the named runs
 ===========================
@@ -244,4 +315,14 @@ R2-5      ``reset_apb`` passes
 I-1       ``flush`` and ``reset_core`` pass
 I-2       ``reset_core`` and ``reset_min`` pass
 I-3       ``apb`` and ``flush`` pass
+ECO-1     ``pick_cycle`` passes on the ECO RTL and fails on the frozen RTL;
+          pipeline model with the ECO rule, no error (4,350,337 states);
+          the plan's blocked refused write fails "blocked entry has a
+          predecessor that links to it" after 190 states
+ECO-2     ECO bench, twelve runs with same-port rewrites anywhere, passes
+ECO-3     measured in a later run
+ECO-4     ``pick_cycle`` and ``idle_latency`` pass; reference model tests
+          pass
+ECO-5     ``make model`` gives no error for the ECO variant and the
+          erratum's failure for the frozen one
 ========= =================================================================

@@ -462,8 +462,11 @@ data macros of 64 x 64 bits hold 4 KiB, exactly 64 lines.
 In the match cycle a first beat's address is compared with every valid
 entry, and the decision and the table update are made in the same cycle, so
 back-to-back writes to one line from two hosts see each other. At most one
-valid entry of a line has the youngest flag. The outcomes are listed in the
-following table.
+pending entry of a line has the youngest flag. With the ECO of section 12,
+an entry that refused a merge in its pick cycle keeps the flag through its
+drain cycle, beside the entry that the refused write took. The match
+ignores it there, because a draining entry neither merges nor links. The
+outcomes are listed in the following table.
 
 ========================================= =====================================================
 Youngest entry of the line                Action
@@ -871,41 +874,111 @@ takes about 90 us to load.
 12 ECO
 ======
 
-After sign-off the erratum of section 6.5 is fixed by an ECO. It refuses a
-merge when the hit entry is being picked in the same cycle, and allocates
-the write behind that entry instead, linked as its successor. The new entry
-is unblocked in the next cycle, when the picked entry's successor is read,
-as for any write linked in the pick cycle (section 6.3). The change sits on the bank's one-cycle match path beside
-the macros. The bank keeps its outline, pins and port budgets, so the
-front-end and top databases are reused, and the insertion cap still holds.
+12.1 Rule
+---------
 
-The cheapest veto compares the pick with the hit entry and gates the merge
-with four gate levels (XNOR2, NAND3, NOR2, NAND2), about 117 ps at SS. The
-5% derate and the wiring to spare cells up to 10 um away bring this to
-about 165 ps, which the frozen design reserves as setup slack into the merge
-decision. The frozen layout is prepared by a spare-cell group within 10 um
-of the merge-decision driver, placed at the first placement with at least
-four XNOR2, two NAND3, two NOR2 and two NAND2. The ECO is made on the routed
-bank database, metal-only where timing allows. If the frozen design cannot
-hold the reserve, the ECO is a placement ECO of the match region instead.
+After sign-off the erratum of section 6.5 is fixed by an ECO. A first beat
+whose line's youngest entry is from its own source, pending and picked for
+drain in the same cycle does not merge. It allocates an entry at its own
+source's tail instead, unblocked, with no successor link from the picked
+entry, and takes the youngest flag. Every other outcome of section 6.2 is
+unchanged, and so is a write from another source that meets the pick, which
+is linked as the picked entry's successor (section 6.3).
 
-Its RTL and test changes are a patch in ``eco/`` that make applies to a
-copy, and it has its own sign-off configuration with the bank's limits and
-a ``[frozen]`` table. The frozen testbench places no same-source rewrite of
-a line where a drain pick can meet it. It tests merges with the media ports
-held not ready and the bank's drain path full. The ECO's patch lifts that
-restriction and adds the directed test of the pick-cycle window, which
-fails on the frozen design and passes on the ECO.
+The new entry is behind the picked entry in its source's FIFO, and the
+picked entry is that source's head. The new entry can therefore be picked
+only after the picked entry is freed at the end of its drain cycle, and its
+own open flag holds it until its second beat has been written. Counted as
+in section 4.1 from the picked line's first beat, a refused write whose
+first beat followed 3 cycles later is matched in cycle 8, the picked entry
+drains in cycle 9, and the new entry is picked in cycle 11 and reaches the
+media port in cycle 16. The source's order is the link that the
+requirements ask for. Both lines pass through one bank, one drain buffer
+and one media port, so their order is kept to the media port. A write from
+another source matched in the drain cycle finds the new entry as the
+youngest pending entry and is linked behind it. The refused write keeps the
+entry credit that it took, which returns on ``cr_free`` when the new entry
+drains.
+
+A successor link from the picked entry was rejected. It would change the
+link logic of all 64 entries and needs a per-entry pick flag that the
+routed netlist does not keep, and a new entry left blocked with no link
+behind it would stop its source for good (Interlaken-WPQ design review,
+section 1, ECO-1).
+
+12.2 RTL change
+---------------
+
+The change sits on the bank's one-cycle match path beside the macros. Each
+entry's merge hit is cleared when that entry is picked in the same cycle,
+before the hits are combined into the merge decision. Every consumer of the
+decision then sees the refusal: ``cr_merge``, ``write_alloc``, the entry
+written by the beat and recorded as the source's current entry, the new
+entry's valid flag and the tail pointer. The entry logic is unchanged, so
+the picked entry still sets its own open flag and keeps its youngest flag
+for its drain cycle (section 6.2). A missed consumer returns a credit that
+is still held, leaves the previous occupant's mask bits in the new entry,
+or sends the second beat to the freed entry.
+
+12.3 Layout change
+------------------
+
+The change cannot be built as a metal-only ECO. The spare group placed
+beside ``write_alloc_reg`` (four XNOR2, two NAND3, two NOR2 and two NAND2)
+is too small for a compare of the 6-bit entry index with the pick, the
+merge decision of each source exists in the routed netlist only as several
+partial nets of both polarities, and those nets are driven from up to 79 um
+away from the spares (Interlaken-WPQ design review, section 1, ECO-2 and
+ECO-3). The ECO is therefore a placement ECO of the resynthesized bank
+logic. The patched RTL is synthesized again, the new netlist is placed into
+the frozen routed bank database with only new and resized cells moved, and
+the changed nets are routed again. The outline, pins, macros, power grid
+and clock tree stay as they are. The bank also keeps its port budgets, so
+the front-end and top databases are reused as they are, and the insertion
+cap still holds.
+
+The timing reserve is judged on the routed database with extracted
+parasitics, as the setup slack through every net that the refusal gates,
+which reach ``write_address``, ``current_entry``, the entry valid flags,
+``tail_index``, ``cr_merge`` and ``write_alloc``, with the arrival of the
+pick flags that gate them included. The 291 ps of run 02 was read at
+placement on ``write_alloc_reg`` and ``cr_merge`` only. The review of the
+ECO plan read about 164 ps on the worst of those nets at frozen sign-off,
+less than the 165 ps that the cheapest gating needs (Interlaken-WPQ design
+review, section 1, ECO-3).
+
+12.4 Tests and sign-off
+-----------------------
+
+The RTL and test changes are patches in ``eco/``, which make applies to
+copies of ``rtl/`` and ``tb/``. The ECO has its own sign-off configurations
+of the bank and the top, with the frozen design's limits and a ``[frozen]``
+table that compares the ECO layout with the frozen database. The frozen
+testbench places no same-source rewrite of a line where a drain pick can
+meet it, and tests merges only with the media ports held not ready and the
+bank's drain path full. The ECO's patch lifts that restriction and adds the
+run ``pick_cycle``, the directed case of section 12.1 from every port to
+every bank, with the second write's first beat 2, 3 and 4 cycles after the
+first write's. It fails on the frozen design and passes on the ECO. The
+sign-off design check allows twelve bench runs, so ``pick_cycle`` stands in
+the ECO configurations as a further bench, and ``make eco-bench`` also runs
+it on its own.
 
 The ECO figures are listed in the following table.
 
-============================================== ===========================
+============================================== ===================================
 Figure                                         Value
-============================================== ===========================
-match-path setup slack at placement, SS        measured in a later run
-match-path setup slack at frozen sign-off, SS  measured in a later run
-spare cells used, wires changed                measured in a later run
-============================================== ===========================
+============================================== ===================================
+bench on the ECO RTL, twelve runs              pass; 108.84 GB/s in and out,
+                                               idle latency 13 cycles
+``pick_cycle`` on the ECO RTL                  pass
+``pick_cycle`` on the frozen RTL               fails as expected (second write
+                                               lost at the offset of 3 cycles)
+pipeline model, ECO rule                       no error (4,350,337 states)
+setup slack of the gated nets, frozen, SS      measured in a later run
+setup slack of the gated nets, ECO, SS         measured in a later run
+cells added, resized and moved, nets rerouted  measured in a later run
+============================================== ===================================
 
 13 Verification
 ===============

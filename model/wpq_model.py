@@ -134,11 +134,16 @@ class Bank:
                 and self.write_reg is None
                 and self.draining is None and self.drain_reg is None)
 
+    # With the ECO a draining entry may still hold the youngest flag beside
+    # the write that it refused, and the pending entry is the one matched.
     def youngest_of(self, line):
         found = [i for i, e in enumerate(self.entries)
                  if e.valid and e.youngest and e.line == line]
-        if len(found) > 1:
+        pending = [i for i in found if not self.entries[i].draining]
+        if len(pending) > 1 or len(found) - len(pending) > 1:
             raise ProtocolError(f"bank {self.index}: line {line:#x} has {len(found)} youngest entries")
+        if pending:
+            return pending[0]
         return found[0] if found else None
 
     def log(self, *event):
@@ -167,7 +172,7 @@ class Bank:
             if same_source and not e.draining:
                 if self.erratum or hit != picked:
                     return MatchResult("merge", hit, hit)
-                return MatchResult("allocate_blocked", self.allocate_index(beat.src), hit)
+                return MatchResult("allocate_refused", self.allocate_index(beat.src), hit)
             if not e.draining:
                 return MatchResult("allocate_blocked", self.allocate_index(beat.src), hit)
             return MatchResult("allocate_behind_draining", self.allocate_index(beat.src), hit)
@@ -270,7 +275,10 @@ class Bank:
                 new.open = True
                 self.tail[src] = (self.tail[src] + 1) % self.slots
                 self.count[src] += 1
-                if result.hit is not None:
+                # A refused write follows the picked entry in its own
+                # source's order. The picked entry gets no successor and
+                # keeps the youngest flag until it is freed.
+                if result.hit is not None and result.kind != "allocate_refused":
                     old = self.entries[result.hit]
                     old.youngest = False
                     if result.kind == "allocate_blocked":
@@ -489,7 +497,7 @@ class Queue:
                         continue
                     self.entry_credits[b][port] -= 1
                     self.second_to[port] = b
-                    self.cpl_pipe.append((now + 3, port, beat.tag, beat.write_id))
+                    self.cpl_pipe.append((now + 2, port, beat.tag, beat.write_id))
                 elif self.second_to[port] != b:
                     continue
                 else:

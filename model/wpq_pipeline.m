@@ -168,12 +168,13 @@ begin
     next_drain.data := entries[pick_entry].data;
   end;
 
-  -- match stage
+  -- Match stage. As in the bank's OR of per-entry hits, a draining entry
+  -- takes no part, so one that still holds the youngest flag is ignored.
   hit := false;
   vetoed := false;
   if beat = FIRST then
     for x : entry_t do
-      if entries[x].valid then
+      if entries[x].valid & !entries[x].draining then
         if entries[x].line = line & entries[x].youngest then
           hit := true;
           hit_entry := x;
@@ -181,16 +182,14 @@ begin
       end;
     end;
     if hit & ECO_FIX & picked then
-      vetoed := pick_entry = hit_entry;
+      vetoed := (pick_entry = hit_entry) & (source_of(hit_entry) = src);
     end;
     action := ALLOCATE;
-    if hit then
-      if !entries[hit_entry].draining then
-        if source_of(hit_entry) = src & !vetoed then
-          action := MERGE;
-        else
-          action := LINK_BLOCKED;
-        end;
+    if hit & !vetoed then
+      if source_of(hit_entry) = src then
+        action := MERGE;
+      else
+        action := LINK_BLOCKED;
       end;
     end;
   end;
@@ -285,7 +284,11 @@ begin
       entries[target].expect[1] := 0;
       entries[target].first := seq;
       entries[target].last := seq;
-      if hit then
+      -- The refused entry sets its own open flag and keeps the youngest
+      -- flag through its drain cycle, as the bank's entry does.
+      if vetoed then
+        entries[hit_entry].open := true;
+      elsif hit then
         entries[hit_entry].youngest := false;
         if action = LINK_BLOCKED then
           entries[hit_entry].linked := true;
@@ -417,14 +420,15 @@ invariant "beat writes a live entry"
   write_stage.valid ->
     entries[write_stage.entry].valid;
 
-invariant "one youngest entry per line"
+-- a draining entry may still hold the flag beside the new youngest entry
+invariant "one youngest pending entry per line"
   forall l : line_t do
     (exists e : entry_t do entries[e].valid & entries[e].line = l end)
     ->
     (exists e : entry_t do
        entries[e].valid & entries[e].line = l & entries[e].youngest
        & forall f : entry_t do
-           (entries[f].valid & f != e & entries[f].line = l) -> !entries[f].youngest
+           (entries[f].valid & f != e & entries[f].line = l & !entries[f].draining) -> !entries[f].youngest
          end
      end)
   end;

@@ -83,7 +83,7 @@ def test_idle_latency_and_completion():
     q.write(0, 0x40, tag=0x123)
     q.run_until_idle()
     assert [w.cycle for w in q.media_writes] == [13]
-    assert q.completions == [(6, 0, 0x123, 1)]
+    assert q.completions == [(5, 0, 0x123, 1)]
     assert q.media_writes[0].port == 0
 
 
@@ -272,6 +272,41 @@ def test_eco_refuses_merge_in_pick_cycle():
     assert [line.data[0] for _, line in drained] == [1, 2]
 
 
+def test_refused_write_is_unblocked_and_unlinked():
+    schedule = {}
+    place(schedule, 0, beats(0, 0x7, 1))
+    place(schedule, 3, beats(0, 0x7, 2))
+    bank = Bank(0, entries_per_source=4, erratum=False)
+    for cycle in range(5):
+        bank.step(schedule.get(cycle), False)
+    pick = events(bank, "pick")[0]
+    refused = events(bank, "allocate_refused")[0]
+    assert pick[0] == refused[0] == 4
+    picked, new = pick[2], refused[2]
+    assert refused[4] == picked and new == picked + 1
+    assert bank.entries[picked].draining and bank.entries[picked].successor is None
+    assert bank.entries[picked].youngest and bank.entries[new].youngest
+    assert not bank.entries[new].blocked
+
+
+def test_other_source_links_behind_the_refused_write():
+    # source 1 matches in the drain cycle of source 0's first entry, while
+    # that entry and the refused write both hold the youngest flag
+    schedule = {}
+    place(schedule, 0, beats(0, 0x7, 1))
+    first, second = beats(0, 0x7, 2)
+    schedule[3] = first
+    schedule[5] = second
+    other = beats(1, 0x7, 3)
+    schedule[4] = other[0]
+    schedule[6] = other[1]
+    bank, drained = run_bank(schedule, erratum=False)
+    refused = events(bank, "allocate_refused")[0]
+    linked = events(bank, "allocate_blocked")[0]
+    assert linked[0] == 5 and linked[4] == refused[2]
+    assert [line.data[0] for _, line in drained] == [1, 2, 3]
+
+
 def test_erratum_at_top_level():
     for erratum, expected in ((True, [0x11]), (False, [0x11, 0x22])):
         q = Queue(erratum=erratum)
@@ -280,6 +315,24 @@ def test_erratum_at_top_level():
         q.run_until_idle()
         assert len(q.completions) == 2
         assert [w.data[0] for w in q.media_for(0x40)] == expected
+
+
+# The directed pick-cycle case, with the second write's first beat 2, 3 and
+# 4 cycles after the first write's. Only the frozen design at 3 differs.
+@pytest.mark.parametrize("erratum", (True, False))
+@pytest.mark.parametrize("start, media", ((2, [(15, 0x22)]),
+                                          (3, [(13, 0x11), (16, 0x22)]),
+                                          (4, [(13, 0x11), (17, 0x22)])))
+def test_pick_cycle_case(erratum, start, media):
+    q = Queue(erratum=erratum)
+    q.write(0, 0x40, bytes([0x11]) * LINE_BYTES, tag=1)
+    q.write(0, 0x40, bytes([0x22]) * LINE_BYTES, tag=2, start=start)
+    q.run_until_idle()
+    assert [(c[0], c[2]) for c in q.completions] == [(5, 1), (start + 5, 2)]
+    if erratum and start == 3:
+        media = [(13, 0x11)]
+    assert [(w.cycle, w.data[0]) for w in q.media_for(0x40)] == media
+    assert all(w.port == 0 for w in q.media_writes)
 
 
 def test_drain_needs_credit():
