@@ -10,9 +10,11 @@ work, by working concrete cases through it and recomputing its budgets.
 Each finding below came with a failing case and was fixed in the plan, and
 the Interlaken-WPQ specification carries the fixed design. The findings of
 the first review are DR-1 to DR-12. A second review of the revised plan gave
-R2-1 to R2-5. I-1 to I-3 were found while the design was built and
-tested, and were fixed the same way. The drain-pick race is not a finding, because the requirements
-schedule its fix as the ECO (Interlaken-WPQ specification, section 12).
+R2-1 to R2-5. I-1 to I-3 were found while the design was built and tested,
+and were fixed the same way. The drain-pick race is not a finding, because
+the requirements schedule its fix as the ECO (Interlaken-WPQ specification,
+section 12). ECO-1 to ECO-5 came from a later review of the ECO plan, which
+was fixed in the same way.
 
 The findings are listed in the following table. Bench runs are named by
 their ``+test`` argument, and flow runs by their make target or check.

@@ -47,9 +47,10 @@ buffer, crossbar register, drain buffer, merge output register and media
 station. The crossbar arbitrates per bank and per beat, round robin, and
 sends a first beat only with its second beat held and an entry credit.
 Credits, drain buffers (3 lines) and media stations (4 lines) follow the
-specification's sizes. On an idle queue the model gives a completion 6
-cycles and the media handshake 13 cycles after the first beat's handshake,
-as in the specification's latency table.
+specification's sizes. On an idle queue the model gives the completion in
+cycle 5, 4 cycles after the second beat's handshake, and the media handshake
+13 cycles after the first beat's handshake, as in the Interlaken-WPQ
+specification, section 4.1.
 
 Hold-off keeps one request per cause (sideband flush, APB flush, hash
 change). Host ready is registered and drops on any beat. A cause completes
@@ -60,8 +61,11 @@ registered stages. A hash change waits while ``flush_req`` is high.
 
 ``Queue(erratum=True)`` gives the frozen behaviour of the Interlaken-WPQ
 interface specification, section 3.4. ``erratum=False`` gives the ECO,
-which refuses a merge into an entry picked in the same cycle. The model
-leaves out resets, the APB protocol and scan.
+which refuses a same-source merge into an entry picked in the same cycle.
+The refused write allocates at its source's tail, unblocked and with no
+successor link from the picked entry, and both entries hold the youngest
+flag until the picked one is freed. The match then takes the pending entry.
+The model leaves out resets, the APB protocol and scan.
 
 2.2 Tests
 ---------
@@ -73,7 +77,7 @@ table.
 Case                                      Checked
 ========================================= ================================================
 hash modes                                channel bit kept, both ``HASH_SEL`` values
-idle latency                              completion in cycle 6, media in cycle 13
+idle latency                              completion in cycle 5, media in cycle 13
 two ports, one line                       two media writes in completion order
 merge with media held                     one write, union of masks, later bytes win
 other source                              allocates blocked, drains second
@@ -82,8 +86,14 @@ link behind a draining entry              allocates unblocked, order kept
 open flag at one edge (DR-12)             merge at the clear edge keeps its bytes, and
                                           loses them if the clear is given priority
 erratum window                            ``erratum=True`` loses bytes at exactly one offset
-ECO                                       no offset loses bytes, top-level case of
-                                          ``tests/cases/pick_cycle_merge.txt``
+ECO                                       no offset loses bytes
+refused write                             allocates unblocked and unlinked, and the
+                                          picked and new entries are both youngest
+other source after a refused write        linked behind the new entry, drains third
+pick-cycle case                           ``tests/cases/pick_cycle_merge.txt`` at the top
+                                          with the second write 2, 3 and 4 cycles
+                                          later, completions and media writes for
+                                          both rules
 random traffic, ECO                       every completed write in the final media image
 drain credit                              no pick without a credit
 flush                                     ``flush_done`` after the last whole line,
@@ -159,7 +169,9 @@ drain stage, the round-robin pick, the match and the write stage, and
 applies them as at one edge: macro write, open-flag clear, free and
 unblock, pick, table update. A merge's set of the open flag is applied
 after the clear, so the set wins (DR-12). The read issued by the pick takes
-the macro word before the edge's write.
+the macro word before the edge's write. The match looks at pending entries
+only, as the bank's OR of per-entry hits does, so a draining entry that
+still holds the youngest flag takes no part.
 
 The tables are those of the bank: per entry valid, line, draining,
 youngest, successor with its valid bit, blocked, open and the two macro
@@ -170,8 +182,12 @@ beat only after the previous second beat of its source, and at most 2
 drain credits, returned for lines that have left the bank.
 
 Two constants select the rules: ``ECO_FIX`` (false for the frozen design)
-and ``OPEN_SET_WINS`` (true as specified). ``make model`` runs three
-variants, listed in the following table with the result each must give.
+and ``OPEN_SET_WINS`` (true as specified). With ``ECO_FIX`` a first beat
+whose hit entry is from its own source and picked in the same cycle
+allocates an unblocked, unlinked entry. The picked entry sets its open flag
+and keeps the youngest flag through its drain cycle, as the bank's entry
+does. ``make model`` runs three variants, listed in the following table
+with the result each must give.
 
 ====================== ========== ============= ================================================
 Run                    ECO_FIX    OPEN_SET_WINS Required result
@@ -188,31 +204,35 @@ Each entry carries the write ids it should hold, updated when each beat is
 matched. The invariant "drained line carries every merged write" compares
 the drained data with them, and is the erratum's property. The others are
 "media order is bank arrival order", "no completed write left behind" (at
-the final state), "beat writes a live entry", "one youngest entry per
-line", "successor is a blocked entry of the same line", "blocked entry has
-a predecessor that links to it" and "entry credits match entries held".
+the final state), "beat writes a live entry", "one youngest pending entry
+per line", "successor is a blocked entry of the same line", "blocked entry
+has a predecessor that links to it" and "entry credits match entries held".
+The youngest-flag invariant counts pending entries only, because with the
+ECO a draining entry keeps the flag beside the entry of the write that it
+refused.
 Deadlock is checked as in the message model.
 
 5 Results
 =========
 
-The runs on the 15-thread development machine gave the figures in the
-following table. Counterexample runs stop at the first error, and with
-several threads their state counts vary from run to run.
+The figures in the following table come from one ``make model`` run with
+4 verifier threads (``MODEL_RUMUR`` set to ``rumur --deadlock-detection
+stuttering --threads 4``). Counterexample runs stop at the first error, and
+with several threads their state counts vary from run to run.
 
 ==================== ========== ============ ======= ======== ==============================
 Run                  States     Rules fired  Time    State    Result
 ==================== ========== ============ ======= ======== ==============================
-messages             16,581,715 85,218,840   57 s    85 B     no error
-pipeline_frozen      459        584          < 1 s   27 B     erratum invariant fails
-pipeline_eco         7,645,189  37,720,011   26 s    27 B     no error
-pipeline_open_clear  332        415          < 1 s   27 B     erratum invariant fails
+messages             16,581,715 85,218,840   166 s   85 B     no error
+pipeline_frozen      573        715          < 1 s   27 B     erratum invariant fails
+pipeline_eco         4,350,337  20,842,249   49 s    27 B     no error
+pipeline_open_clear  651        788          < 1 s   27 B     erratum invariant fails
 ==================== ========== ============ ======= ======== ==============================
 
-The two complete runs take about 16 minutes of processor time together,
-and the pipeline model alone about 5 minutes. On a machine with few threads
-the pipeline model can therefore reach the limit, and is then cut to 2
-writes per source (215,969 states with the ECO rule).
+The whole run, translation and compilation included, took 3 minutes 52 s
+and about 14.5 minutes of processor time. The message model is the longest
+run and the closest to the limit of 300 s. Both counterexamples are four
+cycles long.
 
 6 Findings
 ==========
@@ -231,6 +251,8 @@ completed and never reaches the media port. The window is exactly one
 cycle: a match in cycle 7 sets the open flag at the edge that clears it,
 which prevents the pick, and a match in cycle 9 finds E draining and
 allocates. The directed case is ``tests/cases/pick_cycle_merge.txt``.
+With ``ECO_FIX`` the match in cycle 8 is refused, the write takes its own
+entry behind E in its source's FIFO, and ``pipeline_eco`` finds no error.
 
 The stale second beat of that write lands in the freed entry in cycle 10
 and clears its open flag. It does no further harm, because the source's
@@ -276,11 +298,17 @@ specified rules.
 The specification leaves the following points open. The models resolve
 them as stated, and the RTL should do the same.
 
-* A merge refused by the ECO takes the path of a write that finds another
-  source's pending entry: it allocates blocked and is recorded as the
-  picked entry's successor. The drain cycle reads the successor after the
-  pick edge, so the link is seen, and the veto is one term on the merge
-  condition (the pick's valid and its entry equal to the hit entry).
+* A merge refused by the ECO allocates at its own source's tail,
+  unblocked and with no successor link from the picked entry. The picked
+  entry is that source's head, so the FIFO keeps the new entry behind it.
+  The Interlaken-WPQ specification, section 12.1, now states this rule.
+  A blocked entry linked as the picked entry's successor was dropped,
+  because the bank cannot build that link (Interlaken-WPQ design review,
+  section 1, ECO-1). The veto is one term on each entry's merge hit (the
+  entry picked in the same cycle).
+* The picked entry keeps its youngest flag through its drain cycle beside
+  the refused write's entry, and the match ignores draining entries, so a
+  later write finds the new entry.
 * The second beat's match only looks up the entry recorded for its source
   and updates no flag but open, through its write stage.
 * A new entry's first beat writes all 64 mask bits, so a stale beat left in

@@ -1005,13 +1005,19 @@ listed in the following table.
 =================== ==================================================================
 Model               Result
 =================== ==================================================================
-message model       states, run time and what it leaves out: measured in a later run
-pipeline model      states, run time, counterexamples: measured in a later run
+message model       no error, 16,581,715 states in 166 s on 4 threads
+pipeline model      no error with the ECO rule, 4,350,337 states in 49 s on 4 threads.
+                    The erratum invariant fails with the frozen rule, and with the
+                    open flag's clear given priority.
 =================== ==================================================================
 
+What the models leave out is listed in the Interlaken-WPQ models, section 7.2.
+
 The testbench is self-checking and written from the Interlaken-WPQ
-interface specification. Its runs are listed in the following table and take under
-40 s together.
+interface specification. Its runs are listed in the following table. The
+twelve runs of the frozen design take under 40 s together. ``pick_cycle`` is
+added by the ECO's test patch and runs on the ECO configurations only
+(section 12.4).
 
 =================== ===================================================================
 Run                 Purpose
@@ -1031,6 +1037,8 @@ Run                 Purpose
 ``reset_min``       both resets at 40 ns, alone and together, in each cycle of a
                     transfer between the clocks
 ``open_edge``       a merge that sets the open flag at the edge of a second beat's clear
+``pick_cycle``      a same-port rewrite matched in its line's pick cycle, from every
+                    port to every bank (ECO only)
 =================== ===================================================================
 
 The checks run in the following places.
