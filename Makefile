@@ -89,6 +89,7 @@ export FLOW_DIR := flow
 -include flow/route.mk
 -include flow/checks.mk
 -include flow/signoff_checks.mk
+-include tests/proofs/proofs.mk
 -include model/model.mk
 
 ifeq ($(wildcard model/model.mk),)
@@ -225,7 +226,7 @@ SIGNOFF_STATUS := build/signoff_status
 SIGNOFF_FLAGS  ?=
 SIGNOFF_STEPS  := $(addprefix signoff-,$(LEVELS)) signoff-power-sources signoff-scan-shift \
                   signoff-reset-xsim signoff-flat-timing signoff-layout-figures signoff-top-ir \
-                  signoff-router-markers
+                  signoff-router-markers signoff-mutant-proofs
 
 design_config = $(if $(filter wpq_top,$(1)),design.json,designs/$(1).json)
 signoff_inputs = build/$(1)/final.gds build/$(1)/final.odb build/$(1)/1_synth.v \
@@ -270,13 +271,13 @@ signoff-drc-draws: $(addprefix $(SIGNOFF_STATUS)/,$(DRC_DRAWS))
 # own checks, each with the make target that runs it
 signoff_check_target = $(patsubst signoff-%,%,$(1))
 .PHONY: signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures \
-        signoff-top-ir signoff-router-markers
+        signoff-top-ir signoff-router-markers signoff-mutant-proofs
 signoff-power-sources: build/wpq_top/4_pdn.odb
 signoff-scan-shift signoff-flat-timing signoff-layout-figures: $(addprefix signoff-,$(LEVELS))
 signoff-top-ir: signoff-wpq_top
 signoff-router-markers: $(foreach level,$(LEVELS),build/$(level)/7_2_eco.odb)
 signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures signoff-top-ir \
-signoff-router-markers:
+signoff-router-markers signoff-mutant-proofs:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/$(call signoff_check_target,$@)
 	status=0; $(MAKE) --no-print-directory $(call signoff_check_target,$@) SCAN_STAGE=8_final > build/$@.log 2>&1 || status=$$?; \

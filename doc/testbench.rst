@@ -315,27 +315,135 @@ in control logic. Mutant 18, which leaves the second stage of the core reset
 synchronizer without its asynchronous reset, is caught by ``reset_core``,
 because ``flush_done`` then stays high until the next core edge. The five
 survivors are listed in the following table. In each the change cannot
-reach a port from a reset state under the host and media protocols, so no
-run can catch it. The sign-off proof did not settle them on this design.
+reach a port from a reset state, so no run can catch it. The sign-off
+command's own proof did not settle them on this design, so each survivor
+is proved equivalent to the original RTL by a proof of its own (section
+7.1).
 
 ======== ====================================== =========================================================
 Mutant   Change                                 Why no port shows it
 ======== ====================================== =========================================================
-10       host station 0, ``skid_valid[0]``      It feeds only the station's empty flag. A beat waits in
-         with ``skid_read`` inverted            the skid buffer only while all six input credits of the
-                                                port are out, so a whole line of that port is ahead of
-                                                it in the front end. That line keeps ``all_empty`` low
-                                                until well after the skid buffer has emptied.
+10       host station 0, ``skid_valid[0]``      It feeds only the station's empty flag, which can
+         with ``skid_read`` inverted            differ from the original's while the skid buffer holds
+                                                one beat. The skid buffer fills only once all six
+                                                input credits of the port are out, and older beats of
+                                                the port in its input buffer then keep the port's idle
+                                                term of ``all_empty`` low while the registered flag
+                                                differs.
 14       arbiter of bank 3, ``masked[3]`` read  Bit 3 of the pick is ANDed with ``masked[3]``, so it
          as 1 in ``~masked``                    can differ only when ``masked[3]`` is 1, and then the
                                                 input is 1 anyway. The lower bits do not depend on
                                                 bit 3. The change is logically void.
 15       media merge 0, reset value of          It differs only in reset and in the first cycle after
-         ``credit_available`` inverted          the front end's reset, when both drain buffers are empty
-                                                and no pop can happen.
+         ``credit_available`` inverted          the front end's reset, when both drain buffers, which
+                                                share that reset, are empty and no pop can happen.
 20       bank 1, bit 4 of the entry that        The entry is that of port 1, always 16 to 31, whose
          port 1's second beat writes stuck at 1 bit 4 is 1.
 29       bank 1, entry 26, ``draining`` not     The flag still rises for the drain cycle and falls
          held after the drain cycle             after it, once the entry is already free. Every use of
                                                 the flag is qualified by ``valid``.
 ======== ====================================== =========================================================
+
+7.1 Equivalence proofs
+----------------------
+
+``make mutant-proofs`` copies ``rtl/`` into ``build/proofs`` for each
+survivor and applies the survivor's patch from ``tests/proofs`` to the copy.
+The patch renames the changed modules, and where the mutant sits in one
+instance of a module it adds a parameter that selects that instance. SBY
+then runs a miter of the original and the mutated copy. Both copies start
+with every flop at zero, see the reset in the first cycle and get the same
+inputs, and every output of the scope is compared in every cycle, valid or
+not. The reset in the first cycle is the only assumption of any proof. A
+proof that is undecided, runs past 300 s or cannot run counts as failed.
+
+The proofs are listed in the following table. The times are those of one
+``make mutant-proofs`` run on one thread, which took 3.4 minutes in all.
+The times vary by up to a third from run to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 22 18
+
+   * - Mutant
+     - Scope and compared outputs
+     - Engine
+     - Result
+   * - 10
+     - Host station 0, the flush station, input buffer 0, the crossbar, and
+       the front end's reset and ``st_empty_q`` registers
+       (``host_slice.sv``). Compared are the host pins, the flush
+       station's and the crossbar's outputs, and ``idle & st_empty_q``,
+       which is the slice's share of ``all_empty``.
+     - ``abc pdr`` after ``scorr``
+     - proved in 43 s
+   * - 14
+     - The arbiter.
+     - ``abc pdr`` after ``scorr``
+     - proved in 1 s
+   * - 15
+     - The media merge and its two drain buffers (``merge_slice.sv``).
+     - ``abc pdr`` after ``scorr``
+     - proved in 10 s
+   * - 20
+     - The bank, with its macros cut at their pins.
+     - ``abc pdr`` after ``scorr``
+     - proved in 47 s
+   * - 29
+     - The bank, with its macros cut at their pins and with the state
+       invariants below.
+     - ``smtbmc z3``, k-induction of depth 1
+     - proved in 28 s
+   * - 95
+     - The bank, with its macros cut at their pins. It must fail.
+     - ``abc pdr`` after ``scorr``
+     - fails in 73 s
+
+Before the proof engine runs, ABC's sequential sweep (``scorr``) merges the
+flops that it proves equal in both copies, which leaves the data paths out
+of the search. Each scope is the smallest at which the mutant is
+equivalent. Miters of the smaller scopes, run the same way, give the
+following counterexamples.
+
+* Host station 0 alone differs at its empty flag at step 14, even with the
+  front end's credits bounded by the beats outstanding. With the input
+  buffer but without the crossbar, a free pop makes ``idle & st_empty_q``
+  differ at step 21. The crossbar pops a first beat only with its second
+  beat behind it, so with the crossbar in the scope the credit bound is
+  proved and not assumed.
+* The media merge alone differs at its pops at step 1 when a drain buffer
+  offers a line in the first cycle after reset. The drain buffers share the
+  merge's reset and are empty then.
+* Entry 26 alone differs at its outputs at step 2, because its ``draining``
+  flag falls one cycle after a pick. In the bank every use of the flag is
+  qualified by ``valid``.
+
+The widened scopes of mutants 10 and 15 replace assumptions about the
+crossbar and the drain buffers, which the testbench could not assert, since
+it sees the design only at its ports. No proof assumes anything else of its
+environment, so the testbench carries no assertion for the proofs.
+
+The nine register-file macros of the bank are replaced by their pins
+(``regfile_cut.sv``). The miter compares the enables of both ports in every
+cycle, the write address, data and mask while the write is enabled, and the
+read address while the read is enabled. Each macro's read data is one free
+value given to both copies. Equal pins keep equal words in both copies'
+macros, so the cut hides no difference.
+
+The draining flag of mutant 29 differs from the original's once the entry
+is free, so the sweep cannot merge the two flags, and the bank miter then
+asserts invariants for k-induction. Both copies hold the same state except
+that flag, the flag agrees while the entry is valid, a valid entry with the
+flag set is the one in the drain stage, and each head pointer lies among
+its port's slots and agrees with its head slot mask whenever the bank's
+registered reset is high. The invariants are proved together with the
+outputs.
+
+Mutant 95 is the expected failure. The ``flush`` run catches it, and it
+makes ``hit_link`` of entry 15 in bank 1 ignore the compare, so the bank
+allocates every new entry blocked. In three runs PDR found counterexamples
+of 6, 12 and 14 cycles, each with a line that the original bank picks for
+its drain and the mutant holds. The 6-cycle one ends at the pick, where the
+mask macro's read enable differs, and the others at ``dr_valid`` and
+``cr_free``. ``make mutant-proofs`` fails unless the five proofs pass and
+this one fails.
