@@ -447,3 +447,31 @@ its drain and the mutant holds. The 6-cycle one ends at the pick, where the
 mask macro's read enable differs, and the others at ``dr_valid`` and
 ``cr_free``. ``make mutant-proofs`` fails unless the five proofs pass and
 this one fails.
+
+8 ECO bench
+===========
+
+The ECO of the bank (specification, section 12) has its own copy of the
+testbench, made by ``eco/tb.patch``, which the frozen bench is not. The
+copy differs in three ways, and every other run is as in section 2.
+
+* The random traffic and the two-port runs may rewrite a line from the
+  port that still has a write of it in flight, so a rewrite can meet the
+  drain pick of its line. The frozen bench held such a rewrite back until
+  the port had no write of the line left.
+* A write with no byte enabled, from the same port right behind an
+  earlier write of its line, leaves the line unchanged. The scoreboard
+  takes it into that earlier write's media write, and also accepts it on
+  its own as the next media write of the line with an empty mask.
+* The run ``pick_cycle`` is the directed case of the pick-cycle window:
+  two writes of one port to one line on an idle queue, from every port to
+  every bank, with the second write's first beat 2, 3 and 4 cycles after
+  the first write's. At 3 cycles the second write is matched in the cycle
+  in which the first is picked for drain. The run checks the cycles of
+  both completions and of the line's media writes.
+
+The sign-off design check takes twelve bench runs, so ``pick_cycle`` stands
+in the ECO configurations as a further bench, and ``make eco-bench`` runs it
+on its own before the design and bench checks. ``make eco-directed-frozen``
+builds the patched bench on the frozen RTL and passes only if
+``pick_cycle`` fails there, first in its 3-cycle case.

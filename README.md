@@ -129,10 +129,13 @@ and the floorplan check. Other targets:
 | `make views` | LEF and Liberty (SS, TT, FF) of each placed partition for the top |
 | `make views-tree`, `make views-final` | the partitions' views after their trees, and from the routed database with its SPEF |
 | `make gds-LEVEL` | clock tree, routing, ECO stage, fill, extraction and GDS of one level |
-| `make signoff` | every level to GDS, `signoff run` on each, the scan shift, the four-state reset simulation, flat timing, the layout figures and the top's spread-load drop; fails if any step fails |
+| `make signoff` | every level to GDS, `signoff run` on each (the top's after the partitions'), two more draws of sign-off's DRC windows on each level (`--seed 2`, `--seed 3`), the scan shift, the four-state reset simulation, flat timing, the layout figures, the top's spread-load drop and the router markers; fails if any step fails |
 | `make signoff-LEVEL` | one level's sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make scan-shift`, `make reset-xsim`, `make flat-timing`, `make layout-figures`, `make top-ir` | the project's own checks; `make check-own-bad` runs them on their bad inputs |
-| `make pictures` | `build/LEVEL/layout.png` |
+| `make scan-shift`, `make reset-xsim`, `make flat-timing`, `make layout-figures`, `make top-ir`, `make router-markers` | the project's own checks; `make check-own-bad` runs them on their bad inputs |
+| `make mutant-proofs` | equivalence proofs (SBY, PDR or k-induction) of the five mutants that the top's draw leaves, and one proof that must fail on a caught mutant |
+| `make pictures`, `make pictures-final` | `build/LEVEL/layout.png` after placement, `build/LEVEL/layout_final.png` of the final layout |
+| `make handoff-frozen` | the frozen design's hand-off views in `build/handoff/frozen` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF by corner, SDC by mode) |
+| `make eco-sources`, `make eco-bench`, `make eco-directed-frozen` | the ECO's patched RTL and bench, its design and bench checks, and the pick-cycle run failing on the frozen RTL |
 | `make model` | the two Murphi models with rumur |
 
 The project needs these installed tools: `signoff` (the sign-off command,
@@ -154,3 +157,4 @@ sign-off.
 | `doc/` | specification, interface, partitions, review, models, testbench, integration |
 | `runs/` | run table and run records |
 | `tests/` | model tests and directed cases |
+| `eco/` | the bank ECO's RTL and bench patches and its make fragments |
