@@ -197,6 +197,53 @@ proc eco_detailed_route {} {
 }
 eco_detailed_route
 
+# signal nets named in the router's markers
+proc eco_marker_nets {report} {
+  set names {}
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+          lappend names $name
+        }
+      }
+    }
+    close $channel
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# A new router session reads the earlier session's wires and can find
+# markers on them that it cannot clear in its own iterations (run 17: 99 on
+# the front end's pin nets at its west edge, stuck for 60 iterations). The
+# wires of every signal net that a marker names are taken up and routed
+# again, in at most three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [eco_marker_nets $out/7_2_eco_drc.rpt]
+  if {[llength $nets] == 0} {
+    break
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: marker round $round, wires of [llength $nets] nets taken up"
+  eco_detailed_route
+}
+
 set violations 0
 if {[file exists $out/7_2_eco_drc.rpt]} {
   set channel [open $out/7_2_eco_drc.rpt]
