@@ -160,6 +160,20 @@ foreach net [lsort -unique $touched] {
 puts "eco: wires of $nets nets taken up"
 global_route -end_incremental
 
+# Every other signal net's wires go as well, and the router draws them all
+# again from the guides, as in the detailed-route stage. A router session
+# that reads another session's wires found markers on them that it could
+# not clear (run 15: 296 on the top's clock nets; run 17: 99 on the front
+# end, where routing again only the nets that they named gave the same 99).
+set nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr nets
+  }
+}
+puts "eco: wires of $nets more nets taken up, every signal net is routed again"
+
 # The router can stop with DRT-1231 (a pin without an access point) on a net
 # that the edits did not touch. That net's wires are taken up as well and the
 # route is run again, at most five times; any other error stops the stage.
@@ -196,53 +210,6 @@ proc eco_detailed_route {} {
   }
 }
 eco_detailed_route
-
-# signal nets named in the router's markers
-proc eco_marker_nets {report} {
-  set names {}
-  if {[file exists $report]} {
-    set channel [open $report]
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
-          lappend names $name
-        }
-      }
-    }
-    close $channel
-  }
-  set block [ord::get_db_block]
-  set nets {}
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-# A new router session reads the earlier session's wires and can find
-# markers on them that it cannot clear in its own iterations (run 17: 99 on
-# the front end's pin nets at its west edge, stuck for 60 iterations). The
-# wires of every signal net that a marker names are taken up and routed
-# again, in at most three rounds.
-for {set round 1} {$round <= 3} {incr round} {
-  set nets [eco_marker_nets $out/7_2_eco_drc.rpt]
-  if {[llength $nets] == 0} {
-    break
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: marker round $round, wires of [llength $nets] nets taken up"
-  eco_detailed_route
-}
 
 set violations 0
 if {[file exists $out/7_2_eco_drc.rpt]} {
