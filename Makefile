@@ -306,6 +306,7 @@ signoff-steps: $(SIGNOFF_STEPS) signoff-drc-draws
 # ECO of the bank
 # ----------------------------------------------------------------------------
 -include eco/eco.mk
+-include eco/layout.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views

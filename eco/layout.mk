@@ -1,0 +1,96 @@
+# ============================================================================
+# layout.mk : functional patch and placement ECO of the bank
+# ============================================================================
+
+# The frozen bank's routed database is an input and is never written here.
+# ECO_FROZEN names its folder and ECO_RTL the patched sources. A scratch
+# copy of the sources without the stamp of eco.mk sets ECO_RTL_STAMP empty.
+ECO_BUILD     ?= build/wpq_bank_eco
+ECO_FROZEN    ?= build/wpq_bank
+ECO_RTL       ?= build/eco/rtl
+ECO_RTL_STAMP ?= $(ECO_RTL).done
+
+# The router's result depends on its thread count, so the ECO uses the bank's.
+ECO_ROUTE_THREADS ?= $(ROUTE_THREADS_wpq_bank)
+
+eco_rtl_files = $(patsubst rtl/%,$(ECO_RTL)/%,$(call rtl_files,wpq_bank))
+
+# ----------------------------------------------------------------------------
+# Synthesis of the ECO RTL
+# ----------------------------------------------------------------------------
+# synth.tcl writes into build/LEVEL of the folder that it runs in, so it runs
+# in a scratch folder of its own with every input named by its full path.
+$(ECO_BUILD)/1_synth.v: $(ECO_RTL_STAMP) $$(wildcard $(ECO_RTL)/*.sv) flow/synth.tcl $(WC_LIBS) $(MACRO_LIBS)
+	rm -rf $(ECO_BUILD)/synth
+	mkdir -p $(ECO_BUILD)/synth/build/wpq_bank
+	cd $(ECO_BUILD)/synth && \
+	  LEVEL=wpq_bank RTL_FILES="$(abspath $(eco_rtl_files))" BLACKBOXES="" SYNTH_LIBS="$(abspath $(WC_LIBS))" \
+	  DFF_LIB=$(abspath $(DFF_LIB)) \
+	  $(YOSYS) -q -l build/wpq_bank/1_synth.log -c $(abspath flow/synth.tcl)
+	mv $(ECO_BUILD)/synth/build/wpq_bank/1_synth_stat.txt $(ECO_BUILD)/synth/build/wpq_bank/1_synth.log $(ECO_BUILD)/
+	mv $(ECO_BUILD)/synth/build/wpq_bank/1_synth.v $@
+	$(PYTHON) flow/cell_report.py $@ | tee $(ECO_BUILD)/1_synth_cells.txt
+
+# ----------------------------------------------------------------------------
+# Functional patch
+# ----------------------------------------------------------------------------
+# The patch is taken between the frozen routed netlist and the ECO netlist,
+# with scan held off and the reset as the walk from reset needs it.
+ECO_PATCH_OPTIONS ?= --hold scan_en=0 --reset rst_core_n=0 --skip-outputs 'scan_out*'
+
+$(ECO_BUILD)/patch.json: $(ECO_FROZEN)/final.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py $(WC_LIBS) $(MACRO_LIBS)
+	$(PYTHON) flow/eco_patch.py $(ECO_FROZEN)/final.v $(ECO_BUILD)/1_synth.v \
+	  --liberty $(WC_LIBS) $(MACRO_LIBS) --out $@.part $(ECO_PATCH_OPTIONS) \
+	  > $(ECO_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch.log >&2; exit 1; }
+	grep -v "^eco_patch:   " $(ECO_BUILD)/patch.log
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Placement ECO and the frozen finish
+# ----------------------------------------------------------------------------
+# Global-route parasitics read faster than the extracted ones on the new
+# nets, so the repair before detailed routing keeps a margin, and a second
+# repair runs on the extracted parasitics of the first route.
+ECO_SETUP_MARGIN        ?= 20
+ECO_ROUTED_SETUP_MARGIN ?= 5
+
+eco_layout_env = $(call layout_env,wpq_bank) LAYOUT_OUT=$(ECO_BUILD) ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+  PATCH_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PATCH_ROUTED_MARGIN=$(ECO_ROUTED_SETUP_MARGIN)
+
+$(ECO_BUILD)/7_1_patch.odb: $(ECO_FROZEN)/8_final.odb $(ECO_BUILD)/patch.json flow/eco_bank_patch.tcl $(ROUTE_SHARED) \
+                            constraints/wpq_bank_func.sdc $(WC_LIBS) $(BC_LIBS)
+	$(eco_layout_env) PATCH_STEP=apply PATCH_IN=$< PATCH_FILE=$(ECO_BUILD)/patch.json \
+	  $(OPENROAD_RUN) -log $(ECO_BUILD)/7_1_patch.log flow/eco_bank_patch.tcl
+
+$(ECO_BUILD)/7_1_patch.spef: $(ECO_BUILD)/7_1_patch.odb
+	$(eco_layout_env) PATCH_STEP=extract PATCH_IN=$< \
+	  $(OPENROAD_RUN) -log $(ECO_BUILD)/7_1_patch_extract.log flow/eco_bank_patch.tcl
+
+$(ECO_BUILD)/7_patch.odb: $(ECO_BUILD)/7_1_patch.odb $(ECO_BUILD)/7_1_patch.spef
+	$(eco_layout_env) PATCH_STEP=repair PATCH_IN=$< \
+	  $(OPENROAD_RUN) -log $(ECO_BUILD)/7_patch.log flow/eco_bank_patch.tcl
+
+$(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/7_patch.odb flow/finish.tcl $(ROUTE_SHARED)
+	$(eco_layout_env) FINISH_IN=$< \
+	  $(OPENROAD_RUN) -log $(ECO_BUILD)/8_final.log flow/finish.tcl
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/8_final.odb ;
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/8_final.odb
+	ln -sfn 8_final.odb $@
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
+	MACRO_LEFS="$(MACRO_LEFS)" CELL_GDS="$(CELL_GDS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  $(KLAYOUT) -zz -r flow/gds.py -rd level=wpq_bank -rd def_file=$< -rd out_file=$@ \
+	  -rd work_dir=$(ECO_BUILD)/gds > $(ECO_BUILD)/final_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/final_gds.log >&2; exit 1; }
+	@tail -3 $(ECO_BUILD)/final_gds.log
+
+# setup and hold at both corners on the extracted parasitics
+$(ECO_BUILD)/timing.log: $(ECO_BUILD)/8_final.odb flow/eco_bank_patch.tcl constraints/wpq_bank_func.sdc
+	$(eco_layout_env) PATCH_STEP=timing PATCH_IN=$< \
+	  $(OPENROAD_RUN) -log $@.part flow/eco_bank_patch.tcl > /dev/null
+	mv $@.part $@
+	grep "^eco_patch:" $@
+
+.PHONY: eco-layout
+eco-layout: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/timing.log

@@ -1,0 +1,624 @@
+# ============================================================================
+# eco_bank_patch.tcl : functional patch placed and routed on the bank
+# ============================================================================
+
+# Slow views for setup and fast ones for hold, as in the other ECO stages.
+define_corners SS FF
+read_db $::env(PATCH_IN)
+rename read_liberty read_liberty_corner
+proc read_liberty {args} {
+  read_liberty_corner -corner SS {*}$args
+}
+source flow/layout_setup.tcl
+rename read_liberty {}
+rename read_liberty_corner read_liberty
+foreach lib [concat $::env(BC_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner FF $lib
+}
+
+set step  $::env(PATCH_STEP)
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+proc report_slack {tag} {
+  foreach corner {SS FF} {
+    puts [format "eco_patch: %s %s setup worst %.1f ps, hold worst %.1f ps" $tag $corner \
+            [worst_slack $corner max] [worst_slack $corner min]]
+  }
+}
+
+proc worst_slack {corner kind} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind]]
+}
+
+proc read_names {path} {
+  set channel [open $path]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $names
+}
+
+proc write_names {path names} {
+  set channel [open $path w]
+  puts $channel [join $names "\n"]
+  close $channel
+}
+
+# die, core, pin shapes and macro places, which the patch must not change
+proc frame {} {
+  set block [ord::get_db_block]
+  set result [list [[$block getDieArea] ll] [[$block getDieArea] ur] [[$block getCoreArea] ll] [[$block getCoreArea] ur]]
+  foreach bterm [lsort -command by_name [$block getBTerms]] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend result [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach inst [lsort -command by_name [block_insts]] {
+    lappend result [$inst getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+  }
+  return $result
+}
+
+proc places {} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set result [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $result
+}
+
+# Old cells keep their places, and their statuses come back after locking.
+proc check_old_cells {places moving} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict exists $moving $name]} {
+      continue
+    }
+    lassign [dict get $places $name] location status
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+    $inst setPlacementStatus $status
+  }
+  if {$moved > 0} {
+    error "eco_patch: $moved old cells moved"
+  }
+}
+
+# Every other cell is locked, so legalization moves only the given ones.
+proc legalize {moving} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc take_up_wires {nets} {
+  foreach net $nets {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc cell_nets {names} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# ----------------------------------------------------------------------------
+# Repair limited to the patch
+# ----------------------------------------------------------------------------
+
+# The repair may change what the patch touches, and nothing else: the new
+# cells and nets, and in the second round the old cells on paths into the
+# patch, which only change their threshold voltage, so that they keep their
+# footprint and place. Registers, clock gates and macros stay free, as a
+# buffer on a new net moves their pins, and the dont-use list keeps them
+# from being resized.
+proc storage {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [string match SDF* [$master getName]] || [string match ICG* [$master getName]]}]
+}
+
+proc hold_all_but {cells nets} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]] && ![storage $inst]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc release {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+# old logic cells on paths into the given cells, up to the registers
+proc fan_in {names} {
+  set block [ord::get_db_block]
+  set cone {}
+  set work [dict keys $names]
+  while {[llength $work] > 0} {
+    set inst [$block findInst [lindex $work end]]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set other [$driver getInst]
+        if {![$driver isOutputSignal] || [dict exists $cone [$other getName]] || [dict exists $names [$other getName]]
+            || [storage $other]} {
+          continue
+        }
+        dict set cone [$other getName] 1
+        lappend work [$other getName]
+      }
+    }
+  }
+  return $cone
+}
+
+# Returns the new cells, repair buffers included, and the old cells that
+# changed their threshold voltage.
+proc repair_patch {new_cells margin} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set free_cells {}
+  set free_nets {}
+  foreach name $new_cells {
+    dict set free_cells $name 1
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set free_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set nets_before {}
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] 1
+  }
+
+  # round 1: the patch alone
+  set held [hold_all_but $free_cells $free_nets]
+  repair_design
+  if {[worst_slack SS max] < $margin} {
+    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  }
+  release $held
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+      dict set free_cells [$inst getName] 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $nets_before [$net getName]]} {
+      dict set free_nets [$net getName] 1
+    }
+  }
+
+  # round 2: threshold voltage of the old cells that feed the patch
+  if {[worst_slack SS max] < $margin} {
+    set cone [fan_in $free_cells]
+    puts "eco_patch: [dict size $cone] old cells on paths into the patch"
+    set held [hold_all_but [dict merge $free_cells $cone] $free_nets]
+    repair_timing -setup -setup_margin $margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    release $held
+  }
+
+  # hold on the new cells
+  if {[worst_slack FF min] < 0} {
+    set held [hold_all_but $free_cells $free_nets]
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 1
+    release $held
+  }
+
+  set new {}
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict exists $free_cells $name]} {
+      lappend new $name
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend swapped $name
+    }
+  }
+  return [list $new $swapped]
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the patch did not touch. That net's wires are taken up as well and
+# the route is run again, at most five times. Returns the router markers.
+proc route_patch {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {route_detailed $report} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 6 || ![regexp {DRT-1231} $message]} {
+      error $message
+    }
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error "eco_patch: DRT-1231 without a pin name in the router's output"
+    }
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm $pin]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_patch: DRT-1231 names $pin, which is not a connected pin"
+    }
+    take_up_wires [list [$iterm getNet]]
+    puts "eco_patch: route attempt $attempt stopped at $pin without access point"
+  }
+  set markers 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  puts "eco_patch: $markers router violations"
+  return $markers
+}
+
+# ============================================================================
+# Timing of the finished layout
+# ============================================================================
+
+if {$step eq "timing"} {
+  layout_stage_begin eco_patch_timing
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/final.spef
+  }
+  report_slack final
+  report_checks -path_delay max -fields {fanout cap slew} -digits 1
+  report_checks -path_delay min_max -group_path_count 4 -format end
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+  layout_stage_end
+  exit
+}
+
+# ============================================================================
+# Parasitics of the first route
+# ============================================================================
+
+# As in the frozen ECO stage, the repair on the routed wires reads this SPEF
+# from a session of its own, because a detailed route after an extraction
+# in the same session failed.
+if {$step eq "extract"} {
+  layout_stage_begin eco_patch_extract
+  puts "eco_patch: [rename_nets_apart] nets renamed apart from instances"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  file delete -force $out/7_1_patch.spef
+  write_spef $out/7_1_patch.spef
+  if {![file exists $out/7_1_patch.spef]} {
+    error "eco_patch: no parasitics were extracted"
+  }
+  layout_stage_end
+  exit
+}
+
+set_signal_layers
+set_thread_count $::env(ROUTE_THREADS)
+set frame_before [frame]
+
+# ============================================================================
+# Repair on the extracted parasitics
+# ============================================================================
+
+if {$step eq "repair"} {
+  layout_stage_begin eco_patch_repair
+  puts "eco_patch: [rename_nets_apart] nets renamed apart from instances"
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/7_1_patch.spef
+  }
+  report_slack routed
+  set new_cells [read_names $out/7_1_patch_cells.txt]
+  set touched [read_names $out/7_1_patch_nets.txt]
+  set swapped [read_names $out/7_1_patch_swapped.txt]
+  set margin $::env(PATCH_ROUTED_MARGIN)
+
+  if {[worst_slack SS max] < $margin} {
+    set start [places]
+    global_route -start_incremental
+    lassign [repair_patch $new_cells $margin] new_cells swapped_now
+    set moving {}
+    foreach name $new_cells {
+      dict set moving $name 1
+    }
+    legalize $moving
+    check_old_cells $start $moving
+    set nets [cell_nets [concat $new_cells $swapped_now]]
+    take_up_wires $nets
+    global_route -end_incremental
+    if {[route_patch $out/7_patch_drc.rpt] > 0} {
+      error "eco_patch: router violations remain"
+    }
+    set touched [lsort -unique [concat $touched [lmap net $nets {$net getName}]]]
+    set swapped [lsort -unique [concat $swapped $swapped_now]]
+  } else {
+    file copy -force $out/7_1_patch_drc.rpt $out/7_patch_drc.rpt
+  }
+
+  if {[frame] ne $frame_before} {
+    error "eco_patch: the outline, a pin or a macro changed"
+  }
+  set patch_cells [llength [read_names $out/7_1_patch_added.txt]]
+  puts "eco_patch: $patch_cells cells of the patch, [expr {[llength $new_cells] - $patch_cells}] added by the repair"
+  puts "eco_patch: [llength $swapped] old cells changed threshold voltage in place"
+  puts "eco_patch: [llength $touched] nets rerouted"
+  write_db $out/7_patch.odb
+  layout_stage_end
+  exit
+}
+
+# ============================================================================
+# Patch
+# ============================================================================
+
+layout_stage_begin eco_patch
+package require json
+set channel [open $::env(PATCH_FILE)]
+set patch [json::json2dict [read $channel]]
+close $channel
+
+# ----------------------------------------------------------------------------
+# Fillers out, places kept
+# ----------------------------------------------------------------------------
+
+remove_fillers
+set frozen_places [places]
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Cells, nets and reconnections
+# ----------------------------------------------------------------------------
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_patch: no net $name"
+  }
+  return $net
+}
+
+foreach name [dict get $patch nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    error "eco_patch: net $name exists already"
+  }
+  odb::dbNet_create $block $name
+}
+
+set touched {}
+set added {}
+foreach cell [dict get $patch cells] {
+  set name [dict get $cell name]
+  set master [$db findMaster [dict get $cell master]]
+  if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+    error "eco_patch: cannot add $name of [dict get $cell master]"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  dict for {pin net_name} [dict get $cell connections] {
+    set net [find_net $net_name]
+    [$inst findITerm $pin] connect $net
+    lappend touched $net
+  }
+  lappend added $inst
+}
+
+foreach item [dict get $patch reconnect] {
+  set inst [$block findInst [dict get $item inst]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [dict get $item pin]]}]
+  if {$iterm eq "NULL"} {
+    error "eco_patch: no pin [dict get $item inst]/[dict get $item pin]"
+  }
+  set old [$iterm getNet]
+  if {$old eq "NULL" || [$old getName] ne [dict get $item old_net]} {
+    error "eco_patch: [dict get $item inst]/[dict get $item pin] is not on [dict get $item old_net]"
+  }
+  $iterm disconnect
+  $iterm connect [find_net [dict get $item net]]
+  lappend touched $old [find_net [dict get $item net]]
+}
+
+# A swept cell's input nets keep their other loads and lose a branch.
+set removed_nets {}
+foreach name [dict get $patch remove_nets] {
+  dict set removed_nets [find_net $name] 1
+}
+foreach name [dict get $patch remove_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_patch: no cell $name to sweep"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend touched [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+foreach net [dict keys $removed_nets] {
+  if {[llength [$net getITerms]] > 0 || [llength [$net getBTerms]] > 0} {
+    error "eco_patch: net [$net getName] still has pins"
+  }
+  odb::dbNet_destroy $net
+}
+set touched [lsort -unique [lmap net $touched {expr {[dict exists $removed_nets $net] ? [continue] : $net}}]]
+global_connect
+puts "eco_patch: [llength $added] cells added, [llength [dict get $patch remove_cells]] swept,\
+      [llength [dict get $patch reconnect]] pins reconnected"
+
+# ----------------------------------------------------------------------------
+# New cells by their connections
+# ----------------------------------------------------------------------------
+
+# Each new cell goes to the centroid of the pins on its nets. Cells that
+# reach only other new cells follow them in later passes.
+proc centroid {inst placed} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || ![dict exists $placed $other_inst]} {
+        continue
+      }
+      set box [$other_inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed $inst 1
+}
+foreach inst $added {
+  dict unset placed $inst
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $added {
+    set point [centroid $inst $placed]
+    if {$point eq {}} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {round([lindex $point 0] - [$master getWidth] / 2.0)}] \
+                      [expr {round([lindex $point 1] - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    dict set placed $inst 1
+  }
+}
+set moving {}
+foreach inst $added {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    error "eco_patch: [$inst getName] has no placed neighbour"
+  }
+  dict set moving [$inst getName] 1
+}
+legalize $moving
+check_old_cells $frozen_places $moving
+
+# ----------------------------------------------------------------------------
+# Global route of the touched nets
+# ----------------------------------------------------------------------------
+
+take_up_wires $touched
+puts "eco_patch: wires of [llength $touched] nets taken up"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -global_routing
+report_slack "global route"
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+
+set new_cells [lmap inst $added {$inst getName}]
+set swapped {}
+set margin $::env(PATCH_SETUP_MARGIN)
+if {[worst_slack SS max] < $margin} {
+  global_route -start_incremental
+  lassign [repair_patch $new_cells $margin] new_cells swapped
+  set moving {}
+  foreach name $new_cells {
+    dict set moving $name 1
+  }
+  legalize $moving
+  check_old_cells $frozen_places $moving
+  set nets [cell_nets [concat $new_cells $swapped]]
+  take_up_wires $nets
+  set touched [lsort -unique [concat $touched $nets]]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_slack "global route repaired"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route and hand-over to the repair on extracted parasitics
+# ----------------------------------------------------------------------------
+
+if {[route_patch $out/7_1_patch_drc.rpt] > 0} {
+  error "eco_patch: router violations remain"
+}
+if {[frame] ne $frame_before} {
+  error "eco_patch: the outline, a pin or a macro changed"
+}
+write_names $out/7_1_patch_added.txt [lmap inst $added {$inst getName}]
+write_names $out/7_1_patch_cells.txt $new_cells
+write_names $out/7_1_patch_swapped.txt $swapped
+write_names $out/7_1_patch_nets.txt [lmap net $touched {$net getName}]
+write_db $out/7_1_patch.odb
+layout_stage_end
