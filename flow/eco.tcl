@@ -67,8 +67,11 @@ proc eco_repair {args} {
   set connections [net_connections]
   eco_report_slack before
 
+  # Every net is routed again after the repair, so slew and capacitance are
+  # repaired to 10% inside their limits (run 17: the front end's new route
+  # took 15 pins to 0.339 ns at FF against 0.32 ns).
   if {[dict get $options -design]} {
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
   }
   if {[dict get $options -setup] ne ""} {
     repair_timing -setup -setup_margin [dict get $options -setup]
