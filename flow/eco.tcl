@@ -177,42 +177,9 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $nets more nets taken up, every signal net is routed again"
 
-# The router can stop with DRT-1231 (a pin without an access point) on a net
-# that the edits did not touch. That net's wires are taken up as well and the
-# route is run again, at most five times; any other error stops the stage.
-proc eco_detailed_route {} {
-  global out
-  for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    # the error names the pin only in the log, so the router's output is
-    # kept as well as printed
-    utl::teeStringBegin
-    set failed [catch {route_detailed $out/7_2_eco_drc.rpt} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$attempt == 6 || ![regexp {DRT-1231} $message]} {
-      error $message
-    }
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-      error "eco: DRT-1231 without a pin name in the router's output"
-    }
-    set block [ord::get_db_block]
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: DRT-1231 names $pin, which is not a connected pin"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: route attempt $attempt stopped at $pin without access point; wires of [$net getName] taken up"
-  }
-}
-eco_detailed_route
+# The stage reads no wire that another session drew, and the router met no
+# pin without an access point (DRT-1231) on such a route (run 17).
+route_detailed $out/7_2_eco_drc.rpt
 
 set violations 0
 if {[file exists $out/7_2_eco_drc.rpt]} {
