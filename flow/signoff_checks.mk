@@ -28,19 +28,24 @@ $(call flat_netlists,$(FLAT_INPUTS)) $(call flat_spefs,$(FLAT_INPUTS)):
 	@echo "$@ is missing: the sign-off run of its level writes it" >&2
 	@exit 1
 
-# Setup and hold at both corners, insertion at SS, in parallel sessions.
-.PHONY: flat-timing
-flat-timing: $(call flat_netlists,$(FLAT_INPUTS)) $(call flat_spefs,$(FLAT_INPUTS)) scripts/flat_timing.tcl $(FLAT_SDC) \
-             $(WC_LIBS) $(BC_LIBS)
-	@mkdir -p $(FLAT_OUT)
+# Setup and hold at both corners, insertion at SS, in parallel sessions, for
+# each mode's constraints of the top.
+FLAT_MODES := func shift
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_MODES))
+flat-timing: $(addprefix flat-timing-,$(FLAT_MODES))
+
+$(addprefix flat-timing-,$(FLAT_MODES)): flat-timing-%: $(call flat_netlists,$(FLAT_INPUTS)) $(call flat_spefs,$(FLAT_INPUTS)) \
+             scripts/flat_timing.tcl constraints/wpq_top_%.sdc $(WC_LIBS) $(BC_LIBS)
+	@mkdir -p $(FLAT_OUT)/$*
 	@status=0; \
-	$(call flat_run,SS,$(FLAT_INPUTS),$(FLAT_OUT),$(FLAT_SDC)) & slow=$$!; \
-	$(call flat_run,FF,$(FLAT_INPUTS),$(FLAT_OUT),$(FLAT_SDC)) & fast=$$!; \
+	$(call flat_run,SS,$(FLAT_INPUTS),$(FLAT_OUT)/$*,constraints/wpq_top_$*.sdc) & slow=$$!; \
+	$(call flat_run,FF,$(FLAT_INPUTS),$(FLAT_OUT)/$*,constraints/wpq_top_$*.sdc) & fast=$$!; \
 	wait $$slow || status=1; \
 	wait $$fast || status=1; \
 	for corner in $(FLAT_CORNERS); do \
-	  log=$(FLAT_OUT)/flat_timing_$$corner.log; \
-	  grep "^FLAT" $$log || tail -5 $$log; \
+	  log=$(FLAT_OUT)/$*/flat_timing_$$corner.log; \
+	  sed "s/^FLAT /FLAT $* /" $$log | grep "^FLAT" || tail -5 $$log; \
 	  grep -q "^FLAT PASS $$corner: every check passed" $$log || status=1; \
 	done; \
 	exit $$status
