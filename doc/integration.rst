@@ -147,8 +147,8 @@ supply net names                     ``VDD``, ``VSS``
 bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 columns by 8 rows,
                                      first centre at (13.92, 16.384) um, VDD and VSS in a
                                      chessboard (``build/wpq_top/bumps.txt``)
-static drop, worst rail              bank 0.82%, front end 0.32% (runs 09, 12); top 5.71% in sign-off's
-                                     analysis and 1.96% with the load spread (run 15), see the note below
+static drop, worst rail              bank 0.82%, front end 0.37%; top 2.48% in sign-off's analysis
+                                     and 1.46% with the load spread (run 17), see the note below
 power of the workload run            bank 66.3 mW, front end 34.9 mW (runs 09, 12), block 319.3 mW (run 15, estimate)
 ==================================== ===========================
 

@@ -829,13 +829,13 @@ Figure                         Value
 ============================== ===========================================
 bump positions on metal 9      taken from the flow, kept in the top's
                                sign-off configuration
-drop, bank                     0.82% (run 09, after the ECO stage)
-drop, front end                0.32% (run 12)
-drop, top, sign-off            5.71% VDD, 5.31% VSS (run 15, the
+drop, bank                     0.82% (run 17)
+drop, front end                0.37% (run 17)
+drop, top, sign-off            2.41% VDD, 2.48% VSS (run 17, the
                                partitions' power at one point per strap,
-                               limit 2.0%)
-drop, top, spread load         1.96% VDD, 1.70% VSS (``make top-ir``,
-                               run 15; 3.5% and 3.0% on run 13's grid)
+                               limit 2.0%; run 15 5.71% and 5.31%)
+drop, top, spread load         1.46% VDD, 1.35% VSS (``make top-ir``,
+                               run 17; run 15 1.96% and 1.70%)
 ============================== ===========================================
 
 11 Scan

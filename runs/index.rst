@@ -6,26 +6,27 @@ The runs that decided something are listed in the following table, with a
 record of each. Slack is at SS in functional mode, in ns. A dash means that
 the stage did not produce the figure.
 
-=== ======================= ========== ======== ======== ====== ========= ===== ============
-Run Stage reached           Commit     WNS      TNS      Hold   Overflow  DRC   Area (um2)
-=== ======================= ========== ======== ======== ====== ========= ===== ============
-01  synthesis, all levels   e1bfd96    +0.138   0        -0.015 ..        ..    ..
-02  bank placement          ee511ef    +0.153   0        ..     0         ..    8,818 core
-03  front-end placement     ee511ef    +0.104   0        ..     0         ..    18,245 core
-04  top placement           ee511ef    +0.097   0        ..     0         ..    79,891 core
-05  bench and mutants       6912aae    ..       ..       ..     ..        ..    ..
-06  floorplan check, bad    720f22c    ..       ..       ..     ..        ..    ..
-07  top placement, resets   9f19cde    +0.192   0        ..     0         ..    79,891 core
-08  bank global route       ee511ef    +0.009   0        -0.003 0         ..    ..
-09  bank sign-off           9596d16    +0.028   0        +0.005 0         0     8,818 core
-10  top route, timing only  67f4bae    +0.107   0        -0.009 0         ..    79,891 core
-11  front-end route, open   67f4bae    +0.002   0        -0.010 1,406     ..    18,245 core
-12  front-end sign-off      d231dc3    +0.007   0        +0.003 0         0     18,245 core
-13  top sign-off, own       54d544e    +0.107   0        +0.002 0         12231 79,891 core
-14  band, grid, FE signoff  9924dc6    +0.007   0        +0.003 0         0     18,245 core
-15  top ECO, all sign-off   9ea6acd    +0.104   0        +0.001 0         0     79,891 core
-16  probes on run 15's top  e7fb6a5    ..       ..       ..     ..        ..    ..
-=== ======================= ========== ======== ======== ====== ========= ===== ============
+=== ======================= ========== ======== ======== ====== ========= ======= ======= ============
+Run Stage reached           Commit     WNS      TNS      Hold   Overflow  Markers DRC     Area (um2)
+=== ======================= ========== ======== ======== ====== ========= ======= ======= ============
+01  synthesis, all levels   e1bfd96    +0.138   0        -0.015 ..        ..      ..      ..
+02  bank placement          ee511ef    +0.153   0        ..     0         ..      ..      8,818 core
+03  front-end placement     ee511ef    +0.104   0        ..     0         ..      ..      18,245 core
+04  top placement           ee511ef    +0.097   0        ..     0         ..      ..      79,891 core
+05  bench and mutants       6912aae    ..       ..       ..     ..        ..      ..      ..
+06  floorplan check, bad    720f22c    ..       ..       ..     ..        ..      ..      ..
+07  top placement, resets   9f19cde    +0.192   0        ..     0         ..      ..      79,891 core
+08  bank global route       ee511ef    +0.009   0        -0.003 0         ..      ..      ..
+09  bank sign-off           9596d16    +0.028   0        +0.005 0         0       0       8,818 core
+10  top route, timing only  67f4bae    +0.107   0        -0.009 0         ..      ..      79,891 core
+11  front-end route, open   67f4bae    +0.002   0        -0.010 1,406     ..      ..      18,245 core
+12  front-end sign-off      d231dc3    +0.007   0        +0.003 0         0       0       18,245 core
+13  top sign-off, own       54d544e    +0.107   0        +0.002 0         ..      12,231  79,891 core
+14  band, grid, FE signoff  9924dc6    +0.007   0        +0.003 0         0       0       18,245 core
+15  top ECO, all sign-off   9ea6acd    +0.104   0        +0.001 0         299     0       79,891 core
+16  probes on run 15's top  e7fb6a5    ..       ..       ..     ..        ..      ..      ..
+17  all levels, empty build c3fc7a9    +0.093   0        +0.008 0         0       0       79,891 core
+=== ======================= ========== ======== ======== ====== ========= ======= ======= ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
 wires (the front end's), and its hold is at the inputs before any repair.
@@ -33,9 +34,12 @@ The placement runs time ideal clocks, so hold is not judged there. Runs 09
 and 10 give sign-off's extracted figures (run 10 against the front end's
 tree-stage views), run 11 the flow's estimate at global route. Runs 12
 and 13 give sign-off's figures, the top's against the partitions' final
-views. Run 14's row gives the front end's sign-off figures on its run-12
-layout, and its DRC column the top's router markers at the end of its
-detailed route; the top's sign-off ran in run 15. Run 15's row gives the
-top's sign-off figures against the partitions' final views, and its DRC
-column sign-off's DRC result (the deck's draw of windows); the ECO route
-itself ended with 299 router markers (run 15, section 2.4).
+views. The Markers column gives the router's markers at the end of the
+level's last route (run 14: the top's detailed route; run 15: the top's ECO
+route), and the DRC column sign-off's DRC markers on the deck's draw of
+windows. Run 14's timing figures are the front end's sign-off on its run-12
+layout. Runs 15 and 17 give the top's sign-off figures against the
+partitions' final views (run 17's from a top run stopped before ``drc``);
+run 17's markers are those of all six routes of the three levels, and its
+DRC the two more draws of windows on each level and the partitions' own
+runs.

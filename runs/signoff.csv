@@ -2,33 +2,33 @@ name,figure,value
 wpq_bank,bench_host_gbps,108.84
 wpq_bank,bench_idle_latency_cycles,13
 wpq_bank,bench_media_gbps,108.84
-wpq_bank,cell_area_um2,3218.45
+wpq_bank,cell_area_um2,3167.3
 wpq_bank,core_area_um2,8817.98
 wpq_bank,die_area_um2,9468.56
 wpq_bank,excepted_endpoints,0
 wpq_bank,exceptions,2
-wpq_bank,hold_slack_ns,0.005294
+wpq_bank,hold_slack_ns,0.005812
 wpq_bank,period_ns,1.176
-wpq_bank,power_mw,66.2738
-wpq_bank,setup_slack_ns,0.028234
+wpq_bank,power_mw,65.9408
+wpq_bank,setup_slack_ns,0.041614
 wpq_bank,synth_cells,14313
-wpq_bank,timed_endpoints,21708
-wpq_bank,wire_length_um,183165
+wpq_bank,timed_endpoints,21678
+wpq_bank,wire_length_um,177585
 wpq_frontend,bench_host_gbps,108.84
 wpq_frontend,bench_idle_latency_cycles,13
 wpq_frontend,bench_media_gbps,108.84
-wpq_frontend,cell_area_um2,11367.4
+wpq_frontend,cell_area_um2,11332.3
 wpq_frontend,core_area_um2,18244.8
 wpq_frontend,die_area_um2,18811.7
 wpq_frontend,excepted_endpoints,0
 wpq_frontend,exceptions,2
-wpq_frontend,hold_slack_ns,0.003001
+wpq_frontend,hold_slack_ns,0.000883
 wpq_frontend,period_ns,1.176
-wpq_frontend,power_mw,34.9103
-wpq_frontend,setup_slack_ns,0.006863
+wpq_frontend,power_mw,34.9537
+wpq_frontend,setup_slack_ns,0.016837
 wpq_frontend,synth_cells,51717
-wpq_frontend,timed_endpoints,80420
-wpq_frontend,wire_length_um,560505
+wpq_frontend,timed_endpoints,80374
+wpq_frontend,wire_length_um,562845
 wpq_top,bench_host_gbps,108.84
 wpq_top,bench_idle_latency_cycles,13
 wpq_top,bench_media_gbps,108.84

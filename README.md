@@ -15,58 +15,75 @@ two hardened partition types, `wpq_bank` (four instances, nine
 
 ## Status
 
-The RTL is frozen at commit `9f19cde`: no run of the first full pass called
-for an RTL change. The bank and the front end are signed off: `signoff run`
-with every check in both modes (`func`, `shift`) gives SIGNOFF PASS for each
-(run 15, on GDS streamed without dates). The top went through its ECO stage,
-fill and GDS in run 15 and through `signoff run` with every check in both
-modes: every check passes but two, each a listed tool limitation, so its
-verdict is SIGNOFF OPEN and the block is not signed off. Its static drop
-check puts each partition's whole power at one point per supply strap
-(5.71% against 2.0%); the project's `make top-ir` stands in with the load
-drawn along the straps (1.96%). Its mutant draw leaves five survivors that
-change no port output (25 of 30 against 26). One `make signoff` run (run
-15) gave a sign-off report for every level in both modes and ran the
-project's own checks; all pass but flat timing, which misses hold at FF by
-0.1 ps on one path from the front end into the top's media buffer (listed
-as `flat-timing`).
+The RTL is frozen at commit `9f19cde`. Run 17 built every level from an
+empty build folder with `make signoff` in a clean clone, starting at commit
+`c3fc7a9`. Three faults were fixed on the way (commits `fed515b`,
+`960bed3`, `82a0d88`), each by resuming `make` in the same folder, so the
+stages before the ECO stage are built once and the ECO stages and all
+that follows were built by commit `82a0d88`. It is therefore not yet the
+single clean run that the sign-off needs. Its results:
 
-The figures below come from the runs named in each row (listed in
-`runs/index.rst`). Run 15's come from the flow of commit `9ea6acd` and the
-sign-off configuration of commit `5520c5f`; the bank's layout is
-run 09's, the front end's run 12's, both signed off again in run 15. Figures
-that rest on the macro's typical-only Liberty are estimates.
+- `wpq_bank`: SIGNOFF PASS, 28 checks in both modes (`func`, `shift`),
+  the locked outline goal included.
+- `wpq_frontend`: SIGNOFF FAIL on `electrical` alone: 15 pins over the
+  slew limit at FF after the ECO stage routed every net again. The stage
+  now repairs 10% inside the limits (commit `058abf5`), not yet built.
+- `wpq_top`: a `signoff run` with every check, started beside the make's
+  own one so as to read the figures early, passed every check that it
+  reached but the two listed tool rows, `ir` (2.41% VDD, 2.48% VSS against
+  2.0% in sign-off's lumped model) and `mutants` (25 of 30); it was stopped
+  before `drc` and `levels`. The top's run inside `make signoff`, which
+  waits for the partitions' reports, was still going when this landed, so
+  run 17 records no verdict for the top.
+- Every detailed route and ECO route ended with no router marker, and no
+  ECO route met a pin without an access point. Sign-off's DRC passed on
+  the bank and the front end, and with two more draws of windows on every
+  level; the top's first draw was in the unfinished run.
+- The project's own checks on run 17's layouts: flat timing passes in both
+  modes at SS and FF (hold +0.8 ps at FF, insertion 337.5 to 518.7 ps
+  against 595), the mutant proofs prove the five survivors and fail on the
+  caught mutant 95, the four-state reset simulation, the power sources, the
+  router markers and the layout figures pass (SLVT 3.89%, channels 8.64
+  um), and `make top-ir` passes with 1.46% (VDD) and 1.35% (VSS) against
+  2.0%. Flat timing in `shift`, the layout figures and `make top-ir` were
+  run by hand beside the make run, the last on the inputs of the early top
+  run. The scan shift was not run on run 17's netlists (run 15: 12 chains).
+
+The block is not signed off. The figures below come from run 17 unless a
+row names another run (runs are listed in `runs/index.rst`). Figures that
+rest on the macro's typical-only Liberty are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Host throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | run 05, `workload` |
-| Media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | run 05, `workload` |
-| Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | run 05, `idle_latency` |
-| Sign-off, `wpq_bank` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 09, repeated in runs 13 and 15 |
-| Sign-off, `wpq_frontend` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 26 checks | run 14, repeated in run 15 |
-| Sign-off, `wpq_top` (both modes) | SIGNOFF PASS | SIGNOFF OPEN: `ir` and `mutants` listed (tool) | run 15 |
-| Setup / hold, bank, sign-off | at least 0 | +28.2 ps SS / +5.3 ps FF | run 09 |
-| Setup / hold, front end, sign-off | at least 0 | +6.9 ps SS / +3.0 ps FF | run 12 |
-| Setup / hold, top, sign-off (partition views) | at least 0 | +104.1 ps SS / +0.9 ps FF | run 15 |
-| Setup / hold, flat, SS / FF | at least 0 | +6.9 ps / **-0.1 ps** (one path, listed) | run 15, `make flat-timing` |
-| Clock insertion, flat, SS late | at most 595 ps | 325.8 to 512.8 ps | run 15, `make flat-timing` |
-| Static drop, bank / front end | at most 1.0% | 0.82% / 0.32% | runs 09, 12 |
-| Static drop, top | at most 2.0% | sign-off 5.71% VDD, 5.31% VSS (one point per strap); `make top-ir` 1.96% VDD, 1.70% VSS | run 15 |
-| Power of the workload run | .. | bank 66.3 mW, front end 34.9 mW, block 319.3 mW (estimate) | runs 09, 12, 15 |
+| Host throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | run 17, `workload` |
+| Media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | run 17, `workload` |
+| Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | run 17, `idle_latency` |
+| Sign-off, `wpq_bank` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 17 |
+| Sign-off, `wpq_frontend` (both modes) | SIGNOFF PASS | SIGNOFF FAIL: `electrical` (15 slew pins at FF, 0.339 ns against 0.32) | run 17 |
+| Sign-off, `wpq_top` (both modes) | SIGNOFF PASS | every check passes but the tool rows `ir` and `mutants` (run without `drc` and `levels`); the full run did not finish | run 17 |
+| Setup / hold, bank, sign-off | at least 0 | +41.6 ps SS / +5.8 ps FF | run 17 |
+| Setup / hold, front end, sign-off | at least 0 | +16.8 ps SS / +0.9 ps FF | run 17 |
+| Setup / hold, top, sign-off (partition views) | at least 0 | +93.3 ps SS / +7.6 ps FF | run 17 |
+| Setup / hold, flat, SS / FF, `func` and `shift` | at least 0 | +21.3 ps / +0.8 ps (`func`), +689.2 ps / +0.8 ps (`shift`) | run 17, `make flat-timing` |
+| Clock insertion, flat, SS late | at most 595 ps | 337.5 to 518.7 ps | run 17, `make flat-timing` |
+| Router markers, every route | 0 | 0 on all six routes | run 17, `make router-markers` |
+| Static drop, bank / front end | at most 1.0% | 0.82% / 0.37% | run 17 |
+| Static drop, top | at most 2.0% | sign-off 2.41% VDD, 2.48% VSS (each partition's power at one point per strap); `make top-ir` 1.46% VDD, 1.35% VSS | run 17 |
+| Power of the workload run | .. | bank 65.9 mW, front end 35.0 mW, block 319.3 mW (run 15, estimate) | run 17 |
 | Clock-pin slew at TT | at most 60 ps | bank 31.3 ps, top 33.8 ps | runs 09, 10 |
-| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 42.1 ps / 26.9 ps | run 15 |
+| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 45.1 ps / 29.0 ps | run 17 |
 | Macro lead over bank flops at FF | at least 42 ps | 45.6 to 61.5 ps | run 09 |
 | Bank cells (estimate) | 22,000 | 14,313 at 16 entries per source | run 01 |
 | Front-end cells (estimate) | 22,000 | 51,717 | run 01 |
 | Top's own cells (estimate) | 10,000 | 26,364 | run 01 |
-| SLVT share of cells | at most 32% | 3.84% over the final design | run 15, `make layout-figures` |
-| Utilization, bank | 54% floorplan | 54.9% placed, 61.15% routed | runs 02, 15 |
-| Utilization, front end | 52% floorplan | 51.7% placed, 62.62% routed | runs 03, 15 |
+| SLVT share of cells | at most 32% | 3.89% over the final design | run 17 |
+| Outline, bank / front end | goal of the locked limits | 9,468.6 um2 / 18,811.7 um2 | run 17 |
+| Utilization, bank | 54% floorplan | 54.5% floorplan, 60.6% routed | run 17 |
+| Utilization, front end | 52% floorplan | 52.3% floorplan, 62.4% routed | run 17 |
 | Channels between partitions | at most 12 um | 8.64 um | run 15, `make layout-figures` |
 | Scan shift through every chain | every chain returns its pattern | 12 chains, final netlists | run 15, `make scan-shift` |
-| ECO setup reserve into the merge decision | at least 165 ps | 291 ps | run 02 |
-| Testbench, mutants | 26 of 30, 14 of 20 in control | top 25 of 30, 20 of 20; bank and front end pass | run 15 |
-| Coverage of lines and branches | 90% | 100% lines, 99.6% branches | run 13 |
+| Testbench, mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20; bank and front end pass | run 17 |
+| Coverage of lines and branches | 90% | 100% lines, 99.6% branches | run 17 |
 
 `ENTRIES_PER_SOURCE` stays at 16, the largest accepted value, because the bank
 is under its 22,000-cell estimate at 16. The front end and the top are over
@@ -78,36 +95,23 @@ reported as measured.
 
 Every miss stands in `signoff/pending` with its figure.
 
+- One `make signoff` from a clean checkout and an empty build folder, at
+  the final commit, with every level passing: run 17 was resumed three
+  times after fixes, and its front end missed slew.
+- `wpq_frontend:electrical`: 15 pins at 0.339 ns against 0.32 ns at FF
+  (run 17); the fix (repair 10% inside the limits before the ECO stage
+  routes every net again) is committed and not yet built.
 - `wpq_top:ir` (tool): sign-off's analysis puts each partition's whole
-  power at one node of each of its M6 supply straps, at its centre, 9.8 um
-  of strap from the top's nearest M7 via; run 15 reads 5.71% (VDD) and
-  5.31% (VSS) against 2.0%, most of it inside the bank's own straps. With
-  the load drawn along the straps every 5.184 um, the same solver and
-  inputs give 1.96% (VDD) and 1.70% (VSS) on run 15's layout; `make
-  top-ir` stands in for the check. The margin is thin.
-- `flat-timing`: hold at FF, flat, -0.1 ps from
-  `u_frontend/ms_data[422]_reg` to `g_media[0].u_media.buffer_entry[1][422]_reg`,
-  where the top's sign-off against the front end's timing view reads at
-  worst +0.9 ps. The top's ECO repairs hold against the views with a 5 ps
-  margin, which the flat clock arrival inside the front end undercuts on
-  this path; the next ECO round repairs it from flat timing.
-- `wpq_top:mutants:all` (tool): 25 of 30 caught. The five survivors of the
-  draw by sign-off 1.6d change no port output, and the command skipped its
-  equivalence analysis at this design size (testbench description,
-  section 7).
-- The top's ECO route ends with 299 router markers (M1 and M2 spacing to
-  the rails beside clock nets, one M6 short to the obstruction over the
-  front end, two cut spacings) that the routing session before it did not
-  report; sign-off's LVS and its DRC (on the deck's draw of 173 of the
-  die's 864 windows) pass on the GDS (run 15, section 2.4).
-  The stage also restarts its router twice on DRT-1231.
-- The top's detailed route is run 14's, made from a global-route database
-  whose M6 obstruction was renewed after global routing; a build from the
-  floorplan gave the same obstruction, global-route figures and router
-  markers up to the seventh iteration, where it was stopped (run 15,
-  section 2.5).
+  power at one node of each supply strap, at its centre. After three
+  attempts (runs 13, 15 and 17) it reads sign-off 2.41% VDD, 2.48% VSS (each partition's power at one point per strap); `make top-ir` 1.46% VDD, 1.35% VSSSHORT against 2.0%. `make
+  top-ir` stands in with the load drawn along the straps.
+- `wpq_top:mutants:all` (tool): top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20; bank and front end passSHORT. `make mutant-proofs` proves
+  each survivor equivalent to the original and stands in.
+- The bank ECO: its patch and layout stage exist (`eco/`, tried on run
+  15's bank, sign-off `equiv` passes), but its sign-off configurations have
+  no `[frozen]` table yet, and `make signoff` does not yet build it.
 - The known drain-pick erratum (interface specification, section 3.4), which
-  the ECO removes after sign-off.
+  the ECO removes.
 
 ## Build and test
 
