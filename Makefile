@@ -71,6 +71,9 @@ block_lefs      = $(if $(filter wpq_top,$(1)),$(foreach block,$(PARTITIONS),buil
 block_libs      = $(if $(filter wpq_top,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/$(block)_SS.lib))
 sdc_files       = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 
+# folder that holds each level's build, for the checks that read them
+LEVEL_BUILD ?= build
+
 # Stage checkpoints, numbered in flow order. Stages 3 to 5 are in layout.mk,
 # which stitches the scan chains right after global placement.
 SYNTH_NETLIST = build/$(1)/1_synth.v
@@ -212,6 +215,13 @@ ci-floorplan: $(call GPLACED_ODB,wpq_bank)
 	$(MAKE) check-floorplan
 
 # ----------------------------------------------------------------------------
+# ECO of the bank
+# ----------------------------------------------------------------------------
+-include eco/eco.mk
+-include eco/layout.mk
+-include eco/top.mk
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level is built to GDS and run through the sign-off command, then the
@@ -224,25 +234,37 @@ ci-floorplan: $(call GPLACED_ODB,wpq_bank)
 # later runs are held to.
 SIGNOFF_STATUS := build/signoff_status
 SIGNOFF_FLAGS  ?=
-SIGNOFF_STEPS  := $(addprefix signoff-,$(LEVELS)) signoff-power-sources signoff-scan-shift \
-                  signoff-reset-xsim signoff-flat-timing signoff-layout-figures signoff-top-ir \
-                  signoff-router-markers signoff-mutant-proofs
 
-design_config = $(if $(filter wpq_top,$(1)),design.json,designs/$(1).json)
-signoff_inputs = build/$(1)/final.gds build/$(1)/final.odb build/$(1)/1_synth.v \
-                 signoff/$(1).toml signoff/$(1).limits.toml $(call design_config,$(1)) $(call sdc_files,$(1)) \
-                 $(wildcard rtl/*.sv) $(wildcard tb/*.sv) \
-                 $(if $(filter wpq_top,$(1)),$(call stage_view_libs,SS,final) $(call stage_view_libs,FF,final) \
-                   $(call stage_view_libs,TT,final))
+# Configurations of the frozen levels, then of the ECO: the bank after its
+# ECO, and the top with that bank and the frozen front end and top layouts.
+ECO_CONFIGS     := wpq_bank_eco wpq_top_eco
+SIGNOFF_CONFIGS := $(LEVELS) $(ECO_CONFIGS)
 
-# A level's run is repeated only when one of its inputs changed, and its
-# exit status is kept beside the report. The top's levels check reads the
-# partitions' sign-off reports, so the top's run depends on the partitions'
-# finished runs (their status files, written whether they pass or fail) and
-# starts only once both have ended.
-signoff_after = $(if $(filter wpq_top,$(1)),$(addprefix $(SIGNOFF_STATUS)/,$(PARTITIONS)))
-define signoff_level
-$(SIGNOFF_STATUS)/$(1): $(call signoff_inputs,$(1)) $(call signoff_after,$(1))
+config_level  = $(patsubst %_eco,%,$(1))
+design_config = $(if $(filter wpq_top,$(1)),design.json,$(if $(filter wpq_top_eco,$(1)),design_eco.json,designs/$(1).json))
+final_view_libs = $(foreach corner,SS FF TT,$(foreach dir,$(1),$(dir)/views_final/$(notdir $(dir))_$(corner).lib))
+
+signoff_extra_wpq_bank     := build/wpq_bank/1_synth.v
+signoff_extra_wpq_frontend := build/wpq_frontend/1_synth.v
+signoff_extra_wpq_top      := build/wpq_top/1_synth.v $(call final_view_libs,build/wpq_bank build/wpq_frontend)
+signoff_extra_wpq_bank_eco := build/wpq_bank_eco/1_synth.v $(ECO_SOURCES)
+signoff_extra_wpq_top_eco  := build/wpq_top/1_synth.v $(ECO_SOURCES) \
+                              $(foreach corner,SS FF TT,$(ECO_BUILD)/views_final/wpq_bank_$(corner).lib) \
+                              $(call final_view_libs,build/wpq_frontend)
+
+signoff_inputs = build/$(1)/final.gds build/$(1)/final.odb signoff/$(1).toml signoff/$(call config_level,$(1)).limits.toml \
+                 $(call design_config,$(1)) $(call sdc_files,$(call config_level,$(1))) \
+                 $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(signoff_extra_$(1))
+
+# A configuration's run is repeated only when one of its inputs changed, and
+# its exit status is kept beside the report. A top's levels check reads its
+# partitions' sign-off reports, so its run depends on their finished runs
+# (their status files, written whether they pass or fail).
+signoff_after_wpq_top     := $(addprefix $(SIGNOFF_STATUS)/,$(PARTITIONS))
+signoff_after_wpq_top_eco := $(addprefix $(SIGNOFF_STATUS)/,wpq_bank_eco wpq_frontend)
+
+define signoff_config
+$(SIGNOFF_STATUS)/$(1): $(call signoff_inputs,$(1)) $(signoff_after_$(1))
 	@mkdir -p $(SIGNOFF_STATUS)
 	status=0; $(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1 || status=$$$$?; \
 	  echo $$$$status > $$@; tail -1 build/signoff_$(1).log
@@ -250,44 +272,83 @@ $(SIGNOFF_STATUS)/$(1): $(call signoff_inputs,$(1)) $(call signoff_after,$(1))
 .PHONY: signoff-$(1)
 signoff-$(1): $(SIGNOFF_STATUS)/$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 
-# Two more draws of the DRC deck's windows on each level's final GDS, each
-# run in a folder of its own.
+# Two more draws of the DRC deck's windows on each final GDS, each run in a
+# folder of its own.
 DRC_SEEDS := 2 3
 define signoff_drc_draw
-$(SIGNOFF_STATUS)/drc_seed$(2)_$(1): build/$(1)/final.gds build/$(1)/final.odb signoff/$(1).toml signoff/$(1).limits.toml
+$(SIGNOFF_STATUS)/drc_seed$(2)_$(1): build/$(1)/final.gds build/$(1)/final.odb signoff/$(1).toml signoff/$(call config_level,$(1)).limits.toml
 	@mkdir -p $(SIGNOFF_STATUS)
 	status=0; $(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) --only drc --seed $(2) --out build/signoff_drc_seed$(2)/$(1) \
 	  > build/signoff_drc_seed$(2)_$(1).log 2>&1 || status=$$$$?; \
 	  echo $$$$status > $$@; tail -1 build/signoff_drc_seed$(2)_$(1).log
 endef
-$(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),$(eval $(call signoff_drc_draw,$(level),$(seed)))))
-DRC_DRAWS := $(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),drc_seed$(seed)_$(level)))
+$(foreach config,$(SIGNOFF_CONFIGS),$(foreach seed,$(DRC_SEEDS),$(eval $(call signoff_drc_draw,$(config),$(seed)))))
+DRC_DRAWS := $(foreach config,$(SIGNOFF_CONFIGS),$(foreach seed,$(DRC_SEEDS),drc_seed$(seed)_$(config)))
 
 .PHONY: signoff-drc-draws
 signoff-drc-draws: $(addprefix $(SIGNOFF_STATUS)/,$(DRC_DRAWS))
 
-# own checks, each with the make target that runs it
-signoff_check_target = $(patsubst signoff-%,%,$(1))
-.PHONY: signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures \
-        signoff-top-ir signoff-router-markers signoff-mutant-proofs
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# Each step runs one make target and keeps its exit status. The ECO's steps
+# run the same targets on the ECO's levels and sign-off outputs, which
+# build/eco_levels links in the layout of the frozen ones.
+OWN_CHECKS     := power-sources scan-shift reset-xsim flat-timing layout-figures top-ir router-markers mutant-proofs
+ECO_OWN_CHECKS := scan-shift reset-xsim flat-timing layout-figures top-ir
+ECO_ONLY_CHECKS := eco-router-markers eco-directed eco-directed-frozen eco-frozen-except eco-merge-timing
+
+ECO_LEVELS      := build/eco_levels
+ECO_CHECK_VARS  := LEVEL_BUILD=$(ECO_LEVELS) CHECKS_OUT=build/checks_eco OWN_CHECKS_OUT=build/checks_eco \
+                   FLAT_INPUTS=$(ECO_LEVELS)/signoff TOP_IR_SETUP=build/signoff/wpq_top_eco/ir RESET_XSIM_DESIGN=design_eco.json
+
+SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_CONFIGS) $(OWN_CHECKS) $(addprefix eco-,$(ECO_OWN_CHECKS)) $(ECO_ONLY_CHECKS))
+
+$(ECO_LEVELS)/links.done:
+	mkdir -p $(ECO_LEVELS)/signoff
+	ln -sfn ../wpq_bank_eco $(ECO_LEVELS)/wpq_bank
+	ln -sfn ../wpq_frontend $(ECO_LEVELS)/wpq_frontend
+	ln -sfn ../wpq_top_eco $(ECO_LEVELS)/wpq_top
+	ln -sfn ../../signoff/wpq_bank_eco $(ECO_LEVELS)/signoff/wpq_bank
+	ln -sfn ../../signoff/wpq_frontend $(ECO_LEVELS)/signoff/wpq_frontend
+	ln -sfn ../../signoff/wpq_top_eco $(ECO_LEVELS)/signoff/wpq_top
+	touch $@
+
 signoff-power-sources: build/wpq_top/4_pdn.odb
 signoff-scan-shift signoff-flat-timing signoff-layout-figures: $(addprefix signoff-,$(LEVELS))
 signoff-top-ir: signoff-wpq_top
 signoff-router-markers: $(foreach level,$(LEVELS),build/$(level)/7_2_eco.odb)
-signoff-power-sources signoff-scan-shift signoff-reset-xsim signoff-flat-timing signoff-layout-figures signoff-top-ir \
-signoff-router-markers signoff-mutant-proofs:
+signoff-eco-scan-shift signoff-eco-flat-timing signoff-eco-layout-figures: $(addprefix signoff-,$(ECO_CONFIGS) wpq_frontend)
+signoff-eco-top-ir: signoff-wpq_top_eco
+signoff-eco-router-markers signoff-eco-frozen-except signoff-eco-merge-timing: $(ECO_BUILD)/final.odb
+$(addprefix signoff-eco-,$(ECO_OWN_CHECKS)): $(ECO_LEVELS)/links.done $(ECO_BUILD)/scan_chains.txt $(TOP_ECO_BUILD)/scan_chains.txt \
+                                              $(TOP_ECO_BUILD)/8_final.odb
+
+own_check_step = $(patsubst signoff-%,%,$(1))
+own_check_target = $(patsubst eco-%,%,$(1))
+own_check_vars = $(if $(filter eco-%,$(1)),$(ECO_CHECK_VARS))
+
+.PHONY: $(addprefix signoff-,$(OWN_CHECKS) $(addprefix eco-,$(ECO_OWN_CHECKS)) $(ECO_ONLY_CHECKS))
+$(addprefix signoff-,$(OWN_CHECKS) $(addprefix eco-,$(ECO_OWN_CHECKS))):
 	@mkdir -p $(SIGNOFF_STATUS)
-	@rm -f $(SIGNOFF_STATUS)/$(call signoff_check_target,$@)
-	status=0; $(MAKE) --no-print-directory $(call signoff_check_target,$@) SCAN_STAGE=8_final > build/$@.log 2>&1 || status=$$?; \
-	  echo $$status > $(SIGNOFF_STATUS)/$(call signoff_check_target,$@); tail -3 build/$@.log
+	@rm -f $(SIGNOFF_STATUS)/$(call own_check_step,$@)
+	status=0; $(MAKE) --no-print-directory $(call own_check_target,$(call own_check_step,$@)) SCAN_STAGE=8_final \
+	  $(call own_check_vars,$(call own_check_step,$@)) > build/$@.log 2>&1 || status=$$?; \
+	  echo $$status > $(SIGNOFF_STATUS)/$(call own_check_step,$@); tail -3 build/$@.log
+
+$(addprefix signoff-,$(ECO_ONLY_CHECKS)):
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/$(call own_check_step,$@)
+	status=0; $(MAKE) --no-print-directory $(call own_check_step,$@) > build/$@.log 2>&1 || status=$$?; \
+	  echo $$status > $(SIGNOFF_STATUS)/$(call own_check_step,$@); tail -3 build/$@.log
 
 .PHONY: power-sources power-sources-update
 power-sources: build/wpq_top/4_pdn.odb
-	$(PYTHON) flow/power_sources.py build/wpq_top/power_sources.txt signoff/wpq_top.toml --check
+	$(foreach config,wpq_top wpq_top_eco,$(PYTHON) flow/power_sources.py build/wpq_top/power_sources.txt signoff/$(config).toml --check &&) true
 power-sources-update: build/wpq_top/4_pdn.odb
-	$(PYTHON) flow/power_sources.py build/wpq_top/power_sources.txt signoff/wpq_top.toml
+	$(foreach config,wpq_top wpq_top_eco,$(PYTHON) flow/power_sources.py build/wpq_top/power_sources.txt signoff/$(config).toml &&) true
 
 .PHONY: signoff signoff-steps
 signoff:
@@ -301,12 +362,6 @@ signoff:
 	exit $$status
 
 signoff-steps: $(SIGNOFF_STEPS) signoff-drc-draws
-
-# ----------------------------------------------------------------------------
-# ECO of the bank
-# ----------------------------------------------------------------------------
--include eco/eco.mk
--include eco/layout.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views

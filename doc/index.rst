@@ -19,6 +19,8 @@ Interlaken-WPQ partition interfaces      partition pins, bank pipeline and entri
 Interlaken-WPQ design review             review findings, with the fix and the run that covers each
 Interlaken-WPQ integration notes         views, port budgets, clocks, resets, power, erratum and
                                          ECO, sign-off status
+Interlaken-WPQ hand-off note             views handed over, budgets, how the views were made, what
+                                         the ECO changed
 Interlaken-WPQ top testbench             bench runs, scoreboard, protocol checks, figures, mutant
                                          survivors
 Interlaken-WPQ models                    reference model and Murphi models, what they check and found

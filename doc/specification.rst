@@ -964,6 +964,26 @@ sign-off design check allows twelve bench runs, so ``pick_cycle`` stands in
 the ECO configurations as a further bench, and ``make eco-bench`` also runs
 it on its own.
 
+The ECO's own targets bound the size of the change and protect the match
+path. At most 800 cells are added and 500 removed, at most 2,500 nets are
+routed again, and no cell of the frozen bank moves. Setup at SS and hold at
+FF stay at least 0 ps at every register that the refusal gates
+(``write_alloc``, ``cr_merge``, ``current_entry``, ``tail_index``, the macro
+write address and each entry's valid, youngest and blocked flags), on the
+routed database with extracted parasitics (``make eco-merge-timing``). The
+bank's sign-off configuration of the ECO holds the first four as goals and
+lists the removed cells of the old merge logic as the only exceptions to
+its unchanged placement.
+
+The ECO bank's abstract must equal the frozen one, which the build compares
+before the top uses it. The top's routed database is then reused as it
+stands, and only its GDS is merged again with the ECO bank's layout. The
+top's sign-off configuration of the ECO keeps ports, netlist, clock tree,
+placement, pins and every wiring layer of the frozen top, reads the ECO
+bank's timing views and sign-off report, and runs with the ECO's RTL and
+bench. ``make signoff`` builds and signs off the ECO after the frozen
+design, with the same project checks on the ECO's levels.
+
 The ECO figures are listed in the following table.
 
 ============================================== ===================================

@@ -4,7 +4,7 @@
 
 VERILATOR ?= verilator
 
-CHECKS_OUT := build/checks
+CHECKS_OUT ?= build/checks
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the flat placed design
@@ -15,7 +15,7 @@ SCAN_SHIFT_CASE ?=
 SCAN_SHIFT_DIRS := $(CHECKS_OUT)/scan_shift $(CHECKS_OUT)/scan_shift_case
 SCAN_SHIFT_OUT  := $(word $(if $(SCAN_SHIFT_CASE),2,1),$(SCAN_SHIFT_DIRS))
 SCAN_NETLISTS   := $(foreach level,$(LEVELS),$(CHECKS_OUT)/scan_shift/$(level).v)
-SCAN_CHAIN_LISTS = $(foreach level,$(LEVELS),$(level)=build/$(level)/scan_chains.txt)
+SCAN_CHAIN_LISTS = $(foreach level,$(LEVELS),$(level)=$(LEVEL_BUILD)/$(level)/scan_chains.txt)
 
 # The databases are read as they stand and never rebuilt from here, so make
 # place or make signoff comes first; make signoff reads the final ones. A
@@ -23,11 +23,11 @@ SCAN_CHAIN_LISTS = $(foreach level,$(LEVELS),$(level)=build/$(level)/scan_chains
 # which keeps the simulator build.
 SCAN_STAGE ?= 5_place
 $(SCAN_NETLISTS): $(CHECKS_OUT)/scan_shift/%.v: FORCE
-	@test -f build/$*/$(SCAN_STAGE).odb || { echo "build/$*/$(SCAN_STAGE).odb is missing, so the scan shift cannot run" >&2; exit 1; }
+	@test -f $(LEVEL_BUILD)/$*/$(SCAN_STAGE).odb || { echo "$(LEVEL_BUILD)/$*/$(SCAN_STAGE).odb is missing, so the scan shift cannot run" >&2; exit 1; }
 	@mkdir -p $(@D)
-	@if [ ! -f $@ ] || [ build/$*/$(SCAN_STAGE).odb -nt $@ ] || [ scripts/scan_netlist.tcl -nt $@ ]; then \
-	  echo "write $@ from build/$*/$(SCAN_STAGE).odb"; \
-	  NETLIST_LEVEL=$* NETLIST_ODB=build/$*/$(SCAN_STAGE).odb NETLIST_OUT=$@.part \
+	@if [ ! -f $@ ] || [ $(LEVEL_BUILD)/$*/$(SCAN_STAGE).odb -nt $@ ] || [ scripts/scan_netlist.tcl -nt $@ ]; then \
+	  echo "write $@ from $(LEVEL_BUILD)/$*/$(SCAN_STAGE).odb"; \
+	  NETLIST_LEVEL=$* NETLIST_ODB=$(LEVEL_BUILD)/$*/$(SCAN_STAGE).odb NETLIST_OUT=$@.part \
 	    $(OPENROAD_RUN) -log $(CHECKS_OUT)/scan_shift/$*_netlist.log scripts/scan_netlist.tcl > /dev/null; \
 	  grep "^NOTE" $(CHECKS_OUT)/scan_shift/$*_netlist.log || true; \
 	  mv $@.part $@; \
@@ -57,7 +57,7 @@ $(addsuffix /scan_shift_sim,$(SCAN_SHIFT_DIRS)): %/scan_shift_sim: %/cells.sv %/
 	cp $*/obj/scan_shift_sim $@
 
 .PHONY: scan-shift
-scan-shift: $(SCAN_SHIFT_OUT)/scan_shift_sim $(foreach level,$(LEVELS),build/$(level)/scan_chains.txt)
+scan-shift: $(SCAN_SHIFT_OUT)/scan_shift_sim $(foreach level,$(LEVELS),$(LEVEL_BUILD)/$(level)/scan_chains.txt)
 	$(PYTHON) scripts/scan_shift.py --out $(SCAN_SHIFT_OUT) \
 	  --netlists $(foreach level,$(LEVELS),$(SCAN_SHIFT_OUT)/$(level).v) --cells $(SCAN_SHIFT_OUT)/cells.sv \
 	  --chains $(SCAN_CHAIN_LISTS) --simulator $< | tee $(SCAN_SHIFT_OUT)/scan_shift.txt
@@ -66,12 +66,13 @@ scan-shift: $(SCAN_SHIFT_OUT)/scan_shift_sim $(foreach level,$(LEVELS),build/$(l
 # Four-state reset simulation of the top RTL
 # ----------------------------------------------------------------------------
 # RESET_XSIM_CASE names a patch from tests/cases applied to a copy of the RTL.
-RESET_XSIM_CASE ?=
+RESET_XSIM_CASE   ?=
+RESET_XSIM_DESIGN ?= design.json
 
 .PHONY: reset-xsim
 reset-xsim:
 	@mkdir -p $(CHECKS_OUT)/reset_xsim
-	$(PYTHON) scripts/reset_xsim.py --out $(CHECKS_OUT)/reset_xsim $(if $(RESET_XSIM_CASE),--case $(RESET_XSIM_CASE)) \
+	$(PYTHON) scripts/reset_xsim.py --design $(RESET_XSIM_DESIGN) --out $(CHECKS_OUT)/reset_xsim $(if $(RESET_XSIM_CASE),--case $(RESET_XSIM_CASE)) \
 	  | tee $(CHECKS_OUT)/reset_xsim/reset_xsim$(if $(RESET_XSIM_CASE),_case).txt
 
 # ----------------------------------------------------------------------------
@@ -83,14 +84,14 @@ reset-xsim:
 # puts it at one point per strap, as the sign-off analysis does, which is
 # the known bad input.
 TOP_IR_STEP  ?= 5.184
-TOP_IR_SETUP := build/signoff/wpq_top/ir
+TOP_IR_SETUP ?= build/signoff/wpq_top/ir
 TOP_IR_OUT   := $(CHECKS_OUT)/top_ir$(if $(filter 0,$(TOP_IR_STEP)),_lumped)
 
 .PHONY: top-ir
 top-ir:
 	@mkdir -p $(TOP_IR_OUT)
 	@status=0; for net in VDD VSS; do \
-	  IR_NET=$$net IR_SETUP=$(TOP_IR_SETUP)/$$net.tcl IR_ODB=build/wpq_top/final.odb IR_OUT=$(TOP_IR_OUT) \
+	  IR_NET=$$net IR_SETUP=$(TOP_IR_SETUP)/$$net.tcl IR_ODB=$(LEVEL_BUILD)/wpq_top/final.odb IR_OUT=$(TOP_IR_OUT) \
 	    IR_STEP=$(TOP_IR_STEP) $(OPENROAD_RUN) -log $(TOP_IR_OUT)/$$net.log scripts/top_ir.tcl > /dev/null 2>&1 || status=1; \
 	  grep "^top_ir: \(PASS\|FAIL\)" $(TOP_IR_OUT)/$$net.log || { echo "top_ir: FAIL $$net gave no verdict"; status=1; }; \
 	done; exit $$status

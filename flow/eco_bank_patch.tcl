@@ -92,6 +92,18 @@ proc check_old_cells {places moving} {
   }
 }
 
+# old cells that left their places, resized ones that legalization moved
+proc moved_old_cells {places names} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach name $names {
+    if {[dict exists $places $name] && [[$block findInst $name] getLocation] ne [lindex [dict get $places $name] 0]} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+
 # Every other cell is locked, so legalization moves only the given ones.
 proc legalize {moving} {
   set locked {}
@@ -195,8 +207,10 @@ proc fan_in {names} {
 }
 
 # Returns the new cells, repair buffers included, and the old cells that
-# changed their threshold voltage.
-proc repair_patch {new_cells margin} {
+# changed their threshold voltage. On a routed database the resizer cannot
+# rebuild a routed net's tree from the incremental global route (RSZ-0074),
+# so repair there only sizes cells.
+proc repair_patch {new_cells margin {buffering 1}} {
   set block [ord::get_db_block]
   set masters {}
   foreach inst [$block getInsts] {
@@ -221,7 +235,8 @@ proc repair_patch {new_cells margin} {
   set held [hold_all_but $free_cells $free_nets]
   repair_design
   if {[worst_slack SS max] < $margin} {
-    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    set options [expr {$buffering ? {} : {-skip_buffering}}]
+    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$options
   }
   release $held
   foreach inst [$block getInsts] {
@@ -372,13 +387,14 @@ if {$step eq "repair"} {
   if {[worst_slack SS max] < $margin} {
     set start [places]
     global_route -start_incremental
-    lassign [repair_patch $new_cells $margin] new_cells swapped_now
+    lassign [repair_patch $new_cells $margin 0] new_cells swapped_now
     set moving {}
-    foreach name $new_cells {
+    foreach name [concat $new_cells $swapped_now] {
       dict set moving $name 1
     }
     legalize $moving
     check_old_cells $start $moving
+    write_names $out/7_patch_moved.txt [moved_old_cells $start $swapped_now]
     set nets [cell_nets [concat $new_cells $swapped_now]]
     take_up_wires $nets
     global_route -end_incremental
@@ -389,6 +405,7 @@ if {$step eq "repair"} {
     set swapped [lsort -unique [concat $swapped $swapped_now]]
   } else {
     file copy -force $out/7_1_patch_drc.rpt $out/7_patch_drc.rpt
+    write_names $out/7_patch_moved.txt {}
   }
 
   if {[frame] ne $frame_before} {
@@ -593,7 +610,7 @@ if {[worst_slack SS max] < $margin} {
   global_route -start_incremental
   lassign [repair_patch $new_cells $margin] new_cells swapped
   set moving {}
-  foreach name $new_cells {
+  foreach name [concat $new_cells $swapped] {
     dict set moving $name 1
   }
   legalize $moving
@@ -619,6 +636,7 @@ if {[frame] ne $frame_before} {
 write_names $out/7_1_patch_added.txt [lmap inst $added {$inst getName}]
 write_names $out/7_1_patch_cells.txt $new_cells
 write_names $out/7_1_patch_swapped.txt $swapped
+write_names $out/7_1_patch_moved.txt [moved_old_cells $frozen_places $swapped]
 write_names $out/7_1_patch_nets.txt [lmap net $touched {$net getName}]
 write_db $out/7_1_patch.odb
 layout_stage_end

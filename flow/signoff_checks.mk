@@ -79,10 +79,10 @@ flat-placed-inputs: $(call flat_netlists,$(FLAT_PLACED))
 LAYOUT_STAGE ?= 8_final
 LAYOUT_OUT    = $(OWN_CHECKS_OUT)/layout_figures
 
-layout_odbs = $(foreach level,$(LEVELS),$(level) build/$(level)/$(1).odb)
+layout_odbs = $(foreach level,$(LEVELS),$(level) $(LEVEL_BUILD)/$(level)/$(1).odb)
 
 .PHONY: layout-figures
-layout-figures: $(foreach level,$(LEVELS),build/$(level)/$(LAYOUT_STAGE).odb) build/wpq_top/3_floorplan.odb scripts/layout_figures.tcl
+layout-figures: $(foreach level,$(LEVELS),$(LEVEL_BUILD)/$(level)/$(LAYOUT_STAGE).odb) build/wpq_top/3_floorplan.odb scripts/layout_figures.tcl
 	@mkdir -p $(LAYOUT_OUT)
 	@status=0; \
 	LAYOUT_OUT=$(LAYOUT_OUT) LAYOUT_ODBS="$(call layout_odbs,$(LAYOUT_STAGE))" LAYOUT_REGIONS_ODB=build/wpq_top/3_floorplan.odb \

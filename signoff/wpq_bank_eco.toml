@@ -5,17 +5,51 @@
 include = "signoff/wpq_bank.limits.toml"
 design  = "designs/wpq_bank_eco.json"
 
+# ECO build and the frozen bank that it starts from
+[vars]
+eco    = "build/wpq_bank_eco"
+frozen = "build/wpq_bank"
+
 [files]
-synth = "build/wpq_bank_eco/1_synth.v"
-odb   = "build/wpq_bank_eco/final.odb"
-gds   = "build/wpq_bank_eco/final.gds"
+synth = "$eco/1_synth.v"
+odb   = "$eco/final.odb"
+gds   = "$eco/final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen design
 # ----------------------------------------------------------------------------
-# The [frozen] table, which compares the ECO layout with the frozen bank's
-# routed database, is still to be written. Until then only the design and
-# bench checks of this configuration are run.
+# A placement ECO: the cells of the old merge logic that the patch leaves
+# without a load are removed, and a frozen cell moves only where the repair
+# resized it and legalization had to shift it.
+[frozen]
+start  = "$frozen/8_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the patch removes the old merge logic that it replaces, and resized cells may move, all listed below"
+except = [
+# --- removed and moved cells, written by flow/eco_frozen_except.py from the patch ---
+# --- end of removed and moved cells ---
+]
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+# The specification's bounds on the size of the placement ECO. Slack of the
+# gated registers is judged by make eco-merge-timing.
+[[goal]]
+figure = "cells_added"
+max    = 800
+
+[[goal]]
+figure = "cells_removed"
+max    = 500
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2500
 
 # ----------------------------------------------------------------------------
 # Modes

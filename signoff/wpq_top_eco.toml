@@ -6,16 +6,28 @@ include  = "signoff/wpq_top.limits.toml"
 design   = "design_eco.json"
 patience = 3                       # the flat top holds about 120,000 cells
 
+# the frozen top and front end, the ECO bank, and the top's ECO build
+[vars]
+top      = "build/wpq_top"
+frontend = "build/wpq_frontend"
+bank     = "build/wpq_bank_eco"
+eco      = "build/wpq_top_eco"
+
 [files]
-synth = "build/wpq_top/1_synth.v"
-odb   = "build/wpq_top/final.odb"
-gds   = "build/wpq_top/final.gds"
+synth = "$top/1_synth.v"
+odb   = "$eco/final.odb"
+gds   = "$eco/final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen design
 # ----------------------------------------------------------------------------
-# The [frozen] table is still to be written. Until then only the design and
-# bench checks of this configuration are run.
+# The bank keeps its outline, pins and abstract, so the top's routed
+# database is reused as it stands and only its GDS takes the ECO bank.
+[frozen]
+start  = "$top/final.odb"
+keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the ECO changes the bank alone, whose abstract is unchanged"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -817,17 +829,19 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 # Hardened partitions and the register file inside the bank
 # ----------------------------------------------------------------------------
+# The levels check reads the ECO bank's own sign-off report.
 [[macro]]
-name = "wpq_bank"
-lef  = "build/wpq_bank_eco/wpq_bank.lef"
-gds  = "build/wpq_bank_eco/final.gds"
-lib  = { slow = "build/wpq_bank_eco/views_final/wpq_bank_SS.lib", typical = "build/wpq_bank_eco/views_final/wpq_bank_TT.lib", fast = "build/wpq_bank_eco/views_final/wpq_bank_FF.lib" }
+name   = "wpq_bank"
+lef    = "$bank/views_final/wpq_bank.lef"
+gds    = "$bank/final.gds"
+lib    = { slow = "$bank/views_final/wpq_bank_SS.lib", typical = "$bank/views_final/wpq_bank_TT.lib", fast = "$bank/views_final/wpq_bank_FF.lib" }
+report = "build/signoff/wpq_bank_eco/report.json"
 
 [[macro]]
 name = "wpq_frontend"
-lef  = "build/wpq_frontend/wpq_frontend.lef"
-gds  = "build/wpq_frontend/final.gds"
-lib  = { slow = "build/wpq_frontend/views_final/wpq_frontend_SS.lib", typical = "build/wpq_frontend/views_final/wpq_frontend_TT.lib", fast = "build/wpq_frontend/views_final/wpq_frontend_FF.lib" }
+lef  = "$frontend/wpq_frontend.lef"
+gds  = "$frontend/final.gds"
+lib  = { slow = "$frontend/views_final/wpq_frontend_SS.lib", typical = "$frontend/views_final/wpq_frontend_TT.lib", fast = "$frontend/views_final/wpq_frontend_FF.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"

@@ -1,0 +1,112 @@
+============================
+Interlaken-WPQ hand-off note
+============================
+
+1 Design and views
+==================
+
+Interlaken-WPQ is the persistent write-pending queue of a CXL Type 3 memory
+expander, in ASAP7 at 850 MHz. The top ``wpq_top`` holds four hardened banks
+``wpq_bank`` and one hardened front end ``wpq_frontend``.
+
+``make handoff`` writes the views of the frozen design to
+``build/handoff/frozen`` and those of the ECO to ``build/handoff/eco``. Each
+set holds the flat GDS of the whole block with the partitions merged into
+the top, the LEF abstract of each partition and its Liberty timing models at
+SS, TT and FF, and for every level the Verilog netlist, the SPEF of each
+corner from its sign-off run and the SDC of each mode.
+
+2 Budgets
+=========
+
+The clock, power and floorplan budgets of the Interlaken-WPQ specification
+(sections 2, 8, 9 and 10) are listed in the following table, with each macro
+counted at 1.5 mW. At the top, sign-off lumps each partition's power at one
+point a strap, and ``make top-ir`` spreads it along the straps and stands in.
+
+========================================== ================ ===========================
+Figure                                     Budget           Measured (run 17)
+========================================== ================ ===========================
+``clk_core`` period, ``func``              1.176 ns
+``clk_apb`` period, ``func``               10 ns
+both periods, ``shift``                    10 ns
+setup and hold uncertainty, every mode     35 ps, 8 ps
+insertion, top, port to partition pin      240 ps
+insertion, partition, pin to flop or macro 280 ps
+insertion with 5% derate and port driver   572 ps
+insertion cap, flat, late at SS            595 ps           337.5 to 518.7 ps
+static drop, each partition                1.0%             bank 0.82%, front end 0.37%
+static drop, top, sign-off                 2.0%             2.41% VDD, 2.48% VSS
+static drop, top, ``make top-ir``          2.0%             1.46% VDD, 1.35% VSS
+static drop, both levels                   3.0% per rail
+``wpq_bank`` utilization                   54% at floorplan 60.57% routed
+``wpq_frontend`` utilization               52% at floorplan 62.43% routed
+channel between partitions                 at most 12 um    widest 8.64 um
+========================================== ================ ===========================
+
+The port budgets are listed in the following table, with every port driven
+by a ``BUFx2_ASAP7_75t_L`` and loaded with 4 fF. The top's ``host_*``,
+``media_*``, ``flush_*`` and ``apb_*`` budgets are the specification's
+(section 3), and its scan and ``shift`` rows come from its sign-off
+configuration. The partitions' 706 ps is the specification's, 40% of the
+period for the other partition and 20% for the top's route (section 4.3).
+
+=============== ========================= ====== ========= =========
+Level           Ports                     Mode   Input     Output
+=============== ========================= ====== ========= =========
+top             ``host_*``, ``scan_*``    func   470 ps    470 ps
+top             ``media_*``               func   590 ps    640 ps
+top             ``flush_*``               func   530 ps    530 ps
+top             ``apb_*``                 func   4.5 ns    4.5 ns
+top             ``scan_*``                shift  4.0 ns    4.0 ns
+top             every other port          shift  470 ps    470 ps
+bank, front end ``scan_*``                shift  4.0 ns    4.0 ns
+bank, front end every other pin           both   706 ps    706 ps
+=============== ========================= ====== ========= =========
+
+3 How the views were made
+=========================
+
+Each partition's Liberty is written by ``write_timing_model`` in one
+OpenROAD session per corner, from the routed database, its extracted
+parasitics and propagated clocks. A session loads its own corner's cells
+only, because with several corners loaded every model takes the slow
+clock-to-output and hides hold misses at the top. The SDC read there is a
+copy of the ``func`` SDC without ``set_driving_cell``, because the model
+writer adds the clock port's driving cell (about 25 ps) to every arc, and
+the top drives the pins with its own cells. The SDC handed over keeps it.
+
+``fakeregfile_64x64`` has a typical Liberty only, and every session reads
+that file, so the bank's SS and FF models are written with typical macro
+data under the bank's 10% macro derate. No arc of these models passes a
+macro, since every bank pin is registered inside the bank. Timing into and
+out of the macros, in the bank's sign-off and in flat timing, rests on
+typical data and is an estimate.
+
+4 ECO
+=====
+
+The ECO applies the rule of the Interlaken-WPQ specification, section 12. A
+same-source write matched in the cycle in which its line's youngest entry is
+picked for drain no longer merges into data already being read, and takes a
+new entry behind the picked one at its source's tail. The change is a
+placement ECO on the bank's one-cycle match path beside the macros. The bank
+keeps its outline, pins, abstract and port budgets, so the front-end and top
+databases are reused as they are and the insertion cap still holds. The
+ECO's figures are listed in the following table.
+
+.. eco figures are filled from the final run
+
+================================================ ==========================
+Figure                                           Value
+================================================ ==========================
+cells added
+cells resized
+cells removed (swept)
+nets rerouted
+merge-path slack, SS setup, before and after
+merge-path slack, FF hold, before and after
+``[frozen]`` result of the bank ECO
+``[frozen]`` result of the top with the ECO bank
+sign-off verdicts
+================================================ ==========================
