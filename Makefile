@@ -278,9 +278,12 @@ signoff-$(1): $(SIGNOFF_STATUS)/$(1)
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 
-# Two more draws of the DRC deck's windows on each final GDS, each run in a
-# folder of its own.
-DRC_SEEDS := 2 3
+# Two more draws of the DRC deck's windows on each level's final GDS and the
+# ECO bank's, each run in a folder of its own. The top with the ECO bank
+# differs from the frozen top only inside the bank's cell, so its own run's
+# draw suffices there.
+DRC_SEEDS   := 2 3
+DRC_CONFIGS := $(LEVELS) wpq_bank_eco
 define signoff_drc_draw
 $(SIGNOFF_STATUS)/drc_seed$(2)_$(1): build/$(1)/final.gds build/$(1)/final.odb signoff/$(1).toml signoff/$(call config_level,$(1)).limits.toml
 	@mkdir -p $(SIGNOFF_STATUS)
@@ -288,8 +291,8 @@ $(SIGNOFF_STATUS)/drc_seed$(2)_$(1): build/$(1)/final.gds build/$(1)/final.odb s
 	  > build/signoff_drc_seed$(2)_$(1).log 2>&1 || status=$$$$?; \
 	  echo $$$$status > $$@; tail -1 build/signoff_drc_seed$(2)_$(1).log
 endef
-$(foreach config,$(SIGNOFF_CONFIGS),$(foreach seed,$(DRC_SEEDS),$(eval $(call signoff_drc_draw,$(config),$(seed)))))
-DRC_DRAWS := $(foreach config,$(SIGNOFF_CONFIGS),$(foreach seed,$(DRC_SEEDS),drc_seed$(seed)_$(config)))
+$(foreach config,$(DRC_CONFIGS),$(foreach seed,$(DRC_SEEDS),$(eval $(call signoff_drc_draw,$(config),$(seed)))))
+DRC_DRAWS := $(foreach config,$(DRC_CONFIGS),$(foreach seed,$(DRC_SEEDS),drc_seed$(seed)_$(config)))
 
 .PHONY: signoff-drc-draws
 signoff-drc-draws: $(addprefix $(SIGNOFF_STATUS)/,$(DRC_DRAWS))
