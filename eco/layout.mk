@@ -50,9 +50,11 @@ $(ECO_BUILD)/patch.json: $(ECO_FROZEN)/final.v $(ECO_BUILD)/1_synth.v flow/eco_p
 # ----------------------------------------------------------------------------
 # Global-route parasitics read faster than the extracted ones on the new
 # nets, so the repair before detailed routing keeps a margin, and a second
-# repair runs on the extracted parasitics of the first route.
+# repair runs on the extracted parasitics of the first route. Routing the
+# repaired nets again cost 11.6 ps on the bank's worst path, so that repair
+# keeps 20 ps.
 ECO_SETUP_MARGIN        ?= 20
-ECO_ROUTED_SETUP_MARGIN ?= 5
+ECO_ROUTED_SETUP_MARGIN ?= 20
 
 eco_layout_env = $(call layout_env,wpq_bank) LAYOUT_OUT=$(ECO_BUILD) ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
   PATCH_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PATCH_ROUTED_MARGIN=$(ECO_ROUTED_SETUP_MARGIN)
