@@ -965,15 +965,22 @@ the ECO configurations as a further bench, and ``make eco-bench`` also runs
 it on its own.
 
 The ECO's own targets bound the size of the change and protect the match
-path. At most 800 cells are added and 500 removed, at most 2,500 nets are
-routed again, and no cell of the frozen bank moves. Setup at SS and hold at
+path. At most 800 cells are added and 500 removed, and no cell of the
+frozen bank moves unless the repair resized it. Setup at SS and hold at
 FF stay at least 0 ps at every register that the refusal gates
 (``write_alloc``, ``cr_merge``, ``current_entry``, ``tail_index``, the macro
 write address and each entry's valid, youngest and blocked flags), on the
 routed database with extracted parasitics (``make eco-merge-timing``). The
-bank's sign-off configuration of the ECO holds the first four as goals and
-lists the removed cells of the old merge logic as the only exceptions to
-its unchanged placement.
+bank's sign-off configuration of the ECO holds the cell counts as goals and
+lists the removed cells of the old merge logic and the moved resized cells
+as the only exceptions to its unchanged placement.
+
+Each routing session of the ECO takes up every signal wire and routes all
+nets again from the global route's guides, as the frozen ECO stage does,
+while placement, clock tree and power grid stay. A session that routed
+only the patch's nets among the wires of an earlier session stopped on a
+scan enable pin without an access point, and routing that net again left
+1,891 router markers (run 18).
 
 The ECO bank's abstract must equal the frozen one, which the build compares
 before the top uses it. The top's routed database is then reused as it

@@ -283,34 +283,21 @@ proc repair_patch {new_cells margin {buffering 1}} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The router can stop with DRT-1231 (a pin without an access point) on a net
-# that the patch did not touch. That net's wires are taken up as well and
-# the route is run again, at most five times. Returns the router markers.
+# Every other signal net's wires go as well, and the router draws them all
+# again from the guides, as in the frozen ECO stage. A session that routed
+# only the patch's nets among another session's wires stopped on a scan
+# enable pin without an access point (DRT-1231), and routing that net again
+# left 1,891 markers (run 18). Returns the router markers.
 proc route_patch {report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {route_detailed $report} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
     }
-    if {$attempt == 6 || ![regexp {DRT-1231} $message]} {
-      error $message
-    }
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-      error "eco_patch: DRT-1231 without a pin name in the router's output"
-    }
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm $pin]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco_patch: DRT-1231 names $pin, which is not a connected pin"
-    }
-    take_up_wires [list [$iterm getNet]]
-    puts "eco_patch: route attempt $attempt stopped at $pin without access point"
   }
+  puts "eco_patch: wires of $nets more nets taken up, every signal net is routed again"
+  route_detailed $report
   set markers 0
   if {[file exists $report]} {
     set channel [open $report]
@@ -414,7 +401,7 @@ if {$step eq "repair"} {
   set patch_cells [llength [read_names $out/7_1_patch_added.txt]]
   puts "eco_patch: $patch_cells cells of the patch, [expr {[llength $new_cells] - $patch_cells}] added by the repair"
   puts "eco_patch: [llength $swapped] old cells changed threshold voltage in place"
-  puts "eco_patch: [llength $touched] nets rerouted"
+  puts "eco_patch: [llength $touched] nets with changed connections"
   write_db $out/7_patch.odb
   layout_stage_end
   exit
