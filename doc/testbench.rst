@@ -453,7 +453,7 @@ this one fails.
 
 The ECO of the bank (specification, section 12) has its own copy of the
 testbench, made by ``eco/tb.patch``, which the frozen bench is not. The
-copy differs in three ways, and every other run is as in section 2.
+copy differs in four ways, and every other run is as in section 2.
 
 * The random traffic and the two-port runs may rewrite a line from the
   port that still has a write of it in flight, so a rewrite can meet the
@@ -469,9 +469,19 @@ copy differs in three ways, and every other run is as in section 2.
   the first write's. At 3 cycles the second write is matched in the cycle
   in which the first is picked for drain. The run checks the cycles of
   both completions and of the line's media writes.
+* The run ``link_walk`` holds the media ports, lets one port write a line
+  and then the port under test write it too, so that the second entry is
+  allocated blocked behind the first, and releases the media ports. Sixteen
+  rounds for each port and bank move the tested port's tail through all of
+  its entries, so every entry of every bank is unblocked and drained once.
+  It was added because the ECO bench's changed random traffic no longer
+  reached entry 13 of bank 1 blocked, so a mutant that kept that entry
+  blocked (mutant 24 of the top's draw) survived there while the frozen
+  bench's random run caught it.
 
-The sign-off design check takes twelve bench runs, so ``pick_cycle`` stands
-in the ECO configurations as a further bench, and ``make eco-bench`` runs it
-on its own before the design and bench checks. ``make eco-directed-frozen``
+The sign-off design check takes twelve bench runs, so ``pick_cycle`` and
+``link_walk`` stand in the ECO configurations as a further bench, and
+``make eco-bench`` runs ``pick_cycle`` on its own before the design and
+bench checks. ``make eco-directed-frozen``
 builds the patched bench on the frozen RTL and passes only if
 ``pick_cycle`` fails there, first in its 3-cycle case.

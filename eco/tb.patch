@@ -145,7 +145,7 @@
      wait_idle(3000, "other ports behind a paused host", 4'hE);
      flush_req = 1'b1;
      wait_flush_done(500, "sideband flush with a paused host");
-@@ -2431,6 +2401,106 @@
+@@ -2431,6 +2401,144 @@
    endtask
  
    // ==========================================================================
@@ -249,14 +249,53 @@
 +  endtask
 +
 +  // ==========================================================================
++  // Run: link_walk
++  // ==========================================================================
++
++  // With the bank's drain path held full, another port writes a line and
++  // then the port under test writes it too, so the second entry is
++  // allocated blocked and linked behind the first, which cannot be picked.
++  // Fifteen such pairs and then one more move the tested port's tail through
++  // all sixteen of its entries of the bank, and each entry must be unblocked
++  // and drained once its predecessor has gone.
++  task automatic run_link_walk();
++    logic [31:0] x;
++    string       what;
++    int          other;
++    int          rounds;
++    for (int bank = 0; bank < NUM_BANKS; bank++) begin
++      for (int port = 0; port < NUM_HOSTS; port++) begin
++        other = (port + 1) % NUM_HOSTS;
++        what = $sformatf("link_walk bank %0d port %0d", bank, port);
++        for (int phase = 0; phase < 2; phase++) begin
++          rounds = (phase == 0) ? ENTRIES_PER_SOURCE - 1 : 1;
++          set_media(MR_LOW);
++          fill_drain_path_from(bank, (port + 2) % NUM_HOSTS);
++          for (int round = 0; round < rounds; round++) begin
++            x = fresh_addr(bank, SCHEME_BOTH);
++            push_line(other, x, {$urandom, $urandom});
++            wait_sent(4'hF, 500, what);
++            push_line(port, x, {$urandom, $urandom});
++            wait_sent(4'hF, 500, what);
++          end
++          cycles(20);
++          set_media(MR_HIGH);
++          wait_idle(5000, what);
++        end
++      end
++    end
++  endtask
++
++  // ==========================================================================
    // Main sequence
    // ==========================================================================
  
-@@ -2478,6 +2548,7 @@
+@@ -2478,6 +2586,8 @@
        "reset_apb":     run_reset_apb();
        "reset_min":     run_reset_min();
        "open_edge":     run_open_edge();
 +      "pick_cycle":    run_pick_cycle();
++      "link_walk":     run_link_walk();
        default:         fail($sformatf("unknown test %s", test_name));
      endcase
  

@@ -68,11 +68,12 @@ output_ns = [0.0, 0.47]
 # Directed test of the ECO
 # ----------------------------------------------------------------------------
 # The bench's twelve runs are the most that the design check allows, so the
-# pick-cycle run of the patched bench stands here as a bench of its own.
+# patched bench's pick-cycle run and its walk of linked entries through
+# every entry of every bank stand here as a bench of their own.
 [[extra_bench]]
 top      = "wpq_tb"
 files    = ["build/eco/tb/wpq_tb.sv"]
-plusargs = ["+test=pick_cycle"]
+plusargs = ["+test=pick_cycle", "+test=link_walk"]
 
 # ----------------------------------------------------------------------------
 # Power
