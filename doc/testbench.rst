@@ -469,15 +469,19 @@ copy differs in four ways, and every other run is as in section 2.
   the first write's. At 3 cycles the second write is matched in the cycle
   in which the first is picked for drain. The run checks the cycles of
   both completions and of the line's media writes.
-* The run ``link_walk`` holds the media ports, lets one port write a line
-  and then the port under test write it too, so that the second entry is
-  allocated blocked behind the first, and releases the media ports. Sixteen
-  rounds for each port and bank move the tested port's tail through all of
-  its entries, so every entry of every bank is unblocked and drained once.
-  It was added because the ECO bench's changed random traffic no longer
-  reached entry 13 of bank 1 blocked, so a mutant that kept that entry
-  blocked (mutant 24 of the top's draw) survived there while the frozen
-  bench's random run caught it.
+* The run ``link_walk`` holds the bank's drain path full, lets another port
+  write six lines and then line x, and lets the port under test write x
+  too, so that its entry is allocated blocked behind the other port's.
+  When the media ports run again, the blocked entry is its port's head
+  while the other port still has lines ahead of x, so an entry that can be
+  picked before its predecessor drains sends x to the media port out of
+  order. Sixteen rounds for each port and bank move the tested port's tail
+  through all of its entries. The run was added because the ECO bench's
+  changed random traffic no longer reached entry 13 of bank 1 blocked, so
+  a mutant that toggled that entry's blocked flag (mutant 24 of the top's
+  draw) survived there, while the frozen bench's random run caught it.
+  ``link_walk`` fails on that mutant, first on a media write of the wrong
+  port's bytes, and passes without it.
 
 The sign-off design check takes twelve bench runs, so ``pick_cycle`` and
 ``link_walk`` stand in the ECO configurations as a further bench, and

@@ -252,32 +252,32 @@
 +  // Run: link_walk
 +  // ==========================================================================
 +
-+  // With the bank's drain path held full, another port writes a line and
-+  // then the port under test writes it too, so the second entry is
-+  // allocated blocked and linked behind the first, which cannot be picked.
-+  // Fifteen such pairs and then one more move the tested port's tail through
-+  // all sixteen of its entries of the bank, and each entry must be unblocked
-+  // and drained once its predecessor has gone.
++  // With the bank's drain path held full, another port writes six lines and
++  // then line x, and the port under test writes x too, so that its entry is
++  // allocated blocked behind the other port's, which cannot be picked. Once
++  // the media ports run again the blocked entry is its port's head while
++  // the other port still has lines ahead of x, so an entry that lets itself
++  // be picked before its predecessor drains x out of order. Sixteen rounds
++  // move the tested port's tail through all sixteen of its entries of the
++  // bank, and each entry must also be unblocked and drained.
 +  task automatic run_link_walk();
 +    logic [31:0] x;
 +    string       what;
 +    int          other;
-+    int          rounds;
 +    for (int bank = 0; bank < NUM_BANKS; bank++) begin
 +      for (int port = 0; port < NUM_HOSTS; port++) begin
 +        other = (port + 1) % NUM_HOSTS;
 +        what = $sformatf("link_walk bank %0d port %0d", bank, port);
-+        for (int phase = 0; phase < 2; phase++) begin
-+          rounds = (phase == 0) ? ENTRIES_PER_SOURCE - 1 : 1;
++        for (int round = 0; round < ENTRIES_PER_SOURCE; round++) begin
 +          set_media(MR_LOW);
 +          fill_drain_path_from(bank, (port + 2) % NUM_HOSTS);
-+          for (int round = 0; round < rounds; round++) begin
-+            x = fresh_addr(bank, SCHEME_BOTH);
-+            push_line(other, x, {$urandom, $urandom});
-+            wait_sent(4'hF, 500, what);
-+            push_line(port, x, {$urandom, $urandom});
-+            wait_sent(4'hF, 500, what);
-+          end
++          for (int i = 0; i < 6; i++)
++            push_line(other, fresh_addr(bank, SCHEME_BOTH), {$urandom, $urandom});
++          x = fresh_addr(bank, SCHEME_BOTH);
++          push_line(other, x, {$urandom, $urandom});
++          wait_sent(4'hF, 500, what);
++          push_line(port, x, {$urandom, $urandom});
++          wait_sent(4'hF, 500, what);
 +          cycles(20);
 +          set_media(MR_HIGH);
 +          wait_idle(5000, what);
