@@ -172,13 +172,17 @@ specification, section 3.4). Software that avoids it must not rewrite, from
 the same port, a line whose previous write from that port may still be
 resident.
 
-The ECO refuses such a merge and links the write behind the draining entry
-instead. It changes the bank only, on its match path beside the macros,
-with spare cells placed in the frozen layout and, where timing allows,
-metal only. The bank keeps its outline, pins and port budgets, so the
-front-end and top databases and the chip's views of them are reused, and
-the insertion cap still holds. The bank's LEF is unchanged, while its
-Liberty, netlist, SPEF and the flat GDS are issued again.
+The ECO refuses such a merge, and the write takes a new entry behind the
+picked one in its port's order (Interlaken-WPQ specification, section
+12.1). It changes the bank only, on its match path beside the macros. The
+spare cells of the frozen layout are too few for the change, so it is a
+placement ECO: the resynthesized bank logic is placed into the routed bank
+with no frozen cell moved except three that the repair resized, and every
+signal net is routed again. The bank keeps its outline, pins and port
+budgets, so the front-end and top databases and the chip's views of them
+are reused, and the insertion cap still holds. The bank's LEF is unchanged
+(the build compares it), while its Liberty, netlist, SPEF and the flat GDS
+are issued again.
 
 8 Status
 ========

@@ -966,7 +966,8 @@ it on its own.
 
 The ECO's own targets bound the size of the change and protect the match
 path. At most 800 cells are added and 500 removed, and no cell of the
-frozen bank moves unless the repair resized it. Setup at SS and hold at
+frozen bank moves unless the repair resized it, at most 10 such cells.
+Setup at SS and hold at
 FF stay at least 0 ps at every register that the refusal gates
 (``write_alloc``, ``cr_merge``, ``current_entry``, ``tail_index``, the macro
 write address and each entry's valid, youngest and blocked flags), on the
