@@ -304,12 +304,13 @@ signoff-drc-draws: $(addprefix $(SIGNOFF_STATUS)/,$(DRC_DRAWS))
 # run the same targets on the ECO's levels and sign-off outputs, which
 # build/eco_levels links in the layout of the frozen ones.
 OWN_CHECKS     := power-sources scan-shift reset-xsim flat-timing layout-figures top-ir router-markers mutant-proofs
-ECO_OWN_CHECKS := scan-shift reset-xsim flat-timing layout-figures top-ir
+ECO_OWN_CHECKS := scan-shift reset-xsim flat-timing layout-figures top-ir mutant-proofs
 ECO_ONLY_CHECKS := eco-router-markers eco-directed eco-directed-frozen eco-frozen-except eco-merge-timing
 
 ECO_LEVELS      := build/eco_levels
 ECO_CHECK_VARS  := LEVEL_BUILD=$(ECO_LEVELS) CHECKS_OUT=build/checks_eco OWN_CHECKS_OUT=build/checks_eco \
-                   FLAT_INPUTS=$(ECO_LEVELS)/signoff TOP_IR_SETUP=build/signoff/wpq_top_eco/ir RESET_XSIM_DESIGN=design_eco.json
+                   FLAT_INPUTS=$(ECO_LEVELS)/signoff TOP_IR_SETUP=build/signoff/wpq_top_eco/ir RESET_XSIM_DESIGN=design_eco.json \
+                   PROOF_RTL=build/eco/rtl PROOF_OUT=build/proofs_eco
 
 SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_CONFIGS) $(OWN_CHECKS) $(addprefix eco-,$(ECO_OWN_CHECKS)) $(ECO_ONLY_CHECKS))
 
@@ -330,6 +331,7 @@ signoff-router-markers: $(foreach level,$(LEVELS),build/$(level)/7_2_eco.odb)
 signoff-eco-scan-shift signoff-eco-flat-timing signoff-eco-layout-figures: $(addprefix signoff-,$(ECO_CONFIGS) wpq_frontend)
 signoff-eco-top-ir: signoff-wpq_top_eco
 signoff-eco-router-markers signoff-eco-frozen-except signoff-eco-merge-timing: $(ECO_BUILD)/final.odb
+signoff-eco-mutant-proofs: $(ECO_SOURCES)
 $(addprefix signoff-eco-,$(ECO_OWN_CHECKS)): $(ECO_LEVELS)/links.done $(ECO_BUILD)/scan_chains.txt $(TOP_ECO_BUILD)/scan_chains.txt \
                                               $(TOP_ECO_BUILD)/8_final.odb
 

@@ -4,7 +4,10 @@
 
 PROOF_SBY   ?= sby
 PROOF_YOSYS  = $(or $(YOSYS),yosys)
-PROOF_OUT   := build/proofs
+PROOF_OUT   ?= build/proofs
+
+# RTL that the proofs compare, the frozen sources or the ECO's patched copy
+PROOF_RTL ?= rtl
 
 # Mutant 95 is caught by the testbench, so its proof must fail.
 PROOF_CASES := 10 14 15 20 29
@@ -23,18 +26,20 @@ proof_scope_95 := bank 1, macros cut
 # ----------------------------------------------------------------------------
 # The mutant is a patched copy of the RTL. Each run writes its verdict, its
 # time in seconds and the failing step of a counterexample to result. A patch
-# that no longer applies or an SBY error leaves the proof undecided.
+# that no longer applies or an SBY error leaves the proof undecided. The
+# proof's file list names the sources under PROOF_RTL.
 .PHONY: $(PROOF_RUNS)
 $(PROOF_RUNS): mutant-proof-%:
 	@rm -rf $(PROOF_OUT)/$* && mkdir -p $(PROOF_OUT)/$*/mutant
-	@cp -r rtl $(PROOF_OUT)/$*/mutant/
+	@cp -r $(PROOF_RTL) $(PROOF_OUT)/$*/mutant/rtl
+	@sed 's#^rtl/#$(PROOF_RTL)/#' tests/proofs/mutant_$*.sby > $(PROOF_OUT)/$*/mutant_$*.sby
 	@if ! patch -s -p1 -d $(PROOF_OUT)/$*/mutant < tests/proofs/mutant_$*.patch > $(PROOF_OUT)/$*/patch.log 2>&1; then \
 	  echo "UNDECIDED 0 patch_failed" > $(PROOF_OUT)/$*/result; \
 	  exit 0; \
 	fi; \
 	start=$$(date +%s); \
 	PROOF_MUTANT=$(abspath $(PROOF_OUT)/$*/mutant) \
-	  $(PROOF_SBY) --yosys $(PROOF_YOSYS) -f -j 1 -d $(PROOF_OUT)/$*/proof tests/proofs/mutant_$*.sby \
+	  $(PROOF_SBY) --yosys $(PROOF_YOSYS) -f -j 1 -d $(PROOF_OUT)/$*/proof $(PROOF_OUT)/$*/mutant_$*.sby \
 	  > $(PROOF_OUT)/$*/sby.log 2>&1 || true; \
 	seconds=$$(( $$(date +%s) - start )); \
 	status=$$(cut -d ' ' -f 1 $(PROOF_OUT)/$*/proof/status 2>/dev/null || true); \
