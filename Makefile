@@ -252,7 +252,7 @@ signoff_extra_wpq_bank     := build/wpq_bank/1_synth.v
 signoff_extra_wpq_frontend := build/wpq_frontend/1_synth.v
 signoff_extra_wpq_top      := build/wpq_top/1_synth.v $(call final_view_libs,build/wpq_bank build/wpq_frontend)
 signoff_extra_wpq_bank_eco := build/wpq_bank_eco/1_synth.v $(ECO_SOURCES)
-signoff_extra_wpq_top_eco  := build/wpq_top/1_synth.v $(ECO_SOURCES) \
+signoff_extra_wpq_top_eco  := build/wpq_top/1_synth.v build/wpq_top/final.def $(ECO_SOURCES) \
                               $(foreach corner,SS FF TT,$(ECO_BUILD)/views_final/wpq_bank_$(corner).lib) \
                               $(call final_view_libs,build/wpq_frontend)
 

@@ -22,12 +22,17 @@ gds   = "$eco/final.gds"
 # Frozen design
 # ----------------------------------------------------------------------------
 # The bank keeps its outline, pins and abstract, so the top's routed
-# database is reused as it stands and only its GDS takes the ECO bank.
+# database is reused as it stands and only its GDS takes the ECO bank. The
+# command refuses a start that is the final database itself, so the start
+# is the frozen top's DEF. A DEF has no core box, and the one that the
+# command derives from its rows begins above the bottom partitions, where
+# the top has no rows; the die and everything else are compared.
 [frozen]
-start  = "$top/final.odb"
+start  = "$top/final.def"
 keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the ECO changes the bank alone, whose abstract is unchanged"
+except = ["core"]
+reason = "the ECO changes the bank alone, whose abstract is unchanged; the core box read from the DEF start is the rows' extent"
 
 # ----------------------------------------------------------------------------
 # Modes
