@@ -95,18 +95,23 @@ keeps its outline, pins, abstract and port budgets, so the front-end and top
 databases are reused as they are and the insertion cap still holds. The
 ECO's figures are listed in the following table.
 
-.. eco figures are filled from the final run
+The figures are from run 18. Sign-off counts every net whose wires differ,
+and the ECO routes every signal net again from the global route's guides.
 
-================================================ ==========================
+================================================ ==========================================
 Figure                                           Value
-================================================ ==========================
-cells added
-cells resized
-cells removed (swept)
-nets rerouted
-merge-path slack, SS setup, before and after
-merge-path slack, FF hold, before and after
-``[frozen]`` result of the bank ECO
-``[frozen]`` result of the top with the ECO bank
-sign-off verdicts
-================================================ ==========================
+================================================ ==========================================
+cells added                                      540 (534 of the patch, 6 by the repair)
+cells resized                                    12, threshold voltage in place
+cells removed                                    311, the old merge logic
+cells of the frozen bank moved                   3, resized and legalized
+nets with changed connections                    1,098
+nets rerouted, sign-off's count                  13,491
+gated registers, SS setup, frozen and ECO        +120.3 ps, +18.7 ps
+gated registers, FF hold, frozen and ECO         +25.4 ps, +25.5 ps
+bank, SS setup and FF hold, sign-off             +4.7 ps, +6.8 ps (frozen +46.0, +6.8)
+``[frozen]`` of the bank ECO                     pass, 7 of 7 items, 314 listed changes
+``[frozen]`` of the top with the ECO bank        pass, 26 of 26 items, core box excepted
+sign-off of the bank ECO                         SIGNOFF PASS, 29 checks
+sign-off of the top with the ECO bank            @TOP_ECO_VERDICT@
+================================================ ==========================================
