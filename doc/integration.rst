@@ -187,18 +187,18 @@ are issued again.
 8 Status
 ========
 
-The block is not signed off. The state of each item is listed in the
-following table.
+The block is not signed off. The state of each item after run 18 is listed
+in the following table.
 
-================================================== ===========================
-Item                                               State
-================================================== ===========================
-sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS (runs 09, 15)
-sign-off of ``wpq_frontend``                       SIGNOFF PASS (runs 14, 15)
-sign-off of ``wpq_top``                            SIGNOFF OPEN: ``ir`` and ``mutants``, both tool limits (run 15)
-flat timing                                        hold at FF misses by 0.1 ps on one path (run 15)
-insertion, port skew and clock slew, flat          pass (run 15)
-static IR drop with the real bumps                 1.96% at the top with the load spread (run 15)
-scan shift simulation through every chain          passes on the final netlists (run 15)
-sign-off of the ECO                                not yet run
-================================================== ===========================
+================================================== ==========================================
+Item                                               State (run 18)
+================================================== ==========================================
+sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS, 28 checks
+sign-off of ``wpq_bank``, ECO                      SIGNOFF PASS, 29 checks
+sign-off of ``wpq_frontend``                       @FE_STATE@
+sign-off of ``wpq_top``                            @TOP_STATE@
+sign-off of the top with the ECO bank              @TOPECO_STATE@
+flat timing, both modes, SS and FF                 @FLAT_STATE@
+static IR drop with the real bumps, spread load    @IR_STATE@
+scan shift simulation through every chain          @SCAN_STATE@
+================================================== ==========================================

@@ -1003,9 +1003,15 @@ bench on the ECO RTL, twelve runs              pass; 108.84 GB/s in and out,
 ``pick_cycle`` on the frozen RTL               fails as expected (second write
                                                lost at the offset of 3 cycles)
 pipeline model, ECO rule                       no error (4,350,337 states)
-setup slack of the gated nets, frozen, SS      measured in a later run
-setup slack of the gated nets, ECO, SS         measured in a later run
-cells added, resized and moved, nets rerouted  measured in a later run
+``link_walk`` on the ECO RTL                   pass; fails on mutant 24 of the
+                                               top's draw
+setup slack of the gated registers, frozen, SS +120.3 ps (run 18)
+setup slack of the gated registers, ECO, SS    +18.7 ps (run 18)
+hold slack of the gated registers, FF          +25.4 ps frozen, +25.5 ps ECO
+                                               (run 18)
+cells added, removed, resized, moved           540, 311, 12, 3 (run 18)
+nets with changed connections, rerouted        1,098, 13,491 by sign-off's count
+                                               (run 18)
 ============================================== ===================================
 
 13 Verification

@@ -6,6 +6,9 @@ include  = "signoff/wpq_top.limits.toml"
 design   = "design.json"
 patience = 3                       # the flat top holds about 120,000 cells
 
+[vars]
+frontend_report = "build/signoff/wpq_frontend/report.json"
+
 [files]
 synth = "build/wpq_top/1_synth.v"
 odb   = "build/wpq_top/final.odb"
@@ -807,8 +810,11 @@ lef  = "build/wpq_bank/wpq_bank.lef"
 gds  = "build/wpq_bank/final.gds"
 lib  = { slow = "build/wpq_bank/views_final/wpq_bank_SS.lib", typical = "build/wpq_bank/views_final/wpq_bank_TT.lib", fast = "build/wpq_bank/views_final/wpq_bank_FF.lib" }
 
+# The levels check reads the front end's sign-off report, which a rerun of
+# that level may give from another folder (-D frontend_report=...).
 [[macro]]
-name = "wpq_frontend"
+name   = "wpq_frontend"
+report = "$frontend_report"
 lef  = "build/wpq_frontend/wpq_frontend.lef"
 gds  = "build/wpq_frontend/final.gds"
 lib  = { slow = "build/wpq_frontend/views_final/wpq_frontend_SS.lib", typical = "build/wpq_frontend/views_final/wpq_frontend_TT.lib", fast = "build/wpq_frontend/views_final/wpq_frontend_FF.lib" }

@@ -8,6 +8,7 @@ patience = 3                       # the flat top holds about 120,000 cells
 
 # the frozen top and front end, the ECO bank, and the top's ECO build
 [vars]
+frontend_report = "build/signoff/wpq_frontend/report.json"
 top      = "build/wpq_top"
 frontend = "build/wpq_frontend"
 bank     = "build/wpq_bank_eco"
@@ -843,8 +844,11 @@ gds    = "$bank/final.gds"
 lib    = { slow = "$bank/views_final/wpq_bank_SS.lib", typical = "$bank/views_final/wpq_bank_TT.lib", fast = "$bank/views_final/wpq_bank_FF.lib" }
 report = "build/signoff/wpq_bank_eco/report.json"
 
+# The levels check reads the front end's sign-off report, which a rerun of
+# that level may give from another folder (-D frontend_report=...).
 [[macro]]
-name = "wpq_frontend"
+name   = "wpq_frontend"
+report = "$frontend_report"
 lef  = "$frontend/wpq_frontend.lef"
 gds  = "$frontend/final.gds"
 lib  = { slow = "$frontend/views_final/wpq_frontend_SS.lib", typical = "$frontend/views_final/wpq_frontend_TT.lib", fast = "$frontend/views_final/wpq_frontend_FF.lib" }
