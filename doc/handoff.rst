@@ -25,7 +25,7 @@ counted at 1.5 mW. At the top, sign-off lumps each partition's power at one
 point a strap, and ``make top-ir`` spreads it along the straps and stands in.
 
 ========================================== ================ ===========================
-Figure                                     Budget           Measured (run 17)
+Figure                                     Budget           Measured (run 18)
 ========================================== ================ ===========================
 ``clk_core`` period, ``func``              1.176 ns
 ``clk_apb`` period, ``func``               10 ns
@@ -34,12 +34,12 @@ setup and hold uncertainty, every mode     35 ps, 8 ps
 insertion, top, port to partition pin      240 ps
 insertion, partition, pin to flop or macro 280 ps
 insertion with 5% derate and port driver   572 ps
-insertion cap, flat, late at SS            595 ps           337.5 to 518.7 ps
+insertion cap, flat, late at SS            595 ps           341.1 to 520.3 ps
 static drop, each partition                1.0%             bank 0.82%, front end 0.37%
-static drop, top, sign-off                 2.0%             2.41% VDD, 2.48% VSS
+static drop, top, sign-off                 2.0%             2.41% VDD, 2.50% VSS
 static drop, top, ``make top-ir``          2.0%             1.46% VDD, 1.35% VSS
 static drop, both levels                   3.0% per rail
-``wpq_bank`` utilization                   54% at floorplan 60.57% routed
+``wpq_bank`` utilization                   54% at floorplan 60.58% routed
 ``wpq_frontend`` utilization               52% at floorplan 62.43% routed
 channel between partitions                 at most 12 um    widest 8.64 um
 ========================================== ================ ===========================
@@ -113,5 +113,5 @@ bank, SS setup and FF hold, sign-off             +4.7 ps, +6.8 ps (frozen +46.0,
 ``[frozen]`` of the bank ECO                     pass, 7 of 7 items, 314 listed changes
 ``[frozen]`` of the top with the ECO bank        pass, 26 of 26 items, core box excepted
 sign-off of the bank ECO                         SIGNOFF PASS, 29 checks
-sign-off of the top with the ECO bank            @TOP_ECO_VERDICT@
+sign-off of the top with the ECO bank            checks run in parts pass but the tool rows (run 18)
 ================================================ ==========================================

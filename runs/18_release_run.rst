@@ -45,11 +45,38 @@ worst over both modes.
 Level               Verdict                                 Setup SS  Hold FF   Drop
 =================== ======================================= ========= ========= ===========
 ``wpq_bank``        SIGNOFF PASS, 28 checks                 +46.0 ps  +6.8 ps   0.82%
-``wpq_frontend``    @FE_VERDICT@                            @FE_SU@   @FE_HO@   @FE_IR@
-``wpq_top``         @TOP_VERDICT@                           @TOP_SU@  @TOP_HO@  @TOP_IR@
+``wpq_frontend``    SIGNOFF PASS, 28 checks (second run)    +17.0 ps  +0.9 ps   0.37%
+``wpq_top``         FAIL: power, levels (see text)          +93.3 ps  +7.8 ps   2.41%
 =================== ======================================= ========= ========= ===========
 
-@FROZEN_MORE@
+The top's setup and hold are against the partitions' final views. Its
+``power`` check stopped in the make's run, because the second front-end
+run had not yet written the report that the top reads for the front end's
+power. A run of ``power``, ``ir`` and ``levels`` on the same top, with the
+second run's report (``-D frontend_report=build/signoff_fe_rerun/report.json``),
+gave:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 156 s
+   OPEN  ir           0 of 2 items passed, 398 s
+         fail drop/VDD: 2.4097 % (at most 2), 16.9 mV at u_bank0 (133.92, 272.058) [open: tool: ...]
+         fail drop/VSS: 2.4999 % (at most 2), 17.5 mV at u_bank1 (133.92, 229.446) [open: tool: ...]
+   PASS  levels
+
+The front end's first run ended in 65 minutes with every finished check
+passing but ``electrical``:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 674 s
+         fail pending/*: nothing fails under the pending row wpq_frontend:electrical: remove the row
+
+The first runs of both tops were stopped by the kernel's out-of-memory
+killer at 14:28, while two tops, two DRC draws of the top and the front
+end's second run ran side by side (about 10 GB for each top's sign-off
+process). Both tops were started again at 15:08 without the draws, which
+had passed by then.
 
 3 The ECO
 =========
@@ -80,12 +107,13 @@ DRT-1231 on                          ``2d5ac50`` every routing session of the EC
 1,891 markers after the retry                    frozen ECO stage does
 ==================================== =========== ===================================================
 
-The worst path after the first route ran from ``credit_available_reg``
+On the trial, the worst path after the first route ran from ``credit_available_reg``
 through the drain pick to ``raddr_in`` of the mask macro (-117 ps). The
 patch hangs its new merge gating on the pick nets, whose loads grew (for
 example ``_12987_`` from 6 to 11), and the global-route estimate had read
 the path +24 ps. The repair on extracted parasitics brought it back by
-threshold-voltage swaps on the old cells of that path.
+threshold-voltage swaps on the old cells of that path. Run 18's bank gave
+the same path at -116.9 ps after the first route.
 
 .. code-block:: text
 
@@ -135,14 +163,61 @@ ahead of the predecessor an early pick kept the line's order. Its second
 form fails on the mutant, built with the command's mutated netlist, with a
 media write of the wrong port's bytes, and passes without it.
 
-@TOP_ECO@
+The top with the ECO bank gave the same slack as the frozen top (+93.3 ps
+at SS, +7.8 ps at FF) and the same drop with the second front-end report
+(2.41% VDD, 2.50% VSS, ``ir`` open on its tool row; ``power`` and
+``levels`` pass). Its sign-off process was stopped twice by the kernel's out-of-memory
+killer (14:28 and about 15:20, at 11 GB, beside the frozen top), so its
+checks were run in parts. The stopped run had passed ``lock`` to
+``coverage``, ``slack``, ``corners`` and ``[frozen]``; a run of
+``mutants`` caught 25 of 30, the five survivors of the frozen draw, which
+``make mutant-proofs`` proves on the ECO's RTL; a run of ``routing``,
+``lvs``, ``rtl``, ``macros`` and the timing audits passed all eight
+(``runs/reports/signoff_wpq_top_eco.txt``). ``drc``,
+``gatesim`` and ``goals`` were not run on the top with the ECO bank, whose
+GDS differs from the frozen top's only inside the bank's cell.
 
 4 Project checks
 ================
 
-@CHECKS@
+The project's checks are listed in the following table. Those of the
+frozen design ran as steps of the make. Those of the ECO ran as their make
+targets with the ECO's settings (``LEVEL_BUILD=build/eco_levels`` and the
+rest that the ``signoff-eco-*`` steps pass), or as those steps where the
+step's inputs were ready.
+
+=============================== ========================================== ==========================================
+Check                           Frozen design                              ECO
+=============================== ========================================== ==========================================
+flat timing, ``func``           pass; setup +19.8 ps SS, hold +0.9 ps FF   pass; setup +4.7 ps SS, hold +0.9 ps FF
+flat timing, ``shift``          pass; setup +690.1 ps, hold +0.9 ps        pass; setup +690.1 ps, hold +0.9 ps
+insertion, flat, SS late        341.1 to 520.3 ps                          341.1 to 520.3 ps
+scan shift                      pass, 12 chains                            pass, 12 chains
+four-state reset simulation     pass                                       pass, on the ECO's RTL
+layout figures                  pass; SLVT 3.92%, channels 8.64 um         pass; SLVT 4.43%
+``make top-ir``                 pass; 1.46% VDD, 1.35% VSS                 pass; 1.46% VDD, 1.35% VSS
+router markers                  0 on all six routes                        0 on both routes of the bank ECO
+mutant proofs                   five proved, 95 fails as required          five proved, 95 fails as required
+gated registers (ECO target)    +120.3 ps SS, +25.4 ps FF                  +18.7 ps SS, +25.5 ps FF
+frozen table's cell list        ..                                         matches the build
+pick-cycle run                  fails, first at 3 cycles                   passes
+power sources                   match the grid                             match the grid
+=============================== ========================================== ==========================================
+
+The ECO's flat setup of +4.7 ps is the bank's own worst path, from
+``u_bank3/head_select[0][12]_reg`` to ``raddr_in[1]`` of a macro, the same
+as the ECO bank's sign-off slack.
 
 5 Not run or open
 =================
 
-@OPEN@
+* The single ``make signoff`` with the ECO in it, from an empty folder, is
+  still to be run. Run 18 built the ECO by targets, signed off the front
+  end a second time and took the tops' ``power``, ``ir`` and ``levels``
+  from a separate run.
+* ``wpq_top:ir`` and ``wpq_top_eco:ir`` stay open on their tool rows, and
+  ``wpq_top:mutants:all`` and ``wpq_top_eco:mutants:all`` with them.
+* ``signoff run --release`` gave SIGNOFF PASS on the bank (29 checks) and
+  on the ECO bank (30 checks). It was not run on the front end or the
+  tops.
+* ``make handoff`` was not run on this folder.

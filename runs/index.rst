@@ -26,7 +26,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  Marker
 15  top ECO, all sign-off   9ea6acd    +0.104   0        +0.001 0         299     0       79,891 core
 16  probes on run 15's top  e7fb6a5    ..       ..       ..     ..        ..      ..      ..
 17  all levels, empty build c3fc7a9    +0.093   0        +0.008 0         0       0       79,891 core
-18  release, frozen and ECO 21e71f8    @R18_WNS@   0        @R18_HOLD@ 0         0       0       79,891 core
+18  release, frozen and ECO 21e71f8    +0.093   0        +0.008 0         0       0       79,891 core
 === ======================= ========== ======== ======== ====== ========= ======= ======= ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
@@ -44,6 +44,7 @@ partitions' final views (run 17's from a top run stopped before ``drc``);
 run 17's markers are those of all six routes of the three levels, and its
 DRC the two more draws of windows on each level and the partitions' own
 runs.
+
 Run 18 gives the top's sign-off figures against the partitions' final
 views; its markers are those of all eight routes (six of the three levels,
 two of the ECO bank), and its DRC the level runs and two more draws of

@@ -2,18 +2,33 @@ name,figure,value
 wpq_bank,bench_host_gbps,108.84
 wpq_bank,bench_idle_latency_cycles,13
 wpq_bank,bench_media_gbps,108.84
-wpq_bank,cell_area_um2,3167.3
+wpq_bank,cell_area_um2,3168.12
 wpq_bank,core_area_um2,8817.98
 wpq_bank,die_area_um2,9468.56
 wpq_bank,excepted_endpoints,0
 wpq_bank,exceptions,2
-wpq_bank,hold_slack_ns,0.005812
+wpq_bank,hold_slack_ns,0.006842
 wpq_bank,period_ns,1.176
-wpq_bank,power_mw,65.9408
-wpq_bank,setup_slack_ns,0.041614
+wpq_bank,power_mw,65.9423
+wpq_bank,setup_slack_ns,0.045984
 wpq_bank,synth_cells,14313
 wpq_bank,timed_endpoints,21678
-wpq_bank,wire_length_um,177585
+wpq_bank,wire_length_um,177531
+wpq_bank_eco,bench_host_gbps,108.84
+wpq_bank_eco,bench_idle_latency_cycles,13
+wpq_bank_eco,bench_media_gbps,108.84
+wpq_bank_eco,cell_area_um2,3196.8
+wpq_bank_eco,core_area_um2,8817.98
+wpq_bank_eco,die_area_um2,9468.56
+wpq_bank_eco,excepted_endpoints,0
+wpq_bank_eco,exceptions,2
+wpq_bank_eco,hold_slack_ns,0.006753
+wpq_bank_eco,period_ns,1.176
+wpq_bank_eco,power_mw,66.0062
+wpq_bank_eco,setup_slack_ns,0.00474
+wpq_bank_eco,synth_cells,14209
+wpq_bank_eco,timed_endpoints,21678
+wpq_bank_eco,wire_length_um,184425
 wpq_frontend,bench_host_gbps,108.84
 wpq_frontend,bench_idle_latency_cycles,13
 wpq_frontend,bench_media_gbps,108.84
@@ -32,16 +47,15 @@ wpq_frontend,wire_length_um,562845
 wpq_top,bench_host_gbps,108.84
 wpq_top,bench_idle_latency_cycles,13
 wpq_top,bench_media_gbps,108.84
-wpq_top,cell_area_um2,5947.2
+wpq_top,cell_area_um2,5923.33
 wpq_top,core_area_um2,79890.9
 wpq_top,die_area_um2,83771.8
 wpq_top,excepted_endpoints,88
 wpq_top,exceptions,14
-wpq_top,hold_slack_ns,0.000912
+wpq_top,hold_slack_ns,0.00784
 wpq_top,max_delays_ns,1.176
 wpq_top,period_ns,1.176
-wpq_top,power_mw,319.334
-wpq_top,setup_slack_ns,0.104102
+wpq_top,setup_slack_ns,0.093271
 wpq_top,synth_cells,26397
 wpq_top,timed_endpoints,49188
-wpq_top,wire_length_um,430231
+wpq_top,wire_length_um,428489

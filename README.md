@@ -8,82 +8,106 @@ DDR5 media ports in dependency order. A global persistent flush, from the
 power-fail sideband or from APB, empties it on demand. The design is built as
 two hardened partition types, `wpq_bank` (four instances, nine
 `fakeregfile_64x64` macros each) and `wpq_frontend`, under the top `wpq_top`.
+After sign-off one ECO changes the bank: a same-port rewrite that meets its
+line's drain pick no longer merges into data already being read.
 
 ![wpq_top after routing](doc/layout_top_routed.png)
 
-![wpq_frontend after routing](doc/layout_frontend_routed.png)
+## Release 1.0
 
-## Status
+Release 1.0 is the commit tagged `v1.0`, whose message begins "Release
+1.0". Its figures come from run 18 (`runs/18_release_run.rst`): one `make
+signoff` from an empty build folder in a clean clone at commit `21e71f8`
+built and signed off the frozen design, and the ECO's stages, sign-off
+runs and checks then ran in the same folder by the make targets of later
+commits (the last `773ed75`), which change no input of a frozen stage. The
+block is not signed off: both tops stand on two rows of the sign-off
+command itself, listed below with the project's checks that stand in for
+them, and the single `make signoff` with the ECO in it is still to be run.
 
-The RTL is frozen at commit `9f19cde`. Run 17 built every level from an
-empty build folder with `make signoff` in a clean clone, starting at commit
-`c3fc7a9`. Three faults were fixed on the way (commits `fed515b`,
-`960bed3`, `82a0d88`), each by resuming `make` in the same folder, so the
-stages before the ECO stage are built once and the ECO stages and all
-that follows were built by commit `82a0d88`. It is therefore not yet the
-single clean run that the sign-off needs. Its results:
+- `wpq_bank`: SIGNOFF PASS with 28 checks in both modes (`func`, `shift`);
+  `signoff run --release`: SIGNOFF PASS, 29 checks.
+- `wpq_bank_eco`, the bank after the ECO: SIGNOFF PASS with 29 checks, the
+  `[frozen]` table and the ECO's goals included; `--release`: SIGNOFF
+  PASS, 30 checks.
+- `wpq_frontend`: SIGNOFF PASS with 28 checks, from a second run on the same
+  inputs. The make's own run failed `electrical` on the pending row for
+  slew alone (slew now passes, and the command fails a row under which
+  nothing fails), so the row was removed and that run was stopped.
+- `wpq_top`: SIGNOFF FAIL in the make's step, with 25 checks passed,
+  `drc` among them. Against the partitions' views, setup is +93.3 ps at SS
+  and hold +7.8 ps at FF. Its `power` and `levels` stopped on the front
+  end's report, which the second front-end run had not yet written; a run
+  of `power`, `ir` and `levels` after it passed `power` and `levels`. `ir`
+  (2.41% VDD, 2.50% VSS against 2.0%) and `mutants` (25 of 30 caught)
+  stand open on their tool rows.
+- `wpq_top_eco`, the top with the ECO bank: its sign-off process was
+  stopped twice by the kernel's out-of-memory killer while running beside
+  the other tops, so its checks come from runs of their own: `lock` to
+  `coverage`, `slack` and `[frozen]` (26 of 26 items from the frozen top's
+  DEF) in the stopped run, then `power`, `ir` and `levels`, then `mutants`
+  (25 of 30 caught, the five proved survivors), then `routing`, `lvs`, `rtl`,
+  `macros` and the timing audits. All of these pass but the two tool rows,
+  with the same drop as the frozen top. Its `drc`, `gatesim` and `goals`
+  were not run on the merged GDS.
+- Every detailed route and ECO route of the three levels and both routes
+  of the bank ECO ended with no router marker. Sign-off's DRC passed in
+  every level's run and in two more draws of windows (`--seed 2`, `--seed
+  3`) on each level and on the ECO bank.
+- The project's checks on the frozen design passed: flat timing in both
+  modes at SS and FF (hold +0.9 ps at FF, insertion 341.1 to 520.3 ps
+  against 595), the scan shift through all 12 chains, the four-state reset
+  simulation, the layout figures (SLVT 3.92%, channels 8.64 um), the router
+  markers, the power sources and the mutant proofs. `make top-ir` gives 1.46% VDD and 1.35% VSS against 2.0%.
+- The ECO's checks: the gated registers keep +18.7 ps of setup at SS and
+  +25.5 ps of hold at FF (frozen: +120.3 ps and +25.4 ps), the frozen
+  table lists exactly the build's removed and moved cells, the pick-cycle
+  run passes on the ECO's RTL and fails on the frozen RTL, the four-state
+  reset simulation and the mutant proofs pass on the ECO's RTL. On the ECO's levels, flat timing passes in both modes (setup +4.7 ps at
+  SS, on the bank's drain-pick path, hold +0.9 ps at FF), the scan shift
+  passes through all 12 chains and the layout figures pass (SLVT 4.43%).
+  These ran by their make targets with the ECO's settings, beside the
+  make steps that `make signoff` now has for them.
 
-- `wpq_bank`: SIGNOFF PASS, 28 checks in both modes (`func`, `shift`),
-  the locked outline goal included.
-- `wpq_frontend`: SIGNOFF FAIL on `electrical` alone: 15 pins over the
-  slew limit at FF after the ECO stage routed every net again. The stage
-  now repairs 10% inside the limits (commit `058abf5`), not yet built.
-- `wpq_top`: a `signoff run` with every check, started beside the make's
-  own one so as to read the figures early, passed every check that it
-  reached but the two listed tool rows, `ir` (2.41% VDD, 2.48% VSS against
-  2.0% in sign-off's lumped model) and `mutants` (25 of 30); it was stopped
-  before `drc` and `levels`. The top's run inside `make signoff`, which
-  waits for the partitions' reports, was still going when this landed, so
-  run 17 records no verdict for the top.
-- Every detailed route and ECO route ended with no router marker, and no
-  ECO route met a pin without an access point. Sign-off's DRC passed on
-  the bank and the front end, and with two more draws of windows on every
-  level; the top's first draw was in the unfinished run.
-- The project's own checks on run 17's layouts: flat timing passes in both
-  modes at SS and FF (hold +0.8 ps at FF, insertion 337.5 to 518.7 ps
-  against 595), the mutant proofs prove the five survivors and fail on the
-  caught mutant 95, the four-state reset simulation, the power sources, the
-  router markers and the layout figures pass (SLVT 3.89%, channels 8.64
-  um), and `make top-ir` passes with 1.46% (VDD) and 1.35% (VSS) against
-  2.0%. Flat timing in `shift`, the layout figures and `make top-ir` were
-  run by hand beside the make run, the last on the inputs of the early top
-  run. The scan shift was not run on run 17's netlists (run 15: 12 chains).
+The targets are listed below, with the frozen design and the ECO side by
+side. Every figure is from run 18 unless the row names another run (runs
+are listed in `runs/index.rst`). Figures that rest on the macro's
+typical-only Liberty are estimates.
 
-The block is not signed off. The figures below come from run 17 unless a
-row names another run (runs are listed in `runs/index.rst`). Figures that
-rest on the macro's typical-only Liberty are estimates.
-
-| Target | Required | Measured | Run |
+| Target | Required | Frozen design | ECO |
 |---|---|---|---|
-| Host throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | run 17, `workload` |
-| Media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | run 17, `workload` |
-| Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | run 17, `idle_latency` |
-| Sign-off, `wpq_bank` (both modes) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 17 |
-| Sign-off, `wpq_frontend` (both modes) | SIGNOFF PASS | SIGNOFF FAIL: `electrical` (15 slew pins at FF, 0.339 ns against 0.32) | run 17 |
-| Sign-off, `wpq_top` (both modes) | SIGNOFF PASS | every check passes but the tool rows `ir` and `mutants` (run without `drc` and `levels`); the full run did not finish | run 17 |
-| Setup / hold, bank, sign-off | at least 0 | +41.6 ps SS / +5.8 ps FF | run 17 |
-| Setup / hold, front end, sign-off | at least 0 | +16.8 ps SS / +0.9 ps FF | run 17 |
-| Setup / hold, top, sign-off (partition views) | at least 0 | +93.3 ps SS / +7.6 ps FF | run 17 |
-| Setup / hold, flat, SS / FF, `func` and `shift` | at least 0 | +21.3 ps / +0.8 ps (`func`), +689.2 ps / +0.8 ps (`shift`) | run 17, `make flat-timing` |
-| Clock insertion, flat, SS late | at most 595 ps | 337.5 to 518.7 ps | run 17, `make flat-timing` |
-| Router markers, every route | 0 | 0 on all six routes | run 17, `make router-markers` |
-| Static drop, bank / front end | at most 1.0% | 0.82% / 0.37% | run 17 |
-| Static drop, top | at most 2.0% | sign-off 2.41% VDD, 2.48% VSS (each partition's power at one point per strap); `make top-ir` 1.46% VDD, 1.35% VSS | run 17 |
-| Power of the workload run | .. | bank 65.9 mW, front end 35.0 mW, block 319.3 mW (run 15, estimate) | run 17 |
-| Clock-pin slew at TT | at most 60 ps | bank 31.3 ps, top 33.8 ps | runs 09, 10 |
-| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 45.1 ps / 29.0 ps | run 17 |
-| Macro lead over bank flops at FF | at least 42 ps | 45.6 to 61.5 ps | run 09 |
-| Bank cells (estimate) | 22,000 | 14,313 at 16 entries per source | run 01 |
-| Front-end cells (estimate) | 22,000 | 51,717 | run 01 |
-| Top's own cells (estimate) | 10,000 | 26,364 | run 01 |
-| SLVT share of cells | at most 32% | 3.89% over the final design | run 17 |
-| Outline, bank / front end | goal of the locked limits | 9,468.6 um2 / 18,811.7 um2 | run 17 |
-| Utilization, bank | 54% floorplan | 54.5% floorplan, 60.6% routed | run 17 |
-| Utilization, front end | 52% floorplan | 52.3% floorplan, 62.4% routed | run 17 |
-| Channels between partitions | at most 12 um | 8.64 um | run 15, `make layout-figures` |
-| Scan shift through every chain | every chain returns its pattern | 12 chains, final netlists | run 15, `make scan-shift` |
-| Testbench, mutants | 26 of 30, 14 of 20 in control | top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20; bank and front end pass | run 17 |
-| Coverage of lines and branches | 90% | 100% lines, 99.6% branches | run 17 |
+| Host and media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | 108.84 GB/s |
+| Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | 13 cycles |
+| Sign-off, bank | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks |
+| Sign-off, front end | SIGNOFF PASS | PASS, 28 checks (second run) | the frozen front end |
+| Sign-off, top | SIGNOFF PASS | FAIL in the make: 25 checks pass, `power` and `levels` stopped on a missing report (both pass in a separate run), `ir` and `mutants` open on tool rows | checks from partial runs pass but the tool rows `ir` and `mutants`; `drc`, `gatesim` and `goals` not run |
+| Setup SS / hold FF, bank, sign-off | at least 0 | +46.0 ps / +6.8 ps | +4.7 ps / +6.8 ps |
+| Setup SS / hold FF, front end, sign-off | at least 0 | +17.0 ps / +0.9 ps | the frozen front end |
+| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +93.3 ps / +7.8 ps | +93.3 ps / +7.8 ps |
+| Setup SS / hold FF, flat, `func` | at least 0 | +19.8 ps / +0.9 ps | +4.7 ps / +0.9 ps |
+| Setup SS / hold FF, flat, `shift` | at least 0 | +690.1 ps / +0.9 ps | +690.1 ps / +0.9 ps |
+| Clock insertion, flat, SS late | at most 595 ps | 341.1 to 520.3 ps | 341.1 to 520.3 ps |
+| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 45.4 ps / 29.2 ps | 45.4 ps / 29.2 ps |
+| Router markers | 0 | 0 on all six routes | 0 on both routes of the bank ECO |
+| Sign-off DRC, level runs and two more draws | pass | pass | pass |
+| Static drop, bank / front end | at most 1.0% | 0.82% / 0.37% | 0.82% / the frozen front end |
+| Static drop, top | at most 2.0% | sign-off 2.41% VDD, 2.50% VSS (each partition's power at one point per strap); `make top-ir` 1.46% VDD, 1.35% VSS | sign-off 2.41% VDD, 2.50% VSS; `make top-ir` 1.46% VDD, 1.35% VSS |
+| Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +120.3 ps / +25.4 ps | +18.7 ps / +25.5 ps |
+| Cells added / removed / moved | at most 800 / 500 / 10 (ECO targets) | .. | 540 / 311 / 3, and 12 resized in place |
+| `[frozen]` tables | pass | .. | bank 7 of 7 items, top 26 of 26 |
+| Power of the workload run, bank | .. | 65.9 mW | 66.0 mW |
+| Clock-pin slew at TT | at most 60 ps | bank 31.3 ps, top 33.8 ps (runs 09, 10) | .. |
+| Macro lead over bank flops at FF | at least 42 ps | 45.6 to 61.5 ps (run 09) | .. |
+| Bank cells (estimate) | 22,000 | 14,313 at 16 entries per source (run 01) | 14,209 synthesized |
+| Front-end cells (estimate) | 22,000 | 51,717 (run 01) | .. |
+| Top's own cells (estimate) | 10,000 | 26,364 (run 01) | .. |
+| SLVT share of cells | at most 32% | 3.92% | 4.43% |
+| Outline, bank / front end | goal of the locked limits | 9,468.6 um2 / 18,811.7 um2 | unchanged |
+| Utilization, bank / front end | 54% / 52% at the floorplan | 54.5% / 52.3% floorplan, 60.6% / 62.4% routed | bank 60.9% routed |
+| Channels between partitions | at most 12 um | 8.64 um | 8.64 um |
+| Scan shift through every chain | every chain returns its pattern | 12 chains | 12 chains |
+| Testbench, mutants | 26 of 30, 14 of 20 in control | bank 29 of 30, 17 of 20; front end 27 of 30, 20 of 20; top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20 | bank 29 of 30, 17 of 20; top 25 of 30, the same five survivors proved on the ECO's RTL (24 of 30 before `link_walk`) |
+| Coverage of lines and branches | 90% | 100% lines, 100% branches (bank, front end) | 100% lines, 100% branches (bank) |
 
 `ENTRIES_PER_SOURCE` stays at 16, the largest accepted value, because the bank
 is under its 22,000-cell estimate at 16. The front end and the top are over
@@ -95,23 +119,25 @@ reported as measured.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- One `make signoff` from a clean checkout and an empty build folder, at
-  the final commit, with every level passing: run 17 was resumed three
-  times after fixes, and its front end missed slew.
-- `wpq_frontend:electrical`: 15 pins at 0.339 ns against 0.32 ns at FF
-  (run 17); the fix (repair 10% inside the limits before the ECO stage
-  routes every net again) is committed and not yet built.
-- `wpq_top:ir` (tool): sign-off's analysis puts each partition's whole
-  power at one node of each supply strap, at its centre. After three
-  attempts (runs 13, 15 and 17) it reads sign-off 2.41% VDD, 2.48% VSS (each partition's power at one point per strap); `make top-ir` 1.46% VDD, 1.35% VSSSHORT against 2.0%. `make
-  top-ir` stands in with the load drawn along the straps.
-- `wpq_top:mutants:all` (tool): top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20; bank and front end passSHORT. `make mutant-proofs` proves
-  each survivor equivalent to the original and stands in.
-- The bank ECO: its patch and layout stage exist (`eco/`, tried on run
-  15's bank, sign-off `equiv` passes), but its sign-off configurations have
-  no `[frozen]` table yet, and `make signoff` does not yet build it.
-- The known drain-pick erratum (interface specification, section 3.4), which
-  the ECO removes.
+- One `make signoff` that builds and signs off the frozen design and the
+  ECO in a single invocation from an empty folder: run 18's make covered
+  the frozen design, the ECO ran by its targets in the same folder, the
+  front end was signed off a second time and the tops' `power`, `ir` and
+  `levels` came from a separate run (see above and `runs/18_release_run.rst`).
+- `wpq_top:ir` and `wpq_top_eco:ir` (tool): sign-off's analysis puts each
+  partition's whole power at one node of each supply strap. After three
+  attempts (runs 13, 15 and 17) it reads 2.41% VDD and 2.50% VSS against
+  2.0% (run 18); `make top-ir`, with the load drawn along the straps,
+  stands in with 1.46% VDD and 1.35% VSS.
+- `wpq_top:mutants:all` and `wpq_top_eco:mutants:all` (tool): 25 of 30
+  caught; the five survivors change no output at any port, and
+  `make mutant-proofs` proves each of them equivalent on the frozen and on
+  the ECO's RTL and stands in.
+- `signoff run --release` was run on the bank and on the ECO bank (both
+  SIGNOFF PASS); on the front end and the two tops it was not run, for
+  lack of time, and it cannot pass at a top while the tool rows stand.
+- `make handoff` was not run on run 18's folder: the front end's SPEF of
+  its second run lies outside the folder that the target reads.
 
 ## Build and test
 
@@ -120,10 +146,12 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests, `signoff run signoff/wpq_top.toml --only
-lock,design,bench,coverage,mutants`, the bank's flow through global placement with the
-flow's own checks (unconstrained endpoints, constraints that match nothing,
-macro legality, unconnected supplies), `signoff run --early` on every level,
-and the floorplan check. Other targets:
+lock,design,bench,coverage,mutants`, the ECO's pick-cycle run on the ECO and
+frozen RTL and `signoff run signoff/wpq_top_eco.toml --only design,bench`, the
+bank's flow through global placement with the flow's own checks (unconstrained
+endpoints, constraints that match nothing, macro legality, unconnected
+supplies), `signoff run --early` on every level, and the floorplan check.
+Other targets:
 
 | Target | Result |
 |---|---|
@@ -133,12 +161,15 @@ and the floorplan check. Other targets:
 | `make views` | LEF and Liberty (SS, TT, FF) of each placed partition for the top |
 | `make views-tree`, `make views-final` | the partitions' views after their trees, and from the routed database with its SPEF |
 | `make gds-LEVEL` | clock tree, routing, ECO stage, fill, extraction and GDS of one level |
-| `make signoff` | every level to GDS, `signoff run` on each (the top's after the partitions'), two more draws of sign-off's DRC windows on each level (`--seed 2`, `--seed 3`), the scan shift, the four-state reset simulation, flat timing, the layout figures, the top's spread-load drop and the router markers; fails if any step fails |
-| `make signoff-LEVEL` | one level's sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco-layout` | the bank ECO on the frozen bank's routed database: patch, placement, routing, repair, fill, GDS and views in `build/wpq_bank_eco` |
+| `make eco-top` | the top with the ECO bank in `build/wpq_top_eco`: the top's database reused, its GDS merged with the ECO bank |
+| `make signoff` | every level and the ECO to GDS, `signoff run` on each of the five configurations (a top's after its partitions'), two more draws of sign-off's DRC windows on each level and the ECO bank (`--seed 2`, `--seed 3`), and the project's checks on the frozen design and on the ECO; fails if any step fails |
+| `make signoff-CONFIG` | one configuration's sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make scan-shift`, `make reset-xsim`, `make flat-timing`, `make layout-figures`, `make top-ir`, `make router-markers` | the project's own checks; `make check-own-bad` runs them on their bad inputs |
+| `make eco-merge-timing`, `make eco-frozen-except`, `make eco-router-markers` | the ECO's own checks: slack of the registers that the merge refusal gates, the frozen table's list of removed and moved cells, and the ECO routes' markers |
 | `make mutant-proofs` | equivalence proofs (SBY, PDR or k-induction) of the five mutants that the top's draw leaves, and one proof that must fail on a caught mutant |
 | `make pictures`, `make pictures-final` | `build/LEVEL/layout.png` after placement, `build/LEVEL/layout_final.png` of the final layout |
-| `make handoff-frozen` | the frozen design's hand-off views in `build/handoff/frozen` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF by corner, SDC by mode) |
+| `make handoff` | the hand-off views of the frozen design and of the ECO in `build/handoff/frozen` and `build/handoff/eco` (flat GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF by corner, SDC by mode) |
 | `make eco-sources`, `make eco-bench`, `make eco-directed-frozen` | the ECO's patched RTL and bench, its design and bench checks, and the pick-cycle run failing on the frozen RTL |
 | `make model` | the two Murphi models with rumur |
 
@@ -158,7 +189,7 @@ sign-off.
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | specification, interface, partitions, review, models, testbench, integration |
+| `doc/` | specification, interface, partitions, review, models, testbench, integration, hand-off note |
 | `runs/` | run table and run records |
-| `tests/` | model tests and directed cases |
+| `tests/` | model tests, directed cases and bad inputs of the project's checks |
 | `eco/` | the bank ECO's RTL and bench patches and its make fragments |
