@@ -267,10 +267,24 @@ signoff_inputs = build/$(1)/final.gds build/$(1)/final.odb signoff/$(1).toml sig
 signoff_after_wpq_top     := $(addprefix $(SIGNOFF_STATUS)/,$(PARTITIONS))
 signoff_after_wpq_top_eco := $(addprefix $(SIGNOFF_STATUS)/,wpq_bank_eco wpq_frontend)
 
+# A top's run holds about 11 GB in the command's own process and a DRC draw
+# of the top about 7.5 GB, besides their tools (0.5 GB a DRC window); two
+# tops beside the top's two draws exceeded the machine's 48 GB. So at most one
+# top run and one draw of the top go side by side (order-only prerequisites:
+# a finished run does not make the next one stale): the top with the ECO bank
+# after the frozen top, and the second draw after the first. Sign-off's
+# results do not depend on its job count; the layout stages keep NUM_CORES.
+TOP_SIGNOFF_CORES ?= 10
+TOP_DRAW_CORES    ?= 5
+signoff_order_wpq_top_eco := $(SIGNOFF_STATUS)/wpq_top
+signoff_order_drc_seed3_wpq_top := $(SIGNOFF_STATUS)/drc_seed2_wpq_top
+signoff_cores = $(if $(filter wpq_top%,$(1)),$(TOP_SIGNOFF_CORES),$(NUM_CORES))
+draw_cores    = $(if $(filter wpq_top%,$(1)),$(TOP_DRAW_CORES),$(NUM_CORES))
+
 define signoff_config
-$(SIGNOFF_STATUS)/$(1): $(call signoff_inputs,$(1)) $(signoff_after_$(1))
+$(SIGNOFF_STATUS)/$(1): $(call signoff_inputs,$(1)) $(signoff_after_$(1)) | $(signoff_order_$(1))
 	@mkdir -p $(SIGNOFF_STATUS)
-	status=0; $(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1 || status=$$$$?; \
+	status=0; $(SIGNOFF) run signoff/$(1).toml -j $(call signoff_cores,$(1)) $(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1 || status=$$$$?; \
 	  echo $$$$status > $$@; tail -1 build/signoff_$(1).log
 
 .PHONY: signoff-$(1)
@@ -285,9 +299,10 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 DRC_SEEDS   := 2 3
 DRC_CONFIGS := $(LEVELS) wpq_bank_eco
 define signoff_drc_draw
-$(SIGNOFF_STATUS)/drc_seed$(2)_$(1): build/$(1)/final.gds build/$(1)/final.odb signoff/$(1).toml signoff/$(call config_level,$(1)).limits.toml
+$(SIGNOFF_STATUS)/drc_seed$(2)_$(1): build/$(1)/final.gds build/$(1)/final.odb signoff/$(1).toml signoff/$(call config_level,$(1)).limits.toml \
+                                     | $(signoff_order_drc_seed$(2)_$(1))
 	@mkdir -p $(SIGNOFF_STATUS)
-	status=0; $(SIGNOFF) run signoff/$(1).toml -j $(NUM_CORES) --only drc --seed $(2) --out build/signoff_drc_seed$(2)/$(1) \
+	status=0; $(SIGNOFF) run signoff/$(1).toml -j $(call draw_cores,$(1)) --only drc --seed $(2) --out build/signoff_drc_seed$(2)/$(1) \
 	  > build/signoff_drc_seed$(2)_$(1).log 2>&1 || status=$$$$?; \
 	  echo $$$$status > $$@; tail -1 build/signoff_drc_seed$(2)_$(1).log
 endef
