@@ -57,6 +57,10 @@ build/$(1)/5_2_scan.odb: build/$(1)/5_1_gplace.odb flow/scan_stitch.tcl
 	LEVEL=$(1) STITCH_IN=$$< STITCH_OUT=$$@ SCAN_CHAINS="$(SCAN_CHAINS_$(1))" SCAN_BAND_UM=$(SCAN_BAND_UM) \
 	  $(OPENROAD_RUN) -log build/$(1)/5_2_scan.log flow/scan_stitch.tcl
 
+# The stitch writes the level's chain list beside its database. Declared
+# here, so that a make from an empty folder knows how the list is made.
+build/$(1)/scan_chains.txt: build/$(1)/5_2_scan.odb ;
+
 build/$(1)/5_place.odb: build/$(1)/5_2_scan.odb flow/place.tcl $(LAYOUT_SHARED) constraints/$(1)_func.sdc
 	$(call layout_env,$(1)) PLACE_STEP=detail PLACE_IN=$$< \
 	  $(OPENROAD_RUN) -log build/$(1)/5_place.log flow/place.tcl
