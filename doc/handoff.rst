@@ -14,7 +14,10 @@ expander, in ASAP7 at 850 MHz. The top ``wpq_top`` holds four hardened banks
 set holds the flat GDS of the whole block with the partitions merged into
 the top, the LEF abstract of each partition and its Liberty timing models at
 SS, TT and FF, and for every level the Verilog netlist, the SPEF of each
-corner from its sign-off run and the SDC of each mode.
+corner from its sign-off run and the SDC of each mode (27 files a set in
+run 19). The kit's extraction rules have one corner, so the three SPEF
+files of a level hold the same extraction; the corners differ in the
+cells' Liberty.
 
 2 Budgets
 =========
@@ -25,7 +28,7 @@ counted at 1.5 mW. At the top, sign-off lumps each partition's power at one
 point a strap, and ``make top-ir`` spreads it along the straps and stands in.
 
 ========================================== ================ ===========================
-Figure                                     Budget           Measured (run 18)
+Figure                                     Budget           Measured (run 19)
 ========================================== ================ ===========================
 ``clk_core`` period, ``func``              1.176 ns
 ``clk_apb`` period, ``func``               10 ns
@@ -34,7 +37,7 @@ setup and hold uncertainty, every mode     35 ps, 8 ps
 insertion, top, port to partition pin      240 ps
 insertion, partition, pin to flop or macro 280 ps
 insertion with 5% derate and port driver   572 ps
-insertion cap, flat, late at SS            595 ps           341.1 to 520.3 ps
+insertion cap, flat, late at SS            595 ps           341.1 to 520.7 ps
 static drop, each partition                1.0%             bank 0.82%, front end 0.37%
 static drop, top, sign-off                 2.0%             2.41% VDD, 2.50% VSS
 static drop, top, ``make top-ir``          2.0%             1.46% VDD, 1.35% VSS
@@ -95,8 +98,9 @@ keeps its outline, pins, abstract and port budgets, so the front-end and top
 databases are reused as they are and the insertion cap still holds. The
 ECO's figures are listed in the following table.
 
-The figures are from run 18. Sign-off counts every net whose wires differ,
-and the ECO routes every signal net again from the global route's guides.
+The figures are from run 19; the ECO bank's equal run 18's. Sign-off
+counts every net whose wires differ, and the ECO routes every signal net
+again from the global route's guides.
 
 ================================================ ==========================================
 Figure                                           Value
@@ -113,5 +117,5 @@ bank, SS setup and FF hold, sign-off             +4.7 ps, +6.8 ps (frozen +46.0,
 ``[frozen]`` of the bank ECO                     pass, 7 of 7 items, 314 listed changes
 ``[frozen]`` of the top with the ECO bank        pass, 26 of 26 items, core box excepted
 sign-off of the bank ECO                         SIGNOFF PASS, 29 checks
-sign-off of the top with the ECO bank            checks run in parts pass but the tool rows (run 18)
+sign-off of the top with the ECO bank            SIGNOFF OPEN, 28 checks pass; ir, mutants open (tool)
 ================================================ ==========================================

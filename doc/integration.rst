@@ -187,18 +187,18 @@ are issued again.
 8 Status
 ========
 
-The block is not signed off. The state of each item after run 18 is listed
+The block is not signed off. The state of each item after run 19 is listed
 in the following table.
 
 ================================================== ==========================================
-Item                                               State (run 18)
+Item                                               State (run 19)
 ================================================== ==========================================
 sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS, 28 checks
 sign-off of ``wpq_bank``, ECO                      SIGNOFF PASS, 29 checks
-sign-off of ``wpq_frontend``                       SIGNOFF PASS, 28 checks (second run)
-sign-off of ``wpq_top``                            25 checks pass; power and levels pass in a separate run; ir and mutants open, tool rows
-sign-off of the top with the ECO bank              checks run in parts pass but the tool rows; drc, gatesim, goals not run
-flat timing, both modes, SS and FF                 pass, frozen and ECO (hold +0.9 ps at FF)
+sign-off of ``wpq_frontend``                       SIGNOFF PASS, 27 checks
+sign-off of ``wpq_top``                            SIGNOFF OPEN, 27 checks pass; ir and mutants open, tool rows
+sign-off of the top with the ECO bank              SIGNOFF OPEN, 28 checks pass; ir and mutants open, tool rows
+flat timing, both modes, SS and FF                 pass, frozen and ECO (hold +0.3 ps, +0.4 ps at FF)
 static IR drop with the real bumps, spread load    1.46% VDD, 1.35% VSS (``make top-ir``); sign-off's lumped model 2.41%, 2.50%
 scan shift simulation through every chain          passes on the final netlists, frozen and ECO (12 chains)
 ================================================== ==========================================

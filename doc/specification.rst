@@ -1005,13 +1005,13 @@ bench on the ECO RTL, twelve runs              pass; 108.84 GB/s in and out,
 pipeline model, ECO rule                       no error (4,350,337 states)
 ``link_walk`` on the ECO RTL                   pass; fails on mutant 24 of the
                                                top's draw
-setup slack of the gated registers, frozen, SS +120.3 ps (run 18)
-setup slack of the gated registers, ECO, SS    +18.7 ps (run 18)
+setup slack of the gated registers, frozen, SS +120.3 ps (runs 18, 19)
+setup slack of the gated registers, ECO, SS    +18.7 ps (runs 18, 19)
 hold slack of the gated registers, FF          +25.4 ps frozen, +25.5 ps ECO
-                                               (run 18)
-cells added, removed, resized, moved           540, 311, 12, 3 (run 18)
+                                               (runs 18, 19)
+cells added, removed, resized, moved           540, 311, 12, 3 (runs 18, 19)
 nets with changed connections, rerouted        1,098, 13,491 by sign-off's count
-                                               (run 18)
+                                               (runs 18, 19)
 ============================================== ===================================
 
 13 Verification

@@ -27,6 +27,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  Marker
 16  probes on run 15's top  e7fb6a5    ..       ..       ..     ..        ..      ..      ..
 17  all levels, empty build c3fc7a9    +0.093   0        +0.008 0         0       0       79,891 core
 18  release, frozen and ECO 21e71f8    +0.093   0        +0.008 0         0       0       79,891 core
+19  one make, frozen, ECO   2159ce4    +0.092   0        +0.007 0         0       0       79,891 core
 === ======================= ========== ======== ======== ====== ========= ======= ======= ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
@@ -50,3 +51,11 @@ views; its markers are those of all eight routes (six of the three levels,
 two of the ECO bank), and its DRC the level runs and two more draws of
 windows on each level and on the ECO bank. The ECO's stages ran in the
 same folder at later commits (record, section 1).
+
+Run 19 is the single ``make signoff`` from an empty folder that built and
+signed off the frozen design and the ECO; its figures are the top's
+sign-off against the partitions' final views, its markers those of all
+eight routes, and its DRC the five configurations' runs and the two more
+draws on each level and on the ECO bank. Six ECO checks ran in a second
+invocation of the same make in the same folder, which rebuilt nothing
+(record, section 1).

@@ -16,61 +16,50 @@ line's drain pick no longer merges into data already being read.
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`, whose message begins "Release
-1.0". Its figures come from run 18 (`runs/18_release_run.rst`): one `make
-signoff` from an empty build folder in a clean clone at commit `21e71f8`
-built and signed off the frozen design, and the ECO's stages, sign-off
-runs and checks then ran in the same folder by the make targets of later
-commits (the last `773ed75`), which change no input of a frozen stage. The
-block is not signed off: both tops stand on two rows of the sign-off
-command itself, listed below with the project's checks that stand in for
-them, and the single `make signoff` with the ECO in it is still to be run.
+1.0 (run 19)". Its figures come from run 19 (`runs/19_single_make_signoff.rst`):
+one `make signoff` from an empty build folder in a clean clone at commit
+`2159ce4` built the frozen design and the ECO and ran all five sign-off
+configurations, the further DRC draws and the project's checks on the
+frozen design. Six of the ECO's own checks did not run in it, for want of
+a Makefile rule for the levels' scan chain lists; commit `9d62834` adds the
+rule, and `make signoff` run again in the same folder rebuilt nothing and
+passed every step. `make handoff` then built both sets of views. The block
+is not signed off: both tops stand on two rows of the sign-off command
+itself, listed below with the project's checks that stand in for them.
 
-- `wpq_bank`: SIGNOFF PASS with 28 checks in both modes (`func`, `shift`);
-  `signoff run --release`: SIGNOFF PASS, 29 checks.
+- `wpq_bank`: SIGNOFF PASS with 28 checks in both modes (`func`, `shift`).
 - `wpq_bank_eco`, the bank after the ECO: SIGNOFF PASS with 29 checks, the
-  `[frozen]` table and the ECO's goals included; `--release`: SIGNOFF
-  PASS, 30 checks.
-- `wpq_frontend`: SIGNOFF PASS with 28 checks, from a second run on the same
-  inputs. The make's own run failed `electrical` on the pending row for
-  slew alone (slew now passes, and the command fails a row under which
-  nothing fails), so the row was removed and that run was stopped.
-- `wpq_top`: SIGNOFF FAIL in the make's step, with 25 checks passed,
-  `drc` among them. Against the partitions' views, setup is +93.3 ps at SS
-  and hold +7.8 ps at FF. Its `power` and `levels` stopped on the front
-  end's report, which the second front-end run had not yet written; a run
-  of `power`, `ir` and `levels` after it passed `power` and `levels`. `ir`
-  (2.41% VDD, 2.50% VSS against 2.0%) and `mutants` (25 of 30 caught)
-  stand open on their tool rows.
-- `wpq_top_eco`, the top with the ECO bank: its sign-off process was
-  stopped twice by the kernel's out-of-memory killer while running beside
-  the other tops, so its checks come from runs of their own: `lock` to
-  `coverage`, `slack` and `[frozen]` (26 of 26 items from the frozen top's
-  DEF) in the stopped run, then `power`, `ir` and `levels`, then `mutants`
-  (25 of 30 caught, the five proved survivors), then `routing`, `lvs`, `rtl`,
-  `macros` and the timing audits. All of these pass but the two tool rows,
-  with the same drop as the frozen top. Its `drc`, `gatesim` and `goals`
-  were not run on the merged GDS.
+  `[frozen]` table and the ECO's goals included.
+- `wpq_frontend`: SIGNOFF PASS with 27 checks.
+- `wpq_top`: SIGNOFF OPEN, 27 checks passed, `drc`, `lvs`, `levels` and
+  `power` among them; open only on the tool rows `ir` (2.41% VDD, 2.50% VSS
+  against 2.0%) and `mutants` (25 of 30 caught). Against the partitions'
+  views, setup is +91.9 ps at SS and hold +7.1 ps at FF.
+- `wpq_top_eco`, the top with the ECO bank: SIGNOFF OPEN, 28 checks passed,
+  `[frozen]` (26 of 26 items), `drc`, `gatesim` and `goals` among them; open
+  only on the same two tool rows.
 - Every detailed route and ECO route of the three levels and both routes
   of the bank ECO ended with no router marker. Sign-off's DRC passed in
-  every level's run and in two more draws of windows (`--seed 2`, `--seed
-  3`) on each level and on the ECO bank.
-- The project's checks on the frozen design passed: flat timing in both
-  modes at SS and FF (hold +0.9 ps at FF, insertion 341.1 to 520.3 ps
-  against 595), the scan shift through all 12 chains, the four-state reset
-  simulation, the layout figures (SLVT 3.92%, channels 8.64 um), the router
-  markers, the power sources and the mutant proofs. `make top-ir` gives 1.46% VDD and 1.35% VSS against 2.0%.
-- The ECO's checks: the gated registers keep +18.7 ps of setup at SS and
-  +25.5 ps of hold at FF (frozen: +120.3 ps and +25.4 ps), the frozen
-  table lists exactly the build's removed and moved cells, the pick-cycle
-  run passes on the ECO's RTL and fails on the frozen RTL, the four-state
-  reset simulation and the mutant proofs pass on the ECO's RTL. On the ECO's levels, flat timing passes in both modes (setup +4.7 ps at
-  SS, on the bank's drain-pick path, hold +0.9 ps at FF), the scan shift
-  passes through all 12 chains and the layout figures pass (SLVT 4.43%).
-  These ran by their make targets with the ECO's settings, beside the
-  make steps that `make signoff` now has for them.
+  every run and in two more draws of windows (`--seed 2`, `--seed 3`) on
+  each level and on the ECO bank.
+- The project's checks passed on both designs: flat timing in both modes
+  at SS and FF (frozen setup +22.2 ps, ECO +4.7 ps; hold +0.3 ps and
+  +0.4 ps at FF; insertion 341.1 to 520.7 ps against 595), the scan shift
+  through all 12 chains, the four-state reset simulation, the layout
+  figures (SLVT 3.92% and 4.43%, channels 8.64 um), `make top-ir` (1.46%
+  VDD, 1.35% VSS against 2.0%), the router markers, the power sources and
+  the mutant proofs; and the ECO's own: the gated registers keep +18.7 ps
+  of setup at SS and +25.5 ps of hold at FF (frozen +120.3 ps, +25.4 ps),
+  the frozen table lists exactly the build's removed and moved cells, and
+  the pick-cycle run passes on the ECO's RTL and fails on the frozen RTL.
+- `signoff run --release`: the bank and the ECO bank SIGNOFF PASS (run 18,
+  29 and 30 checks, on layouts identical to run 19's); the front end
+  SIGNOFF PASS (28 checks) on run 18's front end, built from the same
+  inputs and one mirrored cell apart from run 19's. The runs on run 19's
+  front end and tops are in progress at this commit.
 
 The targets are listed below, with the frozen design and the ECO side by
-side. Every figure is from run 18 unless the row names another run (runs
+side. Every figure is from run 19 unless the row names another run (runs
 are listed in `runs/index.rst`). Figures that rest on the macro's
 typical-only Liberty are estimates.
 
@@ -79,15 +68,15 @@ typical-only Liberty are estimates.
 | Host and media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | 108.84 GB/s |
 | Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | 13 cycles |
 | Sign-off, bank | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks |
-| Sign-off, front end | SIGNOFF PASS | PASS, 28 checks (second run) | the frozen front end |
-| Sign-off, top | SIGNOFF PASS | FAIL in the make: 25 checks pass, `power` and `levels` stopped on a missing report (both pass in a separate run), `ir` and `mutants` open on tool rows | checks from partial runs pass but the tool rows `ir` and `mutants`; `drc`, `gatesim` and `goals` not run |
+| Sign-off, front end | SIGNOFF PASS | PASS, 27 checks | the frozen front end |
+| Sign-off, top | SIGNOFF PASS | OPEN: 27 checks pass; `ir` and `mutants` open on tool rows | OPEN: 28 checks pass, `[frozen]` among them; `ir` and `mutants` open on tool rows |
 | Setup SS / hold FF, bank, sign-off | at least 0 | +46.0 ps / +6.8 ps | +4.7 ps / +6.8 ps |
-| Setup SS / hold FF, front end, sign-off | at least 0 | +17.0 ps / +0.9 ps | the frozen front end |
-| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +93.3 ps / +7.8 ps | +93.3 ps / +7.8 ps |
-| Setup SS / hold FF, flat, `func` | at least 0 | +19.8 ps / +0.9 ps | +4.7 ps / +0.9 ps |
-| Setup SS / hold FF, flat, `shift` | at least 0 | +690.1 ps / +0.9 ps | +690.1 ps / +0.9 ps |
-| Clock insertion, flat, SS late | at most 595 ps | 341.1 to 520.3 ps | 341.1 to 520.3 ps |
-| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 45.4 ps / 29.2 ps | 45.4 ps / 29.2 ps |
+| Setup SS / hold FF, front end, sign-off | at least 0 | +18.4 ps / +1.2 ps | the frozen front end |
+| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +91.9 ps / +7.1 ps | +91.9 ps / +7.1 ps |
+| Setup SS / hold FF, flat, `func` | at least 0 | +22.2 ps / +0.3 ps | +4.7 ps / +0.4 ps |
+| Setup SS / hold FF, flat, `shift` | at least 0 | +690.2 ps / +0.3 ps | +690.2 ps / +0.4 ps |
+| Clock insertion, flat, SS late | at most 595 ps | 341.1 to 520.7 ps | 341.1 to 520.7 ps |
+| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 45.0 ps / 29.2 ps | 45.0 ps / 29.2 ps |
 | Router markers | 0 | 0 on all six routes | 0 on both routes of the bank ECO |
 | Sign-off DRC, level runs and two more draws | pass | pass | pass |
 | Static drop, bank / front end | at most 1.0% | 0.82% / 0.37% | 0.82% / the frozen front end |
@@ -95,7 +84,7 @@ typical-only Liberty are estimates.
 | Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +120.3 ps / +25.4 ps | +18.7 ps / +25.5 ps |
 | Cells added / removed / moved | at most 800 / 500 / 10 (ECO targets) | .. | 540 / 311 / 3, and 12 resized in place |
 | `[frozen]` tables | pass | .. | bank 7 of 7 items, top 26 of 26 |
-| Power of the workload run, bank | .. | 65.9 mW | 66.0 mW |
+| Power of the workload run, bank / top at TT | .. | 65.9 mW / 318.0 mW | 66.0 mW / 318.3 mW |
 | Clock-pin slew at TT | at most 60 ps | bank 31.3 ps, top 33.8 ps (runs 09, 10) | .. |
 | Macro lead over bank flops at FF | at least 42 ps | 45.6 to 61.5 ps (run 09) | .. |
 | Bank cells (estimate) | 22,000 | 14,313 at 16 entries per source (run 01) | 14,209 synthesized |
@@ -119,25 +108,25 @@ reported as measured.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- One `make signoff` that builds and signs off the frozen design and the
-  ECO in a single invocation from an empty folder: run 18's make covered
-  the frozen design, the ECO ran by its targets in the same folder, the
-  front end was signed off a second time and the tops' `power`, `ir` and
-  `levels` came from a separate run (see above and `runs/18_release_run.rst`).
 - `wpq_top:ir` and `wpq_top_eco:ir` (tool): sign-off's analysis puts each
   partition's whole power at one node of each supply strap. After three
   attempts (runs 13, 15 and 17) it reads 2.41% VDD and 2.50% VSS against
-  2.0% (run 18); `make top-ir`, with the load drawn along the straps,
-  stands in with 1.46% VDD and 1.35% VSS.
+  2.0% (run 19); `make top-ir`, with the load drawn along the straps,
+  stands in with 1.46% VDD and 1.35% VSS and runs in `make signoff`.
 - `wpq_top:mutants:all` and `wpq_top_eco:mutants:all` (tool): 25 of 30
   caught; the five survivors change no output at any port, and
   `make mutant-proofs` proves each of them equivalent on the frozen and on
   the ECO's RTL and stands in.
-- `signoff run --release` was run on the bank and on the ECO bank (both
-  SIGNOFF PASS); on the front end and the two tops it was not run, for
-  lack of time, and it cannot pass at a top while the tool rows stand.
-- `make handoff` was not run on run 18's folder: the front end's SPEF of
-  its second run lies outside the folder that the target reads.
+- So `signoff run --release` cannot pass at either top while those rows
+  stand (run 19's result is given above).
+- Flat hold at FF passes by +0.3 ps (+0.4 ps with the ECO bank) on the
+  top's input path `host_wr_addr[7]` to `g_host[0].u_host.hs_addr[7]_reg`,
+  which the top's own sign-off reads at +7.1 ps; the difference between
+  the two analyses of this path is not yet traced.
+- The front end's clock-tree stage is not exactly repeatable: run 19's
+  mirrored one cell fewer than run 18's at the same inputs and thread
+  count, so the front end and the top differ slightly between the two
+  runs, with the same slack at the stage.
 
 ## Build and test
 
@@ -163,7 +152,7 @@ Other targets:
 | `make gds-LEVEL` | clock tree, routing, ECO stage, fill, extraction and GDS of one level |
 | `make eco-layout` | the bank ECO on the frozen bank's routed database: patch, placement, routing, repair, fill, GDS and views in `build/wpq_bank_eco` |
 | `make eco-top` | the top with the ECO bank in `build/wpq_top_eco`: the top's database reused, its GDS merged with the ECO bank |
-| `make signoff` | every level and the ECO to GDS, `signoff run` on each of the five configurations (a top's after its partitions'), two more draws of sign-off's DRC windows on each level and the ECO bank (`--seed 2`, `--seed 3`), and the project's checks on the frozen design and on the ECO; fails if any step fails |
+| `make signoff` | every level and the ECO to GDS, `signoff run` on each of the five configurations (a top's after its partitions', the top with the ECO bank after the frozen top, at most one top run and one top DRC draw side by side for memory), two more draws of sign-off's DRC windows on each level and the ECO bank (`--seed 2`, `--seed 3`), and the project's checks on the frozen design and on the ECO; fails if any step fails |
 | `make signoff-CONFIG` | one configuration's sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make scan-shift`, `make reset-xsim`, `make flat-timing`, `make layout-figures`, `make top-ir`, `make router-markers` | the project's own checks; `make check-own-bad` runs them on their bad inputs |
 | `make eco-merge-timing`, `make eco-frozen-except`, `make eco-router-markers` | the ECO's own checks: slack of the registers that the merge refusal gates, the frozen table's list of removed and moved cells, and the ECO routes' markers |
