@@ -267,7 +267,7 @@ signoff_inputs = build/$(1)/final.gds build/$(1)/final.odb signoff/$(1).toml sig
 signoff_after_wpq_top     := $(addprefix $(SIGNOFF_STATUS)/,$(PARTITIONS))
 signoff_after_wpq_top_eco := $(addprefix $(SIGNOFF_STATUS)/,wpq_bank_eco wpq_frontend)
 
-# A top's run holds about 11 GB in the command's own process and a DRC draw
+# A top's run holds 11 to 20 GB in the command's own process and a DRC draw
 # of the top about 7.5 GB, besides their tools (0.5 GB a DRC window); two
 # tops beside the top's two draws exceeded the machine's 48 GB. So at most one
 # top run and one draw of the top go side by side (order-only prerequisites:

@@ -153,9 +153,35 @@ corners differ in the cells' Liberty only.
 PASS in run 18 (29 and 30 checks), on layouts identical to this run's. On
 run 18's front end, which has this run's inputs and differs by one mirrored
 cell, it gave SIGNOFF PASS with 28 checks, ``record`` compared (17 of 17
-figures), in 2 hours 15 minutes beside other runs. The runs on this run's
-front end and both tops were started after the make and are in progress
-at this commit.
+figures).
+
+After the make, the two tops' release runs were started in this folder
+(10 and 6 jobs), with the front end's release run and a CI run beside
+them:
+
+* ``wpq_top_eco``: SIGNOFF FAIL, 29 passed, ``[frozen]``, ``drc``,
+  ``lvs``, ``levels``, ``goals`` and ``record`` among them; failed ``ir``
+  (2.4121% VDD, 2.5023% VSS) and ``mutants``, since a release admits no
+  pending row. Its ``mutants`` caught 24 of 30, not 25: the command does
+  not count an ``[[extra_bench]]`` at a release, and mutant 24, which only
+  ``link_walk`` of the ECO's extra bench catches, survived the main bench.
+  The main bench holds the twelve runs that the design check allows, so
+  ``link_walk`` can count at a release only inside one of them.
+
+  .. code-block:: text
+
+     FAIL  mutants      1 of 2 items passed, 1246 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+     SIGNOFF FAIL wpq_top_eco (not signed off): 29 passed; failed: mutants, ir; not applicable: antenna, rebuilt, faults
+
+* ``wpq_top``: stopped by the kernel's out-of-memory killer (``Killed
+  process ... (python3) ... anon-rss:20145676kB``), after 23 checks had
+  passed and ``ir`` and ``mutants`` had failed as above; ``lvs``, ``drc``,
+  ``levels``, ``goals`` and ``record`` were not reached. A top's process
+  grew to 20 GB there, against the 11 to 13.6 GB seen before, and the
+  Makefile's note says so. It was not run again for lack of time.
+* ``wpq_frontend`` on this run's front end had not ended when this record
+  was written.
 
 6 Not run or open
 =================
@@ -169,6 +195,9 @@ at this commit.
 * The front end's clock-tree stage mirrored one cell differently from run
   18 at the same inputs and thread count; the cause (the detailed placer's
   mirroring pass) was not pursued further.
+* At a release the top with the ECO bank catches 24 mutants of 30, as
+  ``link_walk`` stands in an extra bench (section 5); the frozen top's
+  release run was stopped by the out-of-memory killer.
 * Six ECO checks needed the second invocation (section 1); a make from an
   empty folder at ``9d62834`` or later has the rule and was not run again
   from empty.

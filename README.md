@@ -55,8 +55,15 @@ itself, listed below with the project's checks that stand in for them.
 - `signoff run --release`: the bank and the ECO bank SIGNOFF PASS (run 18,
   29 and 30 checks, on layouts identical to run 19's); the front end
   SIGNOFF PASS (28 checks) on run 18's front end, built from the same
-  inputs and one mirrored cell apart from run 19's. The runs on run 19's
-  front end and tops are in progress at this commit.
+  inputs and one mirrored cell apart from run 19's. On run 19's top with
+  the ECO bank: SIGNOFF FAIL, 29 checks passed, failed `ir` and `mutants`,
+  as a release admits no pending row, and `mutants` caught 24 of 30 there,
+  because at a release the ECO's extra bench (`pick_cycle`, `link_walk`)
+  does not count and mutant 24 survives the main bench. On run 19's frozen
+  top the release run was stopped by the out-of-memory killer (20 GB in the
+  command's process) after 23 checks had passed and `ir` and `mutants` had
+  failed; `lvs`, `drc`, `levels`, `goals` and `record` were not reached.
+  The release run on run 19's own front end had not ended at this commit.
 
 The targets are listed below, with the frozen design and the ECO side by
 side. Every figure is from run 19 unless the row names another run (runs
@@ -118,7 +125,11 @@ Every miss stands in `signoff/pending` with its figure.
   `make mutant-proofs` proves each of them equivalent on the frozen and on
   the ECO's RTL and stands in.
 - So `signoff run --release` cannot pass at either top while those rows
-  stand (run 19's result is given above).
+  stand (run 19's result is given above). At a release the ECO top's
+  mutants also lose `link_walk`, which stands in an extra bench because
+  the main bench already has the twelve runs that the design check
+  allows; folding it into one of those twelve runs of the ECO bench would
+  let it count there.
 - Flat hold at FF passes by +0.3 ps (+0.4 ps with the ECO bank) on the
   top's input path `host_wr_addr[7]` to `g_host[0].u_host.hs_addr[7]_reg`,
   which the top's own sign-off reads at +7.1 ps; the difference between
