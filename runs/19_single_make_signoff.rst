@@ -180,8 +180,9 @@ them:
   ``levels``, ``goals`` and ``record`` were not reached. A top's process
   grew to 20 GB there, against the 11 to 13.6 GB seen before, and the
   Makefile's note says so. It was not run again for lack of time.
-* ``wpq_frontend`` on this run's front end had not ended when this record
-  was written.
+* ``wpq_frontend`` on this run's front end was stopped so that the
+  release could land, after 22 checks had passed (``mutants`` and
+  ``drc`` among them), with its timing audits still running.
 
 6 Not run or open
 =================

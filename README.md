@@ -15,7 +15,7 @@ line's drain pick no longer merges into data already being read.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, whose message begins "Release
+Release 1.0 is the commit tagged `v1.0`, the last whose message begins "Release
 1.0 (run 19)". Its figures come from run 19 (`runs/19_single_make_signoff.rst`):
 one `make signoff` from an empty build folder in a clean clone at commit
 `2159ce4` built the frozen design and the ECO and ran all five sign-off
@@ -63,7 +63,8 @@ itself, listed below with the project's checks that stand in for them.
   top the release run was stopped by the out-of-memory killer (20 GB in the
   command's process) after 23 checks had passed and `ir` and `mutants` had
   failed; `lvs`, `drc`, `levels`, `goals` and `record` were not reached.
-  The release run on run 19's own front end had not ended at this commit.
+  The release run on run 19's own front end was stopped to land, after
+  22 checks had passed, with its timing audits still running.
 
 The targets are listed below, with the frozen design and the ECO side by
 side. Every figure is from run 19 unless the row names another run (runs
