@@ -290,7 +290,22 @@
    // Main sequence
    // ==========================================================================
  
-@@ -2478,6 +2586,8 @@
+@@ -2470,7 +2578,13 @@
+       "media_ready":   run_media_ready();
+       "idle_latency":  run_idle_latency();
+       "random":        run_random();
+-      "merge_full":    run_merge_full();
++      // The ECO bench walks the linked entries after the full-queue merges,
++      // so that a release, which counts only the bench's twelve runs, runs
++      // the walk as well.
++      "merge_full":    begin
++                         run_merge_full();
++                         run_link_walk();
++                       end
+       "flush":         run_flush();
+       "hash_srcen":    run_hash_srcen();
+       "apb":           run_apb();
+@@ -2478,6 +2592,8 @@
        "reset_apb":     run_reset_apb();
        "reset_min":     run_reset_min();
        "open_edge":     run_open_edge();

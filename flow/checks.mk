@@ -80,18 +80,30 @@ reset-xsim:
 # ----------------------------------------------------------------------------
 # Stands in for the sign-off drop check at the top (signoff/pending,
 # wpq_top:ir): the same solver and inputs, read from that run's ir folder,
-# with each partition's power drawn along its supply straps. TOP_IR_STEP=0
-# puts it at one point per strap, as the sign-off analysis does, which is
-# the known bad input.
+# with each partition's power drawn along its supply straps where its own
+# cells and macros draw it: each instance's power from the partition's own
+# sign-off run (power/instances.tsv in FLAT_INPUTS), at its place in the
+# partition's final DEF. The figure with equal parts along the straps is
+# reported beside it and judged by nothing. TOP_IR_STEP=0 puts the power at
+# one point per strap, as the sign-off analysis does, which is a known bad
+# input.
 TOP_IR_STEP  ?= 5.184
 TOP_IR_SETUP ?= build/signoff/wpq_top/ir
 TOP_IR_OUT   := $(CHECKS_OUT)/top_ir$(if $(filter 0,$(TOP_IR_STEP)),_lumped)
+TOP_IR_DRAWS  = $(foreach block,$(PARTITIONS),$(block) $(LEVEL_BUILD)/$(block)/final.def $(FLAT_INPUTS)/$(block)/power/instances.tsv)
+
+# one run of the script: net, spread, folder
+top_ir_run = IR_NET=$(1) IR_SPREAD=$(2) IR_DRAWS="$(TOP_IR_DRAWS)" IR_SETUP=$(TOP_IR_SETUP)/$(1).tcl \
+  IR_ODB=$(LEVEL_BUILD)/wpq_top/final.odb IR_OUT=$(3) IR_STEP=$(TOP_IR_STEP) \
+  $(OPENROAD_RUN) -log $(3)/$(1).log scripts/top_ir.tcl > /dev/null 2>&1
 
 .PHONY: top-ir
 top-ir:
-	@mkdir -p $(TOP_IR_OUT)
+	@mkdir -p $(TOP_IR_OUT)/equal
 	@status=0; for net in VDD VSS; do \
-	  IR_NET=$$net IR_SETUP=$(TOP_IR_SETUP)/$$net.tcl IR_ODB=$(LEVEL_BUILD)/wpq_top/final.odb IR_OUT=$(TOP_IR_OUT) \
-	    IR_STEP=$(TOP_IR_STEP) $(OPENROAD_RUN) -log $(TOP_IR_OUT)/$$net.log scripts/top_ir.tcl > /dev/null 2>&1 || status=1; \
+	  $(call top_ir_run,$$net,weighted,$(TOP_IR_OUT)) || status=1; \
 	  grep "^top_ir: \(PASS\|FAIL\)" $(TOP_IR_OUT)/$$net.log || { echo "top_ir: FAIL $$net gave no verdict"; status=1; }; \
+	  $(call top_ir_run,$$net,equal,$(TOP_IR_OUT)/equal) || true; \
+	  grep "^top_ir: \(PASS\|FAIL\)" $(TOP_IR_OUT)/equal/$$net.log | sed "s/^top_ir: \(PASS\|FAIL\)/top_ir: equal parts, not judged:/" \
+	    || { echo "top_ir: FAIL $$net with equal parts gave no figure"; status=1; }; \
 	done; exit $$status

@@ -19,6 +19,19 @@ foreach lib [concat $::env(BC_LIBS) $::env(MACRO_LIBS) [string map {_SS.lib _FF.
 }
 layout_stage_begin cts
 
+# A run given CTS_STEP_DIR writes a database after each step, so that two
+# runs from one input can be compared step by step.
+proc cts_step {name} {
+  global cts_step_index
+  if {![info exists ::env(CTS_STEP_DIR)]} {
+    return
+  }
+  incr cts_step_index
+  file mkdir $::env(CTS_STEP_DIR)
+  write_db [format "%s/%02d_%s.odb" $::env(CTS_STEP_DIR) $cts_step_index $name]
+}
+set cts_step_index 0
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 read_sdc $::env(SDC_FUNC)
@@ -81,7 +94,9 @@ if {$level eq "wpq_top"} {
     }
   }
 }
+cts_step tree
 detailed_placement
+cts_step tree_legal
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -219,7 +234,9 @@ dict for {source_name iterms} $macro_pins_by_net {
   incr subtree
 }
 global_connect
+cts_step macro_subtree
 detailed_placement
+cts_step macro_subtree_legal
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -308,6 +325,7 @@ while {[llength $macro_roots] > 0 && [dict exists $offsets FF] && $delays < 8} {
 }
 set offsets [macro_offsets]
 puts "cts: $delays delay buffers ahead of each macro root"
+cts_step macro_delays
 report_macro_offsets $offsets
 write_db $out/6_1_tree.odb
 
@@ -325,24 +343,30 @@ estimate_parasitics -placement
 # The resizer leaves hold on a path from a port alone, since it puts no
 # buffer on a port's own net, so every data port gets a buffer at its pin.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+cts_step port_buffers
 
 # Every input pin's minimum delay counts from the mean arrival, and every
 # shift path is a bare QN to SI hop, so hold takes several thousand buffers:
 # the resizer's default cap of 20% of the instances is too low.
 repair_design
+cts_step repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+cts_step repair_setup
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 60
+cts_step repair_hold
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+cts_step repair_setup_again
 
 # ----------------------------------------------------------------------------
 # Legalization and checkpoint
 # ----------------------------------------------------------------------------
 
 detailed_placement
-optimize_mirroring
+cts_step legal
 check_placement -verbose
 global_connect
-write_db $out/6_cts.odb
+# mirroring follows in a session of its own (mirror.tcl)
+write_db $out/6_2_repair.odb
 
 # ----------------------------------------------------------------------------
 # Report

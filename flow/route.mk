@@ -54,10 +54,12 @@ ROUTE_SHARED := flow/layout_setup.tcl
 # ----------------------------------------------------------------------------
 
 define route_stages
-build/$(1)/6_cts.odb: $$(CTS_IN_$(1)) flow/cts.tcl flow/clock_tree.tcl $(if $(filter wpq_top,$(1)),flow/clock_tree_top.tcl) $(ROUTE_SHARED) constraints/$(1)_func.sdc $(WC_LIBS) $(BC_LIBS) \
+build/$(1)/6_cts.odb: $$(CTS_IN_$(1)) flow/cts.tcl flow/mirror.tcl flow/clock_tree.tcl $(if $(filter wpq_top,$(1)),flow/clock_tree_top.tcl) $(ROUTE_SHARED) constraints/$(1)_func.sdc $(WC_LIBS) $(BC_LIBS) \
                       $(call route_block_libs,$(1)) $(subst _SS,_FF,$(call route_block_libs,$(1)))
 	$(call route_env,$(1)) CTS_IN=$$< \
 	  $(OPENROAD_RUN) -log build/$(1)/6_cts.log flow/cts.tcl
+	LEVEL=$(1) MIRROR_IN=build/$(1)/6_2_repair.odb MIRROR_OUT=$$@ \
+	  $(OPENROAD_RUN) -log build/$(1)/6_3_mirror.log flow/mirror.tcl
 
 build/$(1)/7_1_groute.odb: build/$(1)/6_cts.odb flow/route.tcl $(ROUTE_SHARED) constraints/$(1)_func.sdc
 	$(call route_env,$(1)) $(if $(GROUTE_HOLD_MARGIN_$(1)),CTS_HOLD_MARGIN=$(GROUTE_HOLD_MARGIN_$(1))) ROUTE_STEP=global ROUTE_IN=$$< ROUTE_THREADS=$(ROUTE_THREADS_$(1)) \

@@ -118,7 +118,7 @@ OWN_BAD_STAGE     ?= 5_place
 OWN_BAD_FLAT   := flat_timing_unlinked flat_timing_unannotated flat_timing_resistive_top flat_timing_uncertainty \
                   flat_timing_missing_spef
 OWN_BAD_LAYOUT := layout_figures_bad_top layout_figures_missing_odb
-OWN_BAD_IR     := top_ir_lumped top_ir_missing_setup
+OWN_BAD_IR     := top_ir_lumped top_ir_missing_setup top_ir_no_power
 OWN_BAD_ROUTE  := router_markers_one router_markers_unparsed
 
 # file of the copy that tests/cases/CASE.sed edits, or that is left out
@@ -138,6 +138,7 @@ bad_items_layout_figures_bad_top     := slvt placed channels
 bad_items_layout_figures_missing_odb := inputs
 bad_items_top_ir_lumped              := VDD
 bad_items_top_ir_missing_setup       := no
+bad_items_top_ir_no_power            := partition
 bad_items_router_markers_one         := wpq_top_eco
 bad_items_router_markers_unparsed    := wpq_top_eco
 
@@ -163,13 +164,21 @@ $(addprefix own-bad-,$(OWN_BAD_ROUTE)): own-bad-%: scripts/router_markers.py tes
 	$(call expect_failure,$*,MARKERS,$(OWN_BAD_OUT)/$*/markers.log)
 
 # The top's drop with each partition's power at one point per strap, as the
-# sign-off analysis puts it, and with no sign-off input to read.
-own-bad-top_ir_lumped own-bad-top_ir_missing_setup: own-bad-%: scripts/top_ir.tcl
+# sign-off analysis puts it, with no sign-off input to read, and with a
+# bank whose own run gave no instance power (a table with its header only).
+own_bad_ir_setup_top_ir_missing_setup := none.tcl
+own_bad_ir_step_top_ir_lumped         := 0
+own_bad_ir_draws_top_ir_no_power       = wpq_bank build/wpq_bank/final.def $(OWN_BAD_OUT)/top_ir_no_power/instances.tsv \
+                                         wpq_frontend build/wpq_frontend/final.def build/signoff/wpq_frontend/power/instances.tsv
+
+own-bad-top_ir_lumped own-bad-top_ir_missing_setup own-bad-top_ir_no_power: own-bad-%: scripts/top_ir.tcl
 	@rm -rf $(OWN_BAD_OUT)/$* && mkdir -p $(OWN_BAD_OUT)/$*
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > $(OWN_BAD_OUT)/$*/instances.tsv
 	@status=0; \
 	IR_NET=VDD IR_ODB=build/wpq_top/final.odb IR_OUT=$(OWN_BAD_OUT)/$* \
-	IR_SETUP=$(if $(filter top_ir_lumped,$*),$(TOP_IR_SETUP)/VDD.tcl,$(OWN_BAD_OUT)/$*/none.tcl) \
-	IR_STEP=$(if $(filter top_ir_lumped,$*),0,5.184) \
+	IR_SETUP=$(if $(own_bad_ir_setup_$*),$(OWN_BAD_OUT)/$*/$(own_bad_ir_setup_$*),$(TOP_IR_SETUP)/VDD.tcl) \
+	IR_STEP=$(or $(own_bad_ir_step_$*),5.184) \
+	IR_DRAWS="$(or $(own_bad_ir_draws_$*),$(TOP_IR_DRAWS))" \
 	  $(OPENROAD_RUN) -log $(OWN_BAD_OUT)/$*/top_ir.log scripts/top_ir.tcl > /dev/null || status=$$?; \
 	$(call expect_failure,$*,top_ir:,$(OWN_BAD_OUT)/$*/top_ir.log)
 

@@ -180,10 +180,58 @@ if {!$spef_read} {
   fail parasitics "read_spef stopped: $message"
 }
 
+# The port budgets count from the mean clock arrival at the registers of the
+# layout that the constraints are read on (at_mean_arrival). At the top,
+# sign-off reads each partition as a block and leaves its registers out of
+# that mean, so the budgets of the top's ports count from the top's own
+# registers. Read flat, every partition's registers would join the mean and
+# move the reference of every port budget. So whenever the constraints
+# source the arrival helpers, their register list is narrowed to the top's
+# own registers, as sign-off measures it.
+proc flat_top_registers_only {} {
+  global partitions
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    fail constraints "the constraints' arrival helpers have no latencies procedure to narrow"
+    return
+  }
+  if {[info commands ::clock_arrival::latencies_flat] ne ""} {
+    rename ::clock_arrival::latencies_flat {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_flat
+  set prefixes [lmap {name module} $partitions {string cat $name /}]
+  proc ::clock_arrival::latencies [list [list skip {}] [list prefixes $prefixes]] {
+    set found {}
+    dict for {clock pins} [latencies_flat $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set inside 0
+        foreach prefix $prefixes {
+          if {[string first $prefix $name] == 0} { set inside 1; break }
+        }
+        if {!$inside} { dict set found $clock $pin $corners }
+      }
+    }
+    return $found
+  }
+  incr ::flat_narrowed
+}
+proc flat_after_source {command code result op} {
+  if {$code == 0 && [file tail [lindex $command end]] eq "sdc.tcl" && [info commands ::clock_arrival::latencies] ne ""} {
+    flat_top_registers_only
+  }
+}
+set ::flat_narrowed 0
+trace add execution source leave flat_after_source
+
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {
   fail constraints "$sdc_file: $message"
   finish
+}
+
+trace remove execution source leave flat_after_source
+if {$::flat_narrowed == 0} {
+  fail constraints "$sdc_file sources no arrival helpers, so the port budgets' reference was not narrowed to the top's registers"
 }
 
 # The top's constraints meet no register file, so the bank's doubled derate

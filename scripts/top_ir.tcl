@@ -8,19 +8,27 @@
 # solves the same grid with the same solver, supply, layer resistances,
 # feed points and cell powers, all read from the sign-off run's own input
 # for the net (ir/NET.tcl), and differs in one thing: each partition's power
-# is drawn from its supply straps at a step of IR_STEP um along each strap,
-# in equal parts, the way its own cells draw it through its own grid. The
-# partition's own drop, from its own sign-off run, comes on top and is
-# reported beside this figure.
+# is drawn from draw points along its M6 supply straps, IR_STEP um apart.
+# With IR_SPREAD=weighted (the default) each point draws the power of the
+# partition's own cells and macros that lie nearest to it: every instance's
+# power from the partition's own sign-off power run (power/instances.tsv),
+# at its place in the partition's final DEF, goes to the nearest draw point
+# of the net. The shares scale the partition's power as the top's run gives
+# it. With IR_SPREAD=equal every point draws an equal part. The partition's
+# own drop, from its own sign-off run, comes on top and is reported beside
+# this figure.
 #
 # Environment
 #   IR_NET    VDD or VSS
 #   IR_SETUP  the sign-off run's ir/NET.tcl
 #   IR_ODB    the top's final database
 #   IR_OUT    folder for the voltage and current files
+#   IR_SPREAD weighted (default) or equal
+#   IR_DRAWS  for weighted: MASTER DEF TSV for each partition master, the
+#             partition's final DEF and its sign-off run's instance powers
 #   IR_STEP   um between draw points along a strap (default 5.184); a step
 #             of 0 puts each partition's power at one point per strap at its
-#             centre, as the sign-off analysis does
+#             centre, in equal parts, as the sign-off analysis does
 #   IR_LIMIT  drop limit in percent of the supply (default 2.0)
 # It prints the worst drop and exits 1 if it is over the limit or if
 # anything is missing.
@@ -35,6 +43,9 @@ foreach name {IR_NET IR_SETUP IR_ODB IR_OUT} {
 }
 set net_name $::env(IR_NET)
 set step  [expr {[info exists ::env(IR_STEP)] ? double($::env(IR_STEP)) : 5.184}]
+set spread [expr {[info exists ::env(IR_SPREAD)] ? $::env(IR_SPREAD) : "weighted"}]
+if {$spread ni {weighted equal}} { fail "IR_SPREAD is $spread, not weighted or equal" }
+if {$step <= 0} { set spread equal }
 set limit [expr {[info exists ::env(IR_LIMIT)] ? double($::env(IR_LIMIT)) : 2.0}]
 file mkdir $::env(IR_OUT)
 
@@ -91,6 +102,120 @@ read_lef -library $lef_file
 set sink_master [$db findMaster TOP_IR_SINK]
 if {$sink_master eq "NULL"} { fail "the sink master was not read" }
 
+# ----------------------------------------------------------------------------
+# Where each partition draws its power
+# ----------------------------------------------------------------------------
+
+# Instance centres of a partition's DEF, in um from its die's lower left.
+proc def_centres {def_file} {
+  global db
+  if {![file readable $def_file]} { fail "no partition DEF $def_file" }
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units]} { fail "$def_file has no UNITS" }
+  if {![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \)} $text -> die_x die_y]} { fail "$def_file has no DIEAREA" }
+  set start [string first "\nCOMPONENTS " $text]
+  set end [string first "\nEND COMPONENTS" $text]
+  if {$start < 0 || $end < 0} { fail "$def_file has no COMPONENTS section" }
+  set centres {}
+  set sizes {}
+  foreach record [split [string range $text $start $end] ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $record -> name master_name]} continue
+    if {![regexp {\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $record -> x y orient]} {
+      fail "$def_file: $name is not placed"
+    }
+    if {![dict exists $sizes $master_name]} {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} { fail "$def_file: master $master_name of $name is not in the top's database" }
+      dict set sizes $master_name [list [$master getWidth] [$master getHeight]]
+    }
+    lassign [dict get $sizes $master_name] width height
+    if {$orient in {E W FE FW}} { lassign [list $height $width] width height }
+    dict set centres [string map {\\ {}} $name] \
+      [list [expr {double($x - $die_x + $width / 2.0) / $units}] [expr {double($y - $die_y + $height / 2.0) / $units}]]
+  }
+  return $centres
+}
+
+# Each instance's power, in W, from a sign-off run's power/instances.tsv.
+proc instance_powers {tsv_file} {
+  if {![file readable $tsv_file]} { fail "no instance powers $tsv_file" }
+  set channel [open $tsv_file]
+  gets $channel header
+  if {[lrange [split $header \t] 0 5] ne {instance cell internal_w switching_w leakage_w total_w}} {
+    fail "$tsv_file: unknown header $header"
+  }
+  set powers {}
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+      fail "unparsed line in $tsv_file: $line"
+    }
+    dict set powers [lindex $fields 0] [lindex $fields 5]
+  }
+  close $channel
+  return $powers
+}
+
+# Shares of a partition master's power for each draw point (index into the
+# list of points in the master's own frame, in um), from each instance's
+# power at its centre given to the nearest point.
+proc point_shares {master_name points} {
+  global draws
+  if {![dict exists $draws $master_name]} { fail "IR_DRAWS names no DEF and powers for $master_name" }
+  lassign [dict get $draws $master_name] def_file tsv_file
+  set centres [def_centres $def_file]
+  set powers [instance_powers $tsv_file]
+  # the points of each strap, in x order at one step: x, y and index
+  set rows {}
+  set index 0
+  foreach point $points {
+    lassign $point x y strap
+    dict lappend rows $strap [list $x $y $index]
+    incr index
+  }
+  set total 0.0
+  set placed 0
+  set shares [lrepeat [llength $points] 0.0]
+  dict for {name watts} $powers {
+    if {![dict exists $centres $name]} { fail "$tsv_file names $name, which $def_file does not place" }
+    if {$watts <= 0} continue
+    lassign [dict get $centres $name] x y
+    set best -1
+    set best_distance 0.0
+    dict for {strap row} $rows {
+      set first [lindex $row 0 0]
+      set count [llength $row]
+      set pitch [expr {$count > 1 ? [lindex $row 1 0] - $first : 1.0}]
+      set k [expr {min(max(round(($x - $first) / $pitch), 0), $count - 1)}]
+      lassign [lindex $row $k] point_x row_y point_index
+      set distance [expr {hypot($point_x - $x, $row_y - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $point_index
+        set best_distance $distance
+      }
+    }
+    lset shares $best [expr {[lindex $shares $best] + $watts}]
+    set total [expr {$total + $watts}]
+    incr placed
+  }
+  if {$total <= 0} { fail "partition $master_name has no instance power in $tsv_file" }
+  puts [format "top_ir: %s %.2f mW of %d instances in its own run (%s)" $master_name [expr {$total * 1e3}] $placed $tsv_file]
+  return [lmap share $shares { expr {$share / $total} }]
+}
+
+set draws {}
+if {$spread eq "weighted"} {
+  if {![info exists ::env(IR_DRAWS)] || [llength $::env(IR_DRAWS)] % 3 != 0 || [llength $::env(IR_DRAWS)] == 0} {
+    fail "IR_DRAWS is not MASTER DEF TSV for each partition"
+  }
+  foreach {master_name def_file tsv_file} $::env(IR_DRAWS) {
+    dict set draws $master_name [list $def_file $tsv_file]
+  }
+}
+set shares_by_master {}
+
 set powers {}
 dict for {name watts} $::so::watts { dict set powers $name $watts }
 set sinks 0
@@ -124,29 +249,55 @@ foreach inst [$block getInsts] {
   if {[llength $straps] == 0} { fail "partition $name has no $net_name straps on M6" }
 
   set points {}
+  set point_straps {}
+  set strap_index 0
   foreach strap $straps {
     lassign $strap x0 y0 x1 y1
     set y [expr {($y0 + $y1) / 2}]
     if {$step <= 0} {
       lappend points [list [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}] $y]
+      lappend point_straps $strap_index
     } else {
       set pitch [expr {round($step * $micron)}]
       for {set x [expr {$x0 + $pitch / 2}]} {$x < $x1} {incr x $pitch} {
         lappend points [list $x $y]
+        lappend point_straps $strap_index
       }
     }
+    incr strap_index
   }
-  set share [expr {$watts / [llength $points]}]
-  foreach point $points {
+  if {$spread eq "weighted"} {
+    # the points in the master's own frame, the same for every copy
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $shares_by_master $master_name]} {
+      set local {}
+      foreach point $points strap $point_straps {
+        lassign $point x y
+        set y [expr {$y - [$origin yMin]}]
+        if {$orient eq "MX"} { set y [expr {$height - $y}] }
+        lappend local [list [expr {double($x - [$origin xMin]) / $micron}] [expr {double($y) / $micron}] $strap]
+      }
+      dict set shares_by_master $master_name [point_shares $master_name $local]
+    }
+    set shares [dict get $shares_by_master $master_name]
+    if {[llength $shares] != [llength $points]} { fail "partition $name has other straps than its master's first copy" }
+  } else {
+    set shares [lrepeat [llength $points] [expr {1.0 / [llength $points]}]]
+  }
+  set largest 0.0
+  foreach point $points share $shares {
+    set largest [expr {max($largest, $share)}]
+    if {$share <= 0} continue
     set sink [odb::dbInst_create $block $sink_master "top_ir_sink_$sinks"]
     $sink setLocation {*}$point
     $sink setPlacementStatus FIRM
     [$sink findITerm $net_name] connect $net
-    dict set powers "top_ir_sink_$sinks" $share
+    dict set powers "top_ir_sink_$sinks" [expr {$watts * $share}]
     incr sinks
   }
-  puts [format "top_ir: %s %.2f mW drawn at %d points on %d straps" $name [expr {$watts * 1e3}] \
-          [llength $points] [llength $straps]]
+  puts [format "top_ir: %s %.2f mW drawn %s at %d points on %d straps, at most %.2f%% at one point" $name \
+          [expr {$watts * 1e3}] [expr {$spread eq "weighted" ? "by its instances' power" : "in equal parts"}] \
+          [llength $points] [llength $straps] [expr {100.0 * $largest}]]
 }
 
 foreach inst [$block getInsts] {
@@ -204,6 +355,6 @@ close $source
 if {$rows == 0} { fail "no pin in $voltages" }
 set percent [expr {100.0 * $worst / $::so::volts}]
 set verdict [expr {$percent <= $limit ? "PASS" : "FAIL"}]
-puts [format "top_ir: %s %s worst drop %.3f%% (%.2f mV) at %s over %d pins, %d draw points, step %.3f um, limit %.1f%%" \
-        $verdict $net_name $percent [expr {$worst * 1e3}] $where $rows $sinks $step $limit]
+puts [format "top_ir: %s %s worst drop %.3f%% (%.2f mV) at %s over %d pins, %d draw points, %s, step %.3f um, limit %.1f%%" \
+        $verdict $net_name $percent [expr {$worst * 1e3}] $where $rows $sinks $spread $step $limit]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -74,12 +74,13 @@ output_ns = [0.0, 0.47]
 # Directed test of the ECO
 # ----------------------------------------------------------------------------
 # The bench's twelve runs are the most that the design check allows, so the
-# patched bench's pick-cycle run and its walk of linked entries through
-# every entry of every bank stand here as a bench of their own.
+# patched bench's pick-cycle run stands here as a bench of its own. A
+# release counts only the twelve runs, so the walk of linked entries through
+# every entry of every bank runs inside the ECO bench's merge_full run.
 [[extra_bench]]
 top      = "wpq_tb"
 files    = ["build/eco/tb/wpq_tb.sv"]
-plusargs = ["+test=pick_cycle", "+test=link_walk"]
+plusargs = ["+test=pick_cycle"]
 
 # ----------------------------------------------------------------------------
 # Power
