@@ -106,7 +106,8 @@ if {$sink_master eq "NULL"} { fail "the sink master was not read" }
 # Where each partition draws its power
 # ----------------------------------------------------------------------------
 
-# Instance centres of a partition's DEF, in um from its die's lower left.
+# Instance outlines of a partition's DEF, in um from its die's lower left:
+# {x0 y0 x1 y1} by name.
 proc def_centres {def_file} {
   global db
   if {![file readable $def_file]} { fail "no partition DEF $def_file" }
@@ -133,7 +134,8 @@ proc def_centres {def_file} {
     lassign [dict get $sizes $master_name] width height
     if {$orient in {E W FE FW}} { lassign [list $height $width] width height }
     dict set centres [string map {\\ {}} $name] \
-      [list [expr {double($x - $die_x + $width / 2.0) / $units}] [expr {double($y - $die_y + $height / 2.0) / $units}]]
+      [list [expr {double($x - $die_x) / $units}] [expr {double($y - $die_y) / $units}] \
+            [expr {double($x - $die_x + $width) / $units}] [expr {double($y - $die_y + $height) / $units}]]
   }
   return $centres
 }
@@ -159,8 +161,11 @@ proc instance_powers {tsv_file} {
 }
 
 # Shares of a partition master's power for each draw point (index into the
-# list of points in the master's own frame, in um), from each instance's
-# power at its centre given to the nearest point.
+# list of points in the master's own frame, in um). An instance that covers
+# draw points, such as a register file under the straps, draws its power
+# through them in equal parts, as its own supply pins meet the partition's
+# grid over its whole outline; any other instance draws it at the point
+# nearest its centre.
 proc point_shares {master_name points} {
   global draws
   if {![dict exists $draws $master_name]} { fail "IR_DRAWS names no DEF and powers for $master_name" }
@@ -177,11 +182,31 @@ proc point_shares {master_name points} {
   }
   set total 0.0
   set placed 0
+  set spread_over 0
   set shares [lrepeat [llength $points] 0.0]
   dict for {name watts} $powers {
     if {![dict exists $centres $name]} { fail "$tsv_file names $name, which $def_file does not place" }
     if {$watts <= 0} continue
-    lassign [dict get $centres $name] x y
+    lassign [dict get $centres $name] x0 y0 x1 y1
+    set covered {}
+    dict for {strap row} $rows {
+      if {[lindex $row 0 1] < $y0 || [lindex $row 0 1] > $y1} continue
+      foreach entry $row {
+        if {[lindex $entry 0] >= $x0 && [lindex $entry 0] <= $x1} { lappend covered [lindex $entry 2] }
+      }
+    }
+    if {[llength $covered]} {
+      set part [expr {$watts / [llength $covered]}]
+      foreach point_index $covered {
+        lset shares $point_index [expr {[lindex $shares $point_index] + $part}]
+      }
+      set total [expr {$total + $watts}]
+      incr placed
+      incr spread_over
+      continue
+    }
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
     set best -1
     set best_distance 0.0
     dict for {strap row} $rows {
@@ -201,7 +226,8 @@ proc point_shares {master_name points} {
     incr placed
   }
   if {$total <= 0} { fail "partition $master_name has no instance power in $tsv_file" }
-  puts [format "top_ir: %s %.2f mW of %d instances in its own run (%s)" $master_name [expr {$total * 1e3}] $placed $tsv_file]
+  puts [format "top_ir: %s %.2f mW of %d instances in its own run (%s), %d of them over draw points" \
+          $master_name [expr {$total * 1e3}] $placed $tsv_file $spread_over]
   return [lmap share $shares { expr {$share / $total} }]
 }
 
