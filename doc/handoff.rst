@@ -15,7 +15,7 @@ set holds the flat GDS of the whole block with the partitions merged into
 the top, the LEF abstract of each partition and its Liberty timing models at
 SS, TT and FF, and for every level the Verilog netlist, the SPEF of each
 corner from its sign-off run and the SDC of each mode (27 files a set in
-run 19). The kit's extraction rules have one corner, so the three SPEF
+run 20). The kit's extraction rules have one corner, so the three SPEF
 files of a level hold the same extraction; the corners differ in the
 cells' Liberty.
 
@@ -25,10 +25,13 @@ cells' Liberty.
 The clock, power and floorplan budgets of the Interlaken-WPQ specification
 (sections 2, 8, 9 and 10) are listed in the following table, with each macro
 counted at 1.5 mW. At the top, sign-off lumps each partition's power at one
-point a strap, and ``make top-ir`` spreads it along the straps and stands in.
+point a strap. ``make top-ir`` draws each partition's power where its own
+cells and register files draw it, and fails at 2.35% VDD and 2.16% VSS; the
+fix that it names needs the partitions' pins planned around more M7 strap
+pairs over the banks' register files (Interlaken-WPQ run 20, section 4).
 
 ========================================== ================ ===========================
-Figure                                     Budget           Measured (run 19)
+Figure                                     Budget           Measured (run 20)
 ========================================== ================ ===========================
 ``clk_core`` period, ``func``              1.176 ns
 ``clk_apb`` period, ``func``               10 ns
@@ -37,10 +40,10 @@ setup and hold uncertainty, every mode     35 ps, 8 ps
 insertion, top, port to partition pin      240 ps
 insertion, partition, pin to flop or macro 280 ps
 insertion with 5% derate and port driver   572 ps
-insertion cap, flat, late at SS            595 ps           341.1 to 520.7 ps
+insertion cap, flat, late at SS            595 ps           340.6 to 519.6 ps
 static drop, each partition                1.0%             bank 0.82%, front end 0.37%
 static drop, top, sign-off                 2.0%             2.41% VDD, 2.50% VSS
-static drop, top, ``make top-ir``          2.0%             1.46% VDD, 1.35% VSS
+static drop, top, ``make top-ir``          2.0%             2.35% VDD, 2.16% VSS
 static drop, both levels                   3.0% per rail
 ``wpq_bank`` utilization                   54% at floorplan 60.58% routed
 ``wpq_frontend`` utilization               52% at floorplan 62.43% routed
@@ -98,7 +101,7 @@ keeps its outline, pins, abstract and port budgets, so the front-end and top
 databases are reused as they are and the insertion cap still holds. The
 ECO's figures are listed in the following table.
 
-The figures are from run 19; the ECO bank's equal run 18's. Sign-off
+The figures are from run 20; they equal runs 18 and 19. Sign-off
 counts every net whose wires differ, and the ECO routes every signal net
 again from the global route's guides.
 

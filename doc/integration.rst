@@ -147,18 +147,24 @@ supply net names                     ``VDD``, ``VSS``
 bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 columns by 8 rows,
                                      first centre at (13.92, 16.384) um, VDD and VSS in a
                                      chessboard (``build/wpq_top/bumps.txt``)
-static drop, worst rail              bank 0.82%, front end 0.37%; top 2.48% in sign-off's analysis
-                                     and 1.46% with the load spread (run 17), see the note below
+static drop, worst rail              bank 0.82%, front end 0.37%; top 2.50% in sign-off's analysis
+                                     and 2.35% with each partition's load where it is drawn (run 20),
+                                     see the note below
 power of the workload run            bank 66.3 mW, front end 34.9 mW (runs 09, 12), block 319.3 mW (run 15, estimate)
 ==================================== ===========================
 
 Sign-off's drop analysis at the top puts each partition's whole power at
 one point of each of its metal 6 supply straps, at the partition's centre,
 which no grid of this stack feeds within 2%. The project's ``make top-ir``
-solves the same grid with the power drawn along the straps, the way the
-partition's own cells draw it, and stands in for that check until the
-command models a hardened block's load. A chip that feeds the block
-through other bumps should repeat that analysis with its own bump map.
+solves the same grid with each partition's power drawn where its own cells
+and register files draw it, and stands in for that check until the command
+models a hardened block's load. It reads 2.35% VDD and 2.16% VSS (run 20),
+over the 2.0% share: the banks' register files draw most of their power
+through the banks' thin metal 6 straps, which meet the top's metal 7 strap
+pairs only every 20.7 um. More metal 7 pairs over the register files fix
+it on this floorplan, but need the partitions' pins planned around them,
+which is open. A chip that feeds the block through other bumps should
+repeat that analysis with its own bump map.
 
 7 Erratum and ECO
 =================
@@ -187,18 +193,18 @@ are issued again.
 8 Status
 ========
 
-The block is not signed off. The state of each item after run 19 is listed
+The block is not signed off. The state of each item after run 20 is listed
 in the following table.
 
 ================================================== ==========================================
-Item                                               State (run 19)
+Item                                               State (run 20)
 ================================================== ==========================================
 sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS, 28 checks
 sign-off of ``wpq_bank``, ECO                      SIGNOFF PASS, 29 checks
 sign-off of ``wpq_frontend``                       SIGNOFF PASS, 27 checks
 sign-off of ``wpq_top``                            SIGNOFF OPEN, 27 checks pass; ir and mutants open, tool rows
 sign-off of the top with the ECO bank              SIGNOFF OPEN, 28 checks pass; ir and mutants open, tool rows
-flat timing, both modes, SS and FF                 pass, frozen and ECO (hold +0.3 ps, +0.4 ps at FF)
-static IR drop with the real bumps, spread load    1.46% VDD, 1.35% VSS (``make top-ir``); sign-off's lumped model 2.41%, 2.50%
-scan shift simulation through every chain          passes on the final netlists, frozen and ECO (12 chains)
+flat timing, ``func``, SS and FF                   pass, frozen (setup +20.6 ps, hold +2.0 ps)
+static IR drop with the real bumps, drawn load     fails: 2.35% VDD, 2.16% VSS (``make top-ir``); sign-off's lumped model 2.41%, 2.50%
+scan shift simulation through every chain          passed in run 19 (12 chains); not finished in run 20
 ================================================== ==========================================

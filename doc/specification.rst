@@ -248,6 +248,24 @@ The requirements give no budget for ``flush_done``, so it takes the
 sideband's 530 ps. The 551 ps left behind ``media_wr_ready`` feeds clock-gate
 enables only (section 7.1).
 
+The mean clock arrival that the budgets count from is taken over the
+registers of the level whose constraints are read, as sign-off takes it: at
+the top, over the top's own registers, since sign-off reads each partition
+as a block and leaves its registers out. The top's port registers are all
+among them (section 7.1), and the partitions' registers are the ports of no
+budget, so that mean is the reference that the budgets mean. Flat timing
+reads the same constraints on the flat netlist, where every partition
+register would join the mean, so it narrows the mean to the top's own
+registers too. Before it did, the two analyses of one path differed: on
+``host_wr_addr[7]`` to ``g_host[0].u_host.hs_addr[7]_reg`` at FF, the top's
+sign-off chose ``g_media[1].u_media.write_pointer[1]_reg`` as the input
+delay's reference, with its early clock at 256.65 ps, and flat timing chose
+a bank register, ``u_bank2/entry_addr[1192]_reg``, at 248.51 ps; clock
+arrival at the capture pin (305.90 ps), uncertainty, hold time and every
+data arc were the same, so the flat hold slack was 8.1 ps thinner (+0.09 ps
+against +8.23 ps on the flow's own extraction of run 20). With the
+narrowed mean both read +8.23 ps there.
+
 4 Data flow and pipeline
 ========================
 
@@ -962,7 +980,9 @@ every bank, with the second write's first beat 2, 3 and 4 cycles after the
 first write's. It fails on the frozen design and passes on the ECO. The
 sign-off design check allows twelve bench runs, so ``pick_cycle`` stands in
 the ECO configurations as a further bench, and ``make eco-bench`` also runs
-it on its own.
+it on its own. The walk of linked entries (``link_walk``) runs inside the
+ECO bench's ``merge_full`` run, since a release counts only the twelve
+runs.
 
 The ECO's own targets bound the size of the change and protect the match
 path. At most 800 cells are added and 500 removed, and no cell of the
@@ -1003,15 +1023,15 @@ bench on the ECO RTL, twelve runs              pass; 108.84 GB/s in and out,
 ``pick_cycle`` on the frozen RTL               fails as expected (second write
                                                lost at the offset of 3 cycles)
 pipeline model, ECO rule                       no error (4,350,337 states)
-``link_walk`` on the ECO RTL                   pass; fails on mutant 24 of the
-                                               top's draw
-setup slack of the gated registers, frozen, SS +120.3 ps (runs 18, 19)
-setup slack of the gated registers, ECO, SS    +18.7 ps (runs 18, 19)
+``link_walk`` in ``merge_full``, ECO RTL       pass; fails on mutant 24 of the
+                                               top's draw (run 20)
+setup slack of the gated registers, frozen, SS +120.3 ps (runs 18 to 20)
+setup slack of the gated registers, ECO, SS    +18.7 ps (runs 18 to 20)
 hold slack of the gated registers, FF          +25.4 ps frozen, +25.5 ps ECO
-                                               (runs 18, 19)
-cells added, removed, resized, moved           540, 311, 12, 3 (runs 18, 19)
+                                               (runs 18 to 20)
+cells added, removed, resized, moved           540, 311, 12, 3 (runs 18 to 20)
 nets with changed connections, rerouted        1,098, 13,491 by sign-off's count
-                                               (runs 18, 19)
+                                               (runs 18 to 20)
 ============================================== ===================================
 
 13 Verification

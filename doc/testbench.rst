@@ -483,9 +483,14 @@ copy differs in four ways, and every other run is as in section 2.
   ``link_walk`` fails on that mutant, first on a media write of the wrong
   port's bytes, and passes without it.
 
-The sign-off design check takes twelve bench runs, so ``pick_cycle`` and
-``link_walk`` stand in the ECO configurations as a further bench, and
-``make eco-bench`` runs ``pick_cycle`` on its own before the design and
-bench checks. ``make eco-directed-frozen``
+The sign-off design check takes twelve bench runs, and a release counts
+only those twelve, not a further bench. So the ECO bench's ``merge_full``
+run walks the linked entries (``link_walk``) once its own full-queue
+merges have drained, which adds about a second to that run and lets a
+release count the walk: in a mutants run of the top with the ECO bank and
+no further bench, mutant 24 was caught by ``merge_full`` and the same five
+survivors as in the frozen draw were left (25 of 30; run 20).
+``pick_cycle`` stands in the ECO configurations as a further bench, and
+``make eco-bench`` runs it on its own before the design and bench checks. ``make eco-directed-frozen``
 builds the patched bench on the frozen RTL and passes only if
 ``pick_cycle`` fails there, first in its 3-cycle case.

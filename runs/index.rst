@@ -28,6 +28,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  Marker
 17  all levels, empty build c3fc7a9    +0.093   0        +0.008 0         0       0       79,891 core
 18  release, frozen and ECO 21e71f8    +0.093   0        +0.008 0         0       0       79,891 core
 19  one make, frozen, ECO   2159ce4    +0.092   0        +0.007 0         0       0       79,891 core
+20  release 1.1, fixes      722065d    +0.092   0        +0.008 0         0       0       79,891 core
 === ======================= ========== ======== ======== ====== ========= ======= ======= ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
@@ -59,3 +60,12 @@ eight routes, and its DRC the five configurations' runs and the two more
 draws on each level and on the ECO bank. Six ECO checks ran in a second
 invocation of the same make in the same folder, which rebuilt nothing
 (record, section 1).
+
+Run 20 is the build of release 1.1 from an empty folder, with the tree
+stage's mirroring in a session of its own, flat timing's reference for
+the port budgets narrowed to the top's own registers, ``make top-ir``
+weighted by where each partition draws its load (it fails) and the ECO
+bench's walk of linked entries inside ``merge_full``. Its figures are the
+top's sign-off against the partitions' final views; the make was stopped
+once and started again in the same folder, and the tops' runs were started
+with make's own commands (record, section 1).

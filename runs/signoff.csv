@@ -32,47 +32,47 @@ wpq_bank_eco,wire_length_um,184425
 wpq_frontend,bench_host_gbps,108.84
 wpq_frontend,bench_idle_latency_cycles,13
 wpq_frontend,bench_media_gbps,108.84
-wpq_frontend,cell_area_um2,11332.4
+wpq_frontend,cell_area_um2,11333
 wpq_frontend,core_area_um2,18244.8
 wpq_frontend,die_area_um2,18811.7
 wpq_frontend,excepted_endpoints,0
 wpq_frontend,exceptions,2
-wpq_frontend,hold_slack_ns,0.001194
+wpq_frontend,hold_slack_ns,0.002022
 wpq_frontend,period_ns,1.176
-wpq_frontend,power_mw,34.949
-wpq_frontend,setup_slack_ns,0.018412
+wpq_frontend,power_mw,34.9483
+wpq_frontend,setup_slack_ns,0.017036
 wpq_frontend,synth_cells,51717
 wpq_frontend,timed_endpoints,80374
-wpq_frontend,wire_length_um,562707
+wpq_frontend,wire_length_um,562689
 wpq_top,bench_host_gbps,108.84
 wpq_top,bench_idle_latency_cycles,13
 wpq_top,bench_media_gbps,108.84
-wpq_top,cell_area_um2,5923.33
+wpq_top,cell_area_um2,5924.71
 wpq_top,core_area_um2,79890.9
 wpq_top,die_area_um2,83771.8
 wpq_top,excepted_endpoints,88
 wpq_top,exceptions,14
-wpq_top,hold_slack_ns,0.007088
+wpq_top,hold_slack_ns,0.008228
 wpq_top,max_delays_ns,1.176
 wpq_top,period_ns,1.176
-wpq_top,power_mw,318.024
-wpq_top,setup_slack_ns,0.091905
+wpq_top,power_mw,318.031
+wpq_top,setup_slack_ns,0.091836
 wpq_top,synth_cells,26397
 wpq_top,timed_endpoints,49188
-wpq_top,wire_length_um,428385
+wpq_top,wire_length_um,428642
 wpq_top_eco,bench_host_gbps,108.84
 wpq_top_eco,bench_idle_latency_cycles,13
 wpq_top_eco,bench_media_gbps,108.84
-wpq_top_eco,cell_area_um2,5923.33
+wpq_top_eco,cell_area_um2,5924.71
 wpq_top_eco,core_area_um2,79890.9
 wpq_top_eco,die_area_um2,83771.8
 wpq_top_eco,excepted_endpoints,88
 wpq_top_eco,exceptions,14
-wpq_top_eco,hold_slack_ns,0.007088
+wpq_top_eco,hold_slack_ns,0.008228
 wpq_top_eco,max_delays_ns,1.176
 wpq_top_eco,period_ns,1.176
-wpq_top_eco,power_mw,318.28
-wpq_top_eco,setup_slack_ns,0.091905
+wpq_top_eco,power_mw,318.287
+wpq_top_eco,setup_slack_ns,0.091836
 wpq_top_eco,synth_cells,26397
 wpq_top_eco,timed_endpoints,49188
-wpq_top_eco,wire_length_um,428385
+wpq_top_eco,wire_length_um,428642

@@ -13,61 +13,76 @@ line's drain pick no longer merges into data already being read.
 
 ![wpq_top after routing](doc/layout_top_routed.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`, the last whose message begins "Release
-1.0 (run 19)". Its figures come from run 19 (`runs/19_single_make_signoff.rst`):
-one `make signoff` from an empty build folder in a clean clone at commit
-`2159ce4` built the frozen design and the ECO and ran all five sign-off
-configurations, the further DRC draws and the project's checks on the
-frozen design. Six of the ECO's own checks did not run in it, for want of
-a Makefile rule for the levels' scan chain lists; commit `9d62834` adds the
-rule, and `make signoff` run again in the same folder rebuilt nothing and
-passed every step. `make handoff` then built both sets of views. The block
-is not signed off: both tops stand on two rows of the sign-off command
-itself, listed below with the project's checks that stand in for them.
+A release is named by the first words of its commit's message; the
+repository carries no tag. Each release's figures come from the run that
+its message names, recorded in `runs/`.
 
-- `wpq_bank`: SIGNOFF PASS with 28 checks in both modes (`func`, `shift`).
+| Release | Its commit's message begins | Commit | Figures from | Date |
+|---|---|---|---|---|
+| 1.0 | "Release 1.0 (run 19)" | `aff10c7` | run 19, `runs/19_single_make_signoff.rst` | 2026-12-25 |
+| 1.1 | "Release 1.1 (run 20)" | the last commit whose message begins so | run 20, `runs/20_release_1_1.rst` | 2026-12-26 |
+
+## Release 1.1
+
+Release 1.1's figures come from run 20 (`runs/20_release_1_1.rst`): one
+build from an empty folder in a clean clone at commit `722065d`.
+`make signoff` built the frozen design and the ECO and ran the bank's, the
+ECO bank's and the front end's sign-off, their DRC draws and the checks
+that need no top. It was stopped while the front end's sign-off run went
+on, so that the two tops' runs could go side by side; those were started
+with make's own commands, and the project's checks that need them were run
+by hand with their make targets, since a second `make signoff` in the same
+folder had not started when the release landed (record, section 1). Flat
+timing of the `shift` mode, the scan shift, the ECO's layout figures and
+the top's `--seed 3` DRC draw have no result from this run. The commits
+after `722065d` change documents only. The block is not signed off: both
+tops stand on the two rows of the sign-off command itself, and the
+project's own check of the top's drop, which now weighs each partition's
+load by where its cells and register files draw it, fails.
+
+- `wpq_bank`: SIGNOFF PASS with 28 checks in both modes (`func`, `shift`),
+  +46.0 ps setup at SS, +6.8 ps hold at FF.
 - `wpq_bank_eco`, the bank after the ECO: SIGNOFF PASS with 29 checks, the
-  `[frozen]` table and the ECO's goals included.
-- `wpq_frontend`: SIGNOFF PASS with 27 checks.
-- `wpq_top`: SIGNOFF OPEN, 27 checks passed, `drc`, `lvs`, `levels` and
-  `power` among them; open only on the tool rows `ir` (2.41% VDD, 2.50% VSS
-  against 2.0%) and `mutants` (25 of 30 caught). Against the partitions'
-  views, setup is +91.9 ps at SS and hold +7.1 ps at FF.
+  `[frozen]` table (7 of 7 items) and the ECO's goals (540 cells added,
+  311 removed, 3 moved) included.
+- `wpq_frontend`: SIGNOFF PASS with 27 checks, +17.0 ps / +2.0 ps.
+- `wpq_top`: SIGNOFF OPEN, 27 checks passed, `drc`, `lvs`, `levels`
+  and `power` among them; open only on the tool rows `ir` (2.41% VDD, 2.50% VSS against
+  2.0%) and `mutants` (25 of 30 caught). Against the partitions' views,
+  setup is +91.8 ps at SS and hold +8.2 ps at FF.
 - `wpq_top_eco`, the top with the ECO bank: SIGNOFF OPEN, 28 checks passed,
   `[frozen]` (26 of 26 items), `drc`, `gatesim` and `goals` among them; open
-  only on the same two tool rows.
+  only on the same two tool rows (`ir` 2.41% VDD, 2.50% VSS); +91.8 ps /
+  +8.2 ps.
 - Every detailed route and ECO route of the three levels and both routes
   of the bank ECO ended with no router marker. Sign-off's DRC passed in
   every run and in two more draws of windows (`--seed 2`, `--seed 3`) on
-  each level and on the ECO bank.
-- The project's checks passed on both designs: flat timing in both modes
-  at SS and FF (frozen setup +22.2 ps, ECO +4.7 ps; hold +0.3 ps and
-  +0.4 ps at FF; insertion 341.1 to 520.7 ps against 595), the scan shift
-  through all 12 chains, the four-state reset simulation, the layout
-  figures (SLVT 3.92% and 4.43%, channels 8.64 um), `make top-ir` (1.46%
-  VDD, 1.35% VSS against 2.0%), the router markers, the power sources and
-  the mutant proofs; and the ECO's own: the gated registers keep +18.7 ps
-  of setup at SS and +25.5 ps of hold at FF (frozen +120.3 ps, +25.4 ps),
-  the frozen table lists exactly the build's removed and moved cells, and
-  the pick-cycle run passes on the ECO's RTL and fails on the frozen RTL.
-- `signoff run --release`: the bank and the ECO bank SIGNOFF PASS (run 18,
-  29 and 30 checks, on layouts identical to run 19's); the front end
-  SIGNOFF PASS (28 checks) on run 18's front end, built from the same
-  inputs and one mirrored cell apart from run 19's. On run 19's top with
-  the ECO bank: SIGNOFF FAIL, 29 checks passed, failed `ir` and `mutants`,
-  as a release admits no pending row, and `mutants` caught 24 of 30 there,
-  because at a release the ECO's extra bench (`pick_cycle`, `link_walk`)
-  does not count and mutant 24 survives the main bench. On run 19's frozen
-  top the release run was stopped by the out-of-memory killer (20 GB in the
-  command's process) after 23 checks had passed and `ir` and `mutants` had
-  failed; `lvs`, `drc`, `levels`, `goals` and `record` were not reached.
-  The release run on run 19's own front end was stopped to land, after
-  22 checks had passed, with its timing audits still running.
+  the bank, the front end and the ECO bank, and in the top's `--seed 2`
+  draw; its `--seed 3` draw had not finished when the release landed.
+- The project's checks on both designs: flat timing in the `func` mode at
+  SS and FF (frozen setup +20.6 ps, hold +2.0 ps; ECO +4.7 ps / +2.0 ps; insertion
+  340.6 to 519.6 ps against 595) and the rest as listed in the record
+  (section 7), where `make top-ir` fails: 2.35% VDD, 2.16% VSS on the frozen top,
+  2.35% VDD, 2.16% VSS with the ECO bank, against 2.0%.
+- `signoff run --release` on this build: the bank SIGNOFF PASS (29 checks)
+  and the ECO bank SIGNOFF PASS (30 checks). The front end's and the two
+  tops' release runs were not run on this build (record, section 8).
+- The front end's clock-tree stage now repeats: its cell mirroring runs in
+  a session of its own (commit `6adb60b`), and a second build from the same
+  commit gave the same databases through the tree stage and the same GDS,
+  DEF and netlists for every stage compared; the database files after the
+  global route's hold repair differ in bytes while the design in them is
+  the same (record, section 2).
+- Flat hold and the top's own sign-off now agree: flat timing counted the
+  port budgets from the mean clock arrival over every register, the
+  partitions' included, where sign-off counts from the top's own registers,
+  which moved the input delay's reference 8.1 ps early at FF
+  (Interlaken-WPQ specification, section 3; record, section 3).
 
 The targets are listed below, with the frozen design and the ECO side by
-side. Every figure is from run 19 unless the row names another run (runs
+side. Every figure is from run 20 unless the row names another run (runs
 are listed in `runs/index.rst`). Figures that rest on the macro's
 typical-only Liberty are estimates.
 
@@ -79,16 +94,16 @@ typical-only Liberty are estimates.
 | Sign-off, front end | SIGNOFF PASS | PASS, 27 checks | the frozen front end |
 | Sign-off, top | SIGNOFF PASS | OPEN: 27 checks pass; `ir` and `mutants` open on tool rows | OPEN: 28 checks pass, `[frozen]` among them; `ir` and `mutants` open on tool rows |
 | Setup SS / hold FF, bank, sign-off | at least 0 | +46.0 ps / +6.8 ps | +4.7 ps / +6.8 ps |
-| Setup SS / hold FF, front end, sign-off | at least 0 | +18.4 ps / +1.2 ps | the frozen front end |
-| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +91.9 ps / +7.1 ps | +91.9 ps / +7.1 ps |
-| Setup SS / hold FF, flat, `func` | at least 0 | +22.2 ps / +0.3 ps | +4.7 ps / +0.4 ps |
-| Setup SS / hold FF, flat, `shift` | at least 0 | +690.2 ps / +0.3 ps | +690.2 ps / +0.4 ps |
-| Clock insertion, flat, SS late | at most 595 ps | 341.1 to 520.7 ps | 341.1 to 520.7 ps |
-| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 45.0 ps / 29.2 ps | 45.0 ps / 29.2 ps |
+| Setup SS / hold FF, front end, sign-off | at least 0 | +17.0 ps / +2.0 ps | the frozen front end |
+| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +91.8 ps / +8.2 ps | +91.8 ps / +8.2 ps |
+| Setup SS / hold FF, flat, `func` | at least 0 | +20.6 ps / +2.0 ps | +4.7 ps / +2.0 ps |
+| Setup SS / hold FF, flat, `shift` | at least 0 | not run in run 20 (run 19: +690.2 ps / +0.3 ps) | not run in run 20 |
+| Clock insertion, flat, SS late | at most 595 ps | 340.6 to 519.6 ps | 340.6 to 519.6 ps |
+| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 44.6 ps / 28.8 ps | 44.6 ps / 28.8 ps |
 | Router markers | 0 | 0 on all six routes | 0 on both routes of the bank ECO |
 | Sign-off DRC, level runs and two more draws | pass | pass | pass |
 | Static drop, bank / front end | at most 1.0% | 0.82% / 0.37% | 0.82% / the frozen front end |
-| Static drop, top | at most 2.0% | sign-off 2.41% VDD, 2.50% VSS (each partition's power at one point per strap); `make top-ir` 1.46% VDD, 1.35% VSS | sign-off 2.41% VDD, 2.50% VSS; `make top-ir` 1.46% VDD, 1.35% VSS |
+| Static drop, top | at most 2.0% | sign-off 2.41% VDD, 2.50% VSS (each partition's power at one point per strap); `make top-ir` 2.35% VDD, 2.16% VSS, where each partition's load is drawn (fails; 1.46%, 1.35% in equal parts along the straps) | sign-off 2.41% VDD, 2.50% VSS; `make top-ir` 2.35% VDD, 2.16% VSS (fails) |
 | Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +120.3 ps / +25.4 ps | +18.7 ps / +25.5 ps |
 | Cells added / removed / moved | at most 800 / 500 / 10 (ECO targets) | .. | 540 / 311 / 3, and 12 resized in place |
 | `[frozen]` tables | pass | .. | bank 7 of 7 items, top 26 of 26 |
@@ -116,29 +131,38 @@ reported as measured.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- `wpq_top:ir` and `wpq_top_eco:ir` (tool): sign-off's analysis puts each
-  partition's whole power at one node of each supply strap. After three
-  attempts (runs 13, 15 and 17) it reads 2.41% VDD and 2.50% VSS against
-  2.0% (run 19); `make top-ir`, with the load drawn along the straps,
-  stands in with 1.46% VDD and 1.35% VSS and runs in `make signoff`.
+- The top's drop: `make top-ir` now draws each partition's power where its
+  own cells and register files draw it, from the partition's own sign-off
+  power run, and reads 2.35% VDD, 2.16% VSS on the frozen top (2.35% VDD, 2.16% VSS with
+  the ECO bank) against 2.0%, where equal parts along the straps read
+  1.46% VDD and 1.35% VSS. The worst point lies over a bank's register files, whose
+  current runs along the bank's thin M6 straps for up to 10 um to the top's
+  M7 strap pairs, 20.736 um apart. M7 pairs every 10.368 um over all four
+  banks read 1.85% VDD and 1.51% VSS on this floorplan, but 140 of each
+  bank's 950 pin slots lie under the added pairs, and over the inner banks
+  the outer banks' wires cross on M7 in those slots. So the fix needs the
+  partitions' pins planned around a second set of M7 pairs over the
+  register-file columns, which rebuilds all three levels and the ECO; it
+  was not made in this release (record, section 4).
+- `wpq_top:ir` and `wpq_top_eco:ir` (tool): sign-off's own analysis puts
+  each partition's whole power at one node of each supply strap and reads
+  2.41% VDD and 2.50% VSS on both tops against 2.0%.
 - `wpq_top:mutants:all` and `wpq_top_eco:mutants:all` (tool): 25 of 30
   caught; the five survivors change no output at any port, and
   `make mutant-proofs` proves each of them equivalent on the frozen and on
-  the ECO's RTL and stands in.
-- So `signoff run --release` cannot pass at either top while those rows
-  stand (run 19's result is given above). At a release the ECO top's
-  mutants also lose `link_walk`, which stands in an extra bench because
-  the main bench already has the twelve runs that the design check
-  allows; folding it into one of those twelve runs of the ECO bench would
-  let it count there.
-- Flat hold at FF passes by +0.3 ps (+0.4 ps with the ECO bank) on the
-  top's input path `host_wr_addr[7]` to `g_host[0].u_host.hs_addr[7]_reg`,
-  which the top's own sign-off reads at +7.1 ps; the difference between
-  the two analyses of this path is not yet traced.
-- The front end's clock-tree stage is not exactly repeatable: run 19's
-  mirrored one cell fewer than run 18's at the same inputs and thread
-  count, so the front end and the top differ slightly between the two
-  runs, with the same slack at the stage.
+  the ECO's RTL and stands in. The ECO bench now runs `link_walk` inside
+  its `merge_full` run, so a release counts it: with no further bench the
+  ECO top's draw caught mutant 24 in `merge_full` and left the same five
+  survivors.
+- `signoff run --release` on this build was run on the bank and the ECO
+  bank only; the front end's release run takes longer than its hour and a
+  half of sign-off, and the tops' release runs fail on their tool rows as
+  a release admits no pending row. They are to be run on this build.
+- The database files from the global route on do not repeat byte for
+  byte, though every view written from them does; the second build's
+  front end after its detailed route and its top after its global route
+  were not compared, as that build was stopped for memory (record,
+  section 2).
 
 ## Build and test
 
