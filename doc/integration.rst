@@ -204,7 +204,7 @@ sign-off of ``wpq_bank``, ECO                      SIGNOFF PASS, 29 checks
 sign-off of ``wpq_frontend``                       SIGNOFF PASS, 27 checks
 sign-off of ``wpq_top``                            SIGNOFF OPEN, 27 checks pass; ir and mutants open, tool rows
 sign-off of the top with the ECO bank              SIGNOFF OPEN, 28 checks pass; ir and mutants open, tool rows
-flat timing, ``func``, SS and FF                   pass, frozen (setup +20.6 ps, hold +2.0 ps)
+flat timing, both modes, SS and FF                 pass, frozen and ECO (hold +2.0 ps at FF)
 static IR drop with the real bumps, drawn load     fails: 2.35% VDD, 2.16% VSS (``make top-ir``); sign-off's lumped model 2.41%, 2.50%
-scan shift simulation through every chain          passed in run 19 (12 chains); not finished in run 20
+scan shift simulation through every chain          passes on the final netlists, frozen (12 chains, run 20) and ECO (run 19)
 ================================================== ==========================================

@@ -308,19 +308,20 @@ to it (``choom -n 1000``), so that a shortage would stop the draw first.
 The project's checks of this section ran on this folder's sign-off
 outputs, each with the make target that ``make signoff`` runs for it,
 started by hand as soon as its inputs existed (``make flat-timing-func``,
-``make top-ir``, ``make layout-figures``, ``make scan-shift`` and their ECO
-forms); the restarted ``make signoff`` runs them all again.
+``make flat-timing-shift``, ``make top-ir``, ``make layout-figures``,
+``make scan-shift``, and the first three on the ECO's levels).
 
 =============================== ========================================== ==========================================
 Check                           Frozen design                              ECO
 =============================== ========================================== ==========================================
 flat timing, ``func``           pass; setup +20.6 ps SS, hold +2.0 ps FF   pass; setup +4.7 ps SS, hold +2.0 ps FF
+flat timing, ``shift``          pass; setup +691.6 ps SS, hold +2.0 ps FF  pass; setup +691.6 ps SS, hold +2.0 ps FF
 insertion, flat, SS late        340.6 to 519.6 ps (cap 595)                340.6 to 519.6 ps
 port register skew, SS / FF     44.6 ps / 28.8 ps                          44.6 ps / 28.8 ps
 ``make top-ir``, weighted       fails; 2.350% VDD, 2.158% VSS              fails; 2.349% VDD, 2.157% VSS
 ``make top-ir``, equal parts    1.459% VDD, 1.349% VSS (not judged)        1.460% VDD, 1.350% VSS (not judged)
 layout figures                  pass; SLVT 3.91%, channels 8.64 um         not run before landing
-scan shift                      not finished before landing                                   not run before landing
+scan shift                      pass, 12 chains                            not run before landing
 four-state reset simulation     pass                                       pass, on the ECO's RTL
 router markers                  0 on all six routes                        0 on both routes of the bank ECO
 mutant proofs                   five proved, 95 fails as required          five proved, 95 fails as required
@@ -377,5 +378,6 @@ netlist, the SPEF of each corner and the SDC of each mode of every level.
 * The second build's front end after its detailed route and its top after
   its global route were not compared, and the database files from the
   global route's hold repair on differ in bytes (section 2).
-* The flat timing of the ``shift`` mode and the other steps of the
-  restarted ``make signoff``: not run before the release landed. The restarted make waits for the top's second DRC draw, which was still running, and was to run the flat timing of both modes, the scan shift, the layout figures and ``make top-ir`` on both designs again; the ``shift`` mode's flat timing, the scan shift and the ECO's layout figures have no figure from this run.
+* The restarted ``make signoff`` had not started when the release landed:
+  it waits for the top's second DRC draw, which was still running. The
+  ECO's scan shift and layout figures have no figure from this run.

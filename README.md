@@ -34,9 +34,9 @@ that need no top. It was stopped while the front end's sign-off run went
 on, so that the two tops' runs could go side by side; those were started
 with make's own commands, and the project's checks that need them were run
 by hand with their make targets, since a second `make signoff` in the same
-folder had not started when the release landed (record, section 1). Flat
-timing of the `shift` mode, the scan shift, the ECO's layout figures and
-the top's `--seed 3` DRC draw have no result from this run. The commits
+folder had not started when the release landed (record, section 1). The
+ECO's scan shift and layout figures and the top's `--seed 3` DRC draw have
+no result from this run. The commits
 after `722065d` change documents only. The block is not signed off: both
 tops stand on the two rows of the sign-off command itself, and the
 project's own check of the top's drop, which now weighs each partition's
@@ -61,7 +61,7 @@ load by where its cells and register files draw it, fails.
   every run and in two more draws of windows (`--seed 2`, `--seed 3`) on
   the bank, the front end and the ECO bank, and in the top's `--seed 2`
   draw; its `--seed 3` draw had not finished when the release landed.
-- The project's checks on both designs: flat timing in the `func` mode at
+- The project's checks on both designs: flat timing in both modes at
   SS and FF (frozen setup +20.6 ps, hold +2.0 ps; ECO +4.7 ps / +2.0 ps; insertion
   340.6 to 519.6 ps against 595) and the rest as listed in the record
   (section 7), where `make top-ir` fails: 2.35% VDD, 2.16% VSS on the frozen top,
@@ -97,7 +97,7 @@ typical-only Liberty are estimates.
 | Setup SS / hold FF, front end, sign-off | at least 0 | +17.0 ps / +2.0 ps | the frozen front end |
 | Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +91.8 ps / +8.2 ps | +91.8 ps / +8.2 ps |
 | Setup SS / hold FF, flat, `func` | at least 0 | +20.6 ps / +2.0 ps | +4.7 ps / +2.0 ps |
-| Setup SS / hold FF, flat, `shift` | at least 0 | not run in run 20 (run 19: +690.2 ps / +0.3 ps) | not run in run 20 |
+| Setup SS / hold FF, flat, `shift` | at least 0 | +691.6 ps / +2.0 ps | +691.6 ps / +2.0 ps |
 | Clock insertion, flat, SS late | at most 595 ps | 340.6 to 519.6 ps | 340.6 to 519.6 ps |
 | Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 44.6 ps / 28.8 ps | 44.6 ps / 28.8 ps |
 | Router markers | 0 | 0 on all six routes | 0 on both routes of the bank ECO |
@@ -113,11 +113,11 @@ typical-only Liberty are estimates.
 | Bank cells (estimate) | 22,000 | 14,313 at 16 entries per source (run 01) | 14,209 synthesized |
 | Front-end cells (estimate) | 22,000 | 51,717 (run 01) | .. |
 | Top's own cells (estimate) | 10,000 | 26,364 (run 01) | .. |
-| SLVT share of cells | at most 32% | 3.92% | 4.43% |
+| SLVT share of cells | at most 32% | 3.91% | 4.43% (run 19) |
 | Outline, bank / front end | goal of the locked limits | 9,468.6 um2 / 18,811.7 um2 | unchanged |
 | Utilization, bank / front end | 54% / 52% at the floorplan | 54.5% / 52.3% floorplan, 60.6% / 62.4% routed | bank 60.9% routed |
 | Channels between partitions | at most 12 um | 8.64 um | 8.64 um |
-| Scan shift through every chain | every chain returns its pattern | 12 chains | 12 chains |
+| Scan shift through every chain | every chain returns its pattern | 12 chains | 12 chains (run 19) |
 | Testbench, mutants | 26 of 30, 14 of 20 in control | bank 29 of 30, 17 of 20; front end 27 of 30, 20 of 20; top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20 | bank 29 of 30, 17 of 20; top 25 of 30, the same five survivors proved on the ECO's RTL (24 of 30 before `link_walk`) |
 | Coverage of lines and branches | 90% | 100% lines, 100% branches (bank, front end) | 100% lines, 100% branches (bank) |
 
