@@ -312,6 +312,14 @@ DRC_DRAWS := $(foreach config,$(DRC_CONFIGS),$(foreach seed,$(DRC_SEEDS),drc_see
 .PHONY: signoff-drc-draws
 signoff-drc-draws: $(addprefix $(SIGNOFF_STATUS)/,$(DRC_DRAWS))
 
+# A release run of one configuration, in a folder of its own, so that the
+# level's sign-off folder, which the project's checks read, stays as it is.
+# It is not part of make signoff: a release admits no pending row.
+.PHONY: $(addprefix signoff-release-,$(SIGNOFF_CONFIGS))
+$(addprefix signoff-release-,$(SIGNOFF_CONFIGS)): signoff-release-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(call signoff_cores,$*) --release --out build/signoff_release/$* \
+	  > build/signoff_release_$*.log 2>&1; status=$$?; tail -1 build/signoff_release_$*.log; exit $$status
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------

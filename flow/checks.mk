@@ -91,9 +91,11 @@ TOP_IR_STEP  ?= 5.184
 TOP_IR_SETUP ?= build/signoff/wpq_top/ir
 TOP_IR_OUT   := $(CHECKS_OUT)/top_ir$(if $(filter 0,$(TOP_IR_STEP)),_lumped)
 TOP_IR_DRAWS  = $(foreach block,$(PARTITIONS),$(block) $(LEVEL_BUILD)/$(block)/final.def $(FLAT_INPUTS)/$(block)/power/instances.tsv)
+# the power that sign-off adds to each macro, which instances.tsv leaves out
+TOP_IR_MACRO_MW := $(shell $(PYTHON) flow/macro_mw.py $(foreach block,$(PARTITIONS),signoff/$(block).toml))
 
 # one run of the script: net, spread, folder
-top_ir_run = IR_NET=$(1) IR_SPREAD=$(2) IR_DRAWS="$(TOP_IR_DRAWS)" IR_SETUP=$(TOP_IR_SETUP)/$(1).tcl \
+top_ir_run = IR_NET=$(1) IR_SPREAD=$(2) IR_DRAWS="$(TOP_IR_DRAWS)" IR_MACRO_MW="$(TOP_IR_MACRO_MW)" IR_SETUP=$(TOP_IR_SETUP)/$(1).tcl \
   IR_ODB=$(LEVEL_BUILD)/wpq_top/final.odb IR_OUT=$(3) IR_STEP=$(TOP_IR_STEP) \
   $(OPENROAD_RUN) -log $(3)/$(1).log scripts/top_ir.tcl > /dev/null 2>&1
 

@@ -66,6 +66,12 @@ set plan(m6_strap_offset) 1.350
 set plan(m6_strap_width)  0.288
 set plan(m6_strap_space)  0.096
 
+# The bank's M6 straps stand over its macro row only, at the layer's widest
+# legal width. The register files draw most of the bank's power, and the
+# current runs along these straps for up to half the top's M7 pair pitch
+# before it reaches M7.
+set plan(bank_m6_strap_width) 0.544
+
 # The top's M7 strap pairs, whose columns the bank pins also keep clear of,
 # so every outer-bank route drops from M7 straight onto its front-end pin.
 # The offset counts from the top's core edge (the banks' left edge) and puts

@@ -27,8 +27,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $plan(m5_strap_width) -spacing $plan(m5_strap_space) \
   -pitch $plan(m5_strap_pitch) -offset $plan(m5_strap_offset)
-add_pdn_stripe -grid core -layer M6 -width $plan(m6_strap_width) -spacing $plan(m6_strap_space) \
-  -pitch $plan(m6_strap_pitch) -offset $plan(m6_strap_offset) -extend_to_boundary
+if {$level eq "wpq_bank"} {
+  # No pair runs through the strip of pin-side logic below the macro row,
+  # whose wires are mostly horizontal. Its M5 straps carry its current up
+  # to the first pair over the macros.
+  add_pdn_stripe -grid core -layer M6 -width $plan(bank_m6_strap_width) -spacing $plan(m6_strap_space) \
+    -pitch $plan(m6_strap_pitch) -offset [expr {$plan(m6_strap_offset) + $plan(m6_strap_pitch)}] -extend_to_boundary
+} else {
+  add_pdn_stripe -grid core -layer M6 -width $plan(m6_strap_width) -spacing $plan(m6_strap_space) \
+    -pitch $plan(m6_strap_pitch) -offset $plan(m6_strap_offset) -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -118,7 +118,7 @@ OWN_BAD_STAGE     ?= 5_place
 OWN_BAD_FLAT   := flat_timing_unlinked flat_timing_unannotated flat_timing_resistive_top flat_timing_uncertainty \
                   flat_timing_missing_spef
 OWN_BAD_LAYOUT := layout_figures_bad_top layout_figures_missing_odb
-OWN_BAD_IR     := top_ir_lumped top_ir_missing_setup top_ir_no_power
+OWN_BAD_IR     := top_ir_lumped top_ir_missing_setup top_ir_no_power top_ir_unknown_macro
 OWN_BAD_ROUTE  := router_markers_one router_markers_unparsed
 
 # file of the copy that tests/cases/CASE.sed edits, or that is left out
@@ -139,6 +139,7 @@ bad_items_layout_figures_missing_odb := inputs
 bad_items_top_ir_lumped              := VDD
 bad_items_top_ir_missing_setup       := no
 bad_items_top_ir_no_power            := partition
+bad_items_top_ir_unknown_macro       := IR_MACRO_MW
 bad_items_router_markers_one         := wpq_top_eco
 bad_items_router_markers_unparsed    := wpq_top_eco
 
@@ -165,20 +166,22 @@ $(addprefix own-bad-,$(OWN_BAD_ROUTE)): own-bad-%: scripts/router_markers.py tes
 
 # The top's drop with each partition's power at one point per strap, as the
 # sign-off analysis puts it, with no sign-off input to read, and with a
-# bank whose own run gave no instance power (a table with its header only).
+# bank whose own run gave no instance power (a table with its header only),
+# and with macro power for a macro that no partition holds.
 own_bad_ir_setup_top_ir_missing_setup := none.tcl
+own_bad_ir_macro_top_ir_unknown_macro := fakeregfile_32x32 1.5
 own_bad_ir_step_top_ir_lumped         := 0
 own_bad_ir_draws_top_ir_no_power       = wpq_bank build/wpq_bank/final.def $(OWN_BAD_OUT)/top_ir_no_power/instances.tsv \
                                          wpq_frontend build/wpq_frontend/final.def build/signoff/wpq_frontend/power/instances.tsv
 
-own-bad-top_ir_lumped own-bad-top_ir_missing_setup own-bad-top_ir_no_power: own-bad-%: scripts/top_ir.tcl
+$(addprefix own-bad-,$(OWN_BAD_IR)): own-bad-%: scripts/top_ir.tcl
 	@rm -rf $(OWN_BAD_OUT)/$* && mkdir -p $(OWN_BAD_OUT)/$*
 	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > $(OWN_BAD_OUT)/$*/instances.tsv
 	@status=0; \
 	IR_NET=VDD IR_ODB=build/wpq_top/final.odb IR_OUT=$(OWN_BAD_OUT)/$* \
 	IR_SETUP=$(if $(own_bad_ir_setup_$*),$(OWN_BAD_OUT)/$*/$(own_bad_ir_setup_$*),$(TOP_IR_SETUP)/VDD.tcl) \
 	IR_STEP=$(or $(own_bad_ir_step_$*),5.184) \
-	IR_DRAWS="$(or $(own_bad_ir_draws_$*),$(TOP_IR_DRAWS))" \
+	IR_DRAWS="$(or $(own_bad_ir_draws_$*),$(TOP_IR_DRAWS))" IR_MACRO_MW="$(or $(own_bad_ir_macro_$*),$(TOP_IR_MACRO_MW))" \
 	  $(OPENROAD_RUN) -log $(OWN_BAD_OUT)/$*/top_ir.log scripts/top_ir.tcl > /dev/null || status=$$?; \
 	$(call expect_failure,$*,top_ir:,$(OWN_BAD_OUT)/$*/top_ir.log)
 

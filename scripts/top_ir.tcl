@@ -26,6 +26,9 @@
 #   IR_SPREAD weighted (default) or equal
 #   IR_DRAWS  for weighted: MASTER DEF TSV for each partition master, the
 #             partition's final DEF and its sign-off run's instance powers
+#   IR_MACRO_MW  MASTER MW pairs: the power that sign-off adds to each
+#             copy of a macro ([power] macro_mw of the partition's
+#             configuration)
 #   IR_STEP   um between draw points along a strap (default 5.184); a step
 #             of 0 puts each partition's power at one point per strap at its
 #             centre, in equal parts, as the sign-off analysis does
@@ -140,8 +143,11 @@ proc def_centres {def_file} {
   return $centres
 }
 
-# Each instance's power, in W, from a sign-off run's power/instances.tsv.
+# Each instance's power, in W, from a sign-off run's power/instances.tsv,
+# with the macro power that sign-off adds to each copy of a listed macro
+# (IR_MACRO_MW), which the table leaves out.
 proc instance_powers {tsv_file} {
+  global macro_mw
   if {![file readable $tsv_file]} { fail "no instance powers $tsv_file" }
   set channel [open $tsv_file]
   gets $channel header
@@ -154,9 +160,21 @@ proc instance_powers {tsv_file} {
     if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
       fail "unparsed line in $tsv_file: $line"
     }
-    dict set powers [lindex $fields 0] [lindex $fields 5]
+    set watts [lindex $fields 5]
+    set cell [lindex $fields 1]
+    if {[dict exists $macro_mw $cell]} {
+      set watts [expr {$watts + 1e-3 * [dict get $macro_mw $cell]}]
+      dict incr macro_count $cell
+    }
+    dict set powers [lindex $fields 0] $watts
   }
   close $channel
+  if {[info exists macro_count]} {
+    dict for {cell count} $macro_count {
+      puts [format "top_ir: %s plus %.2f mW on each of %d %s" $tsv_file [dict get $macro_mw $cell] $count $cell]
+      dict set ::macro_seen $cell 1
+    }
+  }
   return $powers
 }
 
@@ -230,6 +248,10 @@ proc point_shares {master_name points} {
           $master_name [expr {$total * 1e3}] $placed $tsv_file $spread_over]
   return [lmap share $shares { expr {$share / $total} }]
 }
+
+set macro_mw [expr {[info exists ::env(IR_MACRO_MW)] ? $::env(IR_MACRO_MW) : {}}]
+if {[llength $macro_mw] % 2 != 0} { fail "IR_MACRO_MW is not MASTER MW pairs" }
+set macro_seen {}
 
 set draws {}
 if {$spread eq "weighted"} {
@@ -324,6 +346,12 @@ foreach inst [$block getInsts] {
   puts [format "top_ir: %s %.2f mW drawn %s at %d points on %d straps, at most %.2f%% at one point" $name \
           [expr {$watts * 1e3}] [expr {$spread eq "weighted" ? "by its instances' power" : "in equal parts"}] \
           [llength $points] [llength $straps] [expr {100.0 * $largest}]]
+}
+
+foreach cell [dict keys $macro_mw] {
+  if {$spread eq "weighted" && ![dict exists $macro_seen $cell]} {
+    fail "IR_MACRO_MW names $cell, which no partition's instance powers hold"
+  }
 }
 
 foreach inst [$block getInsts] {
