@@ -28,7 +28,6 @@ reason = "the patch removes the old merge logic that it replaces, and resized ce
 except = [
 # --- removed and moved cells, written by flow/eco_frozen_except.py from the patch ---
   "_12937_",
-  "_12969_",
   "_13823_",
   "_13824_",
   "_13936_",
@@ -337,10 +336,9 @@ except = [
   "_22729_",
   "_22730_",
   "_22732_",
-  "place1048",
-  "place1070",
-  "place1071",
-  "place1906",
+  "place1064",
+  "place1087",
+  "place1088",
 # --- end of removed and moved cells ---
 ]
 
