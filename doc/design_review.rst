@@ -10,7 +10,7 @@ work, by working concrete cases through it and recomputing its budgets.
 Each finding below came with a failing case and was fixed in the plan, and
 the Interlaken-WPQ specification carries the fixed design. The findings of
 the first review are DR-1 to DR-12. A second review of the revised plan gave
-R2-1 to R2-5. I-1 to I-3 were found while the design was built and tested,
+R2-1 to R2-5. I-1 to I-4 were found while the design was built and tested,
 and were fixed the same way. The drain-pick race is not a finding, because
 the requirements schedule its fix as the ECO (Interlaken-WPQ specification,
 section 12). ECO-1 to ECO-5 came from a later review of the ECO plan, which
@@ -209,6 +209,16 @@ their ``+test`` argument, and flow runs by their make target or check.
      - ``FLUSH_BUSY`` reads an outstanding flag cleared in the same edge
        that sets ``FLUSH_DONE``.
      - ``apb``, ``flush``
+   * - I-4
+     - medium
+     - With each register file's power drawn under its own outline, the
+       top's static drop is 2.43% VDD against its 2.0% share (run 20's
+       layout). A register file draws 6.2 mW, and its current runs along
+       the bank's 0.288 um metal 6 straps for up to 10 um to the top's
+       metal 7 pairs, which stand 20.7 um apart.
+     - The bank's metal 6 pairs over the macro row are 0.544 um wide, the
+       layer's widest width (specification, section 10).
+     - ``make top-ir``
    * - ECO-1
      - high
      - In the review of the ECO plan (specification, section 12), a
@@ -317,6 +327,8 @@ R2-5      ``reset_apb`` passes
 I-1       ``flush`` and ``reset_core`` pass
 I-2       ``reset_core`` and ``reset_min`` pass
 I-3       ``apb`` and ``flush`` pass
+I-4       ``make top-ir`` passes at 1.76% VDD, 1.69% VSS, and sign-off's
+          own drop check at 1.71% VDD, 1.83% VSS (run 21)
 ECO-1     ``pick_cycle`` passes on the ECO RTL and fails on the frozen RTL;
           pipeline model with the ECO rule, no error (4,350,337 states);
           the plan's blocked refused write fails "blocked entry has a

@@ -15,7 +15,7 @@ set holds the flat GDS of the whole block with the partitions merged into
 the top, the LEF abstract of each partition and its Liberty timing models at
 SS, TT and FF, and for every level the Verilog netlist, the SPEF of each
 corner from its sign-off run and the SDC of each mode (27 files a set in
-run 20). The kit's extraction rules have one corner, so the three SPEF
+run 21). The kit's extraction rules have one corner, so the three SPEF
 files of a level hold the same extraction; the corners differ in the
 cells' Liberty.
 
@@ -24,14 +24,12 @@ cells' Liberty.
 
 The clock, power and floorplan budgets of the Interlaken-WPQ specification
 (sections 2, 8, 9 and 10) are listed in the following table, with each macro
-counted at 1.5 mW. At the top, sign-off lumps each partition's power at one
-point a strap. ``make top-ir`` draws each partition's power where its own
-cells and register files draw it, and fails at 2.35% VDD and 2.16% VSS; the
-fix that it names needs the partitions' pins planned around more M7 strap
-pairs over the banks' register files (Interlaken-WPQ run 20, section 4).
+counted at its Liberty power plus 1.5 mW. At the top, sign-off lumps each
+partition's power at one point a strap, and ``make top-ir`` draws it where
+the partition's own cells and register files draw it. Both pass.
 
 ========================================== ================ ===========================
-Figure                                     Budget           Measured (run 20)
+Figure                                     Budget           Measured (run 21)
 ========================================== ================ ===========================
 ``clk_core`` period, ``func``              1.176 ns
 ``clk_apb`` period, ``func``               10 ns
@@ -40,12 +38,12 @@ setup and hold uncertainty, every mode     35 ps, 8 ps
 insertion, top, port to partition pin      240 ps
 insertion, partition, pin to flop or macro 280 ps
 insertion with 5% derate and port driver   572 ps
-insertion cap, flat, late at SS            595 ps           340.6 to 519.6 ps
-static drop, each partition                1.0%             bank 0.82%, front end 0.37%
-static drop, top, sign-off                 2.0%             2.41% VDD, 2.50% VSS
-static drop, top, ``make top-ir``          2.0%             2.35% VDD, 2.16% VSS
+insertion cap, flat, late at SS            595 ps           325.4 to 532.9 ps
+static drop, each partition                1.0%             bank 0.81%, front end 0.37%
+static drop, top, sign-off                 2.0%             1.71% VDD, 1.83% VSS
+static drop, top, ``make top-ir``          2.0%             1.76% VDD, 1.69% VSS
 static drop, both levels                   3.0% per rail
-``wpq_bank`` utilization                   54% at floorplan 60.58% routed
+``wpq_bank`` utilization                   54% at floorplan 60.92% routed
 ``wpq_frontend`` utilization               52% at floorplan 62.43% routed
 channel between partitions                 at most 12 um    widest 8.64 um
 ========================================== ================ ===========================
@@ -101,7 +99,8 @@ keeps its outline, pins, abstract and port budgets, so the front-end and top
 databases are reused as they are and the insertion cap still holds. The
 ECO's figures are listed in the following table.
 
-The figures are from run 20; they equal runs 18 and 19. Sign-off
+The figures are from run 21, whose frozen bank was rebuilt with wider
+metal 6 straps. Sign-off
 counts every net whose wires differ, and the ECO routes every signal net
 again from the global route's guides.
 
@@ -109,16 +108,16 @@ again from the global route's guides.
 Figure                                           Value
 ================================================ ==========================================
 cells added                                      540 (534 of the patch, 6 by the repair)
-cells resized                                    12, threshold voltage in place
+cells resized                                    26, threshold voltage in place
 cells removed                                    311, the old merge logic
-cells of the frozen bank moved                   3, resized and legalized
-nets with changed connections                    1,098
-nets rerouted, sign-off's count                  13,491
-gated registers, SS setup, frozen and ECO        +120.3 ps, +18.7 ps
-gated registers, FF hold, frozen and ECO         +25.4 ps, +25.5 ps
-bank, SS setup and FF hold, sign-off             +4.7 ps, +6.8 ps (frozen +46.0, +6.8)
-``[frozen]`` of the bank ECO                     pass, 7 of 7 items, 314 listed changes
+cells of the frozen bank moved                   1, resized and legalized
+nets with changed connections                    1,122
+nets rerouted, sign-off's count                  13,973
+gated registers, SS setup, frozen and ECO        +123.6 ps, +55.2 ps
+gated registers, FF hold, frozen and ECO         +25.7 ps, +25.6 ps
+bank, SS setup and FF hold, sign-off             +10.9 ps, +4.3 ps (frozen +42.9, +4.2)
+``[frozen]`` of the bank ECO                     pass, 7 of 7 items, 312 listed changes
 ``[frozen]`` of the top with the ECO bank        pass, 26 of 26 items, core box excepted
 sign-off of the bank ECO                         SIGNOFF PASS, 29 checks
-sign-off of the top with the ECO bank            SIGNOFF OPEN, 28 checks pass; ir, mutants open (tool)
+sign-off of the top with the ECO bank            SIGNOFF OPEN, 29 checks pass; mutants open (tool)
 ================================================ ==========================================

@@ -137,7 +137,7 @@ The block has one supply and one ground. It is fed at bump positions on
 metal 9, through metal 8 and 9 meshes and metal 7 straps to the partitions'
 metal 6 supply pins. The static drop limit of 3% per rail is shared as 2.0%
 in the top and 1.0% inside a partition, with each of the 36 macros counted
-at 1.5 mW. The supply pins and bump positions are listed in the following
+at its Liberty power plus 1.5 mW (6.2 mW in the workload run). The supply pins and bump positions are listed in the following
 table.
 
 ==================================== ===========================
@@ -147,23 +147,17 @@ supply net names                     ``VDD``, ``VSS``
 bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 columns by 8 rows,
                                      first centre at (13.92, 16.384) um, VDD and VSS in a
                                      chessboard (``build/wpq_top/bumps.txt``)
-static drop, worst rail              bank 0.82%, front end 0.37%; top 2.50% in sign-off's analysis
-                                     and 2.35% with each partition's load where it is drawn (run 20),
-                                     see the note below
-power of the workload run            bank 66.3 mW, front end 34.9 mW (runs 09, 12), block 319.3 mW (run 15, estimate)
+static drop, worst rail              bank 0.81%, front end 0.37%; top 1.83% in sign-off's analysis
+                                     and 1.76% with each partition's load where it is drawn (run 21)
+power of the workload run            bank 66.0 mW, front end 34.9 mW, block 318.5 mW (run 21, estimate)
 ==================================== ===========================
 
 Sign-off's drop analysis at the top puts each partition's whole power at
-one point of each of its metal 6 supply straps, at the partition's centre,
-which no grid of this stack feeds within 2%. The project's ``make top-ir``
-solves the same grid with each partition's power drawn where its own cells
-and register files draw it, and stands in for that check until the command
-models a hardened block's load. It reads 2.35% VDD and 2.16% VSS (run 20),
-over the 2.0% share: the banks' register files draw most of their power
-through the banks' thin metal 6 straps, which meet the top's metal 7 strap
-pairs only every 20.7 um. More metal 7 pairs over the register files fix
-it on this floorplan, but need the partitions' pins planned around them,
-which is open. A chip that feeds the block through other bumps should
+one point of each of its metal 6 supply straps, at the partition's centre.
+The project's ``make top-ir`` solves the same grid with each partition's
+power drawn where its own cells and register files draw it. Both pass
+since the bank's metal 6 straps over its register files were widened to
+0.544 um (run 21). A chip that feeds the block through other bumps should
 repeat that analysis with its own bump map.
 
 7 Erratum and ECO
@@ -183,7 +177,7 @@ picked one in its port's order (Interlaken-WPQ specification, section
 12.1). It changes the bank only, on its match path beside the macros. The
 spare cells of the frozen layout are too few for the change, so it is a
 placement ECO: the resynthesized bank logic is placed into the routed bank
-with no frozen cell moved except three that the repair resized, and every
+with no frozen cell moved except one that the repair resized, and every
 signal net is routed again. The bank keeps its outline, pins and port
 budgets, so the front-end and top databases and the chip's views of them
 are reused, and the insertion cap still holds. The bank's LEF is unchanged
@@ -193,18 +187,18 @@ are issued again.
 8 Status
 ========
 
-The block is not signed off. The state of each item after run 20 is listed
+The block is not signed off. The state of each item after run 21 is listed
 in the following table.
 
 ================================================== ==========================================
-Item                                               State (run 20)
+Item                                               State (run 21)
 ================================================== ==========================================
 sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS, 28 checks
 sign-off of ``wpq_bank``, ECO                      SIGNOFF PASS, 29 checks
 sign-off of ``wpq_frontend``                       SIGNOFF PASS, 27 checks
-sign-off of ``wpq_top``                            SIGNOFF OPEN, 27 checks pass; ir and mutants open, tool rows
-sign-off of the top with the ECO bank              SIGNOFF OPEN, 28 checks pass; ir and mutants open, tool rows
+sign-off of ``wpq_top``                            SIGNOFF OPEN, 28 checks pass; mutants open, tool row
+sign-off of the top with the ECO bank              SIGNOFF OPEN, 29 checks pass; mutants open, tool row
 flat timing, both modes, SS and FF                 pass, frozen and ECO (hold +2.0 ps at FF)
-static IR drop with the real bumps, drawn load     fails: 2.35% VDD, 2.16% VSS (``make top-ir``); sign-off's lumped model 2.41%, 2.50%
-scan shift simulation through every chain          passes on the final netlists, frozen (12 chains, run 20) and ECO (run 19)
+static IR drop with the real bumps, drawn load     passes: 1.76% VDD, 1.69% VSS (``make top-ir``); sign-off 1.71%, 1.83%
+scan shift simulation through every chain          passes on the final netlists, frozen and ECO (12 chains each)
 ================================================== ==========================================

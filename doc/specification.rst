@@ -807,6 +807,17 @@ metal 6 pins, and metal 8 and 9 meshes fed at bump positions on metal 9,
 which are given to sign-off as the power sources. Signals stay on metal 1
 to 6 in the partitions and metal 1 to 7 at the top.
 
+The front end's metal 6 straps are 0.288 um wide in pairs every 5.4 um. In
+the bank the metal 6 pairs stand over the macro row only, at the same pitch
+and 0.544 um wide, the widest width that the layer's rules allow. The
+register files draw most of the bank's power, and each one's current runs
+along these straps to the nearest metal 7 pair of the top, up to 10 um
+away. The flow gives the strip of pin-side logic below the row no metal 6
+pair of its own, since its wires run mostly horizontally there. The grid
+generator adds one pair in the strip beneath the macros, in four pieces,
+and west of them the strip's metal 5 straps carry its current up to the
+first pair over the macros.
+
 The top's metal 7 straps are 0.544 um wide in pairs every 20.736 um,
 placed clear of the bank pin columns, with one more pair near each end of
 the core so that the rails of the station regions are fed from both sides.
@@ -815,9 +826,12 @@ line, because the sign-off drop analysis draws each partition's power at
 the partition's centre. The partitions' clock, reset and scan pins and the
 clock trunk stand 2.6 um west of it. Metal 8 and 9 carry no signals: their
 straps are 2.0 um wide, the layers' greatest width, at the 1.0 um spacing
-that the rules give wide metal, a pair every 6 um on each. The spread of
-the current from the bumps through these two layers is most of the top's
-drop (run 16). Every via array above metal 5 has a cut pitch, since
+that the rules give wide metal, a pair every 6 um on each. With each
+partition's load where its cells and macros draw it, two thirds of the
+top's drop lie below metal 9, mostly in the metal 7 straps and the
+partitions' metal 6 straps, and the spread from the bumps is the rest
+(run 20's layout, run 21). Every
+via array above metal 5 has a cut pitch, since
 pdngen's default arrays break the V6 spacing rule.
 
 A partition's abstract blocks each of its routing layers over the whole
@@ -838,22 +852,25 @@ top            2.0%         bumps to the partition supply pins
 total          3.0%         per rail
 ============== ============ ========================================
 
-Each macro is counted at 1.5 mW, 13.5 mW a bank and 54 mW for the 36
-macros. The bump positions and the measured drops are listed in the
-following table.
+Each macro is counted at its Liberty power in the workload run (4.7 mW)
+plus 1.5 mW, as the specification's limits add, so a register file draws
+6.2 mW and the nine of a bank 56 mW of its 66 mW. The bump positions and
+the measured drops are listed in the following table.
 
 ============================== ===========================================
 Figure                         Value
 ============================== ===========================================
 bump positions on metal 9      taken from the flow, kept in the top's
                                sign-off configuration
-drop, bank                     0.82% (run 17)
-drop, front end                0.37% (run 17)
-drop, top, sign-off            2.41% VDD, 2.48% VSS (run 17, the
-                               partitions' power at one point per strap,
-                               limit 2.0%; run 15 5.71% and 5.31%)
-drop, top, spread load         1.46% VDD, 1.35% VSS (``make top-ir``,
-                               run 17; run 15 1.96% and 1.70%)
+drop, bank                     0.81% (run 21)
+drop, front end                0.37% (run 21)
+drop, top, sign-off            1.71% VDD, 1.83% VSS (run 21, the
+                               partitions' power at one point per strap;
+                               run 20 2.41% and 2.50% with the bank's
+                               straps 0.288 um wide)
+drop, top, drawn load          1.76% VDD, 1.69% VSS (``make top-ir``, each
+                               instance's power where it stands, run 21;
+                               run 20 2.43% VDD)
 ============================== ===========================================
 
 11 Scan
@@ -1025,13 +1042,13 @@ bench on the ECO RTL, twelve runs              pass; 108.84 GB/s in and out,
 pipeline model, ECO rule                       no error (4,350,337 states)
 ``link_walk`` in ``merge_full``, ECO RTL       pass; fails on mutant 24 of the
                                                top's draw (run 20)
-setup slack of the gated registers, frozen, SS +120.3 ps (runs 18 to 20)
-setup slack of the gated registers, ECO, SS    +18.7 ps (runs 18 to 20)
-hold slack of the gated registers, FF          +25.4 ps frozen, +25.5 ps ECO
-                                               (runs 18 to 20)
-cells added, removed, resized, moved           540, 311, 12, 3 (runs 18 to 20)
-nets with changed connections, rerouted        1,098, 13,491 by sign-off's count
-                                               (runs 18 to 20)
+setup slack of the gated registers, frozen, SS +123.6 ps (run 21)
+setup slack of the gated registers, ECO, SS    +55.2 ps (run 21)
+hold slack of the gated registers, FF          +25.7 ps frozen, +25.6 ps ECO
+                                               (run 21)
+cells added, removed, resized, moved           540, 311, 26, 1 (run 21)
+nets with changed connections, rerouted        1,122, 13,973 by sign-off's count
+                                               (run 21)
 ============================================== ===================================
 
 13 Verification

@@ -28,9 +28,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $plan(m5_strap_width) -spacing $plan(m5_strap_space) \
   -pitch $plan(m5_strap_pitch) -offset $plan(m5_strap_offset)
 if {$level eq "wpq_bank"} {
-  # No pair runs through the strip of pin-side logic below the macro row,
-  # whose wires are mostly horizontal. Its M5 straps carry its current up
-  # to the first pair over the macros.
+  # No pair of this grid runs through the strip of pin-side logic below
+  # the macro row, whose wires are mostly horizontal. pdngen fills the
+  # strip beneath the macros with one pair as a channel of the macro grid;
+  # west of them the M5 straps carry the current up to the first pair.
   add_pdn_stripe -grid core -layer M6 -width $plan(bank_m6_strap_width) -spacing $plan(m6_strap_space) \
     -pitch $plan(m6_strap_pitch) -offset [expr {$plan(m6_strap_offset) + $plan(m6_strap_pitch)}] -extend_to_boundary
 } else {

@@ -29,6 +29,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  Marker
 18  release, frozen and ECO 21e71f8    +0.093   0        +0.008 0         0       0       79,891 core
 19  one make, frozen, ECO   2159ce4    +0.092   0        +0.007 0         0       0       79,891 core
 20  release 1.1, fixes      722065d    +0.092   0        +0.008 0         0       0       79,891 core
+21  release 1.1, bank grid  ae634f1    +0.088   0        +0.006 2         0       0       79,891 core
 === ======================= ========== ======== ======== ====== ========= ======= ======= ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
@@ -69,3 +70,11 @@ bench's walk of linked entries inside ``merge_full``. Its figures are the
 top's sign-off against the partitions' final views; the make was stopped
 once and started again in the same folder, and the tops' runs were started
 with make's own commands (record, section 1).
+
+Run 21 is the build of release 1.1 from an empty folder with the bank's
+metal 6 straps widened over its register files, which closed the top's
+drop. Its figures are the top's sign-off against the partitions' final
+views; its overflow is the bank's (2 GCells at global route, cleared by
+the detailed router, every other level 0). The ECO bank's sign-off run
+was repeated by hand after its frozen list was renewed (record,
+section 1).

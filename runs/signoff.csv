@@ -2,33 +2,33 @@ name,figure,value
 wpq_bank,bench_host_gbps,108.84
 wpq_bank,bench_idle_latency_cycles,13
 wpq_bank,bench_media_gbps,108.84
-wpq_bank,cell_area_um2,3168.12
+wpq_bank,cell_area_um2,3198.08
 wpq_bank,core_area_um2,8817.98
 wpq_bank,die_area_um2,9468.56
 wpq_bank,excepted_endpoints,0
 wpq_bank,exceptions,2
-wpq_bank,hold_slack_ns,0.006842
+wpq_bank,hold_slack_ns,0.00417
 wpq_bank,period_ns,1.176
-wpq_bank,power_mw,65.9423
-wpq_bank,setup_slack_ns,0.045984
+wpq_bank,power_mw,66.0391
+wpq_bank,setup_slack_ns,0.042911
 wpq_bank,synth_cells,14313
-wpq_bank,timed_endpoints,21678
-wpq_bank,wire_length_um,177531
+wpq_bank,timed_endpoints,21664
+wpq_bank,wire_length_um,183170
 wpq_bank_eco,bench_host_gbps,108.84
 wpq_bank_eco,bench_idle_latency_cycles,13
 wpq_bank_eco,bench_media_gbps,108.84
-wpq_bank_eco,cell_area_um2,3196.8
+wpq_bank_eco,cell_area_um2,3224.88
 wpq_bank_eco,core_area_um2,8817.98
 wpq_bank_eco,die_area_um2,9468.56
 wpq_bank_eco,excepted_endpoints,0
 wpq_bank_eco,exceptions,2
-wpq_bank_eco,hold_slack_ns,0.006753
+wpq_bank_eco,hold_slack_ns,0.004317
 wpq_bank_eco,period_ns,1.176
-wpq_bank_eco,power_mw,66.0062
-wpq_bank_eco,setup_slack_ns,0.00474
+wpq_bank_eco,power_mw,66.1074
+wpq_bank_eco,setup_slack_ns,0.010888
 wpq_bank_eco,synth_cells,14209
-wpq_bank_eco,timed_endpoints,21678
-wpq_bank_eco,wire_length_um,184425
+wpq_bank_eco,timed_endpoints,21664
+wpq_bank_eco,wire_length_um,190412
 wpq_frontend,bench_host_gbps,108.84
 wpq_frontend,bench_idle_latency_cycles,13
 wpq_frontend,bench_media_gbps,108.84
@@ -47,32 +47,32 @@ wpq_frontend,wire_length_um,562689
 wpq_top,bench_host_gbps,108.84
 wpq_top,bench_idle_latency_cycles,13
 wpq_top,bench_media_gbps,108.84
-wpq_top,cell_area_um2,5924.71
+wpq_top,cell_area_um2,5964.15
 wpq_top,core_area_um2,79890.9
 wpq_top,die_area_um2,83771.8
 wpq_top,excepted_endpoints,88
 wpq_top,exceptions,14
-wpq_top,hold_slack_ns,0.008228
+wpq_top,hold_slack_ns,0.006078
 wpq_top,max_delays_ns,1.176
 wpq_top,period_ns,1.176
-wpq_top,power_mw,318.031
-wpq_top,setup_slack_ns,0.091836
+wpq_top,power_mw,318.464
+wpq_top,setup_slack_ns,0.087489
 wpq_top,synth_cells,26397
 wpq_top,timed_endpoints,49188
-wpq_top,wire_length_um,428642
+wpq_top,wire_length_um,430879
 wpq_top_eco,bench_host_gbps,108.84
 wpq_top_eco,bench_idle_latency_cycles,13
 wpq_top_eco,bench_media_gbps,108.84
-wpq_top_eco,cell_area_um2,5924.71
+wpq_top_eco,cell_area_um2,5964.15
 wpq_top_eco,core_area_um2,79890.9
 wpq_top_eco,die_area_um2,83771.8
 wpq_top_eco,excepted_endpoints,88
 wpq_top_eco,exceptions,14
-wpq_top_eco,hold_slack_ns,0.008228
+wpq_top_eco,hold_slack_ns,0.006078
 wpq_top_eco,max_delays_ns,1.176
 wpq_top_eco,period_ns,1.176
-wpq_top_eco,power_mw,318.287
-wpq_top_eco,setup_slack_ns,0.091836
+wpq_top_eco,power_mw,318.737
+wpq_top_eco,setup_slack_ns,0.087489
 wpq_top_eco,synth_cells,26397
 wpq_top_eco,timed_endpoints,49188
-wpq_top_eco,wire_length_um,428642
+wpq_top_eco,wire_length_um,430879

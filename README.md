@@ -22,67 +22,64 @@ its message names, recorded in `runs/`.
 | Release | Its commit's message begins | Commit | Figures from | Date |
 |---|---|---|---|---|
 | 1.0 | "Release 1.0 (run 19)" | `aff10c7` | run 19, `runs/19_single_make_signoff.rst` | 2026-12-25 |
-| 1.1 | "Release 1.1 (run 20)" | the last commit whose message begins so | run 20, `runs/20_release_1_1.rst` | 2026-12-26 |
+| 1.1 | "Release 1.1 (run 21)" | the last commit whose message begins so | run 21, `runs/21_release_1_1.rst` | 2026-12-26 |
+
+Commits whose message begins "Release 1.1 (run 20)" carried an earlier
+state of release 1.1, from run 20 at commit `722065d`, whose top failed
+its drop check.
 
 ## Release 1.1
 
-Release 1.1's figures come from run 20 (`runs/20_release_1_1.rst`): one
-build from an empty folder in a clean clone at commit `722065d`.
-`make signoff` built the frozen design and the ECO and ran the bank's, the
-ECO bank's and the front end's sign-off, their DRC draws and the checks
-that need no top. It was stopped while the front end's sign-off run went
-on, so that the two tops' runs could go side by side; those were started
-with make's own commands, and the project's checks that need them were run
-by hand with their make targets, since a second `make signoff` in the same
-folder had not started when the release landed (record, section 1). The
-ECO's scan shift and layout figures and the top's `--seed 3` DRC draw have
-no result from this run. The commits
-after `722065d` change documents only. The block is not signed off: both
-tops stand on the two rows of the sign-off command itself, and the
-project's own check of the top's drop, which now weighs each partition's
-load by where its cells and register files draw it, fails.
+Release 1.1's figures come from run 21 (`runs/21_release_1_1.rst`): one
+`make signoff` from an empty folder in a clean clone at commit `ae634f1`,
+which built the frozen design and the ECO and ran every sign-off
+configuration, every DRC draw and every project check. The ECO bank's
+`[frozen]` list, which the flow writes from the patch, changed with the
+rebuilt bank; it was renewed in commit `20ef6dd` and the ECO bank's
+sign-off run was repeated with it (record, section 1). Later commits
+change documents only, except one comment in the bank's grid script.
+The block is not signed off: both tops stand on one row of the sign-off
+command itself (`mutants`).
 
 - `wpq_bank`: SIGNOFF PASS with 28 checks in both modes (`func`, `shift`),
-  +46.0 ps setup at SS, +6.8 ps hold at FF.
+  +42.9 ps setup at SS, +4.2 ps hold at FF.
 - `wpq_bank_eco`, the bank after the ECO: SIGNOFF PASS with 29 checks, the
   `[frozen]` table (7 of 7 items) and the ECO's goals (540 cells added,
-  311 removed, 3 moved) included.
+  311 removed, 1 moved, 26 resized) included; +10.9 ps / +4.3 ps.
 - `wpq_frontend`: SIGNOFF PASS with 27 checks, +17.0 ps / +2.0 ps.
-- `wpq_top`: SIGNOFF OPEN, 27 checks passed, `drc`, `lvs`, `levels`
-  and `power` among them; open only on the tool rows `ir` (2.41% VDD, 2.50% VSS against
-  2.0%) and `mutants` (25 of 30 caught). Against the partitions' views,
-  setup is +91.8 ps at SS and hold +8.2 ps at FF.
-- `wpq_top_eco`, the top with the ECO bank: SIGNOFF OPEN, 28 checks passed,
-  `[frozen]` (26 of 26 items), `drc`, `gatesim` and `goals` among them; open
-  only on the same two tool rows (`ir` 2.41% VDD, 2.50% VSS); +91.8 ps /
-  +8.2 ps.
-- Every detailed route and ECO route of the three levels and both routes
-  of the bank ECO ended with no router marker. Sign-off's DRC passed in
-  every run and in two more draws of windows (`--seed 2`, `--seed 3`) on
-  the bank, the front end and the ECO bank, and in the top's `--seed 2`
-  draw; its `--seed 3` draw had not finished when the release landed.
-- The project's checks on both designs: flat timing in both modes at
-  SS and FF (frozen setup +20.6 ps, hold +2.0 ps; ECO +4.7 ps / +2.0 ps; insertion
-  340.6 to 519.6 ps against 595) and the rest as listed in the record
-  (section 7), where `make top-ir` fails: 2.35% VDD, 2.16% VSS on the frozen top,
-  2.35% VDD, 2.16% VSS with the ECO bank, against 2.0%.
-- `signoff run --release` on this build: the bank SIGNOFF PASS (29 checks)
-  and the ECO bank SIGNOFF PASS (30 checks). The front end's and the two
-  tops' release runs were not run on this build (record, section 8).
-- The front end's clock-tree stage now repeats: its cell mirroring runs in
-  a session of its own (commit `6adb60b`), and a second build from the same
-  commit gave the same databases through the tree stage and the same GDS,
-  DEF and netlists for every stage compared; the database files after the
-  global route's hold repair differ in bytes while the design in them is
-  the same (record, section 2).
-- Flat hold and the top's own sign-off now agree: flat timing counted the
-  port budgets from the mean clock arrival over every register, the
-  partitions' included, where sign-off counts from the top's own registers,
-  which moved the input delay's reference 8.1 ps early at FF
-  (Interlaken-WPQ specification, section 3; record, section 3).
+- `wpq_top`: SIGNOFF OPEN, 28 checks passed, `ir`, `drc`, `lvs`, `levels`
+  and `power` among them; open only on the tool row `mutants` (25 of 30
+  caught). Against the partitions' views, setup is +87.5 ps at SS and hold
+  +6.1 ps at FF. Sign-off's drop is 1.71% VDD and 1.83% VSS against 2.0%.
+- `wpq_top_eco`, the top with the ECO bank: SIGNOFF OPEN, 29 checks passed,
+  `[frozen]` (26 of 26 items), `ir`, `drc`, `gatesim` and `goals` among them;
+  open only on the same tool row; +87.5 ps / +6.1 ps, drop 1.71% VDD,
+  1.83% VSS.
+- The top's drop is closed. The banks' register files draw 56 of each
+  bank's 66 mW, and their current ran along the bank's 0.288 um M6 straps
+  for up to 10 um to the top's M7 pairs. The bank's M6 pairs over its
+  macro row are now 0.544 um wide, the widest that the layer allows
+  (Interlaken-WPQ specification, section 10). `make top-ir`, which draws
+  each partition's power where its own cells and register files draw it,
+  passes at 1.76% VDD and 1.69% VSS on both designs (run 20: 2.35% and
+  2.16%), and sign-off's own drop check passes too, so its pending rows
+  are removed (record, section 2).
+- The front end repeats: run 21 built it again from an empty folder with
+  the same inputs as run 20, and its GDS, DEF, netlist, abstract, scan
+  chains and databases through the detailed route are identical to run
+  20's (record, section 3).
+- The project's checks pass on both designs: flat timing in both modes at
+  SS and FF (frozen setup +20.6 ps, hold +2.0 ps; ECO +10.9 ps / +2.0 ps;
+  insertion 324.5 to 532.9 ps against 595), scan shift through all 12
+  chains, `make top-ir`, the layout figures and the rest as listed in the
+  record (section 6).
+- `signoff run --release` on this build: the bank SIGNOFF PASS (29
+  checks), the ECO bank SIGNOFF PASS (30) and the front end SIGNOFF PASS
+  (28). The frozen top's release run was still running when this was
+  written, and the ECO top's had not started (record, section 7).
 
 The targets are listed below, with the frozen design and the ECO side by
-side. Every figure is from run 20 unless the row names another run (runs
+side. Every figure is from run 21 unless the row names another run (runs
 are listed in `runs/index.rst`). Figures that rest on the macro's
 typical-only Liberty are estimates.
 
@@ -92,33 +89,33 @@ typical-only Liberty are estimates.
 | Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | 13 cycles |
 | Sign-off, bank | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks |
 | Sign-off, front end | SIGNOFF PASS | PASS, 27 checks | the frozen front end |
-| Sign-off, top | SIGNOFF PASS | OPEN: 27 checks pass; `ir` and `mutants` open on tool rows | OPEN: 28 checks pass, `[frozen]` among them; `ir` and `mutants` open on tool rows |
-| Setup SS / hold FF, bank, sign-off | at least 0 | +46.0 ps / +6.8 ps | +4.7 ps / +6.8 ps |
+| Sign-off, top | SIGNOFF PASS | OPEN: 28 checks pass, `ir` among them; `mutants` open on its tool row | OPEN: 29 checks pass, `[frozen]` and `ir` among them; `mutants` open on its tool row |
+| Setup SS / hold FF, bank, sign-off | at least 0 | +42.9 ps / +4.2 ps | +10.9 ps / +4.3 ps |
 | Setup SS / hold FF, front end, sign-off | at least 0 | +17.0 ps / +2.0 ps | the frozen front end |
-| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +91.8 ps / +8.2 ps | +91.8 ps / +8.2 ps |
-| Setup SS / hold FF, flat, `func` | at least 0 | +20.6 ps / +2.0 ps | +4.7 ps / +2.0 ps |
-| Setup SS / hold FF, flat, `shift` | at least 0 | +691.6 ps / +2.0 ps | +691.6 ps / +2.0 ps |
-| Clock insertion, flat, SS late | at most 595 ps | 340.6 to 519.6 ps | 340.6 to 519.6 ps |
-| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 44.6 ps / 28.8 ps | 44.6 ps / 28.8 ps |
+| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +87.5 ps / +6.1 ps | +87.5 ps / +6.1 ps |
+| Setup SS / hold FF, flat, `func` | at least 0 | +20.6 ps / +2.0 ps | +10.9 ps / +2.0 ps |
+| Setup SS / hold FF, flat, `shift` | at least 0 | +689.8 ps / +2.0 ps | +689.8 ps / +2.0 ps |
+| Clock insertion, flat, SS late | at most 595 ps | 325.4 to 532.9 ps | 324.5 to 532.9 ps |
+| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 59.2 ps / 36.8 ps (sign-off, against the views: 45.2 ps) | 59.2 ps / 36.8 ps |
 | Router markers | 0 | 0 on all six routes | 0 on both routes of the bank ECO |
 | Sign-off DRC, level runs and two more draws | pass | pass | pass |
-| Static drop, bank / front end | at most 1.0% | 0.82% / 0.37% | 0.82% / the frozen front end |
-| Static drop, top | at most 2.0% | sign-off 2.41% VDD, 2.50% VSS (each partition's power at one point per strap); `make top-ir` 2.35% VDD, 2.16% VSS, where each partition's load is drawn (fails; 1.46%, 1.35% in equal parts along the straps) | sign-off 2.41% VDD, 2.50% VSS; `make top-ir` 2.35% VDD, 2.16% VSS (fails) |
-| Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +120.3 ps / +25.4 ps | +18.7 ps / +25.5 ps |
-| Cells added / removed / moved | at most 800 / 500 / 10 (ECO targets) | .. | 540 / 311 / 3, and 12 resized in place |
+| Static drop, bank / front end | at most 1.0% | 0.81% / 0.37% | 0.81% / the frozen front end |
+| Static drop, top | at most 2.0% | sign-off 1.71% VDD, 1.83% VSS; `make top-ir`, each partition's load where it is drawn, 1.76% VDD, 1.69% VSS | sign-off 1.71% VDD, 1.83% VSS; `make top-ir` 1.76% VDD, 1.69% VSS |
+| Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +123.6 ps / +25.7 ps | +55.2 ps / +25.6 ps |
+| Cells added / removed / moved | at most 800 / 500 / 10 (ECO targets) | .. | 540 / 311 / 1, and 26 resized in place |
 | `[frozen]` tables | pass | .. | bank 7 of 7 items, top 26 of 26 |
-| Power of the workload run, bank / top at TT | .. | 65.9 mW / 318.0 mW | 66.0 mW / 318.3 mW |
+| Power of the workload run, bank / top at TT | .. | 66.0 mW / 318.5 mW | 66.1 mW / 318.7 mW |
 | Clock-pin slew at TT | at most 60 ps | bank 31.3 ps, top 33.8 ps (runs 09, 10) | .. |
 | Macro lead over bank flops at FF | at least 42 ps | 45.6 to 61.5 ps (run 09) | .. |
 | Bank cells (estimate) | 22,000 | 14,313 at 16 entries per source (run 01) | 14,209 synthesized |
 | Front-end cells (estimate) | 22,000 | 51,717 (run 01) | .. |
 | Top's own cells (estimate) | 10,000 | 26,364 (run 01) | .. |
-| SLVT share of cells | at most 32% | 3.91% | 4.43% (run 19) |
+| SLVT share of cells | at most 32% | 3.85% | 4.20% |
 | Outline, bank / front end | goal of the locked limits | 9,468.6 um2 / 18,811.7 um2 | unchanged |
-| Utilization, bank / front end | 54% / 52% at the floorplan | 54.5% / 52.3% floorplan, 60.6% / 62.4% routed | bank 60.9% routed |
+| Utilization, bank / front end | 54% / 52% at the floorplan | 54.5% / 52.3% floorplan, 60.9% / 62.4% routed | bank 61.2% routed |
 | Channels between partitions | at most 12 um | 8.64 um | 8.64 um |
-| Scan shift through every chain | every chain returns its pattern | 12 chains | 12 chains (run 19) |
-| Testbench, mutants | 26 of 30, 14 of 20 in control | bank 29 of 30, 17 of 20; front end 27 of 30, 20 of 20; top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20 | bank 29 of 30, 17 of 20; top 25 of 30, the same five survivors proved on the ECO's RTL (24 of 30 before `link_walk`) |
+| Scan shift through every chain | every chain returns its pattern | 12 chains | 12 chains |
+| Testbench, mutants | 26 of 30, 14 of 20 in control | bank 29 of 30, 17 of 20; front end 27 of 30, 20 of 20; top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20 | bank 29 of 30, 17 of 20; top 25 of 30, the same five survivors proved on the ECO's RTL |
 | Coverage of lines and branches | 90% | 100% lines, 100% branches (bank, front end) | 100% lines, 100% branches (bank) |
 
 `ENTRIES_PER_SOURCE` stays at 16, the largest accepted value, because the bank
@@ -131,38 +128,18 @@ reported as measured.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- The top's drop: `make top-ir` now draws each partition's power where its
-  own cells and register files draw it, from the partition's own sign-off
-  power run, and reads 2.35% VDD, 2.16% VSS on the frozen top (2.35% VDD, 2.16% VSS with
-  the ECO bank) against 2.0%, where equal parts along the straps read
-  1.46% VDD and 1.35% VSS. The worst point lies over a bank's register files, whose
-  current runs along the bank's thin M6 straps for up to 10 um to the top's
-  M7 strap pairs, 20.736 um apart. M7 pairs every 10.368 um over all four
-  banks read 1.85% VDD and 1.51% VSS on this floorplan, but 140 of each
-  bank's 950 pin slots lie under the added pairs, and over the inner banks
-  the outer banks' wires cross on M7 in those slots. So the fix needs the
-  partitions' pins planned around a second set of M7 pairs over the
-  register-file columns, which rebuilds all three levels and the ECO; it
-  was not made in this release (record, section 4).
-- `wpq_top:ir` and `wpq_top_eco:ir` (tool): sign-off's own analysis puts
-  each partition's whole power at one node of each supply strap and reads
-  2.41% VDD and 2.50% VSS on both tops against 2.0%.
 - `wpq_top:mutants:all` and `wpq_top_eco:mutants:all` (tool): 25 of 30
   caught; the five survivors change no output at any port, and
   `make mutant-proofs` proves each of them equivalent on the frozen and on
-  the ECO's RTL and stands in. The ECO bench now runs `link_walk` inside
-  its `merge_full` run, so a release counts it: with no further bench the
-  ECO top's draw caught mutant 24 in `merge_full` and left the same five
-  survivors.
-- `signoff run --release` on this build was run on the bank and the ECO
-  bank only; the front end's release run takes longer than its hour and a
-  half of sign-off, and the tops' release runs fail on their tool rows as
-  a release admits no pending row. They are to be run on this build.
-- The database files from the global route on do not repeat byte for
-  byte, though every view written from them does; the second build's
-  front end after its detailed route and its top after its global route
-  were not compared, as that build was stopped for memory (record,
-  section 2).
+  the ECO's RTL and stands in. Tried again with the installed command on
+  run 20's top, the draw and its note are unchanged.
+- The two tops' release runs had not finished when this was written. Each
+  must fail on `mutants` while its tool row stands, since a release admits
+  no pending row.
+- The database files repeat through the front end's detailed route; from
+  its ECO stage on they differ in bytes while every view written from them
+  is the same, and the top was not built twice from the same inputs
+  (record, section 3).
 
 ## Build and test
 
@@ -190,6 +167,7 @@ Other targets:
 | `make eco-top` | the top with the ECO bank in `build/wpq_top_eco`: the top's database reused, its GDS merged with the ECO bank |
 | `make signoff` | every level and the ECO to GDS, `signoff run` on each of the five configurations (a top's after its partitions', the top with the ECO bank after the frozen top, at most one top run and one top DRC draw side by side for memory), two more draws of sign-off's DRC windows on each level and the ECO bank (`--seed 2`, `--seed 3`), and the project's checks on the frozen design and on the ECO; fails if any step fails |
 | `make signoff-CONFIG` | one configuration's sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff-release-CONFIG` | one configuration's `signoff run --release`, in `build/signoff_release/CONFIG` |
 | `make scan-shift`, `make reset-xsim`, `make flat-timing`, `make layout-figures`, `make top-ir`, `make router-markers` | the project's own checks; `make check-own-bad` runs them on their bad inputs |
 | `make eco-merge-timing`, `make eco-frozen-except`, `make eco-router-markers` | the ECO's own checks: slack of the registers that the merge refusal gates, the frozen table's list of removed and moved cells, and the ECO routes' markers |
 | `make mutant-proofs` | equivalence proofs (SBY, PDR or k-induction) of the five mutants that the top's draw leaves, and one proof that must fail on a caught mutant |
