@@ -111,7 +111,8 @@ bank's own drop, with its grid fed over its pins, stays within its 1.0%.
 The bank closed at +42.9 ps setup and +4.2 ps hold (run 20: +46.0 and
 +6.8 ps) with 19,397 placed cells (run 20: 18,943) and 183.2 mm of wire (177.5 mm), and its routes ended
 with no marker. ``make check-own-bad`` gains a case in which the macro
-power names a macro that no partition holds, and the check fails on it.
+power names a macro that no partition holds; on run 21's top the check
+fails on it, as it does on the three earlier bad inputs.
 
 3 Repeatable front end
 ======================
@@ -146,7 +147,10 @@ after the hold repair's incremental route, every other attribute of every
 instance, net and pin being equal. From the ECO stage on, the database
 files differ in bytes while every view written from them is the same; the
 ECO stage's edits, extraction and routing give identical DEF, netlist and
-GDS, and the differing bytes were not traced to an object. The top could
+GDS. Compared through the database's own interface, every attribute of
+every instance, net and pin, every net's route guides and its wire's
+length and shape count were equal in the two ECO-stage databases, so the
+differing bytes were not traced to an object. The top could
 not be compared the same way, since its bank changed in this run.
 
 4 Sign-off
@@ -254,8 +258,8 @@ Configuration       Verdict of the release run
 ``wpq_bank``        SIGNOFF PASS, 29 checks
 ``wpq_bank_eco``    SIGNOFF PASS, 30 checks
 ``wpq_frontend``    SIGNOFF PASS, 28 checks
-``wpq_top``         running when this record was written
-``wpq_top_eco``     not started when this record was written
+``wpq_top``         SIGNOFF FAIL, 29 checks passed; failed: mutants
+``wpq_top_eco``     SIGNOFF FAIL, 30 checks passed; failed: mutants
 =================== ================================================
 
 A release run adds the ``record`` check, which compares the run's figures
@@ -265,7 +269,9 @@ the old frozen list and stopped with the ECO bank's sign-off run (section
 release run was stopped by hand at 16:00, when the top with the ECO bank's
 sign-off run, that release run and the top's second DRC draw held 44 of
 the machine's 47 GB, and was started again once the make's top run had
-passed its peak; the verdict above is from the second run.
+passed its peak; the verdict above is from the second run. The tops fail
+on ``mutants`` alone (25 of 30 caught, the five survivors that ``make
+mutant-proofs`` proves equivalent), as a release admits no pending row.
 
 8 Hand-off
 ==========
@@ -280,8 +286,6 @@ netlist, the SPEF of each corner and the SDC of each mode of every level.
 
 * ``wpq_top:mutants:all`` and ``wpq_top_eco:mutants:all`` stay open on
   their tool rows, with ``make mutant-proofs`` standing in.
-* The two tops' release runs had not finished when this record was
-  written (section 7).
 * The top was built once from these inputs, so its repeatability is not
   shown by two builds. The front end's database files differ in bytes
   from its ECO stage on, and the cause of that is not traced (section 3).

@@ -73,10 +73,11 @@ command itself (`mutants`).
   insertion 324.5 to 532.9 ps against 595), scan shift through all 12
   chains, `make top-ir`, the layout figures and the rest as listed in the
   record (section 6).
-- `signoff run --release` on this build: the bank SIGNOFF PASS (29
-  checks), the ECO bank SIGNOFF PASS (30) and the front end SIGNOFF PASS
-  (28). The frozen top's release run was still running when this was
-  written, and the ECO top's had not started (record, section 7).
+- `signoff run --release` on this build, once on each configuration: the
+  bank SIGNOFF PASS (29 checks), the ECO bank SIGNOFF PASS (30) and the
+  front end SIGNOFF PASS (28); `wpq_top` SIGNOFF FAIL with 29 checks passed
+  and `wpq_top_eco` SIGNOFF FAIL with 30 passed, each failing on `mutants`
+  alone, since a release admits no pending row (record, section 7).
 
 The targets are listed below, with the frozen design and the ECO side by
 side. Every figure is from run 21 unless the row names another run (runs
@@ -133,9 +134,6 @@ Every miss stands in `signoff/pending` with its figure.
   `make mutant-proofs` proves each of them equivalent on the frozen and on
   the ECO's RTL and stands in. Tried again with the installed command on
   run 20's top, the draw and its note are unchanged.
-- The two tops' release runs had not finished when this was written. Each
-  must fail on `mutants` while its tool row stands, since a release admits
-  no pending row.
 - The database files repeat through the front end's detailed route; from
   its ECO stage on they differ in bytes while every view written from them
   is the same, and the top was not built twice from the same inputs
