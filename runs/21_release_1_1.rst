@@ -114,8 +114,8 @@ with no marker. ``make check-own-bad`` gains a case in which the macro
 power names a macro that no partition holds; on run 21's top the check
 fails on it, as it does on the three earlier bad inputs.
 
-3 Repeatable front end
-======================
+3 Repeatable front end and top
+==============================
 
 The front end's inputs are the same in runs 20 and 21: its RTL, its
 constraints and every flow script that it reads, except that the shared
@@ -150,8 +150,32 @@ ECO stage's edits, extraction and routing give identical DEF, netlist and
 GDS. Compared through the database's own interface, every attribute of
 every instance, net and pin, every net's route guides and its wire's
 length and shape count were equal in the two ECO-stage databases, so the
-differing bytes were not traced to an object. The top could
-not be compared the same way, since its bank changed in this run.
+differing bytes were not traced to an object.
+
+The top's bank changed in this run, so its second build was made beside
+it: a clone at the same commit (``ae634f1``) with run 21's bank and front
+end folders copied in, so that only the top was built, from its synthesis
+on, with the same make target and thread count
+(``make build/wpq_top/final.gds NUM_CORES=4``, 16:56 to 18:10, beside the
+two tops' release runs).
+
+============================== ======================================
+File of the top                Second build against run 21
+============================== ======================================
+``1_synth.v``, ``2_scan.odb``  identical
+``3_floorplan`` to ``5_place`` identical
+``6_cts.odb`` (tree stage)     identical
+``7_1_groute.odb``             identical
+``7_route.odb``                identical
+``7_2_eco.odb``, ``8_final``   identical
+``final.gds``                  identical
+``final.def``, ``final.v``     identical
+``final.spef``                 identical except its ``*DATE`` line
+============================== ======================================
+
+So the top rebuilds byte for byte, databases included, and the front
+end's databases from its ECO stage on are the one difference left between
+two builds.
 
 4 Sign-off
 ==========
@@ -286,9 +310,9 @@ netlist, the SPEF of each corner and the SDC of each mode of every level.
 
 * ``wpq_top:mutants:all`` and ``wpq_top_eco:mutants:all`` stay open on
   their tool rows, with ``make mutant-proofs`` standing in.
-* The top was built once from these inputs, so its repeatability is not
-  shown by two builds. The front end's database files differ in bytes
-  from its ECO stage on, and the cause of that is not traced (section 3).
+* The front end's database files differ in bytes from its ECO stage on,
+  and the cause of that is not traced; its GDS, DEF, netlist and SPEF
+  repeat, and the top repeats in every file (section 3).
 * The ECO bank's sign-off run and the frozen table's cell-list check were
   repeated by hand after the list was renewed (section 1); every other
   step is the make's own.

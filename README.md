@@ -64,10 +64,12 @@ command itself (`mutants`).
   passes at 1.76% VDD and 1.69% VSS on both designs (run 20: 2.35% and
   2.16%), and sign-off's own drop check passes too, so its pending rows
   are removed (record, section 2).
-- The front end repeats: run 21 built it again from an empty folder with
-  the same inputs as run 20, and its GDS, DEF, netlist, abstract, scan
-  chains and databases through the detailed route are identical to run
-  20's (record, section 3).
+- The front end and the top repeat: run 21 built the front end again from
+  an empty folder with the same inputs as run 20, and its GDS, DEF,
+  netlist, abstract, scan chains and databases through the detailed route
+  are identical to run 20's. A second build of the top from run 21's
+  inputs gave identical databases at every stage, GDS, DEF and netlist
+  (record, section 3).
 - The project's checks pass on both designs: flat timing in both modes at
   SS and FF (frozen setup +20.6 ps, hold +2.0 ps; ECO +10.9 ps / +2.0 ps;
   insertion 324.5 to 532.9 ps against 595), scan shift through all 12
@@ -134,10 +136,14 @@ Every miss stands in `signoff/pending` with its figure.
   `make mutant-proofs` proves each of them equivalent on the frozen and on
   the ECO's RTL and stands in. Tried again with the installed command on
   run 20's top, the draw and its note are unchanged.
-- The database files repeat through the front end's detailed route; from
+- The front end's database files repeat through its detailed route; from
   its ECO stage on they differ in bytes while every view written from them
-  is the same, and the top was not built twice from the same inputs
-  (record, section 3).
+  is the same (record, section 3).
+- Run 21's make needed two steps repeated by hand, the ECO bank's sign-off
+  run and its frozen-list check, after the list that the flow writes from
+  the patch was renewed for the rebuilt bank. A `make signoff` at the
+  current commit with no step repeated has not been run (record,
+  section 1).
 
 ## Build and test
 
