@@ -154,7 +154,7 @@ foreach inst $edited {
   }
 }
 set nets 0
-foreach net [lsort -unique $touched] {
+foreach net [unique_by_id $touched] {
   if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr nets

@@ -137,7 +137,7 @@ proc cell_nets {names} {
       }
     }
   }
-  return [lsort -unique $nets]
+  return [unique_by_id $nets]
 }
 
 # ----------------------------------------------------------------------------
@@ -499,7 +499,7 @@ foreach net [dict keys $removed_nets] {
   }
   odb::dbNet_destroy $net
 }
-set touched [lsort -unique [lmap net $touched {expr {[dict exists $removed_nets $net] ? [continue] : $net}}]]
+set touched [unique_by_id [lmap net $touched {expr {[dict exists $removed_nets $net] ? [continue] : $net}}]]
 global_connect
 puts "eco_patch: [llength $added] cells added, [llength [dict get $patch remove_cells]] swept,\
       [llength [dict get $patch reconnect]] pins reconnected"
@@ -604,7 +604,7 @@ if {[worst_slack SS max] < $margin} {
   check_old_cells $frozen_places $moving
   set nets [cell_nets [concat $new_cells $swapped]]
   take_up_wires $nets
-  set touched [lsort -unique [concat $touched $nets]]
+  set touched [unique_by_id [concat $touched $nets]]
   global_route -end_incremental
   estimate_parasitics -global_routing
   report_slack "global route repaired"

@@ -142,6 +142,21 @@ proc by_name {a b} {
   return [string compare -nocase [$a getName] [$b getName]]
 }
 
+# Database objects once each, in the order of their ids. A Tcl handle spells
+# the object's address, which changes from one run to the next, so a list of
+# handles sorted as strings is in another order in each run. The ECO stage
+# took wires up in that order, and the router gave the freed wire ids to
+# other nets in a second build of the same front end (runs 20 and 21).
+proc unique_by_id {objects} {
+  set keyed {}
+  foreach object $objects {
+    if {$object ne "NULL"} {
+      dict set keyed [$object getId] $object
+    }
+  }
+  return [lmap id [lsort -integer [dict keys $keyed]] {dict get $keyed $id}]
+}
+
 proc block_insts {} {
   set insts {}
   foreach inst [[ord::get_db_block] getInsts] {
