@@ -328,7 +328,7 @@ I-1       ``flush`` and ``reset_core`` pass
 I-2       ``reset_core`` and ``reset_min`` pass
 I-3       ``apb`` and ``flush`` pass
 I-4       ``make top-ir`` passes at 1.76% VDD, 1.69% VSS, and sign-off's
-          own drop check at 1.71% VDD, 1.83% VSS (run 21)
+          own drop check at 1.71% VDD, 1.83% VSS (runs 21 and 22)
 ECO-1     ``pick_cycle`` passes on the ECO RTL and fails on the frozen RTL;
           pipeline model with the ECO rule, no error (4,350,337 states);
           the plan's blocked refused write fails "blocked entry has a

@@ -15,7 +15,7 @@ set holds the flat GDS of the whole block with the partitions merged into
 the top, the LEF abstract of each partition and its Liberty timing models at
 SS, TT and FF, and for every level the Verilog netlist, the SPEF of each
 corner from its sign-off run and the SDC of each mode (27 files a set in
-run 21). The kit's extraction rules have one corner, so the three SPEF
+run 22). The kit's extraction rules have one corner, so the three SPEF
 files of a level hold the same extraction; the corners differ in the
 cells' Liberty.
 
@@ -29,7 +29,7 @@ partition's power at one point a strap, and ``make top-ir`` draws it where
 the partition's own cells and register files draw it. Both pass.
 
 ========================================== ================ ===========================
-Figure                                     Budget           Measured (run 21)
+Figure                                     Budget           Measured (run 22)
 ========================================== ================ ===========================
 ``clk_core`` period, ``func``              1.176 ns
 ``clk_apb`` period, ``func``               10 ns
@@ -99,8 +99,8 @@ keeps its outline, pins, abstract and port budgets, so the front-end and top
 databases are reused as they are and the insertion cap still holds. The
 ECO's figures are listed in the following table.
 
-The figures are from run 21, whose frozen bank was rebuilt with wider
-metal 6 straps. Sign-off
+The figures are from run 22, the same as run 21's, whose frozen bank was
+rebuilt with wider metal 6 straps. Sign-off
 counts every net whose wires differ, and the ECO routes every signal net
 again from the global route's guides.
 

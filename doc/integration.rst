@@ -148,8 +148,8 @@ bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 column
                                      first centre at (13.92, 16.384) um, VDD and VSS in a
                                      chessboard (``build/wpq_top/bumps.txt``)
 static drop, worst rail              bank 0.81%, front end 0.37%; top 1.83% in sign-off's analysis
-                                     and 1.76% with each partition's load where it is drawn (run 21)
-power of the workload run            bank 66.0 mW, front end 34.9 mW, block 318.5 mW (run 21, estimate)
+                                     and 1.76% with each partition's load where it is drawn (run 22)
+power of the workload run            bank 66.0 mW, front end 34.9 mW, block 318.5 mW (run 22, estimate)
 ==================================== ===========================
 
 Sign-off's drop analysis at the top puts each partition's whole power at
@@ -187,11 +187,11 @@ are issued again.
 8 Status
 ========
 
-The block is not signed off. The state of each item after run 21 is listed
+The block is not signed off. The state of each item after run 22 is listed
 in the following table.
 
 ================================================== ==========================================
-Item                                               State (run 21)
+Item                                               State (run 22)
 ================================================== ==========================================
 sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS, 28 checks
 sign-off of ``wpq_bank``, ECO                      SIGNOFF PASS, 29 checks
@@ -201,4 +201,6 @@ sign-off of the top with the ECO bank              SIGNOFF OPEN, 29 checks pass;
 flat timing, both modes, SS and FF                 pass, frozen and ECO (hold +2.0 ps at FF)
 static IR drop with the real bumps, drawn load     passes: 1.76% VDD, 1.69% VSS (``make top-ir``); sign-off 1.71%, 1.83%
 scan shift simulation through every chain          passes on the final netlists, frozen and ECO (12 chains each)
+a second build from the same inputs                GDS, DEF, netlist and SPEF (but its date) repeat on every level;
+                                                   the bank's databases differ in bytes from its global route on
 ================================================== ==========================================

@@ -862,14 +862,14 @@ Figure                         Value
 ============================== ===========================================
 bump positions on metal 9      taken from the flow, kept in the top's
                                sign-off configuration
-drop, bank                     0.81% (run 21)
-drop, front end                0.37% (run 21)
-drop, top, sign-off            1.71% VDD, 1.83% VSS (run 21, the
+drop, bank                     0.81% (runs 21 and 22)
+drop, front end                0.37% (runs 21 and 22)
+drop, top, sign-off            1.71% VDD, 1.83% VSS (runs 21 and 22, the
                                partitions' power at one point per strap;
                                run 20 2.41% and 2.50% with the bank's
                                straps 0.288 um wide)
 drop, top, drawn load          1.76% VDD, 1.69% VSS (``make top-ir``, each
-                               instance's power where it stands, run 21;
+                               instance's power where it stands, runs 21 and 22;
                                run 20 2.43% VDD)
 ============================== ===========================================
 
@@ -1042,13 +1042,13 @@ bench on the ECO RTL, twelve runs              pass; 108.84 GB/s in and out,
 pipeline model, ECO rule                       no error (4,350,337 states)
 ``link_walk`` in ``merge_full``, ECO RTL       pass; fails on mutant 24 of the
                                                top's draw (run 20)
-setup slack of the gated registers, frozen, SS +123.6 ps (run 21)
-setup slack of the gated registers, ECO, SS    +55.2 ps (run 21)
+setup slack of the gated registers, frozen, SS +123.6 ps (runs 21 and 22)
+setup slack of the gated registers, ECO, SS    +55.2 ps (runs 21 and 22)
 hold slack of the gated registers, FF          +25.7 ps frozen, +25.6 ps ECO
-                                               (run 21)
-cells added, removed, resized, moved           540, 311, 26, 1 (run 21)
+                                               (runs 21 and 22)
+cells added, removed, resized, moved           540, 311, 26, 1 (runs 21 and 22)
 nets with changed connections, rerouted        1,122, 13,973 by sign-off's count
-                                               (run 21)
+                                               (runs 21 and 22)
 ============================================== ===================================
 
 13 Verification

@@ -30,6 +30,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  Marker
 19  one make, frozen, ECO   2159ce4    +0.092   0        +0.007 0         0       0       79,891 core
 20  release 1.1, fixes      722065d    +0.092   0        +0.008 0         0       0       79,891 core
 21  release 1.1, bank grid  ae634f1    +0.088   0        +0.006 2         0       0       79,891 core
+22  release 1.1, ECO order  08744ae    +0.088   0        +0.006 2         0       0       79,891 core
 === ======================= ========== ======== ======== ====== ========= ======= ======= ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
@@ -78,3 +79,8 @@ views; its overflow is the bank's (2 GCells at global route, cleared by
 the detailed router, every other level 0). The ECO bank's sign-off run
 was repeated by hand after its frozen list was renewed (record,
 section 1).
+
+Run 22 is the build of release 1.1 from an empty folder with the ECO
+stages taking wires up in the order of their IDs, so that the front end's
+and the top's databases repeat byte for byte in a second build. No step
+was repeated by hand, and every figure equals run 21's.

@@ -22,24 +22,23 @@ its message names, recorded in `runs/`.
 | Release | Its commit's message begins | Commit | Figures from | Date |
 |---|---|---|---|---|
 | 1.0 | "Release 1.0 (run 19)" | `aff10c7` | run 19, `runs/19_single_make_signoff.rst` | 2026-12-25 |
-| 1.1 | "Release 1.1 (run 21)" | the last commit whose message begins so | run 21, `runs/21_release_1_1.rst` | 2026-12-26 |
+| 1.1 | "Release 1.1 (run 22)" | the last commit whose message begins so | run 22, `runs/22_release_1_1.rst` | 2026-12-26 |
 
-Commits whose message begins "Release 1.1 (run 20)" carried an earlier
-state of release 1.1, from run 20 at commit `722065d`, whose top failed
-its drop check.
+Commits whose message begins "Release 1.1 (run 20)" or "Release 1.1 (run
+21)" carried earlier states of release 1.1: run 20 at commit `722065d`,
+whose top failed its drop check, and run 21 at commit `ae634f1`, whose
+make needed two steps repeated by hand and whose front end's databases
+did not repeat from the ECO stage on.
 
 ## Release 1.1
 
-Release 1.1's figures come from run 21 (`runs/21_release_1_1.rst`): one
-`make signoff` from an empty folder in a clean clone at commit `ae634f1`,
+Release 1.1's figures come from run 22 (`runs/22_release_1_1.rst`): one
+`make signoff` from an empty folder in a clean clone at commit `08744ae`,
 which built the frozen design and the ECO and ran every sign-off
-configuration, every DRC draw and every project check. The ECO bank's
-`[frozen]` list, which the flow writes from the patch, changed with the
-rebuilt bank; it was renewed in commit `20ef6dd` and the ECO bank's
-sign-off run was repeated with it (record, section 1). Later commits
-change documents only, except one comment in the bank's grid script.
-The block is not signed off: both tops stand on one row of the sign-off
-command itself (`mutants`).
+configuration, every DRC draw and every project check, with no step
+started, stopped or repeated by hand. Later commits change documents
+only. The block is not signed off: both tops stand on one row of the
+sign-off command itself (`mutants`).
 
 - `wpq_bank`: SIGNOFF PASS with 28 checks in both modes (`func`, `shift`),
   +42.9 ps setup at SS, +4.2 ps hold at FF.
@@ -63,26 +62,33 @@ command itself (`mutants`).
   each partition's power where its own cells and register files draw it,
   passes at 1.76% VDD and 1.69% VSS on both designs (run 20: 2.35% and
   2.16%), and sign-off's own drop check passes too, so its pending rows
-  are removed (record, section 2).
-- The front end and the top repeat: run 21 built the front end again from
-  an empty folder with the same inputs as run 20, and its GDS, DEF,
-  netlist, abstract, scan chains and databases through the detailed route
-  are identical to run 20's. A second build of the top from run 21's
-  inputs gave identical databases at every stage, GDS, DEF and netlist
-  (record, section 3).
+  are removed (run 21's record, `runs/21_release_1_1.rst`, section 2).
+- The front end and the top repeat byte for byte. The ECO stage took up
+  wires in the order of the nets' Tcl handles, which spell addresses, so
+  the front end's wires took other IDs in each build; it now takes them
+  in the order of their IDs. A second build of the front end and the top
+  from an empty folder at the same commit gave identical databases at
+  every stage of the front end, its DEF, netlist and abstract, and a SPEF
+  that differs only in its date; the top's are identical through its
+  detailed route, and its later databases, GDS, DEF and netlist equal
+  run 21's (record, section 3).
+  The bank's databases still differ in bytes from its global route on,
+  while its GDS, DEF, netlist, abstract and views repeat.
 - The project's checks pass on both designs: flat timing in both modes at
   SS and FF (frozen setup +20.6 ps, hold +2.0 ps; ECO +10.9 ps / +2.0 ps;
   insertion 324.5 to 532.9 ps against 595), scan shift through all 12
   chains, `make top-ir`, the layout figures and the rest as listed in the
-  record (section 6).
-- `signoff run --release` on this build, once on each configuration: the
-  bank SIGNOFF PASS (29 checks), the ECO bank SIGNOFF PASS (30) and the
-  front end SIGNOFF PASS (28); `wpq_top` SIGNOFF FAIL with 29 checks passed
-  and `wpq_top_eco` SIGNOFF FAIL with 30 passed, each failing on `mutants`
-  alone, since a release admits no pending row (record, section 7).
+  record (section 4).
+- `signoff run --release` on this build: the bank SIGNOFF PASS (29
+  checks), the ECO bank SIGNOFF PASS (30) and the front end SIGNOFF PASS
+  (28); `wpq_top` SIGNOFF FAIL with 29 checks passed, failing on `mutants`
+  alone, since a release admits no pending row. The release run of
+  `wpq_top_eco` on this build had not finished when this landed; on run
+  21's byte-identical design it failed on `mutants` alone with 30 passed
+  (record, section 5).
 
 The targets are listed below, with the frozen design and the ECO side by
-side. Every figure is from run 21 unless the row names another run (runs
+side. Every figure is from run 22 unless the row names another run (runs
 are listed in `runs/index.rst`). Figures that rest on the macro's
 typical-only Liberty are estimates.
 
@@ -136,14 +142,12 @@ Every miss stands in `signoff/pending` with its figure.
   `make mutant-proofs` proves each of them equivalent on the frozen and on
   the ECO's RTL and stands in. Tried again with the installed command on
   run 20's top, the draw and its note are unchanged.
-- The front end's database files repeat through its detailed route; from
-  its ECO stage on they differ in bytes while every view written from them
-  is the same (record, section 3).
-- Run 21's make needed two steps repeated by hand, the ECO bank's sign-off
-  run and its frozen-list check, after the list that the flow writes from
-  the patch was renewed for the rebuilt bank. A `make signoff` at the
-  current commit with no step repeated has not been run (record,
-  section 1).
+- The bank's database files differ in bytes between two builds from its
+  global route on: after the route's incremental pass, four instances take
+  each other's pin-access pattern index, and the hold repair before it
+  writes other bytes as well. Its GDS, DEF, netlist, abstract, views and
+  SPEF (except its date) repeat, and the top reads only those (record,
+  section 3.4).
 
 ## Build and test
 
