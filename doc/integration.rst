@@ -201,6 +201,7 @@ sign-off of the top with the ECO bank              SIGNOFF OPEN, 29 checks pass;
 flat timing, both modes, SS and FF                 pass, frozen and ECO (hold +2.0 ps at FF)
 static IR drop with the real bumps, drawn load     passes: 1.76% VDD, 1.69% VSS (``make top-ir``); sign-off 1.71%, 1.83%
 scan shift simulation through every chain          passes on the final netlists, frozen and ECO (12 chains each)
-a second build from the same inputs                GDS, DEF, netlist and SPEF (but its date) repeat on every level;
-                                                   the bank's databases differ in bytes from its global route on
+a second build from the same inputs                GDS, DEF, netlist and SPEF (but its date) repeat on every level,
+                                                   and every database of the front end and the top; the bank's
+                                                   databases differ in bytes from its global route on
 ================================================== ==========================================

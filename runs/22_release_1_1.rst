@@ -93,7 +93,8 @@ bank folder copied in. It started at 20:03 with ``-j2``; the out-of-memory
 killer stopped its front end's detailed route twice (21:00 and 21:45,
 beside this run's top sign-off runs and the release runs, the second
 build being the one marked to go first), and make went on from there with
-``-j1`` at 22:27, rebuilding only the stages whose files were missing.
+``-j1`` at 22:27, rebuilding only the stages whose files were missing,
+and ended at 00:30.
 The ECO stage alone was also run once more on the front end's detailed-route database, from which
 it read the same input as this run (``7_route.odb``, identical in runs 20,
 21 and 22), in a third clone (18:31 to 19:08).
@@ -106,16 +107,15 @@ File                                      Front end, second build          Top, 
 ``6_cts.odb`` (tree stage)                identical                        identical
 ``7_1_groute.odb``                        identical                        identical
 ``7_route.odb``                           identical                        identical
-``7_2_eco.odb``, ``8_final.odb``          identical                        not yet built
-``final.gds``, ``final.def``, ``final.v`` DEF, netlist identical; GDS not  not yet built
-                                          yet built
-``final.spef``                            identical except ``*DATE``       not yet built
+``7_2_eco.odb``, ``8_final.odb``          identical                        identical
+``final.gds``, ``final.def``, ``final.v`` identical                        identical
+``final.spef``                            identical except ``*DATE``       identical except ``*DATE``
 ========================================= ================================ ================================
 
-The front end's abstract and scan chains of the second build are
-identical too. The second build's top stages after the detailed route
-wait for the front end's final views and had not run when this record was
-written. The ECO stage run alone on the front end (third clone) gave
+The front end's abstract, scan chains and final SS, TT and FF views and
+their SDC are identical too. So two builds of the front end and of the
+top from the same inputs give byte-identical databases at every stage and
+identical GDS. The ECO stage run alone on the front end (third clone) gave
 ``7_2_eco.odb``, ``8_final.odb``, GDS, DEF and netlist identical to this
 run's, and its SPEF differs only in its ``*DATE`` line.
 
@@ -191,16 +191,15 @@ Configuration       Verdict of the release run
 ``wpq_bank_eco``    SIGNOFF PASS, 30 checks
 ``wpq_frontend``    SIGNOFF PASS, 28 checks
 ``wpq_top``         SIGNOFF FAIL, 29 checks passed; failed: mutants
-``wpq_top_eco``     not finished when this record was written
+``wpq_top_eco``     SIGNOFF FAIL, 30 checks passed; failed: mutants
 =================== ================================================
 
 A release run adds the ``record`` check, which compares the run's figures
-with ``runs/signoff.csv``. The frozen top fails on ``mutants`` alone (25 of
-30 caught, the five survivors that ``make mutant-proofs`` proves
-equivalent), as a release admits no pending row, and the same as run 21's
-release run. Run 21's release run of the top with the ECO bank, on a
-design whose GDS, DEF and netlist are byte-identical to this run's, failed
-on ``mutants`` alone with 30 checks passed.
+with ``runs/signoff.csv``. The tops fail on ``mutants`` alone (25 of 30
+caught, the five survivors that ``make mutant-proofs`` proves equivalent),
+as a release admits no pending row, with the same verdicts as run 21's
+release runs. The release run of the top with the ECO bank ran after the
+make (23:44 to 00:38).
 
 6 Hand-off
 ==========
@@ -221,6 +220,3 @@ differs in its ``*DATE`` line. The routed layout pictures
 * The bank's database files differ in bytes between builds from its
   global route on; its GDS, DEF, netlist, abstract, views and SPEF repeat
   (section 3.4).
-* When this record was written, the second build's top had not run the
-  stages after its detailed route, and the release run of the top with
-  the ECO bank on this build had not finished (sections 3.3 and 5).

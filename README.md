@@ -68,10 +68,8 @@ sign-off command itself (`mutants`).
   the front end's wires took other IDs in each build; it now takes them
   in the order of their IDs. A second build of the front end and the top
   from an empty folder at the same commit gave identical databases at
-  every stage of the front end, its DEF, netlist and abstract, and a SPEF
-  that differs only in its date; the top's are identical through its
-  detailed route, and its later databases, GDS, DEF and netlist equal
-  run 21's (record, section 3).
+  every stage, GDS, DEF, netlist, abstracts and views, and SPEF that
+  differs only in its date (record, section 3).
   The bank's databases still differ in bytes from its global route on,
   while its GDS, DEF, netlist, abstract and views repeat.
 - The project's checks pass on both designs: flat timing in both modes at
@@ -79,13 +77,11 @@ sign-off command itself (`mutants`).
   insertion 324.5 to 532.9 ps against 595), scan shift through all 12
   chains, `make top-ir`, the layout figures and the rest as listed in the
   record (section 4).
-- `signoff run --release` on this build: the bank SIGNOFF PASS (29
-  checks), the ECO bank SIGNOFF PASS (30) and the front end SIGNOFF PASS
-  (28); `wpq_top` SIGNOFF FAIL with 29 checks passed, failing on `mutants`
-  alone, since a release admits no pending row. The release run of
-  `wpq_top_eco` on this build had not finished when this landed; on run
-  21's byte-identical design it failed on `mutants` alone with 30 passed
-  (record, section 5).
+- `signoff run --release` on this build, once on each configuration: the
+  bank SIGNOFF PASS (29 checks), the ECO bank SIGNOFF PASS (30) and the
+  front end SIGNOFF PASS (28); `wpq_top` SIGNOFF FAIL with 29 checks passed
+  and `wpq_top_eco` SIGNOFF FAIL with 30 passed, each failing on `mutants`
+  alone, since a release admits no pending row (record, section 5).
 
 The targets are listed below, with the frozen design and the ECO side by
 side. Every figure is from run 22 unless the row names another run (runs
