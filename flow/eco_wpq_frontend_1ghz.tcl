@@ -2,19 +2,123 @@
 # eco_wpq_frontend_1ghz.tcl : front-end edits after routing, 1.0 GHz grade
 # ============================================================================
 
-# Clock gates may be resized or take another threshold voltage here. The
-# setup into their enables decides the grade's front end (run 24): a gate
-# is clocked a stage ahead of its registers, and its enable, fed from a
-# port, comes with a 109 ps edge, at which ICGx1 needs 55.7 ps of setup at
-# SS (about 41 ps at a 40 ps edge, 5 ps less in SLVT).
-unset_dont_use [get_lib_cells {*/ICGx1_ASAP7_75t_* */ICGx2_ASAP7_75t_* */ICGx3_ASAP7_75t_*}]
-
 # The 850 MHz front end's repair (flow/eco_wpq_frontend.tcl), with wider
 # margins: every signal net is routed again after this repair, and on the
 # grade's first route (run 24) that took the clock-gate enables behind
 # hash_sel_reg from +10.4 ps, as repaired here, to -11.9 ps at sign-off, and
 # the far pins of a 79-load net from within 10% of the 320 ps slew limit to
 # 332 ps at FF. Setup is repaired to 30 ps, slew and capacitance to 20%
-# inside their limits, and hold to 8 ps (3 ps left -2.7 ps after the
-# reroute, run 24).
-eco_repair -design 1 -design_margin 20 -setup 30 -hold 8 -percent 5
+# inside their limits. Hold is repaired to 5 ps: 3 ps left one shift hop at
+# -2.7 ps after the reroute, and 8 ps added 2,500 cells against 102, most
+# on functional paths, which cost setup (run 24, attempts 3 and 4).
+eco_repair -design 1 -design_margin 20 -setup 30 -hold 5 -percent 5
+
+# ----------------------------------------------------------------------------
+# Clock-gate enables fed from ports
+# ----------------------------------------------------------------------------
+# A clock gate is clocked a stage ahead of its registers (186 ps against
+# their mean of 272 ps at SS), and an enable that comes from a port arrives
+# 600 ps after that mean. Run 24's third attempt missed setup there by
+# 7.5 ps: hs_valid[3] reaches 26 gates through three BUFx2 in a row (48, 76
+# and 85 ps, with edges of 75 to 122 ps), and ICGx1 then needs 55.7 ps of
+# setup at a 109 ps edge (about 41 ps at 40 ps). The repair above judged
+# the new buffers' nets without wires, so it saw the path 37 ps better than
+# the reroute left it. Every buffer in the chain that drives a gate's
+# enable with less than 60 ps of setup slack becomes a BUFx6f of its own
+# threshold voltage, which sharpens the edge and shortens each stage.
+set enable_slack_ps 60
+set block [ord::get_db_block]
+proc fe_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return NULL
+}
+set upsized {}
+set enables 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins -quiet [$inst getName]/ENA]
+  if {$pin eq ""} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack >= $enable_slack_ps} {
+    continue
+  }
+  incr enables
+  set driver [fe_driver [$inst findITerm ENA]]
+  while {$driver ne "NULL"} {
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([LRS]L?)$} $master -> size vt] || $size >= 6} {
+      break
+    }
+    if {[lsearch -exact $upsized $cell] < 0} {
+      lappend upsized $cell
+    }
+    set driver [fe_driver [$cell findITerm A]]
+  }
+}
+foreach cell $upsized {
+  set master [[$cell getMaster] getName]
+  regexp {_ASAP7_75t_([LRS]L?)$} $master -> vt
+  replace_cell [$cell getName] BUFx6f_ASAP7_75t_$vt
+  lappend edited $cell
+  puts "eco: $master [$cell getName] became BUFx6f_ASAP7_75t_$vt"
+}
+puts "eco: $enables clock-gate enables below $enable_slack_ps ps of setup slack, [llength $upsized] buffers upsized on their paths"
+
+# ----------------------------------------------------------------------------
+# Shift hops
+# ----------------------------------------------------------------------------
+# A scan flop's SI is fed straight from the previous flop of its chain, and
+# registers behind two copies of one clock gate differ by up to 25 ps. One
+# such hop, repaired to 3 ps, came out at -2.7 ps at FF after the reroute
+# (run 24). The scan input is free in the shift mode alone, at 10 ns, and is
+# held off by scan_en in the functional mode, so a buffer on it costs no
+# functional path: every SI with less than 12 ps of hold slack gets one.
+# The slacks are all read before the first buffer goes in.
+set hop_slack_ps 12
+set hop_pins {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins -quiet [$inst getName]/SI]
+  if {$pin eq ""} {
+    continue
+  }
+  set slack [get_property $pin slack_min]
+  if {[string is double -strict $slack] && $slack < $hop_slack_ps} {
+    lappend hop_pins $pin
+  }
+}
+# The resizer makes each name unique from the base name that it is given,
+# so the new buffers are found by their prefix once all are in.
+set hops 0
+foreach pin $hop_pins {
+  incr hops
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+    -buffer_name eco_hop_$hops -net_name eco_hop_net_$hops
+}
+set hop_cells {}
+foreach inst [$block getInsts] {
+  if {[string match eco_hop_* [$inst getName]]} {
+    lappend hop_cells $inst
+  }
+}
+if {[llength $hop_cells] != $hops} {
+  error "eco: [llength $hop_cells] hop buffers found for $hops pins"
+}
+lappend edited {*}$hop_cells
+puts "eco: $hops shift hops below $hop_slack_ps ps of hold slack got a buffer"
+eco_report_slack "after edits,"

@@ -249,8 +249,7 @@ GRADE_SIGNOFF_STEPS := $(GRADE_CONFIGS) $(GRADE_DRC_DRAWS) $(GRADE_CHECK_STEPS) 
 .PHONY: signoff-$(GRADE) signoff-$(GRADE)-steps
 signoff-$(GRADE):
 	@date +"signoff-$(GRADE): build from %H:%M:%S"
-	-$(MAKE) grade-build
-	-$(MAKE) $(DROPIN_REFERENCE)
+	-$(MAKE) -k grade-build $(DROPIN_REFERENCE)
 	@date +"signoff-$(GRADE): sign-off from %H:%M:%S"
 	-$(MAKE) -k signoff-$(GRADE)-steps
 	@date +"signoff-$(GRADE): summary at %H:%M:%S"
