@@ -27,11 +27,13 @@ proof_scope_95 := bank 1, macros cut
 # The mutant is a patched copy of the RTL. Each run writes its verdict, its
 # time in seconds and the failing step of a counterexample to result. A patch
 # that no longer applies or an SBY error leaves the proof undecided. The
-# proof's file list names the sources under PROOF_RTL.
+# proof's file list names the sources under PROOF_RTL. The sources are
+# copied through links, since the speed grade's folder links rtl to the
+# ECO's sources (a copied relative link left every patch undecided, run 25).
 .PHONY: $(PROOF_RUNS)
 $(PROOF_RUNS): mutant-proof-%:
 	@rm -rf $(PROOF_OUT)/$* && mkdir -p $(PROOF_OUT)/$*/mutant
-	@cp -r $(PROOF_RTL) $(PROOF_OUT)/$*/mutant/rtl
+	@cp -rL $(PROOF_RTL) $(PROOF_OUT)/$*/mutant/rtl
 	@sed 's#^rtl/#$(PROOF_RTL)/#' tests/proofs/mutant_$*.sby > $(PROOF_OUT)/$*/mutant_$*.sby
 	@if ! patch -s -p1 -d $(PROOF_OUT)/$*/mutant < tests/proofs/mutant_$*.patch > $(PROOF_OUT)/$*/patch.log 2>&1; then \
 	  echo "UNDECIDED 0 patch_failed" > $(PROOF_OUT)/$*/result; \
