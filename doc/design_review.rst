@@ -431,18 +431,28 @@ ECO-4     ``pick_cycle`` and ``idle_latency`` pass; reference model tests
           pass
 ECO-5     ``make model`` gives no error for the ECO variant and the
           erratum's failure for the frozen one
-G-1       bank port-register skew 38.8 ps against 50 ps (run 24, attempt
-          2); the top on such a bank not yet built
+G-1       bank port-register skew 42.9 ps against 50 ps in sign-off (run
+          25; 38.8 ps in run 24); the top on such banks: sign-off's
+          ``clocks`` passes, flat insertion 325.2 to 528.4 ps against 595
+          and flat port-register skew 45.7 ps at SS (run 25)
 G-2       147 markers of V3.M4.AUX.2 on the bank, not judged; ``drc``
-          passes (run 24)
+          passes (run 24), and in run 25 in the bank's run and both further
+          draws
 G-3       bank setup +12.2 ps, hold +0.2 ps at its 3 ps repair (run 24);
-          the 10 ps repair not yet run
-G-4       not yet run
-G-5       not yet run
+          +10.6 ps and +7.7 ps at its 10 ps repair (run 25)
+G-4       one rebuild of the 850 MHz ECO stages and all after them gave
+          GDS, DEF, netlists, databases and views byte-identical to run
+          22's (run 25, record section 6)
+G-5       every ECO stage of run 25 named its edits file and printed its
+          edits (bank, front end, top)
 G-6       ``flow/grade_sdc.py`` refuses a budget of 7060 (run 24)
 G-7       top's worst path at placement +20.3 ps (run 23)
-G-8       not yet run
-G-9       not yet run
+G-8       run 25 built the grade from an empty folder with one commit's
+          recipe; the make was taken on in the same folder after the
+          kernel stopped one stage for memory (record, section 1)
+G-9       the top's ECO stage repaired setup from +4.1 ps to +12.3 ps;
+          sign-off +14.0 ps at SS, flat +4.2 ps (the front end's own
+          path) (run 25)
 G-10      run by hand on run 24's grade against run 22: the top's 2,720
           pins, 952 bank pins and 6,404 front-end pins equal; one moved pin
           fails it

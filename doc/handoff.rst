@@ -121,3 +121,57 @@ bank, SS setup and FF hold, sign-off             +10.9 ps, +4.3 ps (frozen +42.9
 sign-off of the bank ECO                         SIGNOFF PASS, 29 checks
 sign-off of the top with the ECO bank            SIGNOFF OPEN, 29 checks pass; mutants open (tool)
 ================================================ ==========================================
+
+5 Speed grade 1.0 GHz
+=====================
+
+``make handoff-1ghz`` writes the 1.0 GHz grade's views to
+``build/handoff/1ghz``: the same set as the 850 MHz designs' (the flat GDS,
+each partition's LEF and its Liberty at SS, TT and FF, and for every level
+the netlist, the SPEF of each corner and the SDC of each mode), built from
+the frozen RTL with the ECO's patch. The grade drops in for the 850 MHz
+top: its outline, its pins on the same sides in the same order, the
+partitions' outlines and pins, the instance names, clocks, modes and port
+prefixes are unchanged, and the drop-in check of ``make signoff-1ghz``
+compares them with the 850 MHz floorplan and abstracts (run 25: the top's
+outline and 2,720 pins, the bank's outline and 952 pins and the front
+end's outline and 6,404 pins, all equal).
+
+What differs from 850 MHz is listed in the following table (run 25).
+
+========================================== =================== ===================
+Figure                                     850 MHz (run 22)    1.0 GHz (run 25)
+========================================== =================== ===================
+``clk_core`` period, ``func``              1.176 ns            1.0 ns
+partition port budgets                     706 ps              600 ps
+top port budgets                           specification,      the same, in ns
+                                           section 3
+SLVT share of cells                        4.20% (ECO)         4.12%
+bank clock trunk                           tree's own wires    wide wires above
+                                                               the leaf level
+insertion, flat, late at SS                324.5 to 532.9 ps   325.2 to 528.4 ps
+power of the workload run, bank / top, TT  66.1 / 318.7 mW     77.1 / 372.8 mW
+static drop, bank / front end              0.81% / 0.37%       0.94% / 0.37%
+static drop, top, sign-off                 1.71% / 1.83%       2.00% / 2.13%
+========================================== =================== ===================
+
+The budgets of section 2 hold for the grade with the period and the
+partitions' budgets above; the top's port budgets stay in ns, because they
+are the time that the chip spends outside the block. The views' pins,
+sides and order are the 850 MHz ones, so only the views change at
+integration.
+
+The grade is not signed off (run 25), and these views are handed over
+with its misses listed in ``signoff/pending``:
+
+- the front end misses hold by 3.2 ps at FF on one shift hop
+  (``g_port[1].u_input.incoming[285]_reg`` to ``incoming[250]_reg/SI``)
+  and slew on 47 pins at SS (worst 585 ps against 320 ps), on scan flops'
+  output nets;
+- the top's drop on VSS is 2.13% against 2.0% in sign-off, and ``make
+  top-ir`` reads 2.07% on VDD; the grid change that the analysis names,
+  at the banks' column at x = 144 um, is not built;
+- ``mutants`` of the top stays open on its tool row, as at 850 MHz.
+
+The front end's Liberty views carry the hop as it is; the hop is inside
+the partition and changes no arc of its model.

@@ -1218,11 +1218,34 @@ blocks break too and sign-off does not judge.
 
 Macro power scales with the clock, so each register file counts 1.77 mW
 in the drop analysis (1.5 mW at 850 MHz). The drop split stays 1.0% in a
-partition and 2.0% at the top.
+partition and 2.0% at the top. The power of the workload run (sign-off's
+power check, at TT) is listed beside release 1.1's in the following table.
 
 =================================== ===================== =====================
-Figure                              850 MHz (run 22)      1.0 GHz
+Figure                              850 MHz (run 22)      1.0 GHz (run 25)
 =================================== ===================== =====================
-power of the workload run, bank     66.0 mW               77.1 mW (run 24)
-drop, bank                          0.81%                 0.94% (run 24)
+power of the workload run, bank     66.0 mW               77.1 mW
+power of the workload run, front    34.9 mW               41.6 mW
+end
+power of the workload run, top      318.5 mW              372.8 mW
+drop, bank                          0.81%                 0.94%
+drop, front end                     0.37%                 0.37%
+drop, top, sign-off                 1.71% VDD, 1.83% VSS  2.00% VDD, 2.13% VSS
+drop, top, each partition's load    1.76% VDD, 1.69% VSS  2.07% VDD, 1.98% VSS
+where it is drawn
 =================================== ===================== =====================
+
+The grade's drop at the top is over its share (run 25): sign-off reads
+2.13% on VSS at a bank's node at x = 144 um, where it puts the bank's whole
+power, and ``make top-ir``, with each partition's load where it is drawn,
+2.07% on VDD at the south edge under ``u_bank3``. The banks' power grew by
+17%, as this section's estimate said, and the top's grid is the 850 MHz
+one. The grade needs more M7 strap and via area at the place that the
+analysis names; that change has not been built.
+
+14.6 Threshold-voltage mix of the build
+---------------------------------------
+
+The grade's build (run 25) has 4.12% SLVT cells over the whole design
+(bank 5.08%, front end 2.21%, top 5.90%), against 3.85% at 850 MHz and an
+allowance of 32%.

@@ -33,6 +33,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  Marker
 22  release 1.1, ECO order  08744ae    +0.088   0        +0.006 2         0       0       79,891 core
 23  1.0 GHz trial, placed   a3b8345    +0.020   0        ..     28        ..      ..      79,891 core
 24  1.0 GHz bank sign-off   24be5f1    +0.012   0        +0.000 46        0       0       8,818 core
+25  release 1.2, 1.0 GHz   f64cc09    +0.004   0        -0.003 46        0       0       79,891 core
 === ======================= ========== ======== ======== ====== ========= ======= ======= ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
@@ -96,3 +97,12 @@ Run 24 holds the 1.0 GHz grade's first routes and repairs. Its row gives
 the bank's sign-off after its second attempt (hold +0.2 ps; overflow at
 its global route, cleared by the detailed router); the front end and the
 top are in the record.
+
+Run 25 is the build of release 1.2, the 1.0 GHz grade, from an empty
+folder, taken on in the same folder after the kernel stopped the front
+end's detailed route for memory (record, section 1). Its slack and hold
+are the front end's sign-off (setup +4.2 ps; hold -3.2 ps on one shift
+hop, listed in ``signoff/pending``); its overflow is the bank's at global
+route (46 GCells, cleared by the detailed router, the other levels 0).
+The same run holds the one rebuild of the 850 MHz ECO stages, whose GDS,
+DEF and netlists are byte-identical to run 22's.

@@ -14,6 +14,21 @@ wpq_bank,setup_slack_ns,0.042911
 wpq_bank,synth_cells,14313
 wpq_bank,timed_endpoints,21664
 wpq_bank,wire_length_um,183170
+wpq_bank_1ghz,bench_host_gbps,128
+wpq_bank_1ghz,bench_idle_latency_cycles,13
+wpq_bank_1ghz,bench_media_gbps,128
+wpq_bank_1ghz,cell_area_um2,3141.99
+wpq_bank_1ghz,core_area_um2,8817.98
+wpq_bank_1ghz,die_area_um2,9468.56
+wpq_bank_1ghz,excepted_endpoints,0
+wpq_bank_1ghz,exceptions,2
+wpq_bank_1ghz,hold_slack_ns,0.007671
+wpq_bank_1ghz,period_ns,1
+wpq_bank_1ghz,power_mw,77.1043
+wpq_bank_1ghz,setup_slack_ns,0.010622
+wpq_bank_1ghz,synth_cells,14209
+wpq_bank_1ghz,timed_endpoints,21634
+wpq_bank_1ghz,wire_length_um,179375
 wpq_bank_eco,bench_host_gbps,108.84
 wpq_bank_eco,bench_idle_latency_cycles,13
 wpq_bank_eco,bench_media_gbps,108.84
@@ -44,6 +59,21 @@ wpq_frontend,setup_slack_ns,0.017036
 wpq_frontend,synth_cells,51717
 wpq_frontend,timed_endpoints,80374
 wpq_frontend,wire_length_um,562689
+wpq_frontend_1ghz,bench_host_gbps,128
+wpq_frontend_1ghz,bench_idle_latency_cycles,13
+wpq_frontend_1ghz,bench_media_gbps,128
+wpq_frontend_1ghz,cell_area_um2,11925.2
+wpq_frontend_1ghz,core_area_um2,18244.8
+wpq_frontend_1ghz,die_area_um2,18811.7
+wpq_frontend_1ghz,excepted_endpoints,0
+wpq_frontend_1ghz,exceptions,2
+wpq_frontend_1ghz,hold_slack_ns,-0.003185
+wpq_frontend_1ghz,period_ns,1
+wpq_frontend_1ghz,power_mw,41.6119
+wpq_frontend_1ghz,setup_slack_ns,0.004207
+wpq_frontend_1ghz,synth_cells,51717
+wpq_frontend_1ghz,timed_endpoints,80460
+wpq_frontend_1ghz,wire_length_um,583280
 wpq_top,bench_host_gbps,108.84
 wpq_top,bench_idle_latency_cycles,13
 wpq_top,bench_media_gbps,108.84
@@ -60,6 +90,22 @@ wpq_top,setup_slack_ns,0.087489
 wpq_top,synth_cells,26397
 wpq_top,timed_endpoints,49188
 wpq_top,wire_length_um,430879
+wpq_top_1ghz,bench_host_gbps,128
+wpq_top_1ghz,bench_idle_latency_cycles,13
+wpq_top_1ghz,bench_media_gbps,128
+wpq_top_1ghz,cell_area_um2,5972.08
+wpq_top_1ghz,core_area_um2,79890.9
+wpq_top_1ghz,die_area_um2,83771.8
+wpq_top_1ghz,excepted_endpoints,88
+wpq_top_1ghz,exceptions,14
+wpq_top_1ghz,hold_slack_ns,0.006986
+wpq_top_1ghz,max_delays_ns,1
+wpq_top_1ghz,period_ns,1
+wpq_top_1ghz,power_mw,372.808
+wpq_top_1ghz,setup_slack_ns,0.013979
+wpq_top_1ghz,synth_cells,26397
+wpq_top_1ghz,timed_endpoints,49188
+wpq_top_1ghz,wire_length_um,432494
 wpq_top_eco,bench_host_gbps,108.84
 wpq_top_eco,bench_idle_latency_cycles,13
 wpq_top_eco,bench_media_gbps,108.84

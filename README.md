@@ -10,6 +10,8 @@ two hardened partition types, `wpq_bank` (four instances, nine
 `fakeregfile_64x64` macros each) and `wpq_frontend`, under the top `wpq_top`.
 After sign-off one ECO changes the bank: a same-port rewrite that meets its
 line's drain pick no longer merges into data already being read.
+Release 1.2 adds a 1.0 GHz speed grade of the same function, a drop-in
+for the 850 MHz top; it is not signed off (section "Release 1.2").
 
 ![wpq_top after routing](doc/layout_top_routed.png)
 
@@ -23,6 +25,7 @@ its message names, recorded in `runs/`.
 |---|---|---|---|---|
 | 1.0 | "Release 1.0 (run 19)" | `aff10c7` | run 19, `runs/19_single_make_signoff.rst` | 2026-12-25 |
 | 1.1 | "Release 1.1 (run 22)" | the last commit whose message begins so | run 22, `runs/22_release_1_1.rst` | 2026-12-26 |
+| 1.2 | "Release 1.2 (run 25)" | the last commit whose message begins so; built at `f64cc09` | run 25, `runs/25_release_1_2.rst` | 2026-12-27 |
 
 Commits whose message begins "Release 1.1 (run 20)" or "Release 1.1 (run
 21)" carried earlier states of release 1.1: run 20 at commit `722065d`,
@@ -36,8 +39,9 @@ Release 1.1's figures come from run 22 (`runs/22_release_1_1.rst`): one
 `make signoff` from an empty folder in a clean clone at commit `08744ae`,
 which built the frozen design and the ECO and ran every sign-off
 configuration, every DRC draw and every project check, with no step
-started, stopped or repeated by hand. Later commits change documents
-only. The block is not signed off: both tops stand on one row of the
+started, stopped or repeated by hand. The commits after it up to release
+1.2 change documents and checks only; release 1.2 adds the 1.0 GHz
+grade's flow, which leaves this build unchanged (section "Release 1.2"). The block is not signed off: both tops stand on one row of the
 sign-off command itself (`mutants`).
 
 - `wpq_bank`: SIGNOFF PASS with 28 checks in both modes (`func`, `shift`),
@@ -83,45 +87,47 @@ sign-off command itself (`mutants`).
   and `wpq_top_eco` SIGNOFF FAIL with 30 passed, each failing on `mutants`
   alone, since a release admits no pending row (record, section 5).
 
-The targets are listed below, with the frozen design and the ECO side by
-side. Every figure is from run 22 unless the row names another run (runs
-are listed in `runs/index.rst`). Figures that rest on the macro's
+The targets are listed below, with the frozen design, the ECO and the
+1.0 GHz grade side by side. Every figure of the first two is from run 22,
+and every figure of the grade from run 25, unless the row names another
+run (runs are listed in `runs/index.rst`). The grade's required figures
+are the 850 MHz ones except where its column names its own. Figures that rest on the macro's
 typical-only Liberty are estimates.
 
-| Target | Required | Frozen design | ECO |
-|---|---|---|---|
-| Host and media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | 108.84 GB/s |
-| Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | 13 cycles |
-| Sign-off, bank | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks |
-| Sign-off, front end | SIGNOFF PASS | PASS, 27 checks | the frozen front end |
-| Sign-off, top | SIGNOFF PASS | OPEN: 28 checks pass, `ir` among them; `mutants` open on its tool row | OPEN: 29 checks pass, `[frozen]` and `ir` among them; `mutants` open on its tool row |
-| Setup SS / hold FF, bank, sign-off | at least 0 | +42.9 ps / +4.2 ps | +10.9 ps / +4.3 ps |
-| Setup SS / hold FF, front end, sign-off | at least 0 | +17.0 ps / +2.0 ps | the frozen front end |
-| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +87.5 ps / +6.1 ps | +87.5 ps / +6.1 ps |
-| Setup SS / hold FF, flat, `func` | at least 0 | +20.6 ps / +2.0 ps | +10.9 ps / +2.0 ps |
-| Setup SS / hold FF, flat, `shift` | at least 0 | +689.8 ps / +2.0 ps | +689.8 ps / +2.0 ps |
-| Clock insertion, flat, SS late | at most 595 ps | 325.4 to 532.9 ps | 324.5 to 532.9 ps |
-| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 59.2 ps / 36.8 ps (sign-off, against the views: 45.2 ps) | 59.2 ps / 36.8 ps |
-| Router markers | 0 | 0 on all six routes | 0 on both routes of the bank ECO |
-| Sign-off DRC, level runs and two more draws | pass | pass | pass |
-| Static drop, bank / front end | at most 1.0% | 0.81% / 0.37% | 0.81% / the frozen front end |
-| Static drop, top | at most 2.0% | sign-off 1.71% VDD, 1.83% VSS; `make top-ir`, each partition's load where it is drawn, 1.76% VDD, 1.69% VSS | sign-off 1.71% VDD, 1.83% VSS; `make top-ir` 1.76% VDD, 1.69% VSS |
-| Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +123.6 ps / +25.7 ps | +55.2 ps / +25.6 ps |
-| Cells added / removed / moved | at most 800 / 500 / 10 (ECO targets) | .. | 540 / 311 / 1, and 26 resized in place |
-| `[frozen]` tables | pass | .. | bank 7 of 7 items, top 26 of 26 |
-| Power of the workload run, bank / top at TT | .. | 66.0 mW / 318.5 mW | 66.1 mW / 318.7 mW |
-| Clock-pin slew at TT | at most 60 ps | bank 31.3 ps, top 33.8 ps (runs 09, 10) | .. |
-| Macro lead over bank flops at FF | at least 42 ps | 45.6 to 61.5 ps (run 09) | .. |
-| Bank cells (estimate) | 22,000 | 14,313 at 16 entries per source (run 01) | 14,209 synthesized |
-| Front-end cells (estimate) | 22,000 | 51,717 (run 01) | .. |
-| Top's own cells (estimate) | 10,000 | 26,364 (run 01) | .. |
-| SLVT share of cells | at most 32% | 3.85% | 4.20% |
-| Outline, bank / front end | goal of the locked limits | 9,468.6 um2 / 18,811.7 um2 | unchanged |
-| Utilization, bank / front end | 54% / 52% at the floorplan | 54.5% / 52.3% floorplan, 60.9% / 62.4% routed | bank 61.2% routed |
-| Channels between partitions | at most 12 um | 8.64 um | 8.64 um |
-| Scan shift through every chain | every chain returns its pattern | 12 chains | 12 chains |
-| Testbench, mutants | 26 of 30, 14 of 20 in control | bank 29 of 30, 17 of 20; front end 27 of 30, 20 of 20; top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20 | bank 29 of 30, 17 of 20; top 25 of 30, the same five survivors proved on the ECO's RTL |
-| Coverage of lines and branches | 90% | 100% lines, 100% branches (bank, front end) | 100% lines, 100% branches (bank) |
+| Target | Required | Frozen design | ECO | 1.0 GHz grade (run 25) |
+|---|---|---|---|---|
+| Host and media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | 108.84 GB/s | 128.0 GB/s (at least 128.0 at 1.0 GHz) |
+| Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | 13 cycles | 13 cycles |
+| Sign-off, bank | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 28 checks |
+| Sign-off, front end | SIGNOFF PASS | PASS, 27 checks | the frozen front end | FAIL: `slack` (hold, one shift hop) and `electrical` (slew on 47 pins at SS), both in `signoff/pending` |
+| Sign-off, top | SIGNOFF PASS | OPEN: 28 checks pass, `ir` among them; `mutants` open on its tool row | OPEN: 29 checks pass, `[frozen]` and `ir` among them; `mutants` open on its tool row | FAIL: 26 checks pass; `ir` (VSS 2.13%) and `levels` (the front end) fail, both in `signoff/pending`; `mutants` open on its tool row |
+| Setup SS / hold FF, bank, sign-off | at least 0 | +42.9 ps / +4.2 ps | +10.9 ps / +4.3 ps | +10.6 ps / +7.7 ps |
+| Setup SS / hold FF, front end, sign-off | at least 0 | +17.0 ps / +2.0 ps | the frozen front end | +4.2 ps / -3.2 ps (pending) |
+| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +87.5 ps / +6.1 ps | +87.5 ps / +6.1 ps | +14.0 ps / +7.0 ps |
+| Setup SS / hold FF, flat, `func` | at least 0 | +20.6 ps / +2.0 ps | +10.9 ps / +2.0 ps | +4.2 ps / -3.2 ps (the front end's hop) |
+| Setup SS / hold FF, flat, `shift` | at least 0 | +689.8 ps / +2.0 ps | +689.8 ps / +2.0 ps | +684.3 ps / -3.2 ps (the same hop) |
+| Clock insertion, flat, SS late | at most 595 ps | 325.4 to 532.9 ps | 324.5 to 532.9 ps | 325.2 to 528.4 ps |
+| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 59.2 ps / 36.8 ps (sign-off, against the views: 45.2 ps) | 59.2 ps / 36.8 ps | 45.7 ps / 25.4 ps (sign-off: bank 42.9 ps, top 45.2 ps, bar 50 ps) |
+| Router markers | 0 | 0 on all six routes | 0 on both routes of the bank ECO | 0 on all six routes |
+| Sign-off DRC, level runs and two more draws | pass | pass | pass | pass, every level's run and both further draws |
+| Static drop, bank / front end | at most 1.0% | 0.81% / 0.37% | 0.81% / the frozen front end | 0.94% / 0.37% |
+| Static drop, top | at most 2.0% | sign-off 1.71% VDD, 1.83% VSS; `make top-ir`, each partition's load where it is drawn, 1.76% VDD, 1.69% VSS | sign-off 1.71% VDD, 1.83% VSS; `make top-ir` 1.76% VDD, 1.69% VSS | sign-off 2.00% VDD, 2.13% VSS (fails, pending); `make top-ir`, each partition's load where it is drawn, 2.07% VDD (fails), 1.98% VSS |
+| Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +123.6 ps / +25.7 ps | +55.2 ps / +25.6 ps | .. |
+| Cells added / removed / moved | at most 800 / 500 / 10 (ECO targets) | .. | 540 / 311 / 1, and 26 resized in place | .. |
+| `[frozen]` tables | pass | .. | bank 7 of 7 items, top 26 of 26 | .. |
+| Power of the workload run, bank / top at TT | .. | 66.0 mW / 318.5 mW | 66.1 mW / 318.7 mW | 77.1 mW / 372.8 mW |
+| Clock-pin slew at TT | at most 60 ps | bank 31.3 ps, top 33.8 ps (runs 09, 10) | .. | .. |
+| Macro lead over bank flops at FF | at least 42 ps | 45.6 to 61.5 ps (run 09) | .. | .. |
+| Bank cells (estimate) | 22,000 | 14,313 at 16 entries per source (run 01) | 14,209 synthesized | 14,209 synthesized |
+| Front-end cells (estimate) | 22,000 | 51,717 (run 01) | .. | .. |
+| Top's own cells (estimate) | 10,000 | 26,364 (run 01) | .. | .. |
+| SLVT share of cells | at most 32% | 3.85% | 4.20% | 4.12% |
+| Outline, bank / front end | goal of the locked limits | 9,468.6 um2 / 18,811.7 um2 | unchanged | unchanged |
+| Utilization, bank / front end | 54% / 52% at the floorplan | 54.5% / 52.3% floorplan, 60.9% / 62.4% routed | bank 61.2% routed | 60.3% / 65.7% routed |
+| Channels between partitions | at most 12 um | 8.64 um | 8.64 um | 8.64 um |
+| Scan shift through every chain | every chain returns its pattern | 12 chains | 12 chains | 12 chains |
+| Testbench, mutants | 26 of 30, 14 of 20 in control | bank 29 of 30, 17 of 20; front end 27 of 30, 20 of 20; top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20 | bank 29 of 30, 17 of 20; top 25 of 30, the same five survivors proved on the ECO's RTL | top 25 of 30, the same five survivors, proved by `make mutant-proofs` on the ECO's RTL (run again after a fix to the check, record section 5) |
+| Coverage of lines and branches | 90% | 100% lines, 100% branches (bank, front end) | 100% lines, 100% branches (bank) | 100% lines, 100% branches (bank, front end, top) |
 
 `ENTRIES_PER_SOURCE` stays at 16, the largest accepted value, because the bank
 is under its 22,000-cell estimate at 16. The front end and the top are over
@@ -144,14 +150,10 @@ Every miss stands in `signoff/pending` with its figure.
   writes other bytes as well. Its GDS, DEF, netlist, abstract, views and
   SPEF (except its date) repeat, and the top reads only those (record,
   section 3.4).
-- The 1.0 GHz grade is not signed off (next section).
-- Since release 1.1, `flow/eco.tcl` legalizes cells that its repair
-  resized and takes options that only the grade sets, and `flow/route.mk`
-  has hooks that only the grade sets. No ECO stage of release 1.1 resized
-  a cell, so its 850 MHz stages do what they did; that the 850 MHz build is
-  unchanged is still to be shown by a rebuild (its stages' inputs changed).
+- The 1.0 GHz grade (release 1.2) is not signed off: its front end misses
+  hold on one shift hop and slew on 47 pins, its top misses the drop on VSS (2.13% against 2.0%), and the top's `levels` fails with the front end (next section).
 
-## Speed grade 1.0 GHz (release 1.2, in progress)
+## Release 1.2: speed grade 1.0 GHz
 
 The 1.0 GHz grade is the shipping function, the frozen RTL with the ECO's
 patch, implemented again at a 1.0 ns core clock as a drop-in for the
@@ -164,36 +166,61 @@ are the sign-off configurations `wpq_bank_1ghz`, `wpq_frontend_1ghz` and
 partitions' port budgets (60% of the period outside a partition, 600 ps)
 and the reset and crossing limits at 1.0 ns.
 
-The grade is not signed off, and release 1.2 has not been built. Its state
-at commit `381b799` (runs 23 and 24, `runs/23_grade_1ghz_trial.rst` and
-`runs/24_grade_1ghz_routes.rst`); no figure below comes from one build
-from an empty folder:
+Release 1.2's figures come from run 25 (`runs/25_release_1_2.rst`): one
+build of the grade from an empty folder in a clean clone at commit
+`f64cc09`, by `make -j4 signoff-1ghz NUM_CORES=4 SIGNOFF_FLAGS=--record`.
+The make was not left alone: the kernel's out-of-memory killer stopped the
+front end's detailed route once, with other runs beside it, and make took
+the build on in the same folder from there; the partitions' sign-off runs
+were started by their own make targets while the top was built (record,
+section 1). Later commits change the project's checks and documents only,
+not a build stage. **The grade is not signed off.**
 
-- The testbench at 1.0 ns gives 128 GB/s at both interfaces and 13 cycles
-  of idle latency (`signoff run signoff/wpq_top_1ghz.toml --only
-  lock,design,bench`, in CI).
-- Trial placement (run 23): every level placed with positive setup slack at
-  SS with ideal clocks (bank +38.4 ps, front end +31.1 ps, top +20.3 ps).
-- `wpq_bank_1ghz` (run 24, attempt 2): sign-off passes every check but
-  `record`, which needs the grade's first recorded run: setup +12.2 ps,
-  hold +0.2 ps, port-register skew 38.8 ps against 50 (attempt 1: 56.1 ps,
-  failed), drop 0.94% against 1.0%, 77.1 mW. Its clock trunk is widened
-  before global routing, and its ECO stage repairs setup and hold (hold to
-  10 ps from now on, not yet run).
-- `wpq_frontend_1ghz` (run 24, attempt 3): sign-off fails on setup into
-  clock-gate enables fed from ports (-7.5 ps at SS, 4 endpoints) and on
-  hold on one shift hop (-2.7 ps at FF); attempt 1 failed by -11.9 ps and
-  on slew, which attempt 3 cleared. Attempt 4 (clock gates free to be
-  resized in the ECO stage, hold to 8 ps) had not finished.
-- `wpq_top_1ghz`: no sign-off run yet. Its ECO stage now repairs setup as
-  well (-9.0 ps before it on the exploratory route).
-- The drop-in check (`scripts/dropin_check.py`, a step of `make
-  signoff-1ghz`), run by hand on run 24's grade against run 22's top
-  floorplan and partition abstracts, finds the top's outline and 2,720
-  pins and the partitions' outlines and pins equal; one pin moved by a
-  track fails it.
-- `make signoff-1ghz` builds the grade and runs its sign-off and checks;
-  `make handoff-1ghz` writes its views. Neither has been run whole yet.
+- `wpq_bank_1ghz`: SIGNOFF PASS with 28 checks in both modes, +10.6 ps
+  setup at SS and +7.7 ps hold at FF, port-register skew 42.9 ps against
+  50 ps, drop 0.94% against 1.0%, 77.1 mW (850 MHz: 66.0 mW). Its clock
+  trunk has wide wires (reviewed, `doc/design_review.rst` G-1 to G-3), and
+  its ECO stage repairs setup to 10 ps and hold to 10 ps.
+- `wpq_frontend_1ghz`: SIGNOFF FAIL on two checks, both now in
+  `signoff/pending` with their figures and causes; the other checks pass.
+  Setup is met (+4.2 ps at SS, into a clock gate behind `hash_sel_reg`).
+  Hold misses by 3.2 ps at FF on one shift hop
+  (`g_port[1].u_input.incoming[285]_reg/QN` to `incoming[250]_reg/SI`),
+  and slew is over 320 ps on 47 pins at SS (worst 585 ps), on scan flops'
+  output nets that the fifth attempt's hop buffers joined after the ECO
+  stage's slew repair. This is the best of five attempts (runs 24 and 25);
+  both misses are the implementation's, and the record gives the fix for
+  the next build (section 3).
+- `wpq_top_1ghz`: SIGNOFF FAIL, 26 checks passed, `drc`, `lvs`, `slack` and `power` among them; failed: `ir` (VSS 2.13% against 2.0%) and `levels` (the front end's own run fails); `mutants` open on its tool row. Against the partitions' final views, setup is
+  +14.0 ps at SS and hold +7.0 ps at FF, port-register skew 45.2 ps. The
+  drop on VSS is 2.13% against 2.0% (VDD 2.00%), at `u_bank1`'s node at
+  x = 144 um, where sign-off puts a bank's whole power; at 850 MHz the
+  same node read 1.83%, and the banks' power rose from 66.0 to 77.1 mW.
+  The analysis names that column of the top's grid; the grid change it
+  needs, more M7 strap and via area there, for the grade alone, was not
+  built, and the miss stands in `signoff/pending`. `mutants` leaves the
+  same five survivors as the ECO top (10, 14, 15, 20, 29), which `make
+  mutant-proofs` proves equivalent on the ECO's RTL. The top's first
+  sign-off run read no front-end report, since that run had not ended; the
+  figures are from its second run (record, section 4).
+- The project's checks on the grade: scan shift through all 12 chains, the
+  four-state reset simulation, the layout figures (SLVT 4.12% against 32%,
+  widest channel 8.64 um), router markers (0 on every route), the drop-in
+  check (the top's outline and 2,720 pins and both partitions' outlines
+  and pins equal to the 850 MHz ones), the power sources and the DRC draws
+  pass. Flat timing passes at SS in both modes (setup +4.2 ps, insertion
+  325.2 to 528.4 ps against 595, port-register skew 45.7 ps) and fails
+  hold at FF on the front end's one hop (-3.2 ps). `make top-ir`, which draws each partition's load where its own cells
+  draw it, fails on VDD (2.07%, at the south edge under `u_bank3`) and
+  passes on VSS (1.98%). The mutant proofs failed in the make, on a copy
+  of the grade folder's relative link to the sources; with the copy fixed
+  (commit `a360625`) they pass on this build (record, section 5).
+
+
+The 850 MHz release is unchanged: since release 1.1, `flow/eco.tcl`
+legalizes cells that its repair resized and takes options that only the
+grade sets, so the 850 MHz ECO stages and all after them were out of date.
+One rebuild of them in run 22's folder gave GDS, DEF, netlists, databases and views byte-identical to run 22's, and SPEF that differs only in its date (record, section 6).
 
 ## Build and test
 
@@ -235,6 +262,17 @@ Other targets:
 | `make grade-build` | the grade's three levels to GDS, final views, scan chain lists and pictures |
 | `make signoff-1ghz` | the grade from its folder's state to GDS, `signoff run` on `wpq_bank_1ghz`, `wpq_frontend_1ghz` and `wpq_top_1ghz`, two more DRC draws on each, and the project's checks on the grade; fails if any step fails |
 | `make handoff-1ghz` | the grade's hand-off views in `build/handoff/1ghz` |
+
+How long the long targets took on this machine (15 cores, 48 GB), at
+`NUM_CORES=4` with make's `-j4`:
+
+| Target | Run | Time |
+|---|---|---|
+| `make signoff`, the 850 MHz release from an empty folder | run 22 | 4 h 37 min |
+| `make grade-place`, the grade's trial | run 23 | 12 min |
+| `make signoff-1ghz`, the grade from an empty folder: build | run 25 | 3 h 17 min (07:20 to 10:37), the front end's detailed route run twice (record, section 1) |
+| `make signoff-1ghz`: sign-off runs, DRC draws and checks | run 25 | 2 h 35 min (10:37 to 13:12), beside the rest; the front end's run alone 2 h 17 min, most of it in the timing check's audit of its ports |
+| `make handoff-1ghz` | run 25 | under a minute (27 files, 996 MB) |
 
 The project needs these installed tools: `signoff` (the sign-off command,
 1.6d), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Python 3 with
