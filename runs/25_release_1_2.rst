@@ -278,7 +278,9 @@ So the 850 MHz release is unchanged: one rebuild of its changed stages gave
 GDS, DEF and netlists byte-identical to run 22's. Then, at commit
 ``a360625`` (whose build inputs are the release commit's), make in that
 folder with the same targets rebuilt nothing: it checked the synthesis and
-scan stamps by their content and ran no stage (4.6 s).
+scan stamps by their content and ran no stage (4.6 s). At the release commit
+(the first whose message begins "Release 1.2 (run 25)", ``44e7b5f``) the
+same make in that folder again rebuilt nothing (2.3 s).
 
 
 7 Hand-off

@@ -220,7 +220,8 @@ not a build stage. **The grade is not signed off.**
 The 850 MHz release is unchanged: since release 1.1, `flow/eco.tcl`
 legalizes cells that its repair resized and takes options that only the
 grade sets, so the 850 MHz ECO stages and all after them were out of date.
-One rebuild of them in run 22's folder gave GDS, DEF, netlists, databases and views byte-identical to run 22's, and SPEF that differs only in its date (record, section 6).
+One rebuild of them in run 22's folder gave GDS, DEF, netlists, databases and views byte-identical to run 22's, and SPEF that differs only in its date; at the release commit, make in
+that folder rebuilds nothing (record, section 6).
 
 ## Build and test
 
