@@ -280,6 +280,101 @@ proc repair_patch {new_cells margin {buffering 1}} {
 }
 
 # ----------------------------------------------------------------------------
+# Tap buffers that timing does not need
+# ----------------------------------------------------------------------------
+
+# The patch's loads go back onto an old net, and its tap buffer out, where
+# the net's driver still has the margin of setup slack with them on
+# placement parasitics. Every candidate is taken out at once and the
+# parasitics estimated again; a tap whose driver then reads less than the
+# margin goes back in, and the rounds repeat until none does. Taking a tap
+# out loads only its driver, whose slack covers every path through it, and
+# putting one back only speeds paths, so the rounds end. Returns the names
+# of the taps taken out and of their output nets, which are deleted.
+proc driver_slack {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack]} {
+        error "eco_patch: no setup slack at [[$iterm getInst] getName]"
+      }
+      return $slack
+    }
+  }
+  error "eco_patch: net [$net getName] has no driver"
+}
+
+proc tap_connect {tap in} {
+  set inst [dict get $tap inst]
+  set out [dict get $tap out]
+  if {$in} {
+    foreach iterm [dict get $tap loads] {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$inst findITerm A] connect [dict get $tap net]
+    [$inst findITerm Y] connect $out
+  } else {
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    foreach iterm [dict get $tap loads] {
+      $iterm disconnect
+      $iterm connect [dict get $tap net]
+    }
+  }
+}
+
+proc prune_taps {margin} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match eco_tap_* [$inst getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    dict set taps [$inst getName] [dict create inst $inst net [[$inst findITerm A] getNet] out $out \
+                                     loads [lsearch -all -inline -not [$out getITerms] [$inst findITerm Y]]]
+  }
+  set out_taps {}
+  dict for {name tap} $taps {
+    if {[driver_slack [dict get $tap net]] >= $margin} {
+      tap_connect $tap 0
+      dict set out_taps $name 1
+    }
+  }
+  puts "eco_patch: [dict size $taps] tap buffers, [dict size $out_taps] with the margin at their driver taken out"
+  set round 0
+  while {1} {
+    estimate_parasitics -placement
+    set back {}
+    foreach name [dict keys $out_taps] {
+      if {[driver_slack [dict get $taps $name net]] < $margin} {
+        lappend back $name
+      }
+    }
+    incr round
+    puts "eco_patch: round $round, [llength $back] tap buffers back in"
+    if {[llength $back] == 0} {
+      break
+    }
+    foreach name $back {
+      tap_connect [dict get $taps $name] 1
+      dict unset out_taps $name
+    }
+  }
+  set names {}
+  foreach name [dict keys $out_taps] {
+    set tap [dict get $taps $name]
+    lappend names $name [[dict get $tap out] getName]
+    odb::dbInst_destroy [dict get $tap inst]
+    odb::dbNet_destroy [dict get $tap out]
+  }
+  puts "eco_patch: [dict size $out_taps] tap buffers taken out, [expr {[dict size $taps] - [dict size $out_taps]}] kept"
+  return $names
+}
+
+# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
@@ -420,21 +515,39 @@ if {$step eq "repair"} {
 if {$step eq "global"} {
   layout_stage_begin eco_patch_global
   set frozen_places [places]
-  set added [lmap name [read_names $out/7_1_patch_added.txt] {$block findInst $name}]
-  set touched [lmap name [read_names $out/7_0_patch_nets.txt] {$block findNet $name}]
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set margin $::env(PATCH_SETUP_MARGIN)
+
+  # tap buffers that the old drivers do not need
+  estimate_parasitics -placement
+  report_slack "placement parasitics, every tap buffer"
+  set pruned {}
+  foreach name [prune_taps $margin] {
+    dict set pruned $name 1
+  }
+  set added {}
+  foreach name [read_names $out/7_1_patch_added.txt] {
+    if {![dict exists $pruned $name]} {
+      lappend added [$block findInst $name]
+    }
+  }
+  set touched {}
+  foreach name [read_names $out/7_0_patch_nets.txt] {
+    if {![dict exists $pruned $name]} {
+      lappend touched [$block findNet $name]
+    }
+  }
   global_route
 
   # repair on placement parasitics
 
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FUNC)
   estimate_parasitics -placement
   report_slack "placement parasitics"
   report_checks -path_delay max -fields {fanout cap slew} -digits 1
 
   set new_cells [lmap inst $added {$inst getName}]
   set swapped {}
-  set margin $::env(PATCH_SETUP_MARGIN)
   if {[worst_slack SS max] < $margin} {
     global_route -start_incremental
     lassign [repair_patch $new_cells $margin] new_cells swapped
