@@ -493,7 +493,10 @@ if {$step eq "repair"} {
   if {[frame] ne $frame_before} {
     error "eco_patch: the outline, a pin or a macro changed"
   }
-  set patch_cells [llength [read_names $out/7_1_patch_added.txt]]
+  # the patch's cells and the tap buffers that the global step kept
+  set patch_cells [llength [lmap name [read_names $out/7_1_patch_added.txt] {
+    expr {[$block findInst $name] eq "NULL" ? [continue] : $name}
+  }]]
   puts "eco_patch: $patch_cells cells of the patch, [expr {[llength $new_cells] - $patch_cells}] added by the repair"
   puts "eco_patch: [llength $swapped] old cells changed threshold voltage in place"
   puts "eco_patch: [llength $touched] nets with changed connections"
