@@ -32,18 +32,18 @@ wpq_bank_1ghz,wire_length_um,183259
 wpq_bank_eco,bench_host_gbps,108.84
 wpq_bank_eco,bench_idle_latency_cycles,13
 wpq_bank_eco,bench_media_gbps,108.84
-wpq_bank_eco,cell_area_um2,3228.19
+wpq_bank_eco,cell_area_um2,3205.11
 wpq_bank_eco,core_area_um2,8817.98
 wpq_bank_eco,die_area_um2,9468.56
 wpq_bank_eco,excepted_endpoints,0
 wpq_bank_eco,exceptions,2
-wpq_bank_eco,hold_slack_ns,0.006977
+wpq_bank_eco,hold_slack_ns,0.007611
 wpq_bank_eco,period_ns,1.176
-wpq_bank_eco,power_mw,53.3206
-wpq_bank_eco,setup_slack_ns,0.013158
+wpq_bank_eco,power_mw,53.3092
+wpq_bank_eco,setup_slack_ns,0.017163
 wpq_bank_eco,synth_cells,14256
 wpq_bank_eco,timed_endpoints,21692
-wpq_bank_eco,wire_length_um,195563
+wpq_bank_eco,wire_length_um,194622
 wpq_frontend,bench_host_gbps,108.84
 wpq_frontend,bench_idle_latency_cycles,13
 wpq_frontend,bench_media_gbps,108.84
