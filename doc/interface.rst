@@ -191,7 +191,8 @@ Clearing a bit of ``SRC_EN`` stops that port at the next line boundary: a
 port between the two beats of a line still accepts the second beat. Setting
 the bit allows the next beat. Lines already accepted are unaffected. A
 ``SRC_EN`` write takes effect at the host ports at most 50 ns after its
-transfer completes.
+transfer completes, unless ``rst_apb_n`` is asserted in that time, which may
+drop it.
 
 4 Registers
 ===========
