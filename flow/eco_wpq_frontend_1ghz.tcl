@@ -5,53 +5,18 @@
 # ----------------------------------------------------------------------------
 # Shift hops
 # ----------------------------------------------------------------------------
-# A scan flop's SI is fed straight from the previous flop of its chain, and
-# registers behind two copies of one clock gate differ by up to 25 ps. One
-# such hop, repaired to 3 ps, came out at -2.7 ps at FF after the reroute
-# (run 24), and one read at 12 ps or more here came out at -3.2 ps (run
-# 25), since the reroute moves the clock wires too. The scan input is free
-# in the shift mode alone, at 10 ns, and is held off by scan_en in the
-# functional mode, so a buffer on it costs no functional path: every SI
-# with less than 16 ps of hold slack gets one. The slacks are read on the
-# routed wires before any repair, and all before the first buffer goes in.
-# The repair follows the buffers, so that it sees the loads that they add
-# to the scan flops' outputs (run 25: 47 pins over the slew limit, on
+# The hops with little hold slack got buffers before global routing
+# (flow/shift_hops.tcl). One hop repaired to 3 ps came out at -2.7 ps at FF
+# after the reroute (run 24), and one read at 12 ps or more here came out
+# at -3.2 ps (run 25), since the reroute moves the clock wires too, so every
+# SI still below 16 ps on the routed wires gets a buffer as well. The
+# slacks are read before any repair, and all before the first buffer goes
+# in. The repair follows the buffers, so that it sees the loads that they
+# add to the scan flops' outputs (run 25: 47 pins over the slew limit, on
 # outputs that buffers joined after the repair).
+source flow/shift_hops.tcl
 eco_repair
-set hop_slack_ps 16
-set hop_pins {}
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set pin [get_pins -quiet [$inst getName]/SI]
-  if {$pin eq ""} {
-    continue
-  }
-  set slack [get_property $pin slack_min]
-  if {[string is double -strict $slack] && $slack < $hop_slack_ps} {
-    lappend hop_pins $pin
-  }
-}
-# The resizer makes each name unique from the base name that it is given,
-# so the new buffers are found by their prefix once all are in.
-set hops 0
-foreach pin $hop_pins {
-  incr hops
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
-    -buffer_name eco_hop_$hops -net_name eco_hop_net_$hops
-}
-set hop_cells {}
-foreach inst [$block getInsts] {
-  if {[string match eco_hop_* [$inst getName]]} {
-    lappend hop_cells $inst
-  }
-}
-if {[llength $hop_cells] != $hops} {
-  error "eco: [llength $hop_cells] hop buffers found for $hops pins"
-}
-lappend edited {*}$hop_cells
-puts "eco: $hops shift hops below $hop_slack_ps ps of hold slack got a buffer"
+lappend edited {*}[shift_hop_buffers 16 eco_hop]
 
 # ----------------------------------------------------------------------------
 # Repair

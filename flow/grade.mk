@@ -39,10 +39,13 @@ GRADE_SDC_EDITS := --edit="-period 1176=-period $(GRADE_PERIOD_PS)" \
 #   global routing, where 850 MHz repairs to 5 ps: on the grade's first
 #   route (run 24) the front end lost 26 ps between the global route's
 #   repair and its end, and the top went from +5 ps to -1.4 ps; both repair
-#   setup in their ECO stages too (flow/eco_*_1ghz.tcl).
+#   setup in their ECO stages too (flow/eco_*_1ghz.tcl);
+# - the front end's shift hops with less than 16 ps of hold slack get a
+#   buffer on their scan input before global routing (flow/shift_hops.tcl).
 GRADE_VARS := GRADE_RUN=1 CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) \
               CTS_SETUP_MARGIN_wpq_frontend=30 CTS_SETUP_MARGIN_wpq_top=30 \
               GROUTE_PRE_TCL_wpq_bank=flow/clock_trunk_ndr.tcl \
+              GROUTE_PRE_TCL_wpq_frontend=flow/shift_hops.tcl \
               ECO_EDITS_wpq_bank=flow/eco_wpq_bank_1ghz.tcl \
               ECO_EDITS_wpq_frontend=flow/eco_wpq_frontend_1ghz.tcl \
               ECO_EDITS_wpq_top=flow/eco_wpq_top_1ghz.tcl
