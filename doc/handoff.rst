@@ -15,9 +15,20 @@ set holds the flat GDS of the whole block with the partitions merged into
 the top, the LEF abstract of each partition and its Liberty timing models at
 SS, TT and FF, and for every level the Verilog netlist, the SPEF of each
 corner from its sign-off run and the SDC of each mode (27 files a set in
-run 22). The kit's extraction rules have one corner, so the three SPEF
+run 28, 964 MB for the frozen design and 973 MB for the ECO). The kit's extraction rules have one corner, so the three SPEF
 files of a level hold the same extraction; the corners differ in the
 cells' Liberty.
+
+The 850 MHz build with the macro clock gates (run 28) is not signed off.
+Both banks and the front end pass sign-off, and both tops pass every
+check but the sign-off command's ``mutants`` row (tool), for which ``make
+mutant-proofs`` stands in. Flat timing misses hold by 0.1 ps at FF, in
+both modes, on one path from the front end into the top's media station
+(``u_frontend/ms_mask[50]_reg`` to
+``g_media[0].u_media.buffer_entry[0][562]_reg``); sign-off at the top,
+against the partitions' views, reads hold +8.2 ps or more there. The
+bank's two east macros lead its flops by 38.5 ps at FF against 42 ps,
+with hold met.
 
 2 Budgets
 =========
@@ -29,7 +40,7 @@ partition's power at one point a strap, and ``make top-ir`` draws it where
 the partition's own cells and register files draw it. Both pass.
 
 ========================================== ================ ===========================
-Figure                                     Budget           Measured (run 22)
+Figure                                     Budget           Measured (run 28)
 ========================================== ================ ===========================
 ``clk_core`` period, ``func``              1.176 ns
 ``clk_apb`` period, ``func``               10 ns
@@ -38,13 +49,13 @@ setup and hold uncertainty, every mode     35 ps, 8 ps
 insertion, top, port to partition pin      240 ps
 insertion, partition, pin to flop or macro 280 ps
 insertion with 5% derate and port driver   572 ps
-insertion cap, flat, late at SS            595 ps           325.4 to 532.9 ps
-static drop, each partition                1.0%             bank 0.81%, front end 0.37%
-static drop, top, sign-off                 2.0%             1.71% VDD, 1.83% VSS
-static drop, top, ``make top-ir``          2.0%             1.76% VDD, 1.69% VSS
+insertion cap, flat, late at SS            595 ps           343.3 to 532.7 ps
+static drop, each partition                1.0%             bank 0.67%, front end 0.35%
+static drop, top, sign-off                 2.0%             1.38% VDD, 1.48% VSS
+static drop, top, ``make top-ir``          2.0%             1.39% VDD, 1.32% VSS
 static drop, both levels                   3.0% per rail
-``wpq_bank`` utilization                   54% at floorplan 60.92% routed
-``wpq_frontend`` utilization               52% at floorplan 62.43% routed
+``wpq_bank`` utilization                   54% at floorplan 60.70% routed
+``wpq_frontend`` utilization               52% at floorplan 62.44% routed
 channel between partitions                 at most 12 um    widest 8.64 um
 ========================================== ================ ===========================
 
@@ -99,24 +110,24 @@ keeps its outline, pins, abstract and port budgets, so the front-end and top
 databases are reused as they are and the insertion cap still holds. The
 ECO's figures are listed in the following table.
 
-The figures are from run 22, the same as run 21's, whose frozen bank was
-rebuilt with wider metal 6 straps. Sign-off
-counts every net whose wires differ, and the ECO routes every signal net
-again from the global route's guides.
+The figures are from run 28, the ECO on the frozen bank with the macro
+clock gates. Sign-off counts every net whose wires differ, and the ECO
+routes every signal net again from the global route's guides.
 
 ================================================ ==========================================
 Figure                                           Value
 ================================================ ==========================================
-cells added                                      540 (534 of the patch, 6 by the repair)
-cells resized                                    26, threshold voltage in place
-cells removed                                    311, the old merge logic
-cells of the frozen bank moved                   1, resized and legalized
-nets with changed connections                    1,122
-nets rerouted, sign-off's count                  13,973
-gated registers, SS setup, frozen and ECO        +123.6 ps, +55.2 ps
-gated registers, FF hold, frozen and ECO         +25.7 ps, +25.6 ps
-bank, SS setup and FF hold, sign-off             +10.9 ps, +4.3 ps (frozen +42.9, +4.2)
-``[frozen]`` of the bank ECO                     pass, 7 of 7 items, 312 listed changes
+cells added                                      548 (501 of the patch, 43 tap buffers on
+                                                 old nets that the patch loads, 4 by the
+                                                 repair)
+cells resized                                    28, threshold voltage in place
+cells removed                                    286, the old merge logic
+cells of the frozen bank moved                   0
+nets with changed connections                    1,124
+gated registers, SS setup, frozen and ECO        +142.8 ps, +17.2 ps
+gated registers, FF hold, frozen and ECO         +25.4 ps, +25.3 ps
+bank, SS setup and FF hold, sign-off             +17.2 ps, +7.6 ps (frozen +56.3, +8.1)
+``[frozen]`` of the bank ECO                     pass, 7 of 7 items, 286 listed changes
 ``[frozen]`` of the top with the ECO bank        pass, 26 of 26 items, core box excepted
 sign-off of the bank ECO                         SIGNOFF PASS, 29 checks
 sign-off of the top with the ECO bank            SIGNOFF OPEN, 29 checks pass; mutants open (tool)
@@ -137,22 +148,24 @@ compares them with the 850 MHz floorplan and abstracts (run 25: the top's
 outline and 2,720 pins, the bank's outline and 952 pins and the front
 end's outline and 6,404 pins, all equal).
 
-What differs from 850 MHz is listed in the following table (run 25).
+What differs from 850 MHz is listed in the following table: the 850 MHz
+build with the macro clock gates (run 28) against the grade's release 1.2
+build (run 25), which has none.
 
 ========================================== =================== ===================
-Figure                                     850 MHz (run 22)    1.0 GHz (run 25)
+Figure                                     850 MHz (run 28)    1.0 GHz (run 25)
 ========================================== =================== ===================
 ``clk_core`` period, ``func``              1.176 ns            1.0 ns
 partition port budgets                     706 ps              600 ps
 top port budgets                           specification,      the same, in ns
                                            section 3
-SLVT share of cells                        4.20% (ECO)         4.12%
+SLVT share of cells                        4.04%               4.12%
 bank clock trunk                           tree's own wires    wide wires above
                                                                the leaf level
-insertion, flat, late at SS                324.5 to 532.9 ps   325.2 to 528.4 ps
-power of the workload run, bank / top, TT  66.1 / 318.7 mW     77.1 / 372.8 mW
-static drop, bank / front end              0.81% / 0.37%       0.94% / 0.37%
-static drop, top, sign-off                 1.71% / 1.83%       2.00% / 2.13%
+insertion, flat, late at SS                343.3 to 532.7 ps   325.2 to 528.4 ps
+power of the workload run, bank / top, TT  53.2 / 267.2 mW     77.1 / 372.8 mW
+static drop, bank / front end              0.67% / 0.35%       0.94% / 0.37%
+static drop, top, sign-off                 1.38% / 1.48%       2.00% / 2.13%
 ========================================== =================== ===================
 
 The budgets of section 2 hold for the grade with the period and the
@@ -161,8 +174,11 @@ are the time that the chip spends outside the block. The views' pins,
 sides and order are the 850 MHz ones, so only the views change at
 integration.
 
-The grade is not signed off (run 25), and these views are handed over
-with its misses listed in ``signoff/pending``:
+The grade's views are release 1.2's build, without the repairs of the
+RTL; the grade with the repairs is signed off in its bank alone (runs 26
+and 28), and its front end and top are not finished. Release 1.2's grade
+is not signed off (run 25), and its views are handed over with its misses
+listed in ``signoff/pending``:
 
 - the front end misses hold by 3.2 ps at FF on one shift hop
   (``g_port[1].u_input.incoming[285]_reg`` to ``incoming[250]_reg/SI``)

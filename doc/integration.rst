@@ -124,7 +124,8 @@ The block has one supply and one ground. It is fed at bump positions on
 metal 9, through metal 8 and 9 meshes and metal 7 straps to the partitions'
 metal 6 supply pins. The static drop limit of 3% per rail is shared as 2.0%
 in the top and 1.0% inside a partition, with each of the 36 macros counted
-at its Liberty power plus 1.5 mW (6.2 mW in the workload run). The supply pins and bump positions are listed in the following
+at its Liberty power plus 1.5 mW (4.8 mW in the workload run, with its
+clock pins gated). The supply pins and bump positions are listed in the following
 table.
 
 ==================================== ===========================
@@ -134,9 +135,11 @@ supply net names                     ``VDD``, ``VSS``
 bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 columns by 8 rows,
                                      first centre at (13.92, 16.384) um, VDD and VSS in a
                                      chessboard (``build/wpq_top/bumps.txt``)
-static drop, worst rail              bank 0.81%, front end 0.37%; top 1.83% in sign-off's analysis
-                                     and 1.76% with each partition's load where it is drawn (run 22)
-power of the workload run            bank 66.0 mW, front end 34.9 mW, block 318.5 mW (run 22, estimate)
+static drop, worst rail              bank 0.67% (run 27), front end 0.35%; top 1.48% in sign-off's
+                                     analysis and 1.39% with each partition's load where it is drawn
+                                     (run 28)
+power of the workload run            bank 53.2 mW (run 27), front end 34.9 mW, block 267.2 mW
+                                     (run 28, estimate)
 ==================================== ===========================
 
 Sign-off's drop analysis at the top puts each partition's whole power at

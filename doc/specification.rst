@@ -899,27 +899,24 @@ top            2.0%         bumps to the partition supply pins
 total          3.0%         per rail
 ============== ============ ========================================
 
-Each macro is counted at its Liberty power in the workload run (4.7 mW)
-plus 1.5 mW, as the specification's limits add, so a register file draws
-6.2 mW and the nine of a bank 56 mW of its 66 mW. These figures come from
-runs 21 and 22, whose layout has no macro clock gates (section 8). An idle
-queue no longer clocks the register files. The bump positions and
-the measured drops are listed in the following table.
+Each macro is counted at its Liberty power in the workload run plus
+1.5 mW, as the specification's limits add. With the macro clock gates
+(section 8) a register file draws 4.8 mW in the workload run, 3.3 mW of
+it from Liberty, and the nine of a bank 43.5 mW of its 53.2 mW (run 27);
+an idle queue does not clock them. The bump positions and the measured
+drops are listed in the following table.
 
 ============================== ===========================================
 Figure                         Value
 ============================== ===========================================
 bump positions on metal 9      taken from the flow, kept in the top's
                                sign-off configuration
-drop, bank                     0.81% (runs 21 and 22)
-drop, front end                0.37% (runs 21 and 22)
-drop, top, sign-off            1.71% VDD, 1.83% VSS (runs 21 and 22, the
-                               partitions' power at one point per strap;
-                               run 20 2.41% and 2.50% with the bank's
-                               straps 0.288 um wide)
-drop, top, drawn load          1.76% VDD, 1.69% VSS (``make top-ir``, each
-                               instance's power where it stands, runs 21 and 22;
-                               run 20 2.43% VDD)
+drop, bank                     0.67% (run 27)
+drop, front end                0.35% (run 28)
+drop, top, sign-off            1.38% VDD, 1.48% VSS (run 28, the
+                               partitions' power at one point per strap)
+drop, top, drawn load          1.39% VDD, 1.32% VSS (``make top-ir``, each
+                               instance's power where it stands, run 28)
 ============================== ===========================================
 
 11 Scan
@@ -1268,19 +1265,24 @@ blocks break too and sign-off does not judge.
 Macro power scales with the clock, so each register file counts 1.77 mW
 in the drop analysis (1.5 mW at 850 MHz). The drop split stays 1.0% in a
 partition and 2.0% at the top. The power of the workload run (sign-off's
-power check, at TT) is listed beside release 1.1's in the following table.
+power check, at TT) is listed in the following table: at 850 MHz from the
+build with the macro clock gates (runs 27 and 28), at 1.0 GHz from
+release 1.2's build without them (run 25), but for the bank, which is
+built with them (runs 26 and 28).
 
 =================================== ===================== =====================
-Figure                              850 MHz (run 22)      1.0 GHz (run 25)
+Figure                              850 MHz (runs 27, 28) 1.0 GHz (run 25)
 =================================== ===================== =====================
-power of the workload run, bank     66.0 mW               77.1 mW
+power of the workload run, bank     53.2 mW               62.2 mW (run 26; run
+                                                          25: 77.1 mW)
 power of the workload run, front    34.9 mW               41.6 mW
 end
-power of the workload run, top      318.5 mW              372.8 mW
-drop, bank                          0.81%                 0.94%
-drop, front end                     0.37%                 0.37%
-drop, top, sign-off                 1.71% VDD, 1.83% VSS  2.00% VDD, 2.13% VSS
-drop, top, each partition's load    1.76% VDD, 1.69% VSS  2.07% VDD, 1.98% VSS
+power of the workload run, top      267.2 mW              372.8 mW
+drop, bank                          0.67%                 0.78% (run 26; run
+                                                          25: 0.94%)
+drop, front end                     0.35%                 0.37%
+drop, top, sign-off                 1.38% VDD, 1.48% VSS  2.00% VDD, 2.13% VSS
+drop, top, each partition's load    1.39% VDD, 1.32% VSS  2.07% VDD, 1.98% VSS
 where it is drawn
 =================================== ===================== =====================
 

@@ -36,6 +36,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  Marker
 25  release 1.2, 1.0 GHz    f64cc09    +0.004   0        -0.003 46        0       0       79,891 core
 26  repairs, banks signed   bb5b645    +0.056   0        +0.008 17        0       0       8,818 core
 27  repairs again, ECO fix  370f415    +0.056   0        +0.008 17        0       0       8,818 core
+28  ECO taps, all sign-off  0039532    +0.009   0        +0.001 ..        0       0       79,891 core
 === ======================= ========== ======== ======== ====== ========= ======= ======= ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
@@ -121,3 +122,13 @@ machine, at a commit whose frozen levels' inputs are run 26's, and mended
 the bank ECO's placement stage during the run. Its row gives the bank's
 sign-off, which repeated run 26's figures; the record gives the other
 levels' state.
+
+Run 28 took run 27's build on in the same clone: the bank ECO again from
+its patch with the tap buffers that timing needs, and every sign-off run
+and the project's checks on the frozen design and the ECO. Its slack and
+hold are the front end's sign-off, the least of its levels (setup
++9.3 ps, hold +1.1 ps); both banks and the front end pass, both tops are
+open on the tool row ``mutants`` alone, and flat timing misses hold by
+0.1 ps at FF on one path from the front end into the top. It also signed
+off the grade's bank on the repaired RTL again and routed the grade's
+front end with its shift-hop buffers placed before global routing.

@@ -47,18 +47,18 @@ wpq_bank_eco,wire_length_um,194622
 wpq_frontend,bench_host_gbps,108.84
 wpq_frontend,bench_idle_latency_cycles,13
 wpq_frontend,bench_media_gbps,108.84
-wpq_frontend,cell_area_um2,11333
+wpq_frontend,cell_area_um2,11335
 wpq_frontend,core_area_um2,18244.8
 wpq_frontend,die_area_um2,18811.7
 wpq_frontend,excepted_endpoints,0
 wpq_frontend,exceptions,2
-wpq_frontend,hold_slack_ns,0.002022
+wpq_frontend,hold_slack_ns,0.001121
 wpq_frontend,period_ns,1.176
-wpq_frontend,power_mw,34.9483
-wpq_frontend,setup_slack_ns,0.017036
-wpq_frontend,synth_cells,51717
-wpq_frontend,timed_endpoints,80374
-wpq_frontend,wire_length_um,562689
+wpq_frontend,power_mw,34.8721
+wpq_frontend,setup_slack_ns,0.009276
+wpq_frontend,synth_cells,51698
+wpq_frontend,timed_endpoints,80418
+wpq_frontend,wire_length_um,561377
 wpq_frontend_1ghz,bench_host_gbps,128
 wpq_frontend_1ghz,bench_idle_latency_cycles,13
 wpq_frontend_1ghz,bench_media_gbps,128
@@ -77,19 +77,19 @@ wpq_frontend_1ghz,wire_length_um,583280
 wpq_top,bench_host_gbps,108.84
 wpq_top,bench_idle_latency_cycles,13
 wpq_top,bench_media_gbps,108.84
-wpq_top,cell_area_um2,5964.15
+wpq_top,cell_area_um2,5970.61
 wpq_top,core_area_um2,79890.9
 wpq_top,die_area_um2,83771.8
 wpq_top,excepted_endpoints,88
 wpq_top,exceptions,14
-wpq_top,hold_slack_ns,0.006078
+wpq_top,hold_slack_ns,0.008166
 wpq_top,max_delays_ns,1.176
 wpq_top,period_ns,1.176
-wpq_top,power_mw,318.464
-wpq_top,setup_slack_ns,0.087489
+wpq_top,power_mw,267.213
+wpq_top,setup_slack_ns,0.089482
 wpq_top,synth_cells,26397
 wpq_top,timed_endpoints,49188
-wpq_top,wire_length_um,430879
+wpq_top,wire_length_um,429870
 wpq_top_1ghz,bench_host_gbps,128
 wpq_top_1ghz,bench_idle_latency_cycles,13
 wpq_top_1ghz,bench_media_gbps,128
@@ -109,16 +109,16 @@ wpq_top_1ghz,wire_length_um,432494
 wpq_top_eco,bench_host_gbps,108.84
 wpq_top_eco,bench_idle_latency_cycles,13
 wpq_top_eco,bench_media_gbps,108.84
-wpq_top_eco,cell_area_um2,5964.15
+wpq_top_eco,cell_area_um2,5970.61
 wpq_top_eco,core_area_um2,79890.9
 wpq_top_eco,die_area_um2,83771.8
 wpq_top_eco,excepted_endpoints,88
 wpq_top_eco,exceptions,14
-wpq_top_eco,hold_slack_ns,0.006078
+wpq_top_eco,hold_slack_ns,0.008166
 wpq_top_eco,max_delays_ns,1.176
 wpq_top_eco,period_ns,1.176
-wpq_top_eco,power_mw,318.737
-wpq_top_eco,setup_slack_ns,0.087489
+wpq_top_eco,power_mw,267.463
+wpq_top_eco,setup_slack_ns,0.089482
 wpq_top_eco,synth_cells,26397
 wpq_top_eco,timed_endpoints,49188
-wpq_top_eco,wire_length_um,430879
+wpq_top_eco,wire_length_um,429870

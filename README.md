@@ -14,12 +14,17 @@ Release 1.2 adds a 1.0 GHz speed grade of the same function, a drop-in
 for the 850 MHz top; it is not signed off (section "Release 1.2").
 Main now carries two repairs of the RTL, which both the 850 MHz design with
 its ECO and the grade ship: `QUEUE_EMPTY` waits out the hold-off window,
-and every register file's clock pins are gated. Their layout is built
-again; the banks are signed off on it, and the ECO bank, the front end,
-the tops and the grade are not yet (section "Repairs after release 1.2").
-No release carries the repairs yet.
+and every register file's clock pins are gated. The 850 MHz design with
+its ECO is built again on them (run 28): both banks and the front end
+are signed off, both tops stand open on the sign-off command's `mutants`
+row alone, as in release 1.1, and flat timing misses hold by 0.1 ps at FF
+on one path from the front end into the top. The grade is signed off in
+its bank only (section "Repairs after release 1.2"). No release carries
+the repairs yet.
 
 ![wpq_top after routing](doc/layout_top_routed.png)
+
+`wpq_top` of run 28, written by `make pictures-final` (`flow/layout_image.tcl`); the bank's and the front end's are `doc/layout_bank_routed.png` and `doc/layout_frontend_routed.png`.
 
 ## Releases
 
@@ -71,24 +76,38 @@ tree stage now places itself. That edit stays in
 `flow/eco_wpq_bank_1ghz.tcl`.
 
 Run 26 (`runs/26_release_1_3.rst`) built the 850 MHz design with its ECO
-and the 1.0 GHz grade from the repaired RTL at commit `bb5b645` and ended
-unfinished with the session. Its build folders were lost with its machine,
-and run 27 (`runs/27_release_1_3.rst`) built the 850 MHz design again by
-`make signoff` from an empty folder in a clean clone at commit `370f415`,
-whose frozen levels' inputs are run 26's. The ECO stage was mended during
-the run and run again from its patch at commit `9e78e7a` (record, section
-2). The grade's build, started beside it, was paused to leave the machine
-to the release. Results, by the latest run that measured each:
+and the 1.0 GHz grade from the repaired RTL and ended unfinished with the
+session. Run 27 (`runs/27_release_1_3.rst`) built the 850 MHz design again
+by `make signoff` from an empty folder in a clean clone at commit
+`370f415`, whose frozen levels' inputs are run 26's, and mended the bank
+ECO's placement stage. Run 28 (`runs/28_release_1_3.rst`) took that build
+on in the same clone: the bank ECO again from its patch at commit
+`0039532`, whose placement stage keeps only the tap buffers that timing
+needs, then every sign-off run and the project's checks. The frozen bank,
+the front end and the top are run 27's. The grade was taken on in its own
+clone. Results, by the run that measured each:
 
 | Configuration | Result | Before the repairs |
 |---|---|---|
 | `wpq_bank` | SIGNOFF PASS, 28 checks; setup +56.3 ps at SS, hold +8.1 ps at FF; drop 0.67%; port-register skew 44.5 ps; workload power 53.2 mW, 43.5 mW of it in the register files; both further DRC draws pass (runs 26 and 27, identical figures) | PASS; +42.9 ps / +4.2 ps; 0.81%; 66.0 mW (run 22) |
-| `wpq_bank_1ghz` | SIGNOFF PASS, 28 checks; +5.4 ps / +7.8 ps; drop 0.78%; skew 46.1 ps; 62.2 mW, 50.8 mW in the register files (run 26) | PASS; +10.6 ps / +7.7 ps; 0.94%; 77.1 mW (run 25) |
-| `wpq_bank_eco` | run 27, with the mended stage (tap buffers, repair on placement parasitics): its sign-off run passes `frozen` (this build's list), `slack` (setup +13.2 ps at SS, hold +7.0 ps at FF), `electrical`, `routing`, `lvs`, `power` and `bench`, and fails only on the pending rows of run 26's misses, which it no longer has (rows removed); `mutants` passes, `goals` fails on 861 cells added against the ECO's 800 (pending); workload power 53.3 mW. Verdict SIGNOFF FAIL on those rows and `goals`. Run 26: FAIL, setup -86.6 ps | PASS; +10.9 ps / +4.3 ps (run 22) |
-| `wpq_frontend` | run 27: its sign-off run had passed 22 checks with no failure when the session ended, setup +9.3 ps at SS and hold +1.1 ps at FF among them, and was still auditing its ports' timing | PASS; +17.0 ps / +2.0 ps (run 22) |
-| `wpq_top`, `wpq_top_eco` | run 27: routed, ECO stage done and GDS written; not signed off, since a top's run follows its partitions' | OPEN on `mutants` alone (run 22) |
-| `wpq_frontend_1ghz` | routed with no marker; its ECO stage, with the shift-hop buffers now ahead of the repair, read setup +30.4 ps at SS, hold +3.7 ps at FF and no slew miss before its reroute, which did not finish (run 26) | FAIL on one hold hop and slew (run 25) |
-| `wpq_top_1ghz` | not routed (runs 26 and 27) | FAIL on its drop and `levels` (run 25) |
+| `wpq_bank_eco` | SIGNOFF PASS, 29 checks, `[frozen]` 7 of 7 items and the ECO's goals among them (548 cells added, 286 removed, 0 moved, 28 resized); +17.2 ps / +7.6 ps; drop 0.67%; 53.3 mW; both further DRC draws pass (run 28) | PASS; +10.9 ps / +4.3 ps; 540 cells added (run 22) |
+| `wpq_frontend` | SIGNOFF PASS, 27 checks; +9.3 ps / +1.1 ps; drop 0.35%; 34.9 mW; both further DRC draws pass (run 28) | PASS; +17.0 ps / +2.0 ps (run 22) |
+| `wpq_top` | SIGNOFF OPEN, 28 checks pass, `ir`, `levels`, `power`, `drc` and `lvs` among them; open only on the tool row `mutants` (25 of 30 caught); against the partitions' views +89.5 ps / +8.2 ps; drop 1.38% VDD, 1.48% VSS; 267.2 mW (run 28) | OPEN on `mutants` alone; +87.5 ps / +6.1 ps; 1.71% / 1.83%; 318.5 mW (run 22) |
+| `wpq_top_eco` | SIGNOFF OPEN, 29 checks pass, `[frozen]` (26 of 26 items), `ir`, `levels` and `drc` among them; open only on the same tool row; +89.5 ps / +8.2 ps; drop 1.38% VDD, 1.48% VSS; 267.5 mW (run 28) | OPEN on `mutants` alone (run 22) |
+| flat timing, both designs | setup +23.0 ps at SS (ECO +17.2 ps); hold -0.1 ps at FF in both modes, on `u_frontend/ms_mask[50]_reg` to `g_media[0].u_media.buffer_entry[0][562]_reg` (FAIL, run 28) | +20.6 ps / +2.0 ps (run 22) |
+| `wpq_bank_1ghz` | SIGNOFF PASS, 28 checks; +5.4 ps / +7.8 ps; drop 0.78%; skew 46.1 ps; 62.2 mW, 50.8 mW in the register files; both further DRC draws pass (run 26; run 28's run repeated every figure) | PASS; +10.6 ps / +7.7 ps; 0.94%; 77.1 mW (run 25) |
+| `wpq_frontend_1ghz` | built again from its tree stage with the shift hops' buffers ahead of global routing (commit `8fe3ee0`): 11,084 hops buffered, global route with no overflow, setup +28.2 ps at SS; its detailed route was running when this was written, and its ECO stage, final views and sign-off have not run (run 28) | FAIL on one hold hop and slew (run 25) |
+| `wpq_top_1ghz` | routed; its ECO stage waits on the front end's final views (run 26) | FAIL on its drop and `levels` (run 25) |
+
+The flat hold miss is the one path of the block that misses a target of
+the requirements in this build. The front end's output buffer drives the
+top's media-station register directly, and the register's clock arrives
+53 ps after the front end's at FF. The top's ECO stage repairs hold on
+its routed wires to 12 ps against the partitions' final views, and the
+top's sign-off, against the same views, reads hold +8.2 ps or more there;
+flat timing reads -0.1 ps. The repair needs the top's ECO stage run again
+with a wider hold margin on the paths from the front end's pins, and
+both tops' sign-off after it, which did not fit in run 28.
 
 On the routed bank (run 26) the macros lead the bank's flops by 38.5 to
 59.9 ps at FF, against the specification's 42 ps: the two east macros of
@@ -97,8 +116,86 @@ macros' 50 ps of hold, which the bank's hold repair meets where it falls
 short (hold +8.1 ps at FF in sign-off). The miss stands among the targets
 below.
 
-The figures below are those of the layout before the repairs, from runs 22
-and 25, until a signed-off build of the repaired RTL replaces them.
+## Targets
+
+The targets are listed below, with the frozen design, the ECO and the
+1.0 GHz grade side by side. The frozen design and the ECO are the build
+of the repaired RTL: every figure of theirs is from run 28, whose frozen
+levels are run 27's build, unless the row names another run. The grade's
+figures are from run 25, the build before the repairs, except its bank's
+(runs 26 and 28). Runs are listed in `runs/index.rst`. The grade's
+required figures are the 850 MHz ones except where its column names its
+own. Figures that rest on the macro's typical-only Liberty are estimates.
+
+| Target | Required | Frozen design | ECO | 1.0 GHz grade (run 25) |
+|---|---|---|---|---|
+| Host and media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | 108.84 GB/s | 128.0 GB/s (at least 128.0 at 1.0 GHz) |
+| Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | 13 cycles | 13 cycles |
+| Sign-off, bank | SIGNOFF PASS | PASS, 28 checks (run 27) | PASS, 29 checks | PASS, 28 checks (repaired RTL, runs 26 and 28) |
+| Sign-off, front end | SIGNOFF PASS | PASS, 27 checks | the frozen front end | FAIL: `slack` (hold, one shift hop) and `electrical` (slew on 47 pins at SS), both in `signoff/pending` |
+| Sign-off, top | SIGNOFF PASS | OPEN: 28 checks pass, `ir` and `levels` among them; `mutants` open on its tool row | OPEN: 29 checks pass, `[frozen]` and `ir` among them; `mutants` open on its tool row | FAIL: 26 checks pass; `ir` (VSS 2.13%) and `levels` (the front end) fail, both in `signoff/pending`; `mutants` open on its tool row |
+| Setup SS / hold FF, bank, sign-off | at least 0 | +56.3 ps / +8.1 ps (run 27) | +17.2 ps / +7.6 ps | +5.4 ps / +7.8 ps (runs 26 and 28) |
+| Setup SS / hold FF, front end, sign-off | at least 0 | +9.3 ps / +1.1 ps | the frozen front end | +4.2 ps / -3.2 ps (pending) |
+| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +89.5 ps / +8.2 ps | +89.5 ps / +8.2 ps | +14.0 ps / +7.0 ps |
+| Setup SS / hold FF, flat, `func` | at least 0 | +23.0 ps / -0.1 ps (misses, one path from the front end into the top) | +17.2 ps / -0.1 ps (misses, the same path) | +4.2 ps / -3.2 ps (the front end's hop) |
+| Setup SS / hold FF, flat, `shift` | at least 0 | +690.6 ps / -0.1 ps (the same path) | +690.6 ps / -0.1 ps (the same path) | +684.3 ps / -3.2 ps (the same hop) |
+| Clock insertion, flat, SS late | at most 595 ps | 343.3 to 532.7 ps | 343.0 to 532.7 ps | 325.2 to 528.4 ps |
+| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 41.9 ps / 25.0 ps (sign-off, against the views: 45.2 ps) | 41.9 ps / 25.0 ps | 45.7 ps / 25.4 ps (sign-off: bank 42.9 ps, top 45.2 ps, bar 50 ps) |
+| Router markers | 0 | 0 on all six routes | 0 on both routes of the bank ECO | 0 on all six routes |
+| Sign-off DRC, level runs and two more draws | pass | pass | pass | pass, every level's run and both further draws |
+| Static drop, bank / front end | at most 1.0% | 0.67% / 0.35% | 0.67% / the frozen front end | 0.94% / 0.37% |
+| Static drop, top | at most 2.0% | sign-off 1.38% VDD, 1.48% VSS; `make top-ir`, each partition's load where it is drawn, 1.39% VDD, 1.32% VSS | sign-off 1.38% VDD, 1.48% VSS; `make top-ir` 1.39% VDD, 1.32% VSS | sign-off 2.00% VDD, 2.13% VSS (fails, pending); `make top-ir`, each partition's load where it is drawn, 2.07% VDD (fails), 1.98% VSS |
+| Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +142.8 ps / +25.4 ps | +17.2 ps / +25.3 ps | .. |
+| Cells added / removed / moved | at most 800 / 500 / 10 (ECO targets) | .. | 548 / 286 / 0, and 28 resized in place | .. |
+| `[frozen]` tables | pass | .. | bank 7 of 7 items, top 26 of 26 | .. |
+| Power of the workload run, bank / top at TT | .. | 53.2 mW / 267.2 mW | 53.3 mW / 267.5 mW | 77.1 mW / 372.8 mW (before the repairs; bank 62.2 mW on the repaired RTL, run 26) |
+| Clock-pin slew at TT | at most 60 ps | bank 32.7 ps (run 27), top 46.2 ps | bank 25.1 ps | .. |
+| Macro lead over bank flops at FF | at least 42 ps | 38.5 to 59.9 ps (misses on the two east macros, run 26) | the frozen bank's tree | .. |
+| Bank cells (estimate) | 22,000 | 14,301 synthesized | 14,256 synthesized | 14,256 synthesized |
+| Front-end cells (estimate) | 22,000 | 51,698 synthesized | .. | .. |
+| Top's own cells (estimate) | 10,000 | 26,397 synthesized | .. | .. |
+| SLVT share of cells | at most 32% | 4.04% | 4.13% | 4.12% |
+| Outline, bank / front end | goal of the locked limits | 9,468.6 um2 / 18,811.7 um2 | unchanged | unchanged |
+| Utilization, bank / front end | 54% / 52% at the floorplan | 60.7% / 62.4% routed | bank 61.0% routed | 60.3% / 65.7% routed |
+| Channels between partitions | at most 12 um | 8.64 um | 8.64 um | 8.64 um |
+| Scan shift through every chain | every chain returns its pattern | 12 chains | 12 chains | 12 chains |
+| Testbench, mutants | 26 of 30, 14 of 20 in control | bank 29 of 30, 17 of 20; front end 27 of 30, 20 of 20; top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20 | bank 29 of 30, 17 of 20; top 25 of 30, the same five survivors proved on the ECO's RTL, 20 of 20 | top 25 of 30, the same five survivors, proved by `make mutant-proofs` on the ECO's RTL |
+| Coverage of lines and branches | 90% | bank 100% lines, 97.8% branches; front end 100%, 100%; top 100%, 99.0% | bank 100%, 97.8% | 100% lines, 100% branches (bank, front end, top) |
+
+`ENTRIES_PER_SOURCE` stays at 16, the largest accepted value, because the bank
+is under its 22,000-cell estimate at 16. The front end and the top are over
+their estimates: their storage is set by the credit pools that the sustained
+throughput needs (Interlaken-WPQ specification, section 4), and the counts are
+reported as measured.
+
+## Open
+
+Every miss of the sign-off command stands in `signoff/pending` with its
+figure.
+
+- Flat timing (`make flat-timing`) misses hold at FF by 0.1 ps in both
+  modes on one path, `u_frontend/ms_mask[50]_reg` into the top's
+  `g_media[0].u_media.buffer_entry[0][562]_reg`, on both designs
+  (section "Repairs after release 1.2"). The top's ECO stage has to run
+  again with more hold margin on the front end's outputs.
+- The routed bank's macro lead at FF, 38.5 ps on its two east macros
+  against the specification's 42 ps (hold is met).
+- `wpq_top:mutants:all` and `wpq_top_eco:mutants:all` (tool): 25 of 30
+  caught; the five survivors change no output at any port, and
+  `make mutant-proofs` proves each of them equivalent on the frozen and on
+  the ECO's RTL and stands in. Run again with the installed command on
+  run 28's tops, the draw and its note are unchanged.
+- The bank's database files differ in bytes between two builds from its
+  global route on: after the route's incremental pass, four instances take
+  each other's pin-access pattern index, and the hold repair before it
+  writes other bytes as well. Its GDS, DEF, netlist, abstract, views and
+  SPEF (except its date) repeat, and the top reads only those (run 22's
+  record, section 3.4).
+- The 1.0 GHz grade is signed off in its bank only. Its front end and top
+  on the repaired RTL are not finished (section "Repairs after release
+  1.2"); the figures in its column above are release 1.2's, where its
+  front end missed hold on one shift hop and slew on 47 pins, and its top
+  missed the drop on VSS (2.13% against 2.0%).
 
 ## Release 1.1
 
@@ -153,90 +250,6 @@ sign-off command itself (`mutants`).
   front end SIGNOFF PASS (28); `wpq_top` SIGNOFF FAIL with 29 checks passed
   and `wpq_top_eco` SIGNOFF FAIL with 30 passed, each failing on `mutants`
   alone, since a release admits no pending row (record, section 5).
-
-The targets are listed below, with the frozen design, the ECO and the
-1.0 GHz grade side by side. Every figure of the first two is from run 22,
-and every figure of the grade from run 25, unless the row names another
-run (runs are listed in `runs/index.rst`). The grade's required figures
-are the 850 MHz ones except where its column names its own. Figures that rest on the macro's
-typical-only Liberty are estimates.
-
-| Target | Required | Frozen design | ECO | 1.0 GHz grade (run 25) |
-|---|---|---|---|---|
-| Host and media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | 108.84 GB/s | 128.0 GB/s (at least 128.0 at 1.0 GHz) |
-| Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | 13 cycles | 13 cycles |
-| Sign-off, bank | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 28 checks |
-| Sign-off, front end | SIGNOFF PASS | PASS, 27 checks | the frozen front end | FAIL: `slack` (hold, one shift hop) and `electrical` (slew on 47 pins at SS), both in `signoff/pending` |
-| Sign-off, top | SIGNOFF PASS | OPEN: 28 checks pass, `ir` among them; `mutants` open on its tool row | OPEN: 29 checks pass, `[frozen]` and `ir` among them; `mutants` open on its tool row | FAIL: 26 checks pass; `ir` (VSS 2.13%) and `levels` (the front end) fail, both in `signoff/pending`; `mutants` open on its tool row |
-| Setup SS / hold FF, bank, sign-off | at least 0 | +42.9 ps / +4.2 ps | +10.9 ps / +4.3 ps | +10.6 ps / +7.7 ps |
-| Setup SS / hold FF, front end, sign-off | at least 0 | +17.0 ps / +2.0 ps | the frozen front end | +4.2 ps / -3.2 ps (pending) |
-| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +87.5 ps / +6.1 ps | +87.5 ps / +6.1 ps | +14.0 ps / +7.0 ps |
-| Setup SS / hold FF, flat, `func` | at least 0 | +20.6 ps / +2.0 ps | +10.9 ps / +2.0 ps | +4.2 ps / -3.2 ps (the front end's hop) |
-| Setup SS / hold FF, flat, `shift` | at least 0 | +689.8 ps / +2.0 ps | +689.8 ps / +2.0 ps | +684.3 ps / -3.2 ps (the same hop) |
-| Clock insertion, flat, SS late | at most 595 ps | 325.4 to 532.9 ps | 324.5 to 532.9 ps | 325.2 to 528.4 ps |
-| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 59.2 ps / 36.8 ps (sign-off, against the views: 45.2 ps) | 59.2 ps / 36.8 ps | 45.7 ps / 25.4 ps (sign-off: bank 42.9 ps, top 45.2 ps, bar 50 ps) |
-| Router markers | 0 | 0 on all six routes | 0 on both routes of the bank ECO | 0 on all six routes |
-| Sign-off DRC, level runs and two more draws | pass | pass | pass | pass, every level's run and both further draws |
-| Static drop, bank / front end | at most 1.0% | 0.81% / 0.37% | 0.81% / the frozen front end | 0.94% / 0.37% |
-| Static drop, top | at most 2.0% | sign-off 1.71% VDD, 1.83% VSS; `make top-ir`, each partition's load where it is drawn, 1.76% VDD, 1.69% VSS | sign-off 1.71% VDD, 1.83% VSS; `make top-ir` 1.76% VDD, 1.69% VSS | sign-off 2.00% VDD, 2.13% VSS (fails, pending); `make top-ir`, each partition's load where it is drawn, 2.07% VDD (fails), 1.98% VSS |
-| Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +123.6 ps / +25.7 ps | +55.2 ps / +25.6 ps | .. |
-| Cells added / removed / moved | at most 800 / 500 / 10 (ECO targets) | .. | 540 / 311 / 1, and 26 resized in place | .. |
-| `[frozen]` tables | pass | .. | bank 7 of 7 items, top 26 of 26 | .. |
-| Power of the workload run, bank / top at TT | .. | 66.0 mW / 318.5 mW | 66.1 mW / 318.7 mW | 77.1 mW / 372.8 mW |
-| Clock-pin slew at TT | at most 60 ps | bank 31.3 ps, top 33.8 ps (runs 09, 10) | .. | .. |
-| Macro lead over bank flops at FF | at least 42 ps | 45.6 to 61.5 ps (run 09) | .. | .. |
-| Bank cells (estimate) | 22,000 | 14,313 at 16 entries per source (run 01) | 14,209 synthesized | 14,209 synthesized |
-| Front-end cells (estimate) | 22,000 | 51,717 (run 01) | .. | .. |
-| Top's own cells (estimate) | 10,000 | 26,364 (run 01) | .. | .. |
-| SLVT share of cells | at most 32% | 3.85% | 4.20% | 4.12% |
-| Outline, bank / front end | goal of the locked limits | 9,468.6 um2 / 18,811.7 um2 | unchanged | unchanged |
-| Utilization, bank / front end | 54% / 52% at the floorplan | 54.5% / 52.3% floorplan, 60.9% / 62.4% routed | bank 61.2% routed | 60.3% / 65.7% routed |
-| Channels between partitions | at most 12 um | 8.64 um | 8.64 um | 8.64 um |
-| Scan shift through every chain | every chain returns its pattern | 12 chains | 12 chains | 12 chains |
-| Testbench, mutants | 26 of 30, 14 of 20 in control | bank 29 of 30, 17 of 20; front end 27 of 30, 20 of 20; top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20 | bank 29 of 30, 17 of 20; top 25 of 30, the same five survivors proved on the ECO's RTL | top 25 of 30, the same five survivors, proved by `make mutant-proofs` on the ECO's RTL (run again after a fix to the check, record section 5) |
-| Coverage of lines and branches | 90% | 100% lines, 100% branches (bank, front end) | 100% lines, 100% branches (bank) | 100% lines, 100% branches (bank, front end, top) |
-
-`ENTRIES_PER_SOURCE` stays at 16, the largest accepted value, because the bank
-is under its 22,000-cell estimate at 16. The front end and the top are over
-their estimates: their storage is set by the credit pools that the sustained
-throughput needs (Interlaken-WPQ specification, section 4), and the counts are
-reported as measured.
-
-### Open
-
-Every miss stands in `signoff/pending` with its figure.
-
-- The repairs' layout (section "Repairs after release 1.2"): only both
-  banks are signed off on the repaired RTL. In run 27 the ECO bank is open
-  on its cell count alone, the front end's sign-off run had passed 22
-  checks with no failure when the session ended, the tops are routed with
-  their sign-off not run, the grade's front end and top are not finished,
-  and the hand-off views and note still describe the layout before the
-  repairs.
-- The routed bank's macro lead at FF, 38.5 ps on its two east macros
-  against the specification's 42 ps (hold is met).
-- The ECO bank on the repaired frozen bank missed setup by 86.6 ps in run
-  26. The placement ECO now gives each old net that the patch loads a tap
-  buffer and repairs before detailed routing on placement parasitics,
-  since global-route parasitics on the patched database leave out the clock
-  wires (run 27's record, section 2). Its sign-off run meets setup, hold,
-  slew and the frozen table, but the 356 tap buffers take the ECO to 861
-  added cells against its own target of 800 (`goals`), and the run failed
-  as well on the pending rows of run 26's misses, which are now removed.
-
-- `wpq_top:mutants:all` and `wpq_top_eco:mutants:all` (tool): 25 of 30
-  caught; the five survivors change no output at any port, and
-  `make mutant-proofs` proves each of them equivalent on the frozen and on
-  the ECO's RTL and stands in. Tried again with the installed command on
-  run 20's top, the draw and its note are unchanged.
-- The bank's database files differ in bytes between two builds from its
-  global route on: after the route's incremental pass, four instances take
-  each other's pin-access pattern index, and the hold repair before it
-  writes other bytes as well. Its GDS, DEF, netlist, abstract, views and
-  SPEF (except its date) repeat, and the top reads only those (record,
-  section 3.4).
-- The 1.0 GHz grade (release 1.2) is not signed off: its front end misses
-  hold on one shift hop and slew on 47 pins, its top misses the drop on VSS (2.13% against 2.0%), and the top's `levels` fails with the front end (next section).
 
 ## Release 1.2: speed grade 1.0 GHz
 
