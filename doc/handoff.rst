@@ -26,7 +26,10 @@ mutant-proofs`` stands in. Flat timing misses hold by 0.1 ps at FF, in
 both modes, on one path from the front end into the top's media station
 (``u_frontend/ms_mask[50]_reg`` to
 ``g_media[0].u_media.buffer_entry[0][562]_reg``); sign-off at the top,
-against the partitions' views, reads hold +8.2 ps or more there. The
+against the partitions' views, reads +8.2 ps there, since the front end's
+FF model puts that output 8.8 ps later after its clock pin than its
+netlist does. The front end's FF view is therefore 8.8 ps optimistic for
+hold on this output; its other outputs were not compared. The
 bank's two east macros lead its flops by 38.5 ps at FF against 42 ps,
 with hold met.
 

@@ -190,9 +190,15 @@ The flat hold miss is the same path in both designs and both modes:
 The front end's output buffer drives the media station's register
 straight, and the station's clock comes 53 ps after the front end's. The
 top's ECO stage repairs hold to 12 ps against the partitions' final
-views, and sign-off at the top, against the same views, reads hold
-+8.2 ps or more on every endpoint; flat timing, which reads the front
-end's own netlist and parasitics, reads -0.1 ps here. The front end alone
+views. Sign-off at the top, against the same views, reads its worst hold
+on this endpoint, +8.2 ps; flat timing, which reads the front end's own
+netlist and parasitics, reads -0.1 ps. The difference is the front end's
+FF model of the arc: it puts ``ms_mask[50]`` at 191.8 ps after the
+``clk_core`` pin, where the netlist gives 183.0 ps (130.8 ps of clock
+inside the partition and 52.2 ps through the register, an inverter and
+the output buffer). The view-based figure was read by OpenSTA on the
+sign-off run's database, SPEF and views, with ``report_checks -path_delay
+min`` to the register's D pin, outside the sign-off command. The front end alone
 reads hold +1.1 ps at FF in its own sign-off, the least margin of any
 level. The mend is a hold buffer ahead of the station's register, by the
 top's ECO stage with a wider hold margin on the paths from the front

@@ -104,8 +104,10 @@ the requirements in this build. The front end's output buffer drives the
 top's media-station register directly, and the register's clock arrives
 53 ps after the front end's at FF. The top's ECO stage repairs hold on
 its routed wires to 12 ps against the partitions' final views, and the
-top's sign-off, against the same views, reads hold +8.2 ps or more there;
-flat timing reads -0.1 ps. The repair needs the top's ECO stage run again
+top's sign-off, against the same views, reads its worst hold there,
++8.2 ps; flat timing reads -0.1 ps, since the front end's FF model puts
+the output 8.8 ps later after its clock pin than the front end's netlist
+does (record, section 4). The repair needs the top's ECO stage run again
 with a wider hold margin on the paths from the front end's pins, and
 both tops' sign-off after it, which did not fit in run 28.
 
