@@ -200,11 +200,16 @@ the output buffer). The view-based figure was read by OpenSTA on the
 sign-off run's database, SPEF and views, with ``report_checks -path_delay
 min`` to the register's D pin, outside the sign-off command. The front end alone
 reads hold +1.1 ps at FF in its own sign-off, the least margin of any
-level. The mend is a hold buffer ahead of the station's register, by the
-top's ECO stage with a wider hold margin on the paths from the front
-end's pins, and both tops' sign-off after it: the top's ECO stage routes
-every signal net again, and with both sign-off runs that did not fit in
-the session.
+level.
+
+The top's ECO stage read its worst hold at FF as +12.0 ps after its repair, before it
+routed every signal net again (``build/wpq_top/7_2_eco.log``), and the
+reroute left +8.2 ps. A mend has to cover both the reroute's 4 ps and the
+view's 9 ps: hold on the paths from the front end's pins repaired with
+that much more margin, or views whose clock-to-output at FF is the
+netlist's. Either means the top's ECO stage again (5,367 s in run 27) and
+both tops' sign-off after it (1.5 h each), which did not fit in the
+session.
 
 5 The 1.0 GHz grade
 ===================
