@@ -99,8 +99,8 @@ clone. Results, by the run that measured each:
 | `wpq_frontend_1ghz` | built again from its tree stage with the shift hops' buffers ahead of global routing (commit `8fe3ee0`): 11,084 hops buffered, global route with no overflow, setup +28.2 ps at SS; its detailed route was running when this was written, and its ECO stage, final views and sign-off have not run (run 28) | FAIL on one hold hop and slew (run 25) |
 | `wpq_top_1ghz` | routed; its ECO stage waits on the front end's final views (run 26) | FAIL on its drop and `levels` (run 25) |
 
-The flat hold miss is the one path of the block that misses a target of
-the requirements in this build. The front end's output buffer drives the
+The flat hold miss is the one timing path that misses in this build, and
+it misses by 0.1 ps. The front end's output buffer drives the
 top's media-station register directly, and the register's clock arrives
 53 ps after the front end's at FF. The top's ECO stage repairs hold on
 its routed wires to 12 ps against the partitions' final views, and the
