@@ -244,7 +244,24 @@ and make rebuilt the front end from there:
    route: global route FF setup worst 138.0 ps, hold worst -3.2 ps
 
 The FF hold misses are functional paths, which the ECO stage repairs to
-5 ps as before. The detailed route started at 17:11 UTC (27,324 violations after its first iteration and 5,013 after its second, against 24,221 and 3,166 on the level's first route).
+5 ps as before. The detailed route ran from 17:11 to 19:16 UTC and ended with no
+violation after 16 iterations (27,324 after the first and 5,013 after the
+second, against 24,221 and 3,166 on the level's first route; 95, 44, 39,
+3 and 0 after the last five).
+
+The ECO stage started at 19:16 and read on the routed wires:
+
+.. code-block:: text
+
+   eco: before repair SS setup worst -15.9 ps, hold worst -2.4 ps
+   eco: before repair FF setup worst 125.5 ps, hold worst -6.8 ps
+   eco: before repair 117 slew and 0 capacitance misses
+   shift_hops: 298 shift hops below 16 ps of hold slack got a buffer
+
+Setup at SS is 44 ps below the global route's +28.2 ps, where run 26's
+route of the level without the hop buffers lost 15.5 ps (+25.8 to
++10.3 ps before its ECO stage); the repair that follows aims at +30 ps and 20% inside the slew
+limit, and the stage then routes every signal net again. GRADE_ECO_END
 
 ``wpq_bank_1ghz`` was signed off again on the repaired RTL (``make
 signoff-wpq_bank_1ghz NUM_CORES=4 SIGNOFF_FLAGS=--record``, 15:32 to 16:07
