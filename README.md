@@ -376,6 +376,10 @@ How long the long targets took on this machine (15 cores, 48 GB), at
 | `make signoff-1ghz`, the grade from an empty folder: build | run 25 | 3 h 17 min (07:20 to 10:37), the front end's detailed route run twice (record, section 1) |
 | `make signoff-1ghz`: sign-off runs, DRC draws and checks | run 25 | 2 h 35 min (10:37 to 13:12), beside the rest; the front end's run alone 2 h 17 min, most of it in the timing check's audit of its ports |
 | `make handoff-1ghz` | run 25 | under a minute (27 files, 996 MB) |
+| `make signoff-wpq_frontend` (`NUM_CORES=3`) | run 28 | 6 h 0 min, beside the other runs; 4 h 11 min of it in the audits of `clocks`, `exceptions`, `constrained` and `sdc` |
+| `signoff run` of `wpq_top` and of `wpq_top_eco` (`-j 10`) | run 28 | 1 h 27 min and 1 h 26 min, one after the other |
+| `make eco-layout`, the bank ECO from its patch | run 28 | 1 h 47 min |
+| the grade's front end, global and detailed route with the shift-hop buffers | run 28 | 3 h 21 min (15:55 to 19:16), beside the other runs |
 
 The project needs these installed tools: `signoff` (the sign-off command,
 1.6d), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Python 3 with
