@@ -130,7 +130,7 @@ stands.
 Two further DRC draws (``--seed 2``, ``--seed 3``) ran on each level's
 GDS and the ECO bank's by ``make signoff-drc-draws``: the bank's and the
 front end's in run 27 on the same GDS, the ECO bank's and the top's in
-this run. Each passes (the top's second draw: section 6).
+this run (the top's second draw from 17:41 to 19:32 UTC). Each passes.
 
 4 The project's checks
 ======================
@@ -261,7 +261,22 @@ The ECO stage started at 19:16 and read on the routed wires:
 Setup at SS is 44 ps below the global route's +28.2 ps, where run 26's
 route of the level without the hop buffers lost 15.5 ps (+25.8 to
 +10.3 ps before its ECO stage); the repair that follows aims at +30 ps and 20% inside the slew
-limit, and the stage then routes every signal net again. GRADE_ECO_END
+limit, and the stage then routes every signal net again:
+
+.. code-block:: text
+
+   eco: 79 cells added, 12 resized
+   eco: 227 clock-gate enables below 60 ps of setup slack, 39 buffers upsized on their paths
+   eco: after edits, repair SS setup worst 30.1 ps, hold worst 12.6 ps
+   eco: after edits, repair FF setup worst 128.5 ps, hold worst 5.1 ps
+   eco: after edits, repair 0 slew and 0 capacitance misses
+   eco: wires of 79875 more nets taken up, every signal net is routed again
+
+The reroute started at 19:40 UTC and had not ended when this record was
+written; the session's stop ends it, and the next build takes the front
+end on from its routed database (``7_route.odb``). The front end's final
+views, its sign-off and the grade top's ECO stage and sign-off have not
+run.
 
 ``wpq_bank_1ghz`` was signed off again on the repaired RTL (``make
 signoff-wpq_bank_1ghz NUM_CORES=4 SIGNOFF_FLAGS=--record``, 15:32 to 16:07
