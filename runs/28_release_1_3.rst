@@ -286,16 +286,20 @@ UTC): SIGNOFF PASS, 28 checks, with every figure equal to run 26's (setup
 6 What was not left alone
 =========================
 
-- No single ``make signoff`` ran to its summary in this run. The second
-  session started ``make -j2 signoff SIGNOFF_FLAGS=--record`` at 15:26 and
-  stopped it, and a ``-j4`` one after it, within five minutes: the mutant
-  proofs' SBY jobs held make's job slots, so the top's sign-off run, the
-  longest step, waited behind the short checks. The steps were then run
-  by their own make targets, or by their recipes' commands: the two tops'
-  sign-off runs in turn by a shell loop that runs make's command for each
-  and writes its status file as make does (15:31 to 18:25), the DRC draws
-  by ``make -j3 signoff-drc-draws``, and the project's checks by their
-  ``make signoff-CHECK`` targets (section 4).
+- The second session started ``make -j2 signoff SIGNOFF_FLAGS=--record``
+  at 15:26 and stopped it, and a ``-j4`` one after it, within five
+  minutes: the mutant proofs' SBY jobs held make's job slots, so the
+  top's sign-off run, the longest step, waited behind the short checks.
+  The steps were then run by their own make targets, or by their recipes'
+  commands: the two tops' sign-off runs in turn by a shell loop that runs
+  make's command for each and writes its status file as make does (15:31
+  to 18:25), the DRC draws by ``make -j3 signoff-drc-draws``, and the
+  project's checks by their ``make signoff-CHECK`` targets (section 4).
+  Once every step had run, ``make -j4 signoff NUM_CORES=3`` (19:40 to
+  19:52 UTC) found every sign-off run and draw up to date, ran the
+  project's checks again and ended with its summary: 30 steps passed,
+  ``flat-timing`` and ``eco-flat-timing`` failed, with the figures of
+  section 4.
 - The first session's run of ``wpq_top``, started by hand at 10:58 beside
   the front end's, is not counted (section 3).
 - ``make eco-frozen-except-update`` wrote the ECO bank's frozen table's
