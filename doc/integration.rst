@@ -167,8 +167,7 @@ picked one in its port's order (Interlaken-WPQ specification, section
 12.1). It changes the bank only, on its match path beside the macros. The
 spare cells of the frozen layout are too few for the change, so it is a
 placement ECO: the resynthesized bank logic is placed into the routed bank
-with no frozen cell moved except one that the repair resized, and every
-signal net is routed again. The bank keeps its outline, pins and port
+with no frozen cell moved, and every signal net is routed again. The bank keeps its outline, pins and port
 budgets, so the front-end and top databases and the chip's views of them
 are reused, and the insertion cap still holds. The bank's LEF is unchanged
 (the build compares it), while its Liberty, netlist, SPEF and the flat GDS
@@ -177,21 +176,23 @@ are issued again.
 8 Status
 ========
 
-The block is not signed off. The state of each item after run 22 is listed
-in the following table.
+The block is not signed off. The state of each item of the build with
+the macro clock gates (run 28; the frozen bank's sign-off from run 27) is
+listed in the following table.
 
 ================================================== ==========================================
-Item                                               State (run 22)
+Item                                               State (run 28)
 ================================================== ==========================================
-sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS, 28 checks
+sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS, 28 checks (run 27)
 sign-off of ``wpq_bank``, ECO                      SIGNOFF PASS, 29 checks
 sign-off of ``wpq_frontend``                       SIGNOFF PASS, 27 checks
 sign-off of ``wpq_top``                            SIGNOFF OPEN, 28 checks pass; mutants open, tool row
 sign-off of the top with the ECO bank              SIGNOFF OPEN, 29 checks pass; mutants open, tool row
-flat timing, both modes, SS and FF                 pass, frozen and ECO (hold +2.0 ps at FF)
-static IR drop with the real bumps, drawn load     passes: 1.76% VDD, 1.69% VSS (``make top-ir``); sign-off 1.71%, 1.83%
+flat timing, both modes, SS and FF                 fails, frozen and ECO: hold -0.1 ps at FF on one path
+                                                   from ``u_frontend`` into the top's media station
+static IR drop with the real bumps, drawn load     passes: 1.39% VDD, 1.32% VSS (``make top-ir``); sign-off 1.38%, 1.48%
 scan shift simulation through every chain          passes on the final netlists, frozen and ECO (12 chains each)
-a second build from the same inputs                GDS, DEF, netlist and SPEF (but its date) repeat on every level,
-                                                   and every database of the front end and the top; the bank's
+a second build from the same inputs                run 22: GDS, DEF, netlist and SPEF (but its date) repeat on every
+                                                   level, and every database of the front end and the top; the bank's
                                                    databases differ in bytes from its global route on
 ================================================== ==========================================

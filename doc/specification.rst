@@ -1298,5 +1298,5 @@ analysis names; that change has not been built.
 ---------------------------------------
 
 The grade's build (run 25) has 4.12% SLVT cells over the whole design
-(bank 5.08%, front end 2.21%, top 5.90%), against 3.85% at 850 MHz and an
+(bank 5.08%, front end 2.21%, top 5.90%), against 4.04% at 850 MHz (run 28) and an
 allowance of 32%.
