@@ -272,11 +272,11 @@ limit, and the stage then routes every signal net again:
    eco: after edits, repair 0 slew and 0 capacitance misses
    eco: wires of 79875 more nets taken up, every signal net is routed again
 
-The reroute started at 19:40 UTC and had not ended when this record was
-written; the session's stop ends it, and the next build takes the front
-end on from its routed database (``7_route.odb``). The front end's final
-views, its sign-off and the grade top's ECO stage and sign-off have not
-run.
+The reroute started at 19:40 UTC and ended with no violation at 20:36
+(the stage 4,741 s, 28,104 violations after its first iteration; 16, 2, 2
+and 0 after its last four). Make then wrote the front end's final
+database, GDS (20:39), picture and final views. The front end's sign-off
+and the grade top's ECO stage and sign-off have not run.
 
 ``wpq_bank_1ghz`` was signed off again on the repaired RTL (``make
 signoff-wpq_bank_1ghz NUM_CORES=4 SIGNOFF_FLAGS=--record``, 15:32 to 16:07

@@ -131,4 +131,5 @@ hold are the front end's sign-off, the least of its levels (setup
 open on the tool row ``mutants`` alone, and flat timing misses hold by
 0.1 ps at FF on one path from the front end into the top. It also signed
 off the grade's bank on the repaired RTL again and routed the grade's
-front end with its shift-hop buffers placed before global routing.
+front end with its shift-hop buffers placed before global routing,
+through its ECO stage to its final views.

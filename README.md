@@ -96,8 +96,8 @@ clone. Results, by the run that measured each:
 | `wpq_top_eco` | SIGNOFF OPEN, 29 checks pass, `[frozen]` (26 of 26 items), `ir`, `levels` and `drc` among them; open only on the same tool row; +89.5 ps / +8.2 ps; drop 1.38% VDD, 1.48% VSS; 267.5 mW (run 28) | OPEN on `mutants` alone (run 22) |
 | flat timing, both designs | setup +23.0 ps at SS (ECO +17.2 ps); hold -0.1 ps at FF in both modes, on `u_frontend/ms_mask[50]_reg` to `g_media[0].u_media.buffer_entry[0][562]_reg` (FAIL, run 28) | +20.6 ps / +2.0 ps (run 22) |
 | `wpq_bank_1ghz` | SIGNOFF PASS, 28 checks; +5.4 ps / +7.8 ps; drop 0.78%; skew 46.1 ps; 62.2 mW, 50.8 mW in the register files; both further DRC draws pass (run 26; run 28's run repeated every figure) | PASS; +10.6 ps / +7.7 ps; 0.94%; 77.1 mW (run 25) |
-| `wpq_frontend_1ghz` | built again from its tree stage with the shift hops' buffers ahead of global routing (commit `8fe3ee0`): 11,084 hops buffered, global route with no overflow, setup +28.2 ps at SS; detailed route clean in 16 iterations (2 h 5 min beside other runs), with setup -15.9 ps at SS, hold -6.8 ps at FF and 117 slew misses before the ECO stage's repair; that stage buffered the 298 hops still below 16 ps and repaired to setup +30.1 ps, hold +5.1 ps and no slew miss, and its reroute of every net had not ended when this was written; the final views and sign-off have not run (run 28) | FAIL on one hold hop and slew (run 25) |
-| `wpq_top_1ghz` | routed; its ECO stage waits on the front end's final views (run 26) | FAIL on its drop and `levels` (run 25) |
+| `wpq_frontend_1ghz` | built again from its tree stage with the shift hops' buffers ahead of global routing (commit `8fe3ee0`): 11,084 hops buffered, global route with no overflow, setup +28.2 ps at SS; detailed route clean in 16 iterations (2 h 5 min beside other runs), with setup -15.9 ps at SS, hold -6.8 ps at FF and 117 slew misses before the ECO stage's repair; that stage buffered the 298 hops still below 16 ps and repaired to setup +30.1 ps, hold +5.1 ps and no slew miss, and its reroute of every net ended clean (4,741 s); final database, GDS and views written, sign-off not run (run 28) | FAIL on one hold hop and slew (run 25) |
+| `wpq_top_1ghz` | routed; its ECO stage, which reads the front end's final views, and its sign-off have not run (run 26) | FAIL on its drop and `levels` (run 25) |
 
 The flat hold miss is the one timing path that misses in this build, and
 it misses by 0.1 ps. The front end's output buffer drives the
