@@ -94,6 +94,22 @@ copy of the ``func`` SDC without ``set_driving_cell``, because the model
 writer adds the clock port's driving cell (about 25 ps) to every arc, and
 the top drives the pins with its own cells. The SDC handed over keeps it.
 
+The model writer keeps the late arrival of each output, and the session
+has the partition's own derate in force (early 0.95, late 1.05), so every
+clock-to-output arc, in every corner's view, is the late-derated one. A
+top that applies its own derate to those arcs again reads hold about 5%
+of the partition's clock-to-output better than the partition's netlist
+gives, and setup about 5% worse: at FF, ``u_frontend``'s ``ms_mask[50]``
+comes 191.8 ps after the ``clk_core`` pin against the views and 183.0 ps
+in flat timing (run 28). When it repairs hold, the top's ECO stage therefore reads
+the partitions' arcs with an early derate of 0.95 / 1.05
+(``set_timing_derate -early -cell_delay 0.9048`` on the library cells
+``wpq_bank`` and ``wpq_frontend``), which puts that output at 182.7 ps
+(OpenSTA on run 28's routed top).
+Hold at the chip against these views needs the same derate on the two
+cells; the top's own SDC, which sign-off reads, does not carry it, and
+flat timing is the top's hold figure.
+
 ``fakeregfile_64x64`` has a typical Liberty only, and every session reads
 that file, so the bank's SS and FF models are written with typical macro
 data under the bank's 10% macro derate. No arc of these models passes a

@@ -58,7 +58,12 @@ Each Liberty view is written in an OpenROAD session with only its own
 corner loaded, because with several corners loaded the fast view gets the
 slow clock-to-output and hides hold misses at the next level. The views are
 written from an SDC without the driving cell on the clock port, since the
-timing-model writer adds it to every arc. The macro views are typical only,
+timing-model writer adds it to every arc. The session has the partition's
+derate in force, and the writer keeps each output's late arrival, so every
+clock-to-output arc is the late-derated one (1.05 times the netlist's delay
+in each corner): hold at the chip against the views needs an early derate
+of 0.95 / 1.05 on the cells ``wpq_bank`` and ``wpq_frontend``, as the
+top's ECO stage applies (hand-off note, section 3). The macro views are typical only,
 so every timing figure that passes through a macro is an estimate and
 carries a 10% derate.
 

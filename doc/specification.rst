@@ -705,11 +705,16 @@ macros and their gates, from the write-stage flops and from the drain pick
 to ``raddr_in``, ``ren_in`` and the read gates' enables, lose that 70 ps of
 setup at SS and are timed with it.
 
-The top times its boundary against the partitions' views, and flat timing
-reads hold up to 9.3 ps worse on the top's endpoints than the views do
-(run 16, the front end's outputs into the media stations). The top's ECO
-stage therefore repairs hold to 12 ps against the final views, so that
-flat hold keeps at least 2 ps. Inside the partitions the tree stages repair
+The top times its boundary against the partitions' views. Their
+clock-to-output arcs are the late-derated ones in every corner, so the
+top's own early derate on them leaves hold about 5% of a partition's
+clock-to-output better than flat timing reads it (about 9 ps at FF on the
+front end's outputs into the media stations). The top's ECO stage reads
+the partitions' arcs with an early derate of 0.95 / 1.05 for its hold
+repair, so that their early arrivals are the netlists', and repairs hold
+to 12 ps against the final views, which covers the stage's reroute of
+every net (about 4 ps) and the hold inside a partition that reads worse
+in the whole netlist than alone. Inside the partitions the tree stages repair
 hold to 10 ps (5 ps on the front end, whose ECO stage repairs the rest on
 the routed wires).
 
