@@ -15,23 +15,18 @@ set holds the flat GDS of the whole block with the partitions merged into
 the top, the LEF abstract of each partition and its Liberty timing models at
 SS, TT and FF, and for every level the Verilog netlist, the SPEF of each
 corner from its sign-off run and the SDC of each mode (27 files a set in
-run 28, 964 MB for the frozen design and 973 MB for the ECO). The kit's extraction rules have one corner, so the three SPEF
+run 29, 965 MB for the frozen design and 975 MB for the ECO). The kit's extraction rules have one corner, so the three SPEF
 files of a level hold the same extraction; the corners differ in the
 cells' Liberty.
 
-The 850 MHz build with the macro clock gates (run 28) is not signed off.
-Both banks and the front end pass sign-off, and both tops pass every
-check but the sign-off command's ``mutants`` row (tool), for which ``make
-mutant-proofs`` stands in. Flat timing misses hold by 0.1 ps at FF, in
-both modes, on one path from the front end into the top's media station
-(``u_frontend/ms_mask[50]_reg`` to
-``g_media[0].u_media.buffer_entry[0][562]_reg``); sign-off at the top,
-against the partitions' views, reads +8.2 ps there, since the front end's
-FF model puts that output 8.8 ps later after its clock pin than its
-netlist does. The front end's FF view is therefore 8.8 ps optimistic for
-hold on this output; its other outputs were not compared. The
-bank's two east macros lead its flops by 38.5 ps at FF against 42 ps,
-with hold met.
+The 850 MHz build with the macro clock gates (runs 28 and 29) is not
+signed off. Both banks and the front end pass sign-off (run 28), and both
+tops pass every check but the sign-off command's ``mutants`` row (tool),
+for which ``make mutant-proofs`` stands in (run 29). Flat timing passes in
+both modes, with hold +1.1 ps at FF inside the front end (run 29); the
+top's ECO stage repairs hold with the views' late derate taken out
+(section 3). The bank's two east macros lead its flops by 38.5 ps at FF
+against 42 ps, with hold met.
 
 2 Budgets
 =========
@@ -43,7 +38,7 @@ partition's power at one point a strap, and ``make top-ir`` draws it where
 the partition's own cells and register files draw it. Both pass.
 
 ========================================== ================ ===========================
-Figure                                     Budget           Measured (run 28)
+Figure                                     Budget           Measured (run 29)
 ========================================== ================ ===========================
 ``clk_core`` period, ``func``              1.176 ns
 ``clk_apb`` period, ``func``               10 ns
@@ -168,21 +163,21 @@ outline and 2,720 pins, the bank's outline and 952 pins and the front
 end's outline and 6,404 pins, all equal).
 
 What differs from 850 MHz is listed in the following table: the 850 MHz
-build with the macro clock gates (run 28) against the grade's release 1.2
-build (run 25), which has none.
+build with the macro clock gates (runs 28 and 29) against the grade's
+release 1.2 build (run 25), which has none.
 
 ========================================== =================== ===================
-Figure                                     850 MHz (run 28)    1.0 GHz (run 25)
+Figure                                     850 MHz (run 29)    1.0 GHz (run 25)
 ========================================== =================== ===================
 ``clk_core`` period, ``func``              1.176 ns            1.0 ns
 partition port budgets                     706 ps              600 ps
 top port budgets                           specification,      the same, in ns
                                            section 3
-SLVT share of cells                        4.04%               4.12%
+SLVT share of cells                        4.03%               4.12%
 bank clock trunk                           tree's own wires    wide wires above
                                                                the leaf level
 insertion, flat, late at SS                343.3 to 532.7 ps   325.2 to 528.4 ps
-power of the workload run, bank / top, TT  53.2 / 267.2 mW     77.1 / 372.8 mW
+power of the workload run, bank / top, TT  53.2 / 267.3 mW     77.1 / 372.8 mW
 static drop, bank / front end              0.67% / 0.35%       0.94% / 0.37%
 static drop, top, sign-off                 1.38% / 1.48%       2.00% / 2.13%
 ========================================== =================== ===================
@@ -195,9 +190,10 @@ integration.
 
 The grade's views are release 1.2's build, without the repairs of the
 RTL; the grade with the repairs is signed off in its bank alone (runs 26
-and 28), and its front end and top are not finished. Release 1.2's grade
-is not signed off (run 25), and its views are handed over with its misses
-listed in ``signoff/pending``:
+and 28), its front end fails sign-off on setup alone (-9.2 ps at SS on 10
+endpoints, run 29, listed in ``signoff/pending``), and its top is not
+finished. Release 1.2's grade is not signed off (run 25), and its views
+are handed over with the misses of run 25's record:
 
 - the front end misses hold by 3.2 ps at FF on one shift hop
   (``g_port[1].u_input.incoming[285]_reg`` to ``incoming[250]_reg/SI``)

@@ -142,9 +142,9 @@ bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 column
                                      chessboard (``build/wpq_top/bumps.txt``)
 static drop, worst rail              bank 0.67% (run 27), front end 0.35%; top 1.48% in sign-off's
                                      analysis and 1.39% with each partition's load where it is drawn
-                                     (run 28)
-power of the workload run            bank 53.2 mW (run 27), front end 34.9 mW, block 267.2 mW
-                                     (run 28, estimate)
+                                     (run 29)
+power of the workload run            bank 53.2 mW (run 27), front end 34.9 mW (run 28), block
+                                     267.3 mW (run 29, estimate)
 ==================================== ===========================
 
 Sign-off's drop analysis at the top puts each partition's whole power at
@@ -182,19 +182,19 @@ are issued again.
 ========
 
 The block is not signed off. The state of each item of the build with
-the macro clock gates (run 28; the frozen bank's sign-off from run 27) is
-listed in the following table.
+the macro clock gates (runs 28 and 29; the frozen bank's sign-off from
+run 27) is listed in the following table.
 
 ================================================== ==========================================
-Item                                               State (run 28)
+Item                                               State (run 29)
 ================================================== ==========================================
 sign-off of ``wpq_bank``, frozen                   SIGNOFF PASS, 28 checks (run 27)
-sign-off of ``wpq_bank``, ECO                      SIGNOFF PASS, 29 checks
-sign-off of ``wpq_frontend``                       SIGNOFF PASS, 27 checks
+sign-off of ``wpq_bank``, ECO                      SIGNOFF PASS, 29 checks (run 28)
+sign-off of ``wpq_frontend``                       SIGNOFF PASS, 27 checks (run 28)
 sign-off of ``wpq_top``                            SIGNOFF OPEN, 28 checks pass; mutants open, tool row
 sign-off of the top with the ECO bank              SIGNOFF OPEN, 29 checks pass; mutants open, tool row
-flat timing, both modes, SS and FF                 fails, frozen and ECO: hold -0.1 ps at FF on one path
-                                                   from ``u_frontend`` into the top's media station
+flat timing, both modes, SS and FF                 passes, frozen and ECO: hold +1.1 ps at FF inside
+                                                   ``u_frontend``, setup +23.0 ps (ECO +17.2 ps) at SS
 static IR drop with the real bumps, drawn load     passes: 1.39% VDD, 1.32% VSS (``make top-ir``); sign-off 1.38%, 1.48%
 scan shift simulation through every chain          passes on the final netlists, frozen and ECO (12 chains each)
 a second build from the same inputs                run 22: GDS, DEF, netlist and SPEF (but its date) repeat on every

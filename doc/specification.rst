@@ -918,10 +918,10 @@ bump positions on metal 9      taken from the flow, kept in the top's
                                sign-off configuration
 drop, bank                     0.67% (run 27)
 drop, front end                0.35% (run 28)
-drop, top, sign-off            1.38% VDD, 1.48% VSS (run 28, the
+drop, top, sign-off            1.38% VDD, 1.48% VSS (run 29, the
                                partitions' power at one point per strap)
 drop, top, drawn load          1.39% VDD, 1.32% VSS (``make top-ir``, each
-                               instance's power where it stands, run 28)
+                               instance's power where it stands, run 29)
 ============================== ===========================================
 
 11 Scan
@@ -1271,18 +1271,18 @@ Macro power scales with the clock, so each register file counts 1.77 mW
 in the drop analysis (1.5 mW at 850 MHz). The drop split stays 1.0% in a
 partition and 2.0% at the top. The power of the workload run (sign-off's
 power check, at TT) is listed in the following table: at 850 MHz from the
-build with the macro clock gates (runs 27 and 28), at 1.0 GHz from
+build with the macro clock gates (runs 27 to 29), at 1.0 GHz from
 release 1.2's build without them (run 25), but for the bank, which is
 built with them (runs 26 and 28).
 
 =================================== ===================== =====================
-Figure                              850 MHz (runs 27, 28) 1.0 GHz (run 25)
+Figure                              850 MHz (runs 27-29)  1.0 GHz (run 25)
 =================================== ===================== =====================
 power of the workload run, bank     53.2 mW               62.2 mW (run 26; run
                                                           25: 77.1 mW)
 power of the workload run, front    34.9 mW               41.6 mW
 end
-power of the workload run, top      267.2 mW              372.8 mW
+power of the workload run, top      267.3 mW              372.8 mW
 drop, bank                          0.67%                 0.78% (run 26; run
                                                           25: 0.94%)
 drop, front end                     0.35%                 0.37%
@@ -1303,5 +1303,5 @@ analysis names; that change has not been built.
 ---------------------------------------
 
 The grade's build (run 25) has 4.12% SLVT cells over the whole design
-(bank 5.08%, front end 2.21%, top 5.90%), against 4.04% at 850 MHz (run 28) and an
+(bank 5.08%, front end 2.21%, top 5.90%), against 4.03% at 850 MHz (run 29) and an
 allowance of 32%.

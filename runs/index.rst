@@ -37,6 +37,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  Marker
 26  repairs, banks signed   bb5b645    +0.056   0        +0.008 17        0       0       8,818 core
 27  repairs again, ECO fix  370f415    +0.056   0        +0.008 17        0       0       8,818 core
 28  ECO taps, all sign-off  0039532    +0.009   0        +0.001 ..        0       0       79,891 core
+29  top ECO, view derate    b352794    +0.090   0        +0.008 ..        0       0       79,891 core
 === ======================= ========== ======== ======== ====== ========= ======= ======= ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
@@ -133,3 +134,11 @@ open on the tool row ``mutants`` alone, and flat timing misses hold by
 off the grade's bank on the repaired RTL again and routed the grade's
 front end with its shift-hop buffers placed before global routing,
 through its ECO stage to its final views.
+
+Run 29 ran the 850 MHz top's ECO stage again, in run 28's clone, with a
+hold repair that reads the partitions' view arcs with an early derate of
+0.95 / 1.05, since each view's clock-to-output is the late-derated one.
+Its slack and hold are the top's sign-off against the views; both tops
+are open on the tool row ``mutants`` alone, and flat timing passes. It
+also ran the grade front end's sign-off, which fails on setup alone
+(-9.2 ps at SS on 10 endpoints).

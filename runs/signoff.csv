@@ -62,34 +62,34 @@ wpq_frontend,wire_length_um,561377
 wpq_frontend_1ghz,bench_host_gbps,128
 wpq_frontend_1ghz,bench_idle_latency_cycles,13
 wpq_frontend_1ghz,bench_media_gbps,128
-wpq_frontend_1ghz,cell_area_um2,11925.2
+wpq_frontend_1ghz,cell_area_um2,12173.6
 wpq_frontend_1ghz,core_area_um2,18244.8
 wpq_frontend_1ghz,die_area_um2,18811.7
 wpq_frontend_1ghz,excepted_endpoints,0
 wpq_frontend_1ghz,exceptions,2
-wpq_frontend_1ghz,hold_slack_ns,-0.003185
+wpq_frontend_1ghz,hold_slack_ns,0.003786
 wpq_frontend_1ghz,period_ns,1
-wpq_frontend_1ghz,power_mw,41.6119
-wpq_frontend_1ghz,setup_slack_ns,0.004207
-wpq_frontend_1ghz,synth_cells,51717
-wpq_frontend_1ghz,timed_endpoints,80460
-wpq_frontend_1ghz,wire_length_um,583280
+wpq_frontend_1ghz,power_mw,42.1165
+wpq_frontend_1ghz,setup_slack_ns,-0.009218
+wpq_frontend_1ghz,synth_cells,51698
+wpq_frontend_1ghz,timed_endpoints,80448
+wpq_frontend_1ghz,wire_length_um,587768
 wpq_top,bench_host_gbps,108.84
 wpq_top,bench_idle_latency_cycles,13
 wpq_top,bench_media_gbps,108.84
-wpq_top,cell_area_um2,5970.61
+wpq_top,cell_area_um2,5985.48
 wpq_top,core_area_um2,79890.9
 wpq_top,die_area_um2,83771.8
 wpq_top,excepted_endpoints,88
 wpq_top,exceptions,14
-wpq_top,hold_slack_ns,0.008166
+wpq_top,hold_slack_ns,0.007894
 wpq_top,max_delays_ns,1.176
 wpq_top,period_ns,1.176
-wpq_top,power_mw,267.213
-wpq_top,setup_slack_ns,0.089482
+wpq_top,power_mw,267.28
+wpq_top,setup_slack_ns,0.089529
 wpq_top,synth_cells,26397
 wpq_top,timed_endpoints,49188
-wpq_top,wire_length_um,429870
+wpq_top,wire_length_um,431338
 wpq_top_1ghz,bench_host_gbps,128
 wpq_top_1ghz,bench_idle_latency_cycles,13
 wpq_top_1ghz,bench_media_gbps,128
@@ -109,16 +109,16 @@ wpq_top_1ghz,wire_length_um,432494
 wpq_top_eco,bench_host_gbps,108.84
 wpq_top_eco,bench_idle_latency_cycles,13
 wpq_top_eco,bench_media_gbps,108.84
-wpq_top_eco,cell_area_um2,5970.61
+wpq_top_eco,cell_area_um2,5985.48
 wpq_top_eco,core_area_um2,79890.9
 wpq_top_eco,die_area_um2,83771.8
 wpq_top_eco,excepted_endpoints,88
 wpq_top_eco,exceptions,14
-wpq_top_eco,hold_slack_ns,0.008166
+wpq_top_eco,hold_slack_ns,0.007894
 wpq_top_eco,max_delays_ns,1.176
 wpq_top_eco,period_ns,1.176
-wpq_top_eco,power_mw,267.463
-wpq_top_eco,setup_slack_ns,0.089482
+wpq_top_eco,power_mw,267.53
+wpq_top_eco,setup_slack_ns,0.089529
 wpq_top_eco,synth_cells,26397
 wpq_top_eco,timed_endpoints,49188
-wpq_top_eco,wire_length_um,429870
+wpq_top_eco,wire_length_um,431338

@@ -15,16 +15,16 @@ for the 850 MHz top; it is not signed off (section "Release 1.2").
 Main now carries two repairs of the RTL, which both the 850 MHz design with
 its ECO and the grade ship: `QUEUE_EMPTY` waits out the hold-off window,
 and every register file's clock pins are gated. The 850 MHz design with
-its ECO is built again on them (run 28): both banks and the front end
-are signed off, both tops stand open on the sign-off command's `mutants`
-row alone, as in release 1.1, and flat timing misses hold by 0.1 ps at FF
-on one path from the front end into the top. The grade is signed off in
-its bank only (section "Repairs after release 1.2"). No release carries
-the repairs yet.
+its ECO is built again on them (runs 28 and 29): both banks and the
+front end are signed off, both tops stand open on the sign-off command's
+`mutants` row alone, as in release 1.1, and flat timing passes. The grade
+is signed off in its bank only; its front end misses setup by 9.2 ps on
+10 endpoints, and its top's ECO stage has not run (section "Repairs after
+release 1.2"). No release carries the repairs yet.
 
 ![wpq_top after routing](doc/layout_top_routed.png)
 
-`wpq_top` of run 28, written by `make pictures-final` (`flow/layout_image.tcl`); the bank's and the front end's are `doc/layout_bank_routed.png` and `doc/layout_frontend_routed.png`.
+`wpq_top` of run 29, written by `make pictures-final` (`flow/layout_image.tcl`); the bank's and the front end's are `doc/layout_bank_routed.png` and `doc/layout_frontend_routed.png`.
 
 ## Releases
 
@@ -83,33 +83,40 @@ by `make signoff` from an empty folder in a clean clone at commit
 ECO's placement stage. Run 28 (`runs/28_release_1_3.rst`) took that build
 on in the same clone: the bank ECO again from its patch at commit
 `0039532`, whose placement stage keeps only the tap buffers that timing
-needs, then every sign-off run and the project's checks. The frozen bank,
-the front end and the top are run 27's. The grade was taken on in its own
-clone. Results, by the run that measured each:
+needs, then every sign-off run and the project's checks. The frozen bank
+and the front end are run 27's. Run 29 (`runs/29_release_1_3.rst`) ran
+the top's ECO stage again in the same clone, with the hold repair of
+commit `b352794` (below), and both tops' sign-off and the project's
+checks after it. The grade was taken on in its own clone. Results, by the
+run that measured each:
 
 | Configuration | Result | Before the repairs |
 |---|---|---|
 | `wpq_bank` | SIGNOFF PASS, 28 checks; setup +56.3 ps at SS, hold +8.1 ps at FF; drop 0.67%; port-register skew 44.5 ps; workload power 53.2 mW, 43.5 mW of it in the register files; both further DRC draws pass (runs 26 and 27, identical figures) | PASS; +42.9 ps / +4.2 ps; 0.81%; 66.0 mW (run 22) |
 | `wpq_bank_eco` | SIGNOFF PASS, 29 checks, `[frozen]` 7 of 7 items and the ECO's goals among them (548 cells added, 286 removed, 0 moved, 28 resized); +17.2 ps / +7.6 ps; drop 0.67%; 53.3 mW; both further DRC draws pass (run 28) | PASS; +10.9 ps / +4.3 ps; 540 cells added (run 22) |
 | `wpq_frontend` | SIGNOFF PASS, 27 checks; +9.3 ps / +1.1 ps; drop 0.35%; 34.9 mW; both further DRC draws pass (run 28) | PASS; +17.0 ps / +2.0 ps (run 22) |
-| `wpq_top` | SIGNOFF OPEN, 28 checks pass, `ir`, `levels`, `power`, `drc` and `lvs` among them; open only on the tool row `mutants` (25 of 30 caught); against the partitions' views +89.5 ps / +8.2 ps; drop 1.38% VDD, 1.48% VSS; 267.2 mW (run 28) | OPEN on `mutants` alone; +87.5 ps / +6.1 ps; 1.71% / 1.83%; 318.5 mW (run 22) |
-| `wpq_top_eco` | SIGNOFF OPEN, 29 checks pass, `[frozen]` (26 of 26 items), `ir`, `levels` and `drc` among them; open only on the same tool row; +89.5 ps / +8.2 ps; drop 1.38% VDD, 1.48% VSS; 267.5 mW (run 28) | OPEN on `mutants` alone (run 22) |
-| flat timing, both designs | setup +23.0 ps at SS (ECO +17.2 ps); hold -0.1 ps at FF in both modes, on `u_frontend/ms_mask[50]_reg` to `g_media[0].u_media.buffer_entry[0][562]_reg` (FAIL, run 28) | +20.6 ps / +2.0 ps (run 22) |
+| `wpq_top` | SIGNOFF OPEN, 28 checks pass, `ir`, `levels`, `power`, `drc` and `lvs` among them; open only on the tool row `mutants` (25 of 30 caught); against the partitions' views +89.5 ps / +7.9 ps; drop 1.38% VDD, 1.48% VSS; 267.3 mW; both further DRC draws pass (run 29) | OPEN on `mutants` alone; +87.5 ps / +6.1 ps; 1.71% / 1.83%; 318.5 mW (run 22) |
+| `wpq_top_eco` | SIGNOFF OPEN, 29 checks pass, `[frozen]` (26 of 26 items), `ir`, `levels` and `drc` among them; open only on the same tool row; +89.5 ps / +7.9 ps; drop 1.38% VDD, 1.48% VSS; 267.5 mW (run 29) | OPEN on `mutants` alone (run 22) |
+| flat timing, both designs | passes in both modes: setup +23.0 ps at SS (ECO +17.2 ps), hold +1.1 ps at FF inside the front end; insertion 343.3 to 532.7 ps against 595 (run 29; run 28 missed hold by 0.1 ps on one path from the front end into the top) | +20.6 ps / +2.0 ps (run 22) |
 | `wpq_bank_1ghz` | SIGNOFF PASS, 28 checks; +5.4 ps / +7.8 ps; drop 0.78%; skew 46.1 ps; 62.2 mW, 50.8 mW in the register files; both further DRC draws pass (run 26; run 28's run repeated every figure) | PASS; +10.6 ps / +7.7 ps; 0.94%; 77.1 mW (run 25) |
-| `wpq_frontend_1ghz` | built again from its tree stage with the shift hops' buffers ahead of global routing (commit `8fe3ee0`): 11,084 hops buffered, global route with no overflow, setup +28.2 ps at SS; detailed route clean in 16 iterations (2 h 5 min beside other runs), with setup -15.9 ps at SS, hold -6.8 ps at FF and 117 slew misses before the ECO stage's repair; that stage buffered the 298 hops still below 16 ps and repaired to setup +30.1 ps, hold +5.1 ps and no slew miss, and its reroute of every net ended clean (4,741 s); final database, GDS and views written, sign-off not run (run 28) | FAIL on one hold hop and slew (run 25) |
-| `wpq_top_1ghz` | routed; its ECO stage, which reads the front end's final views, and its sign-off have not run (run 26) | FAIL on its drop and `levels` (run 25) |
+| `wpq_frontend_1ghz` | SIGNOFF FAIL on `slack` alone (26 checks pass, `electrical`, `drc` and `mutants` among them): setup -9.2 ps at SS on 10 of 37,643 endpoints, `g_port[0].u_input.entry[0][288]_reg` to `bk_wr_addr[87]_reg`, behind two BUFx5 buffers of 36 and 54 loads; hold +3.8 ps at FF; no slew miss; drop 0.37%; 42.1 mW; both further DRC draws pass (run 29). The miss stands in `signoff/pending`, written during the run, which read the file at its start. Built again from its tree stage with the shift hops' buffers ahead of global routing (commit `8fe3ee0`, run 28): 11,084 hops buffered, global route with no overflow; the ECO stage buffered 298 more hops and repaired to setup +30.1 ps, hold +5.1 ps and no slew miss on its own extraction, and its reroute of every net ended clean | FAIL on one hold hop and slew (run 25) |
+| `wpq_top_1ghz` | routed; its ECO stage, which reads the front end's final views, and its sign-off have not run (run 26; run 29 started the stage and stopped it for memory, section 5 of its record) | FAIL on its drop and `levels` (run 25) |
 
-The flat hold miss is the one timing path that misses in this build, and
-it misses by 0.1 ps. The front end's output buffer drives the
-top's media-station register directly, and the register's clock arrives
-53 ps after the front end's at FF. The top's ECO stage repairs hold on
-its routed wires to 12 ps against the partitions' final views, and the
-top's sign-off, against the same views, reads its worst hold there,
-+8.2 ps; flat timing reads -0.1 ps, since the front end's FF model puts
-the output 8.8 ps later after its clock pin than the front end's netlist
-does (record, section 4). The repair needs the top's ECO stage run again
-with a wider hold margin on the paths from the front end's pins, and
-both tops' sign-off after it, which did not fit in run 28.
+Run 28's flat timing missed hold at FF by 0.1 ps on one path from the
+front end's output `ms_mask[50]` into the top's media station, where the
+top's sign-off, against the partitions' views, read +8.2 ps. Each
+partition view is written with the partition's own derate in force, and
+the timing-model writer keeps each output's late arrival, so every
+clock-to-output arc is 1.05 times the netlist's delay; with the top's
+early derate on it, hold against the views reads about 5% of a
+partition's clock-to-output better than flat timing (191.8 ps against
+183.0 ps on that output). The top's ECO stage (`flow/eco_wpq_top.tcl`)
+now reads the partitions' arcs with an early derate of 0.95 / 1.05 when
+it repairs hold; on run 29's top it read -4.2 ps at FF before the repair
+and added 421 cells (run 28: 217), and flat timing passes in both modes
+with hold +1.1 ps at FF, inside the front end. Sign-off at the top still
+reads the views as written (hold +7.9 ps); the hand-off note, section 3,
+says how an integrator reads them.
 
 On the routed bank (run 26) the macros lead the bank's flops by 38.5 to
 59.9 ps at FF, against the specification's 42 ps: the two east macros of
@@ -123,9 +130,10 @@ below.
 The targets are listed below, with the frozen design, the ECO and the
 1.0 GHz grade side by side. The frozen design and the ECO are the build
 of the repaired RTL: every figure of theirs is from run 28, whose frozen
-levels are run 27's build, unless the row names another run. The grade's
-figures are from run 25, the build before the repairs, except its bank's
-(runs 26 and 28). Runs are listed in `runs/index.rst`. The grade's
+levels are run 27's build, or from run 29 for the tops, flat timing and
+the project's other checks, unless the row names another run. The
+grade's figures are from run 25, the build before the repairs, except its
+bank's (runs 26 and 28) and its front end's sign-off (run 29). Runs are listed in `runs/index.rst`. The grade's
 required figures are the 850 MHz ones except where its column names its
 own. Figures that rest on the macro's typical-only Liberty are estimates.
 
@@ -134,15 +142,15 @@ own. Figures that rest on the macro's typical-only Liberty are estimates.
 | Host and media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | 108.84 GB/s | 128.0 GB/s (at least 128.0 at 1.0 GHz) |
 | Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | 13 cycles | 13 cycles |
 | Sign-off, bank | SIGNOFF PASS | PASS, 28 checks (run 27) | PASS, 29 checks | PASS, 28 checks (repaired RTL, runs 26 and 28) |
-| Sign-off, front end | SIGNOFF PASS | PASS, 27 checks | the frozen front end | FAIL: `slack` (hold, one shift hop) and `electrical` (slew on 47 pins at SS), both in `signoff/pending` |
+| Sign-off, front end | SIGNOFF PASS | PASS, 27 checks | the frozen front end | FAIL: `slack` alone (setup -9.2 ps at SS on 10 endpoints, in `signoff/pending`, run 29) |
 | Sign-off, top | SIGNOFF PASS | OPEN: 28 checks pass, `ir` and `levels` among them; `mutants` open on its tool row | OPEN: 29 checks pass, `[frozen]` and `ir` among them; `mutants` open on its tool row | FAIL: 26 checks pass; `ir` (VSS 2.13%) and `levels` (the front end) fail, both in `signoff/pending`; `mutants` open on its tool row |
 | Setup SS / hold FF, bank, sign-off | at least 0 | +56.3 ps / +8.1 ps (run 27) | +17.2 ps / +7.6 ps | +5.4 ps / +7.8 ps (runs 26 and 28) |
-| Setup SS / hold FF, front end, sign-off | at least 0 | +9.3 ps / +1.1 ps | the frozen front end | +4.2 ps / -3.2 ps (pending) |
-| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +89.5 ps / +8.2 ps | +89.5 ps / +8.2 ps | +14.0 ps / +7.0 ps |
-| Setup SS / hold FF, flat, `func` | at least 0 | +23.0 ps / -0.1 ps (misses, one path from the front end into the top) | +17.2 ps / -0.1 ps (misses, the same path) | +4.2 ps / -3.2 ps (the front end's hop) |
-| Setup SS / hold FF, flat, `shift` | at least 0 | +690.6 ps / -0.1 ps (the same path) | +690.6 ps / -0.1 ps (the same path) | +684.3 ps / -3.2 ps (the same hop) |
+| Setup SS / hold FF, front end, sign-off | at least 0 | +9.3 ps / +1.1 ps | the frozen front end | -9.2 ps (pending) / +3.8 ps (run 29) |
+| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +89.5 ps / +7.9 ps | +89.5 ps / +7.9 ps | +14.0 ps / +7.0 ps |
+| Setup SS / hold FF, flat, `func` | at least 0 | +23.0 ps / +1.1 ps (inside the front end) | +17.2 ps / +1.1 ps | +4.2 ps / -3.2 ps (the front end's hop) |
+| Setup SS / hold FF, flat, `shift` | at least 0 | +690.0 ps / +1.1 ps | +690.0 ps / +1.1 ps | +684.3 ps / -3.2 ps (the same hop) |
 | Clock insertion, flat, SS late | at most 595 ps | 343.3 to 532.7 ps | 343.0 to 532.7 ps | 325.2 to 528.4 ps |
-| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 41.9 ps / 25.0 ps (sign-off, against the views: 45.2 ps) | 41.9 ps / 25.0 ps | 45.7 ps / 25.4 ps (sign-off: bank 42.9 ps, top 45.2 ps, bar 50 ps) |
+| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 43.4 ps / 26.6 ps (sign-off, against the views: 45.2 ps) | 43.4 ps / 26.6 ps | 45.7 ps / 25.4 ps (sign-off: bank 42.9 ps, top 45.2 ps, bar 50 ps) |
 | Router markers | 0 | 0 on all six routes | 0 on both routes of the bank ECO | 0 on all six routes |
 | Sign-off DRC, level runs and two more draws | pass | pass | pass | pass, every level's run and both further draws |
 | Static drop, bank / front end | at most 1.0% | 0.67% / 0.35% | 0.67% / the frozen front end | 0.94% / 0.37% |
@@ -150,13 +158,13 @@ own. Figures that rest on the macro's typical-only Liberty are estimates.
 | Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +142.8 ps / +25.4 ps | +17.2 ps / +25.3 ps | .. |
 | Cells added / removed / moved | at most 800 / 500 / 10 (ECO targets) | .. | 548 / 286 / 0, and 28 resized in place | .. |
 | `[frozen]` tables | pass | .. | bank 7 of 7 items, top 26 of 26 | .. |
-| Power of the workload run, bank / top at TT | .. | 53.2 mW / 267.2 mW | 53.3 mW / 267.5 mW | 77.1 mW / 372.8 mW (before the repairs; bank 62.2 mW on the repaired RTL, run 26) |
+| Power of the workload run, bank / top at TT | .. | 53.2 mW / 267.3 mW | 53.3 mW / 267.5 mW | 77.1 mW / 372.8 mW (before the repairs; bank 62.2 mW on the repaired RTL, run 26) |
 | Clock-pin slew at TT | at most 60 ps | bank 32.7 ps (run 27), top 46.2 ps | bank 25.1 ps | .. |
 | Macro lead over bank flops at FF | at least 42 ps | 38.5 to 59.9 ps (misses on the two east macros, run 26) | the frozen bank's tree | .. |
 | Bank cells (estimate) | 22,000 | 14,301 synthesized | 14,256 synthesized | 14,256 synthesized |
 | Front-end cells (estimate) | 22,000 | 51,698 synthesized | .. | .. |
 | Top's own cells (estimate) | 10,000 | 26,397 synthesized | .. | .. |
-| SLVT share of cells | at most 32% | 4.04% | 4.13% | 4.12% |
+| SLVT share of cells | at most 32% | 4.03% | 4.12% | 4.12% |
 | Outline, bank / front end | goal of the locked limits | 9,468.6 um2 / 18,811.7 um2 | unchanged | unchanged |
 | Utilization, bank / front end | 54% / 52% at the floorplan | 60.7% / 62.4% routed | bank 61.0% routed | 60.3% / 65.7% routed |
 | Channels between partitions | at most 12 um | 8.64 um | 8.64 um | 8.64 um |
@@ -175,29 +183,35 @@ reported as measured.
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure.
 
-- Flat timing (`make flat-timing`) misses hold at FF by 0.1 ps in both
-  modes on one path, `u_frontend/ms_mask[50]_reg` into the top's
-  `g_media[0].u_media.buffer_entry[0][562]_reg`, on both designs
-  (section "Repairs after release 1.2"). The top's ECO stage has to run
-  again with more hold margin on the front end's outputs.
 - The routed bank's macro lead at FF, 38.5 ps on its two east macros
   against the specification's 42 ps (hold is met).
 - `wpq_top:mutants:all` and `wpq_top_eco:mutants:all` (tool): 25 of 30
   caught; the five survivors change no output at any port, and
   `make mutant-proofs` proves each of them equivalent on the frozen and on
   the ECO's RTL and stands in. Run again with the installed command on
-  run 28's tops, the draw and its note are unchanged.
+  run 29's tops, the draw and its note are unchanged.
 - The bank's database files differ in bytes between two builds from its
   global route on: after the route's incremental pass, four instances take
   each other's pin-access pattern index, and the hold repair before it
   writes other bytes as well. Its GDS, DEF, netlist, abstract, views and
   SPEF (except its date) repeat, and the top reads only those (run 22's
   record, section 3.4).
-- The 1.0 GHz grade is signed off in its bank only. Its front end and top
-  on the repaired RTL are not finished (section "Repairs after release
-  1.2"); the figures in its column above are release 1.2's, where its
-  front end missed hold on one shift hop and slew on 47 pins, and its top
-  missed the drop on VSS (2.13% against 2.0%).
+- The 1.0 GHz grade is signed off in its bank only. Its front end on the
+  repaired RTL fails sign-off on setup alone, -9.2 ps at SS on 10
+  endpoints (`signoff/pending`, run 29): its ECO stage repairs before it
+  routes every net again, and the reroute loses the margin. A stage after
+  that reroute that swaps cells on the failing paths to a faster threshold
+  voltage in place, and routes nothing, is not built. Its top's ECO stage,
+  which reads the front end's final views, and its sign-off have not run
+  on the repaired RTL; the figures in its column above are release 1.2's
+  where no later run is named, and there its top missed the drop on VSS
+  (2.13% against 2.0%).
+- The partitions' timing views carry the late derate in every
+  clock-to-output arc, so sign-off at the top, which reads them, reads
+  hold about 5% of a partition's clock-to-output better than flat timing
+  does. The top's ECO stage takes that out for its hold repair, and flat
+  timing judges the paths across the partitions' edges (hand-off note,
+  section 3).
 
 ## Release 1.1
 
@@ -377,7 +391,10 @@ How long the long targets took on this machine (15 cores, 48 GB), at
 | `make signoff-1ghz`: sign-off runs, DRC draws and checks | run 25 | 2 h 35 min (10:37 to 13:12), beside the rest; the front end's run alone 2 h 17 min, most of it in the timing check's audit of its ports |
 | `make handoff-1ghz` | run 25 | under a minute (27 files, 996 MB) |
 | `make signoff-wpq_frontend` (`NUM_CORES=3`) | run 28 | 6 h 0 min, beside the other runs; 4 h 11 min of it in the audits of `clocks`, `exceptions`, `constrained` and `sdc` |
-| `signoff run` of `wpq_top` and of `wpq_top_eco` (`-j 10`) | run 28 | 1 h 27 min and 1 h 26 min, one after the other |
+| `signoff run` of `wpq_top` and of `wpq_top_eco` (`-j 10`) | run 29 | 1 h 16 min and 1 h 26 min, one after the other, beside the top's DRC draws |
+| the top's ECO stage (`ROUTE_THREADS` 8) | run 29 | 1 h 19 min, 1 h 8 min of it in detailed routing, with a peak of 25.9 GB; no other top's route fits beside it |
+| `signoff run --only drc --seed 2` on `wpq_top` (`-j 5`) | run 29 | 1 h 47 min, beside the tops' sign-off |
+| `make signoff-wpq_frontend_1ghz` (`NUM_CORES=5`) | run 29 | 3 h 13 min, beside the tops' runs |
 | `make eco-layout`, the bank ECO from its patch | run 28 | 1 h 47 min |
 | the grade's front end, global and detailed route with the shift-hop buffers | run 28 | 3 h 21 min (15:55 to 19:16), beside the other runs |
 
