@@ -335,9 +335,9 @@ $(addprefix signoff-release-,$(SIGNOFF_CONFIGS)): signoff-release-%:
 # Each step runs one make target and keeps its exit status. The ECO's steps
 # run the same targets on the ECO's levels and sign-off outputs, which
 # build/eco_levels links in the layout of the frozen ones.
-OWN_CHECKS     := power-sources scan-shift reset-xsim flat-timing layout-figures top-ir router-markers mutant-proofs
+OWN_CHECKS     := power-sources scan-shift reset-xsim flat-timing layout-figures top-ir router-markers mutant-proofs macro-lead
 ECO_OWN_CHECKS := scan-shift reset-xsim flat-timing layout-figures top-ir mutant-proofs
-ECO_ONLY_CHECKS := eco-router-markers eco-directed eco-directed-frozen eco-frozen-except eco-merge-timing
+ECO_ONLY_CHECKS := eco-router-markers eco-directed eco-directed-frozen eco-frozen-except eco-merge-timing eco-macro-lead
 
 ECO_LEVELS      := build/eco_levels
 ECO_CHECK_VARS  := LEVEL_BUILD=$(ECO_LEVELS) CHECKS_OUT=build/checks_eco OWN_CHECKS_OUT=build/checks_eco \
@@ -359,6 +359,8 @@ $(ECO_LEVELS)/links.done:
 signoff-power-sources: build/wpq_top/4_pdn.odb
 signoff-scan-shift signoff-flat-timing signoff-layout-figures: $(addprefix signoff-,$(LEVELS))
 signoff-top-ir: signoff-wpq_top
+signoff-macro-lead: signoff-wpq_bank
+signoff-eco-macro-lead: signoff-wpq_bank_eco
 signoff-router-markers: $(foreach level,$(LEVELS),build/$(level)/7_2_eco.odb)
 signoff-eco-scan-shift signoff-eco-flat-timing signoff-eco-layout-figures: $(addprefix signoff-,$(ECO_CONFIGS) wpq_frontend)
 signoff-eco-top-ir: signoff-wpq_top_eco

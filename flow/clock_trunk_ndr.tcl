@@ -24,12 +24,13 @@ layout_stage_begin clock_trunk_ndr
 
 create_ndr -name clock_trunk -width {M4:M5 0.12 M6 0.16} -spacing {M4:M5 0.048 M6 0.064}
 
-# A trunk net is driven by the clock port's buffer or by a tree node, and
-# feeds at least one further tree node.
+# A trunk net is driven by the clock port's buffer, by the register tree's
+# own buffer (a bank's, cts.tcl) or by a tree node, and feeds at least one
+# further tree node or that buffer.
 set block [ord::get_db_block]
 set nets 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(clkport_|clktree_)} [$inst getName]]} {
+  if {![regexp {^(clkport_|clkreg_|clktree_)} [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
   }
   set feeds_node 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match clktree_* [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(clkreg_|clktree_)} [[$iterm getInst] getName]]} {
       set feeds_node 1
     }
   }

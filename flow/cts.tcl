@@ -177,19 +177,27 @@ foreach clock [all_clocks] {
 # Macro subtree
 # ============================================================================
 
-# The macros' wclk and rclk hang on a subtree that starts right after the
-# port buffer, ahead of the register tree. A root buffer in the middle of
-# each half of the macro row drives a leaf beside each macro's clock pins:
-# the pin's own clock gate, or a buffer where a pin has none. With the gates
-# as leaves, one root for the whole row left the east macros only 29.2 ps
-# ahead of the registers at FF. Delay buffers ahead of the roots then trim
-# the offset: the macros' 50 ps of hold needs at least 42 ps of
-# early clock at FF, and every picosecond beyond that comes off the setup
-# of the paths into the macros.
+# The macros' wclk and rclk hang on a subtree that starts at the port
+# buffer, ahead of the register tree, which has a buffer of its own beside
+# the port buffer. A root buffer for each of two parts of the macro row
+# drives a leaf beside each macro's clock pins: the pin's own clock gate, or
+# a buffer where a pin has none. The macros' 50 ps of hold needs at least
+# 42 ps of early clock at FF (Interlaken-WPQ specification, section 8), and
+# every picosecond beyond that comes off the setup of the paths into the
+# macros. With the register tree's root on the port buffer's net and the
+# row cut in halves, the east macros, at the end of the longest wires from
+# the port buffer, led the flops by 40.5 ps on the placement and 38.5 ps
+# routed. Taking the register tree's root off that net leaves the port
+# buffer the macro roots' wires alone and clocks the flops one stage later
+# (about 7 ps at FF), and the cut of the row is chosen by measure: each cut
+# is timed on the placement, and of those that keep the floor at FF the one
+# with the least lead at SS is built. Delay buffers ahead of the roots then
+# trim the offset.
 set macro_root_cell  BUFx12f_ASAP7_75t_L
 set macro_leaf_cell  BUFx12f_ASAP7_75t_L
 set macro_gate_cell  ICGx4_ASAP7_75t_L
 set macro_delay_cell BUFx2_ASAP7_75t_L
+set macro_reg_cell   BUFx12f_ASAP7_75t_L
 
 # A root beside a leaf by the north edge drew 1.52% of static drop from one
 # rail segment (limit 1%), so the roots stand eight rows south of the pins.
@@ -231,70 +239,97 @@ foreach entry $macro_clock_pins {
   dict set macro_groups $source_name $key [list $gate [linsert $members end $iterm]]
 }
 
-set macro_roots {}
+# The register tree's own buffer, one row north of each port buffer that
+# feeds macro pins.
+if {[llength $macro_clock_pins]} {
+  dict for {port_name buffer_name} $clock_nets {
+    set port_buffer [$block findInst $buffer_name]
+    set loads {}
+    foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [$port_buffer getLocation] x y
+    set x [expr {$x + [[$port_buffer getMaster] getWidth] / 2}]
+    buffer_loads $loads $macro_reg_cell clkreg_$port_name $x [expr {$y + [dbu 0.270]}]
+    puts "cts: register tree of $port_name behind clkreg_$port_name"
+  }
+}
+
+# Leaves, once for every cut: each group's gate beside its pins, or a new
+# buffer where the group has no gate. A group's leaf input is what a root's
+# trunk drives.
+set macro_parts {}
 set subtree 0
 dict for {source_name groups} $macro_groups {
-  set source_net [$block findNet $source_name]
-
-  # groups west to east
   set sorted {}
   dict for {key group} $groups {
     lassign $group gate members
     lassign [pin_centre [lindex $members 0]] x y
-    lappend sorted [list $x $y $gate $members]
+    set leaf_x [expr {$x - [dbu 1.5]}]
+    set leaf_y [expr {$y - $y % [dbu 0.270]}]
+    if {$gate eq "NULL"} {
+      set leaf [place_cell [$db findMaster $macro_leaf_cell] clkmacro_${subtree}_leaf_[llength $sorted] $leaf_x $leaf_y]
+      set leaf_net [clock_net clkmacro_${subtree}_leaf_[llength $sorted]]
+      [$leaf findITerm Y] connect $leaf_net
+      set leaf_input [$leaf findITerm A]
+    } else {
+      $gate swapMaster [$db findMaster $macro_gate_cell]
+      $gate setLocation [expr {$leaf_x - [[$gate getMaster] getWidth] / 2}] $leaf_y
+      $gate setPlacementStatus PLACED
+      set leaf_net [[$gate findITerm GCLK] getNet]
+      set leaf_input [$gate findITerm CLK]
+    }
+    foreach iterm $members {
+      $iterm connect $leaf_net
+    }
+    lappend sorted [list $x $y $leaf_input]
   }
-  set sorted [lsort -integer -index 0 $sorted]
+  # west to east
+  dict set macro_parts $subtree [list $source_name [lsort -integer -index 0 $sorted]]
+  incr subtree
+}
 
-  # a root for each half of the row
-  set half [expr {([llength $sorted] + 1) / 2}]
-  set index 0
-  set gates 0
-  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] side {0 1} {
+# Roots of one subtree for a cut after the first `cut` leaves: a root at the
+# middle of each part, macro_root_drop south of its leaves.
+proc build_macro_roots {subtree source_name sorted cut} {
+  global db macro_root_cell macro_root_drop
+  set block [ord::get_db_block]
+  set roots {}
+  foreach part [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] side {0 1} {
     if {![llength $part]} continue
     set sum_x 0
     set sum_y 0
-    foreach group $part {
-      incr sum_x [lindex $group 0]
-      incr sum_y [lindex $group 1]
+    foreach leaf $part {
+      incr sum_x [lindex $leaf 0]
+      incr sum_y [lindex $leaf 1]
     }
     set root_x [expr {$sum_x / [llength $part]}]
     set root_y [expr {$sum_y / [llength $part] - [dbu $macro_root_drop]}]
     set root [place_cell [$db findMaster $macro_root_cell] clkmacro_${subtree}_root_$side $root_x $root_y]
     set trunk [clock_net clkmacro_${subtree}_trunk_$side]
-    [$root findITerm A] connect $source_net
+    [$root findITerm A] connect [$block findNet $source_name]
     [$root findITerm Y] connect $trunk
-    lappend macro_roots [list $root $root_x $root_y]
-    foreach group $part {
-      lassign $group x y gate members
-      set leaf_x [expr {$x - [dbu 1.5]}]
-      set leaf_y [expr {$y - $y % [dbu 0.270]}]
-      if {$gate eq "NULL"} {
-        set leaf [place_cell [$db findMaster $macro_leaf_cell] clkmacro_${subtree}_leaf_$index $leaf_x $leaf_y]
-        set leaf_net [clock_net clkmacro_${subtree}_leaf_$index]
-        [$leaf findITerm A] connect $trunk
-        [$leaf findITerm Y] connect $leaf_net
-      } else {
-        $gate swapMaster [$db findMaster $macro_gate_cell]
-        $gate setLocation [expr {$leaf_x - [[$gate getMaster] getWidth] / 2}] $leaf_y
-        $gate setPlacementStatus PLACED
-        [$gate findITerm CLK] connect $trunk
-        set leaf_net [[$gate findITerm GCLK] getNet]
-        incr gates
-      }
-      foreach iterm $members {
-        $iterm connect $leaf_net
-      }
-      incr index
+    foreach leaf $part {
+      [lindex $leaf 2] connect $trunk
     }
+    lappend roots [list $root $root_x $root_y]
   }
-  puts [format "cts: macro subtree %d from %s, %d leaves, %d of them clock gates" $subtree $source_name $index $gates]
-  incr subtree
+  return $roots
 }
-global_connect
-cts_step macro_subtree
-detailed_placement
-cts_step macro_subtree_legal
-estimate_parasitics -placement
+
+proc remove_macro_roots {roots} {
+  foreach entry $roots {
+    set root [lindex $entry 0]
+    set trunk [[$root findITerm Y] getNet]
+    foreach iterm [$trunk getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $trunk
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Offset of the macro subtree
@@ -341,13 +376,56 @@ proc report_macro_offsets {offsets} {
 }
 
 source /opt/signoff/sdc.tcl
+
+# The floor of the lead at FF on the placement, 6 ps over the
+# specification's 42 ps for what routing and flat timing take off it, and
+# the lead at SS that the delay buffers below trim to.
+set macro_offset_ff_min [expr {[info exists ::env(CTS_MACRO_FF_MIN)] ? $::env(CTS_MACRO_FF_MIN) : 48.0}]
+set macro_offset_ss_goal [expr {[info exists ::env(CTS_MACRO_SS_GOAL)] ? $::env(CTS_MACRO_SS_GOAL) : 70.0}]
+
+# Each cut is timed on the placement. Of the cuts whose every macro keeps
+# the floor at FF, the one with the least lead at SS is built, since that
+# lead comes off the setup of the paths into the macros; where no cut keeps
+# the floor, the one whose latest macro leads most.
+set macro_roots {}
+dict for {subtree entry} $macro_parts {
+  lassign $entry source_name sorted
+  set best {}
+  for {set cut 1} {$cut < [llength $sorted]} {incr cut} {
+    set roots [build_macro_roots $subtree $source_name $sorted $cut]
+    estimate_parasitics -placement
+    set trial [macro_offsets]
+    remove_macro_roots $roots
+    if {![dict exists $trial FF]} {
+      continue
+    }
+    set ff [dict get $trial FF min]
+    set ss [dict get $trial SS max]
+    puts [format "cts: subtree %d cut after %d of %d leaves, macros early by %.1f ps at FF, at most %.1f ps at SS" \
+            $subtree $cut [llength $sorted] $ff $ss]
+    set keeps [expr {$ff >= $macro_offset_ff_min}]
+    if {![llength $best]
+        || ($keeps && (![lindex $best 3] || $ss < [lindex $best 2]))
+        || (!$keeps && ![lindex $best 3] && $ff > [lindex $best 1])} {
+      set best [list $cut $ff $ss $keeps]
+    }
+  }
+  set cut [expr {[llength $best] ? [lindex $best 0] : ([llength $sorted] + 1) / 2}]
+  lappend macro_roots {*}[build_macro_roots $subtree $source_name $sorted $cut]
+  puts [format "cts: macro subtree %d from %s, %d leaves, cut after %d%s" $subtree $source_name [llength $sorted] $cut \
+          [expr {[llength $best] && ![lindex $best 3] ? ", below the floor of $macro_offset_ff_min ps at FF" : ""}]]
+}
+global_connect
+cts_step macro_subtree
+detailed_placement
+cts_step macro_subtree_legal
+estimate_parasitics -placement
+
 set offsets [macro_offsets]
 report_macro_offsets $offsets
 
 # One delay buffer at a time ahead of each root, while the fast corner keeps
 # its floor and the slow corner is over its target.
-set macro_offset_ff_min [expr {[info exists ::env(CTS_MACRO_FF_MIN)] ? $::env(CTS_MACRO_FF_MIN) : 48.0}]
-set macro_offset_ss_goal [expr {[info exists ::env(CTS_MACRO_SS_GOAL)] ? $::env(CTS_MACRO_SS_GOAL) : 70.0}]
 set delays 0
 while {[llength $macro_roots] > 0 && [dict exists $offsets FF] && $delays < 8} {
   set ff_before [dict get $offsets FF min]

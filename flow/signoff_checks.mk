@@ -51,6 +51,31 @@ $(addprefix flat-timing-,$(FLAT_MODES)): flat-timing-%: $(call flat_netlists,$(F
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Macro lead
+# ----------------------------------------------------------------------------
+# Lead of every register-file clock pin over the bank's flop mean at FF, on
+# the routed bank's sign-off netlist and extraction (FLAT_INPUTS/wpq_bank,
+# or the ECO bank's for eco-macro-lead).
+LEAD_OUT    = $(OWN_CHECKS_OUT)/macro_lead
+LEAD_NAME  ?= wpq_bank
+LEAD_INPUTS ?= $(FLAT_INPUTS)/wpq_bank
+lead_run = LEAD_INPUTS=$(1) LEAD_SDC=constraints/wpq_bank_func.sdc LEAD_LIBS="$(BC_LIBS) $(MACRO_LIBS)" \
+  LEAD_OUT=$(2) LEAD_NAME=$(3) $(STA) -no_init -no_splash -exit scripts/macro_lead.tcl > $(2)/macro_lead_$(3).log 2>&1
+
+.PHONY: macro-lead
+macro-lead: scripts/macro_lead.tcl constraints/wpq_bank_func.sdc $(BC_LIBS)
+	@mkdir -p $(LEAD_OUT)
+	@status=0; \
+	$(call lead_run,$(LEAD_INPUTS),$(LEAD_OUT),$(LEAD_NAME)) || status=$$?; \
+	grep -A 20 "^LEAD" $(LEAD_OUT)/macro_lead_$(LEAD_NAME).log || tail -5 $(LEAD_OUT)/macro_lead_$(LEAD_NAME).log; \
+	grep -q "^LEAD PASS $(LEAD_NAME): every check passed" $(LEAD_OUT)/macro_lead_$(LEAD_NAME).log || status=1; \
+	exit $$status
+
+.PHONY: eco-macro-lead
+eco-macro-lead:
+	@$(MAKE) --no-print-directory macro-lead LEAD_INPUTS=build/signoff/wpq_bank_eco LEAD_NAME=wpq_bank_eco OWN_CHECKS_OUT=build/checks_eco
+
+# ----------------------------------------------------------------------------
 # Flat timing inputs from the placed levels
 # ----------------------------------------------------------------------------
 # Netlists and estimated parasitics of the placed databases, in the folder
@@ -120,6 +145,7 @@ OWN_BAD_FLAT   := flat_timing_unlinked flat_timing_unannotated flat_timing_resis
 OWN_BAD_LAYOUT := layout_figures_bad_top layout_figures_missing_odb
 OWN_BAD_IR     := top_ir_lumped top_ir_missing_setup top_ir_no_power top_ir_unknown_macro
 OWN_BAD_ROUTE  := router_markers_one router_markers_unparsed
+OWN_BAD_LEAD   := macro_lead_missing_spef
 
 # file of the copy that tests/cases/CASE.sed edits, or that is left out
 # where the case has no script, and the items that must fail
@@ -142,6 +168,7 @@ bad_items_top_ir_no_power            := partition
 bad_items_top_ir_unknown_macro       := IR_MACRO_MW
 bad_items_router_markers_one         := wpq_top_eco
 bad_items_router_markers_unparsed    := wpq_top_eco
+bad_items_macro_lead_missing_spef    := inputs
 
 # case, prefix of the script's lines, its log; needs status in the shell
 define expect_failure
@@ -153,8 +180,8 @@ grep "^$(2) FAIL" $(3); \
 echo "BAD CASE $(1): failed as expected on $(bad_items_$(1))"
 endef
 
-.PHONY: check-own-bad $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT) $(OWN_BAD_IR) $(OWN_BAD_ROUTE))
-check-own-bad: $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT) $(OWN_BAD_IR) $(OWN_BAD_ROUTE))
+.PHONY: check-own-bad $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT) $(OWN_BAD_IR) $(OWN_BAD_ROUTE) $(OWN_BAD_LEAD))
+check-own-bad: $(addprefix own-bad-,$(OWN_BAD_FLAT) $(OWN_BAD_LAYOUT) $(OWN_BAD_IR) $(OWN_BAD_ROUTE) $(OWN_BAD_LEAD))
 
 # One marker in a report, and a report line that is not the router's.
 $(addprefix own-bad-,$(OWN_BAD_ROUTE)): own-bad-%: scripts/router_markers.py tests/cases/%.rpt
@@ -221,3 +248,12 @@ own-bad-layout_figures_missing_odb: own-bad-%: scripts/layout_figures.tcl
 	LAYOUT_ODBS="$(filter-out wpq_bank build/wpq_bank/%,$(call layout_odbs,$(OWN_BAD_STAGE))) wpq_bank $(OWN_BAD_OUT)/$*/none.odb" \
 	  $(OPENROAD_RUN) -log $(OWN_BAD_OUT)/$*/layout_figures.log scripts/layout_figures.tcl > /dev/null || status=$$?; \
 	$(call expect_failure,$*,LAYOUT,$(OWN_BAD_OUT)/$*/layout_figures.log)
+
+# The bank's sign-off folder without its FF extraction.
+own-bad-macro_lead_missing_spef: own-bad-%: scripts/macro_lead.tcl
+	@test -f $(FLAT_INPUTS)/wpq_bank/layout/final.v || { echo "$(FLAT_INPUTS)/wpq_bank/layout/final.v is missing" >&2; exit 1; }
+	@rm -rf $(OWN_BAD_OUT)/$* && mkdir -p $(OWN_BAD_OUT)/$*/inputs/layout $(OWN_BAD_OUT)/$*/inputs/parasitics
+	@ln -s $(abspath $(FLAT_INPUTS)/wpq_bank/layout/final.v) $(OWN_BAD_OUT)/$*/inputs/layout/final.v
+	@status=0; \
+	$(call lead_run,$(OWN_BAD_OUT)/$*/inputs,$(OWN_BAD_OUT)/$*,wpq_bank) || status=$$?; \
+	$(call expect_failure,$*,LEAD,$(OWN_BAD_OUT)/$*/macro_lead_wpq_bank.log)
