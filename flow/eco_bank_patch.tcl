@@ -285,9 +285,11 @@ proc repair_patch {new_cells margin {buffering 1}} {
 
 # The patch's loads go back onto an old net, and its tap buffer out, where
 # the net's driver still has the margin of setup slack with them on
-# placement parasitics. Every candidate is taken out at once and the
+# placement parasitics and no pin of the net reads over the slew bound
+# below. Every candidate is taken out at once and the
 # parasitics estimated again; a tap whose driver then reads less than the
-# margin goes back in, and the rounds repeat until none does. Taking a tap
+# margin, or whose net has a pin over that bound, goes back in, and the
+# rounds repeat until none does. Taking a tap
 # out loads only its driver, whose slack covers every path through it, and
 # putting one back only speeds paths, so the rounds end. Returns the names
 # of the taps taken out and of their output nets, which are deleted.
@@ -325,6 +327,28 @@ proc tap_connect {tap in} {
   }
 }
 
+# Slew at a pin of a tap's old net, the most of its corners, in ps. A tap
+# also stays where the patch's loads back on the old net would take a pin of
+# it past 230 ps on placement parasitics. With taps pruned on setup alone,
+# the old flop in_first_reg drove its net and a patch cell at 351.6 ps at SS
+# routed, against the Liberty's 320 ps, where placement parasitics read
+# 266.5 ps (run 31); 230 ps is that limit less 5% at the same ratio.
+set tap_slew_limit_ps 230.0
+proc net_slew_over {net} {
+  global tap_slew_limit_ps
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $tap_slew_limit_ps} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc prune_taps {margin} {
   set block [ord::get_db_block]
   set taps {}
@@ -349,7 +373,8 @@ proc prune_taps {margin} {
     estimate_parasitics -placement
     set back {}
     foreach name [dict keys $out_taps] {
-      if {[driver_slack [dict get $taps $name net]] < $margin} {
+      set net [dict get $taps $name net]
+      if {[driver_slack $net] < $margin || [net_slew_over $net]} {
         lappend back $name
       }
     }
