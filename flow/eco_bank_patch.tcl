@@ -334,19 +334,58 @@ proc tap_connect {tap in} {
 # routed, against the Liberty's 320 ps, where placement parasitics read
 # 266.5 ps (run 31); 230 ps is that limit less 5% at the same ratio.
 set tap_slew_limit_ps 230.0
-proc net_slew_over {net} {
+proc net_slew_over {net {limit_ps ""}} {
   global tap_slew_limit_ps
+  if {$limit_ps eq ""} {
+    set limit_ps $tap_slew_limit_ps
+  }
   foreach iterm [$net getITerms] {
     set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     if {$pin eq "" || $pin eq "NULL"} {
       continue
     }
     set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $tap_slew_limit_ps} {
+    if {[string is double -strict $slew] && $slew > $limit_ps} {
       return 1
     }
   }
   return 0
+}
+
+# On the routed wires, an old cell that drives a net of the patch's (a net
+# whose connections the patch changed) with a pin over the slew limit less
+# 10% (288 ps) takes the next drive of its cell in place. The resizer holds
+# old cells, and on the mended bank's ECO the flop in_first_reg (SDFHx1)
+# drove its net at 321.6 ps at SS against 320 ps even with its tap buffer
+# kept (run 31). Returns the names of the cells that changed.
+proc upsize_slow_drivers {net_names} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set upsized {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![net_slew_over $net 288.0]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*x)(\d+)(_ASAP7_75t_[A-Z]+)$} $master -> base size tail]} {
+        continue
+      }
+      set bigger [$db findMaster $base[expr {$size + 1}]$tail]
+      if {$bigger eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $bigger
+      lappend upsized [$inst getName]
+      puts "eco_patch: [$inst getName] drives $name over 288 ps of slew, $master now [$bigger getName]"
+    }
+  }
+  return $upsized
 }
 
 proc prune_taps {margin} {
@@ -490,11 +529,13 @@ if {$step eq "repair"} {
   set touched [read_names $out/7_1_patch_nets.txt]
   set swapped [read_names $out/7_1_patch_swapped.txt]
   set margin $::env(PATCH_ROUTED_MARGIN)
+  set upsized [upsize_slow_drivers $touched]
 
-  if {[worst_slack SS max] < $margin} {
+  if {[worst_slack SS max] < $margin || [llength $upsized]} {
     set start [places]
     global_route -start_incremental
     lassign [repair_patch $new_cells $margin 0] new_cells swapped_now
+    set swapped_now [lsort -unique [concat $swapped_now $upsized]]
     set moving {}
     foreach name [concat $new_cells $swapped_now] {
       dict set moving $name 1
