@@ -21,9 +21,12 @@ def main():
 
     with open(options.patch) as source:
         names = set(json.load(source)["remove_cells"])
+    # The moved lists hold the database's names, whose brackets are escaped
+    # (g_entry\[0\]...); sign-off names the cells without the escapes, and a
+    # TOML string takes no lone backslash.
     for path in options.moved:
         with open(path) as source:
-            names.update(line.strip() for line in source if line.strip())
+            names.update(line.strip().replace("\\", "") for line in source if line.strip())
     body = "".join('  "%s",\n' % name for name in sorted(names))
     config_block.update(options.config, BEGIN, END, body, options.check, "eco_frozen_except", options.patch)
 

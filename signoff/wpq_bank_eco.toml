@@ -310,7 +310,7 @@ except = [
   "_22660_",
   "_22668_",
   "_22669_",
-  "g_entry\[0\].u_entry.rst_n_reg",
+  "g_entry[0].u_entry.rst_n_reg",
   "place1013",
   "place1028",
   "place1029",
