@@ -400,14 +400,13 @@ DR-4      ``flush`` and ``hash_srcen`` pass
 DR-5      ``apb`` passes
 DR-6      ``reset_core``, ``reset_apb`` and ``reset_min`` pass
 DR-7      ``random``, ``flush`` pass; ``idle_latency`` gives 13 cycles
-DR-8      macro lead 45.6 to 61.5 ps at FF; sign-off hold at FF passes
-          in the bank (run 09); flat hold at FF passed at +0.1 ps over the
-          whole design in run 13 and missed by 0.1 ps in runs 15 and 28,
-          on one path from the front end's outputs into the top's media
-          buffer, not a macro path; the partitions' views carry the late
-          derate in their clock-to-output arcs, the top's ECO stage takes
-          it out for its hold repair, and flat hold at FF passes at
-          +1.1 ps in run 29 (``flat-timing``)
+DR-8      macro lead 43.8 to 59.9 ps at FF on the routed bank, every
+          register file's clock pin against the flop mean
+          (``macro-lead``, run 31; it fails below 42 ps, and failed on
+          the bank before run 31 at 38.1 ps); sign-off hold at FF passes
+          in the bank at +8.7 ps (run 31); flat hold at FF passes at
+          +1.1 ps, inside the front end, and at SS at +10.3 ps on a
+          register file's read data in the bank (``flat-timing``, run 31)
 DR-9      floorplan check passes in CI
 DR-10     291 ps into the merge decision at placement (run 02)
 DR-11     flat insertion of ``clk_core``, late at SS, is 325.8 to 512.8 ps

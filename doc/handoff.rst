@@ -14,19 +14,25 @@ expander, in ASAP7 at 850 MHz. The top ``wpq_top`` holds four hardened banks
 set holds the flat GDS of the whole block with the partitions merged into
 the top, the LEF abstract of each partition and its Liberty timing models at
 SS, TT and FF, and for every level the Verilog netlist, the SPEF of each
-corner from its sign-off run and the SDC of each mode (27 files a set in
-run 29, 965 MB for the frozen design and 975 MB for the ECO). The kit's extraction rules have one corner, so the three SPEF
+corner from its sign-off run and the SDC of each mode (27 files a set:
+967 MB for the frozen design in run 31; the ECO's set, 975 MB in run 29,
+was not written in run 31). The kit's extraction rules have one corner, so the three SPEF
 files of a level hold the same extraction; the corners differ in the
 cells' Liberty.
 
-The 850 MHz build with the macro clock gates (runs 28 and 29) is not
-signed off. Both banks and the front end pass sign-off (run 28), and both
-tops pass every check but the sign-off command's ``mutants`` row (tool),
-for which ``make mutant-proofs`` stands in (run 29). Flat timing passes in
-both modes, with hold +1.1 ps at FF inside the front end (run 29); the
-top's ECO stage repairs hold with the views' late derate taken out
-(section 3). The bank's two east macros lead its flops by 38.5 ps at FF
-against 42 ps, with hold met.
+The 850 MHz build with the macro clock gates and the mended bank clock
+tree (run 31) is not signed off. The bank, the ECO bank and the front end
+pass sign-off; the top passes every check but the sign-off command's
+``mutants`` row (tool), for which ``make mutant-proofs`` stands in. The top
+with the ECO bank is built on run 31's ECO bank but has no sign-off run on
+it (on the bank before the mend it was open on the same row alone, run
+29).
+Flat timing passes in both modes, with hold +1.1 ps at FF inside the front
+end; the top's ECO stage repairs hold with the views' late derate taken
+out (section 3). Every register file's clock pin leads the bank's flop
+mean by 43.8 to 59.9 ps at FF (``make macro-lead``, at least 42 ps), and
+by 44.8 to 60.5 ps in the ECO bank. The frozen design's views are written
+from run 31; the ECO's set is not, until its top's sign-off run.
 
 2 Budgets
 =========
@@ -38,7 +44,7 @@ partition's power at one point a strap, and ``make top-ir`` draws it where
 the partition's own cells and register files draw it. Both pass.
 
 ========================================== ================ ===========================
-Figure                                     Budget           Measured (run 29)
+Figure                                     Budget           Measured (run 31)
 ========================================== ================ ===========================
 ``clk_core`` period, ``func``              1.176 ns
 ``clk_apb`` period, ``func``               10 ns
@@ -47,12 +53,12 @@ setup and hold uncertainty, every mode     35 ps, 8 ps
 insertion, top, port to partition pin      240 ps
 insertion, partition, pin to flop or macro 280 ps
 insertion with 5% derate and port driver   572 ps
-insertion cap, flat, late at SS            595 ps           343.3 to 532.7 ps
-static drop, each partition                1.0%             bank 0.67%, front end 0.35%
-static drop, top, sign-off                 2.0%             1.38% VDD, 1.48% VSS
+insertion cap, flat, late at SS            595 ps           351.7 to 538.5 ps
+static drop, each partition                1.0%             bank 0.74%, front end 0.35%
+static drop, top, sign-off                 2.0%             1.38% VDD, 1.47% VSS
 static drop, top, ``make top-ir``          2.0%             1.39% VDD, 1.32% VSS
 static drop, both levels                   3.0% per rail
-``wpq_bank`` utilization                   54% at floorplan 60.70% routed
+``wpq_bank`` utilization                   54% at floorplan 60.59% routed
 ``wpq_frontend`` utilization               52% at floorplan 62.44% routed
 channel between partitions                 at most 12 um    widest 8.64 um
 ========================================== ================ ===========================
@@ -124,27 +130,31 @@ keeps its outline, pins, abstract and port budgets, so the front-end and top
 databases are reused as they are and the insertion cap still holds. The
 ECO's figures are listed in the following table.
 
-The figures are from run 28, the ECO on the frozen bank with the macro
-clock gates. Sign-off counts every net whose wires differ, and the ECO
-routes every signal net again from the global route's guides.
+The figures are from run 31, the ECO on the frozen bank with the macro
+clock gates and the mended tree. Sign-off counts every net whose wires
+differ, and the ECO routes every signal net again from the global route's
+guides.
 
 ================================================ ==========================================
 Figure                                           Value
 ================================================ ==========================================
-cells added                                      548 (501 of the patch, 43 tap buffers on
-                                                 old nets that the patch loads, 4 by the
+cells added                                      545 (501 of the patch, 43 tap buffers on
+                                                 old nets that the patch loads, 1 by the
                                                  repair)
-cells resized                                    28, threshold voltage in place
+cells resized                                    30, in place: 26 to another threshold
+                                                 voltage, 4 flops to the next drive for slew
 cells removed                                    286, the old merge logic
-cells of the frozen bank moved                   0
-nets with changed connections                    1,124
-gated registers, SS setup, frozen and ECO        +142.8 ps, +17.2 ps
-gated registers, FF hold, frozen and ECO         +25.4 ps, +25.3 ps
-bank, SS setup and FF hold, sign-off             +17.2 ps, +7.6 ps (frozen +56.3, +8.1)
-``[frozen]`` of the bank ECO                     pass, 7 of 7 items, 286 listed changes
-``[frozen]`` of the top with the ECO bank        pass, 26 of 26 items, core box excepted
-sign-off of the bank ECO                         SIGNOFF PASS, 29 checks
-sign-off of the top with the ECO bank            SIGNOFF OPEN, 29 checks pass; mutants open (tool)
+cells of the frozen bank moved                   1, a resized flop, by 0.054 um
+nets with changed connections                    1,137
+gated registers, SS setup, frozen and ECO        +120.9 ps, +33.7 ps
+gated registers, FF hold, frozen and ECO         +13.1 ps, +12.7 ps
+bank, SS setup and FF hold, sign-off             +16.5 ps, +8.4 ps (frozen +33.8, +8.7)
+``[frozen]`` of the bank ECO                     pass, 7 of 7 items, 287 listed changes
+``[frozen]`` of the top with the ECO bank        not run on run 31's ECO bank (run 29: pass,
+                                                 26 of 26 items, core box excepted)
+sign-off of the bank ECO                         SIGNOFF PASS, 28 checks
+sign-off of the top with the ECO bank            not run on run 31's ECO bank (run 29:
+                                                 SIGNOFF OPEN, mutants open (tool))
 ================================================ ==========================================
 
 5 Speed grade 1.0 GHz
@@ -163,11 +173,11 @@ outline and 2,720 pins, the bank's outline and 952 pins and the front
 end's outline and 6,404 pins, all equal).
 
 What differs from 850 MHz is listed in the following table: the 850 MHz
-build with the macro clock gates (runs 28 and 29) against the grade's
-release 1.2 build (run 25), which has none.
+build with the macro clock gates and the mended bank tree (run 31) against
+the grade's release 1.2 build (run 25), which has neither.
 
 ========================================== =================== ===================
-Figure                                     850 MHz (run 29)    1.0 GHz (run 25)
+Figure                                     850 MHz (run 31)    1.0 GHz (run 25)
 ========================================== =================== ===================
 ``clk_core`` period, ``func``              1.176 ns            1.0 ns
 partition port budgets                     706 ps              600 ps
@@ -176,10 +186,10 @@ top port budgets                           specification,      the same, in ns
 SLVT share of cells                        4.03%               4.12%
 bank clock trunk                           tree's own wires    wide wires above
                                                                the leaf level
-insertion, flat, late at SS                343.3 to 532.7 ps   325.2 to 528.4 ps
+insertion, flat, late at SS                351.7 to 538.5 ps   325.2 to 528.4 ps
 power of the workload run, bank / top, TT  53.2 / 267.3 mW     77.1 / 372.8 mW
-static drop, bank / front end              0.67% / 0.35%       0.94% / 0.37%
-static drop, top, sign-off                 1.38% / 1.48%       2.00% / 2.13%
+static drop, bank / front end              0.74% / 0.35%       0.94% / 0.37%
+static drop, top, sign-off                 1.38% / 1.47%       2.00% / 2.13%
 ========================================== =================== ===================
 
 The budgets of section 2 hold for the grade with the period and the
@@ -190,8 +200,9 @@ integration.
 
 The grade's views are release 1.2's build, without the repairs of the
 RTL. The grade with the repairs has its bank and its front end signed
-off (runs 26 and 28, and run 30), and its top built to GDS with its
-sign-off run still to come (run 30). Release 1.2's grade is not signed
+off (runs 26 and 28, and run 30), and its top built to GDS, whose full
+sign-off run ended unread with its session (run 30). These builds came
+before the bank's tree stage was mended. Release 1.2's grade is not signed
 off (run 25), and its views
 are handed over with the misses of run 25's record:
 

@@ -140,11 +140,11 @@ supply net names                     ``VDD``, ``VSS``
 bump positions and pitch, metal 9    56 bumps of 16 um on a 40 um grid, 7 columns by 8 rows,
                                      first centre at (13.92, 16.384) um, VDD and VSS in a
                                      chessboard (``build/wpq_top/bumps.txt``)
-static drop, worst rail              bank 0.67% (run 27), front end 0.35%; top 1.48% in sign-off's
+static drop, worst rail              bank 0.74%, front end 0.35%; top 1.47% in sign-off's
                                      analysis and 1.39% with each partition's load where it is drawn
-                                     (run 29)
-power of the workload run            bank 53.2 mW (run 27), front end 34.9 mW (run 28), block
-                                     267.3 mW (run 29, estimate)
+                                     (run 31)
+power of the workload run            bank 53.2 mW, front end 34.9 mW, block 267.3 mW (run 31,
+                                     estimate)
 ==================================== ===========================
 
 Sign-off's drop analysis at the top puts each partition's whole power at

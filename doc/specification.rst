@@ -691,8 +691,15 @@ Each macro clock pin has its own clock gate (``wpq_clock_gate``, the kit's
 ``ICG`` cell with ``scan_en`` on its test enable): ``wclk`` is enabled by
 ``write_valid`` and ``rclk`` by ``pick_valid``, so an idle queue does not
 clock the register files. The 18 gates of a bank are the leaves of one
-subtree, each an ``ICGx4_ASAP7_75t_L`` beside its pin, under a root buffer
-with the subtree's delay buffers ahead of it. The subtree is clocked earlier
+subtree, each an ``ICGx4_ASAP7_75t_L`` beside its pin, under two root
+buffers, one for each part of the macro row, on the clock port's buffer.
+The register tree hangs behind a buffer of its own beside the port buffer,
+so that the port buffer drives only the roots' long wires and the flops are
+clocked one stage later. The tree stage times every cut of the row between
+the two roots on the placement and builds, of the cuts that give every
+macro pin at least 48 ps of lead at FF, the one with the least lead at SS;
+delay buffers ahead of the roots would then trim the lead at SS toward
+70 ps while the 48 ps at FF holds. The subtree is clocked earlier
 than the bank's flop mean so that the macros' 50 ps hold needs no strings of
 hold buffers. At FF a write-stage
 flop's clock-to-output and the short wire to a macro pin give about 28 ps.
@@ -700,10 +707,16 @@ With the 50 ps hold and the 8 ps hold uncertainty the macro clock must lead
 by 30 ps for zero slack. A lead of at least 42 ps at FF leaves 12 ps, which
 covers the 4 to 6 ps by which flat timing reads hold worse inside a block.
 Tree delays shrink at FF while the typical-only hold figure does not, so the
-offset is set at FF, and comes to about 70 ps at SS. The paths into the
-macros and their gates, from the write-stage flops and from the drain pick
-to ``raddr_in``, ``ren_in`` and the read gates' enables, lose that 70 ps of
-setup at SS and are timed with it.
+offset is set at FF. ``make macro-lead`` reads the lead of every macro clock
+pin on the routed bank's sign-off netlist and FF extraction, as the mean
+flop arrival less the pin's arrival, each midway between its early and late
+derated values, and fails below 42 ps. On the bank of run 31 the lead is
+43.8 to 59.9 ps at FF (flop mean 163.1 ps), and 86.4 to 99.0 ps at SS.
+The paths into the macros and their gates, from the write-stage flops and
+from the drain pick to ``raddr_in``, ``ren_in`` and the read gates'
+enables, lose that lead at SS from their setup and are timed with it; the
+read data out of the macros gains it in setup and loses it in hold, which
+the bank's ECO stage repairs on the routed wires to 10 ps.
 
 The top times its boundary against the partitions' views. Their
 clock-to-output arcs are the late-derated ones in every corner, so the
@@ -907,7 +920,7 @@ total          3.0%         per rail
 Each macro is counted at its Liberty power in the workload run plus
 1.5 mW, as the specification's limits add. With the macro clock gates
 (section 8) a register file draws 4.8 mW in the workload run, 3.3 mW of
-it from Liberty, and the nine of a bank 43.5 mW of its 53.2 mW (run 27);
+it from Liberty, and the nine of a bank 43.5 mW of its 53.2 mW (run 31);
 an idle queue does not clock them. The bump positions and the measured
 drops are listed in the following table.
 
@@ -916,12 +929,12 @@ Figure                         Value
 ============================== ===========================================
 bump positions on metal 9      taken from the flow, kept in the top's
                                sign-off configuration
-drop, bank                     0.67% (run 27)
-drop, front end                0.35% (run 28)
-drop, top, sign-off            1.38% VDD, 1.48% VSS (run 29, the
+drop, bank                     0.74% (run 31)
+drop, front end                0.35% (run 31)
+drop, top, sign-off            1.38% VDD, 1.47% VSS (run 31, the
                                partitions' power at one point per strap)
 drop, top, drawn load          1.39% VDD, 1.32% VSS (``make top-ir``, each
-                               instance's power where it stands, run 29)
+                               instance's power where it stands, run 31)
 ============================== ===========================================
 
 11 Scan

@@ -146,7 +146,15 @@ had passed, with ``signoff/pending`` holding only the ``mutants`` tool
 rows: run 25's rows of its drop on VSS and of ``levels`` were taken out,
 since the front end now passes and the banks draw 62.2 mW against
 77.1 mW. The top's ``--seed 2`` draw began at 07:25 UTC.
-TOP_RESULT
+The session ended while that run was in progress, and the grade's build
+folder was lost with its machine. Its log, read last at 09:13 UTC, showed
+``slack`` (36 of 36 items), ``power``, ``ir`` (2 of 2), ``exceptions``,
+``clocks`` and ``sdc`` passed, and ``mutants`` open on its tool row;
+``drc``, ``lvs`` and ``levels`` had not reported. The run's verdict, its
+figures (drop on each rail, workload power) and the result of the
+``--seed 2`` draw were never read, so none of them is known. Not run for
+the grade's top: the ``--seed 3`` draw, flat timing, ``make top-ir``, the
+mutant proofs and its hand-off views.
 
 5 The project's checks
 ======================

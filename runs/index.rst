@@ -39,6 +39,7 @@ Run Stage reached           Commit     WNS      TNS      Hold   Overflow  Marker
 28  ECO taps, all sign-off  0039532    +0.009   0        +0.001 ..        0       0       79,891 core
 29  top ECO, view derate    b352794    +0.090   0        +0.008 ..        0       0       79,891 core
 30  grade Vt swap, FE pass  a949089    +0.027   0        +0.004 ..        0       0       18,245 core
+31  bank macro lead mended  e7b58c9    +0.034   0        +0.009 5         0       0       8,818 core
 === ======================= ========== ======== ======== ====== ========= ======= ======= ============
 
 Run 01's slack is the worst of the three levels with ideal clocks and no
@@ -150,5 +151,16 @@ the routed wires, and applies the swaps in a session that extracts
 nothing. Its slack and hold are the grade front end's sign-off, which
 passes (setup +27.1 ps, hold +3.8 ps); the grade's top was built again
 through its ECO stage and passes timing in a partial sign-off run (+13.8 ps
-/ +11.1 ps against the views), and its full run had not ended with the
-session.
+/ +11.1 ps against the views). Its full run ended with the session,
+unread: the checks that had reported by then passed, except the
+``mutants`` tool row, and its verdict is not known.
+
+Run 31 built the 850 MHz design with its ECO again on a new machine, with
+the bank's tree stage mended so that every register file's clock pin
+leads the bank's flop mean by at least 42 ps at FF, and the bank's ECO
+stage repairing hold on the routed wires. Its row gives the bank's
+sign-off, which passes with the lead at 43.8 to 59.9 ps; the lead check
+fails on the layout before the mend (38.1 ps). The ECO bank and the front
+end pass, the top is open on the ``mutants`` tool row alone, and flat
+timing passes; the top with the ECO bank has no sign-off run on the new
+ECO bank.

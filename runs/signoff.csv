@@ -2,18 +2,18 @@ name,figure,value
 wpq_bank,bench_host_gbps,108.84
 wpq_bank,bench_idle_latency_cycles,13
 wpq_bank,bench_media_gbps,108.84
-wpq_bank,cell_area_um2,3179.05
+wpq_bank,cell_area_um2,3169.08
 wpq_bank,core_area_um2,8817.98
 wpq_bank,die_area_um2,9468.56
 wpq_bank,excepted_endpoints,0
 wpq_bank,exceptions,2
-wpq_bank,hold_slack_ns,0.008143
+wpq_bank,hold_slack_ns,0.008744
 wpq_bank,period_ns,1.176
-wpq_bank,power_mw,53.2466
-wpq_bank,setup_slack_ns,0.056343
+wpq_bank,power_mw,53.2244
+wpq_bank,setup_slack_ns,0.033835
 wpq_bank,synth_cells,14301
 wpq_bank,timed_endpoints,21692
-wpq_bank,wire_length_um,178994
+wpq_bank,wire_length_um,178741
 wpq_bank_1ghz,bench_host_gbps,128
 wpq_bank_1ghz,bench_idle_latency_cycles,13
 wpq_bank_1ghz,bench_media_gbps,128
@@ -32,18 +32,18 @@ wpq_bank_1ghz,wire_length_um,183259
 wpq_bank_eco,bench_host_gbps,108.84
 wpq_bank_eco,bench_idle_latency_cycles,13
 wpq_bank_eco,bench_media_gbps,108.84
-wpq_bank_eco,cell_area_um2,3205.11
+wpq_bank_eco,cell_area_um2,3194.48
 wpq_bank_eco,core_area_um2,8817.98
 wpq_bank_eco,die_area_um2,9468.56
 wpq_bank_eco,excepted_endpoints,0
 wpq_bank_eco,exceptions,2
-wpq_bank_eco,hold_slack_ns,0.007611
+wpq_bank_eco,hold_slack_ns,0.008372
 wpq_bank_eco,period_ns,1.176
-wpq_bank_eco,power_mw,53.3092
-wpq_bank_eco,setup_slack_ns,0.017163
+wpq_bank_eco,power_mw,53.279
+wpq_bank_eco,setup_slack_ns,0.016508
 wpq_bank_eco,synth_cells,14256
 wpq_bank_eco,timed_endpoints,21692
-wpq_bank_eco,wire_length_um,194622
+wpq_bank_eco,wire_length_um,194610
 wpq_frontend,bench_host_gbps,108.84
 wpq_frontend,bench_idle_latency_cycles,13
 wpq_frontend,bench_media_gbps,108.84
@@ -77,19 +77,19 @@ wpq_frontend_1ghz,wire_length_um,587768
 wpq_top,bench_host_gbps,108.84
 wpq_top,bench_idle_latency_cycles,13
 wpq_top,bench_media_gbps,108.84
-wpq_top,cell_area_um2,5985.48
+wpq_top,cell_area_um2,6004.12
 wpq_top,core_area_um2,79890.9
 wpq_top,die_area_um2,83771.8
 wpq_top,excepted_endpoints,88
 wpq_top,exceptions,14
-wpq_top,hold_slack_ns,0.007894
+wpq_top,hold_slack_ns,0.011519
 wpq_top,max_delays_ns,1.176
 wpq_top,period_ns,1.176
-wpq_top,power_mw,267.28
-wpq_top,setup_slack_ns,0.089529
+wpq_top,power_mw,267.304
+wpq_top,setup_slack_ns,0.096684
 wpq_top,synth_cells,26397
 wpq_top,timed_endpoints,49188
-wpq_top,wire_length_um,431338
+wpq_top,wire_length_um,433662
 wpq_top_1ghz,bench_host_gbps,128
 wpq_top_1ghz,bench_idle_latency_cycles,13
 wpq_top_1ghz,bench_media_gbps,128

@@ -14,18 +14,19 @@ Release 1.2 adds a 1.0 GHz speed grade of the same function, a drop-in
 for the 850 MHz top; it is not signed off (section "Release 1.2").
 Main now carries two repairs of the RTL, which both the 850 MHz design with
 its ECO and the grade ship: `QUEUE_EMPTY` waits out the hold-off window,
-and every register file's clock pins are gated. The 850 MHz design with
-its ECO is built again on them (runs 28 and 29): both banks and the
-front end are signed off, both tops stand open on the sign-off command's
-`mutants` row alone, as in release 1.1, and flat timing passes. The
-grade's bank and front end are signed off (runs 28 and 30); its top is
-built and passes timing in a partial sign-off run, and its full sign-off
-run has not ended (run 30, section "Repairs after release 1.2"). No
-release carries the repairs yet.
+and every register file's clock pins are gated. Run 31 mended the bank's
+clock tree around those gates, so that every register file's clock leads
+the bank's flops by at least 42 ps at FF again, and built the 850 MHz
+design with its ECO again on a new machine, from commits `e7b58c9` (the
+frozen levels) and `a42ae21` (the ECO bank, laid out by the stages of
+`26d4c30`): both banks and the front end are signed off, the top stands open on the sign-off command's `mutants` row alone, as in release 1.1, flat timing passes, and the top with the ECO bank is built but has no sign-off run on the new ECO bank. The grade was not
+built again: its figures are of builds before the mend (runs 26 to 30),
+and its top's full sign-off run ended unread with its session (run 30,
+section "Repairs after release 1.2"). No release carries the repairs yet.
 
 ![wpq_top after routing](doc/layout_top_routed.png)
 
-`wpq_top` of run 29, written by `make pictures-final` (`flow/layout_image.tcl`); the bank's and the front end's are `doc/layout_bank_routed.png` and `doc/layout_frontend_routed.png`.
+`wpq_top` of run 31, written by `make pictures-final` (`flow/layout_image.tcl`); the bank's and the front end's are `doc/layout_bank_routed.png` and `doc/layout_frontend_routed.png`.
 
 ## Releases
 
@@ -92,17 +93,19 @@ checks after it. The grade was taken on in its own clone; run 30
 (`runs/30_release_1_3.rst`) gave it a stage after its ECO stages that
 swaps the LVT logic cells of paths below 15 ps of setup slack to their
 SLVT twins on the routed wires (`flow/vt_swap.tcl`), signed off its front
-end and built its top. Results, by the
-run that measured each:
+end and built its top. Run 31 (`runs/31_release_1_3.rst`) built the
+850 MHz design with its ECO again on a new machine, with the bank's tree
+stage mended (section "The macro lead" below), and ran the sign-off of
+every level that the rows give. Results, by the run that measured each:
 
 | Configuration | Result | Before the repairs |
 |---|---|---|
-| `wpq_bank` | SIGNOFF PASS, 28 checks; setup +56.3 ps at SS, hold +8.1 ps at FF; drop 0.67%; port-register skew 44.5 ps; workload power 53.2 mW, 43.5 mW of it in the register files; both further DRC draws pass (runs 26 and 27, identical figures) | PASS; +42.9 ps / +4.2 ps; 0.81%; 66.0 mW (run 22) |
-| `wpq_bank_eco` | SIGNOFF PASS, 29 checks, `[frozen]` 7 of 7 items and the ECO's goals among them (548 cells added, 286 removed, 0 moved, 28 resized); +17.2 ps / +7.6 ps; drop 0.67%; 53.3 mW; both further DRC draws pass (run 28) | PASS; +10.9 ps / +4.3 ps; 540 cells added (run 22) |
-| `wpq_frontend` | SIGNOFF PASS, 27 checks; +9.3 ps / +1.1 ps; drop 0.35%; 34.9 mW; both further DRC draws pass (run 28) | PASS; +17.0 ps / +2.0 ps (run 22) |
-| `wpq_top` | SIGNOFF OPEN, 28 checks pass, `ir`, `levels`, `power`, `drc` and `lvs` among them; open only on the tool row `mutants` (25 of 30 caught); against the partitions' views +89.5 ps / +7.9 ps; drop 1.38% VDD, 1.48% VSS; 267.3 mW; both further DRC draws pass (run 29) | OPEN on `mutants` alone; +87.5 ps / +6.1 ps; 1.71% / 1.83%; 318.5 mW (run 22) |
-| `wpq_top_eco` | SIGNOFF OPEN, 29 checks pass, `[frozen]` (26 of 26 items), `ir`, `levels` and `drc` among them; open only on the same tool row; +89.5 ps / +7.9 ps; drop 1.38% VDD, 1.48% VSS; 267.5 mW (run 29) | OPEN on `mutants` alone (run 22) |
-| flat timing, both designs | passes in both modes: setup +23.0 ps at SS (ECO +17.2 ps), hold +1.1 ps at FF inside the front end; insertion 343.3 to 532.7 ps against 595 (run 29; run 28 missed hold by 0.1 ps on one path from the front end into the top) | +20.6 ps / +2.0 ps (run 22) |
+| `wpq_bank` | SIGNOFF PASS, 27 checks (`lock` not applicable in the build's clone); setup +33.8 ps at SS, hold +8.7 ps at FF; drop 0.74%; port-register skew 56.2 ps against 58.8 ps; workload power 53.2 mW, 43.5 mW of it in the register files; macro lead 43.8 to 59.9 ps at FF (`make macro-lead`); both further DRC draws pass (run 31) | PASS; +42.9 ps / +4.2 ps; 0.81%; 66.0 mW (run 22) |
+| `wpq_bank_eco` | SIGNOFF PASS, 28 checks (`lock` not applicable in the clone), `[frozen]` 7 of 7 items and the ECO's goals among them (545 cells added, 286 removed, 1 moved, 30 resized); +16.5 ps / +8.4 ps; drop 0.74%; 53.3 mW; macro lead 44.8 to 60.5 ps at FF (`make eco-macro-lead`); its further DRC draws were not run (run 31) | PASS; +10.9 ps / +4.3 ps; 540 cells added (run 22) |
+| `wpq_frontend` | SIGNOFF PASS, 26 checks (`lock` not applicable in the clone); +9.3 ps / +1.1 ps; drop 0.35%; 34.9 mW, every figure as in run 28; both further DRC draws pass (run 31) | PASS; +17.0 ps / +2.0 ps (run 22) |
+| `wpq_top` | SIGNOFF OPEN, 27 checks pass (`lock` not applicable in the clone), `ir`, `levels`, `power`, `drc` and `lvs` among them; open only on the tool row `mutants` (25 of 30 caught, the same five survivors); against the partitions' views +96.7 ps / +11.5 ps; drop 1.38% VDD, 1.47% VSS; port-register skew 21.9 ps; 267.3 mW; the two further DRC draws were not run (run 31) | OPEN on `mutants` alone; +87.5 ps / +6.1 ps; 1.71% / 1.83%; 318.5 mW (run 22) |
+| `wpq_top_eco` | built with run 31's ECO bank (`make eco-top`), not yet signed off on it. On the bank before the mend: SIGNOFF OPEN, 29 checks pass, `[frozen]` (26 of 26 items), `ir`, `levels` and `drc` among them; open only on the same tool row; +89.5 ps / +7.9 ps; drop 1.38% VDD, 1.48% VSS; 267.5 mW (run 29) | OPEN on `mutants` alone (run 22) |
+| flat timing | frozen design: passes in both modes: setup +23.0 ps at SS, hold +1.1 ps at FF inside the front end and +10.3 ps at SS on the bank's read data into a drain register; insertion 351.7 to 538.5 ps against 595 (run 31). With the ECO bank: not run on run 31's ECO bank, whose top has no sign-off run; on the bank before the mend, setup +17.2 ps, the same hold (run 29) | +20.6 ps / +2.0 ps (run 22) |
 | `wpq_bank_1ghz` | SIGNOFF PASS, 28 checks; +5.4 ps / +7.8 ps; drop 0.78%; skew 46.1 ps; 62.2 mW, 50.8 mW in the register files; both further DRC draws pass (run 26; run 28's run repeated every figure) | PASS; +10.6 ps / +7.7 ps; 0.94%; 77.1 mW (run 25) |
 | `wpq_frontend_1ghz` | SIGNOFF PASS, 27 checks; +27.1 ps / +3.8 ps; drop 0.37%; skew 16.3 ps; 42.1 mW; both further DRC draws pass (run 30). The ECO stage repairs to setup +30.1 ps and then routes every net again, which left -9.2 ps at SS on 10 endpoints (run 29); the swap stage after it took 86 cells on 34 paths to SLVT, with no wire moved | FAIL on one hold hop and slew (run 25) |
 | `wpq_top_1ghz` | built (run 30): ECO stage 614 cells added, reroute clean; the swap stage found nothing of the top's own to swap. A partial sign-off run passes `slack`, `electrical`, `clocks`, `lvs`, `routing`, `grid`, `placement`, `corners` and `parasitics`: +13.8 ps / +11.1 ps against the partitions' views, port-register skew 45.2 ps; its `power` and `ir` could not run beside the front end's run. The full run had not ended when the session closed | FAIL on its drop and `levels` (run 25) |
@@ -123,23 +126,37 @@ with hold +1.1 ps at FF, inside the front end. Sign-off at the top still
 reads the views as written (hold +7.9 ps); the hand-off note, section 3,
 says how an integrator reads them.
 
-On the routed bank (run 26) the macros lead the bank's flops by 38.5 to
-59.9 ps at FF, against the specification's 42 ps: the two east macros of
-the row (`g_data[4]`, `u_mask`) fall 3.5 ps short. The lead serves the
-macros' 50 ps of hold, which the bank's hold repair meets where it falls
-short (hold +8.1 ps at FF in sign-off). The miss stands among the targets
-below.
+### The macro lead
+
+The register files' clock gates added a stage to the bank's macro
+subtree, and on the routed bank of runs 26 to 29 seven of the 18
+register-file clock pins of the east half led the bank's flop mean by
+38.1 to 41.1 ps at FF, under the specification's 42 ps (section 8).
+`make macro-lead`, a step of `make signoff`, now reads that lead for every
+register-file clock pin on the routed bank's sign-off netlist and FF
+extraction, and fails below 42 ps; on the layout before the mend it fails
+on those seven pins (`runs/reports/macro_lead_before.txt`). The tree stage
+(`flow/cts.tcl`) now hangs the register tree behind a buffer of its own
+beside the clock port's buffer, which then drives only the two macro
+roots' wires, and times every cut of the macro row between the roots on
+the placement, building the one with the least lead at SS of those that
+keep 48 ps at FF. On run 31's bank the lead is 43.8 to 59.9 ps at FF
+(ECO bank: 44.8 to 60.5 ps), and 86.4 to 99.0 ps at SS. The read data out of
+the register files lose that lead in hold, so the bank's ECO stage now
+repairs hold on the routed wires to 10 ps (`flow/eco_wpq_bank.tcl`).
 
 ## Targets
 
 The targets are listed below, with the frozen design, the ECO and the
 1.0 GHz grade side by side. The frozen design and the ECO are the build
-of the repaired RTL: every figure of theirs is from run 28, whose frozen
-levels are run 27's build, or from run 29 for the tops, flat timing and
-the project's other checks, unless the row names another run. The
-grade's figures are from run 25, the build before the repairs, except its
-bank's (runs 26 and 28), its front end's sign-off and the checks of run
-30 that the rows name. Runs are listed in `runs/index.rst`. The grade's
+of the repaired RTL with the mended bank tree: every figure of theirs is
+from run 31 unless the row names another run. A row that names run 28 or
+29 gives the build before the mend, for what run 31 did not run again;
+that build's databases were lost with its machine. The grade's figures
+are from run 25, the build before the repairs, except its bank's (runs 26
+and 28), its front end's sign-off and the checks of run 30 that the rows
+name; each of these builds came before the mend, so the grade's bank has
+the tree stage before it, and its lead was not measured. Runs are listed in `runs/index.rst`. The grade's
 required figures are the 850 MHz ones except where its column names its
 own. Figures that rest on the macro's typical-only Liberty are estimates.
 
@@ -147,32 +164,32 @@ own. Figures that rest on the macro's typical-only Liberty are estimates.
 |---|---|---|---|---|
 | Host and media throughput, sustained workload | at least 108.8 GB/s | 108.84 GB/s | 108.84 GB/s | 128.0 GB/s (at least 128.0 at 1.0 GHz) |
 | Idle latency, first beat to media handshake | at most 15 cycles | 13 cycles | 13 cycles | 13 cycles |
-| Sign-off, bank | SIGNOFF PASS | PASS, 28 checks (run 27) | PASS, 29 checks | PASS, 28 checks (repaired RTL, runs 26 and 28) |
-| Sign-off, front end | SIGNOFF PASS | PASS, 27 checks | the frozen front end | PASS, 27 checks (run 30) |
-| Sign-off, top | SIGNOFF PASS | OPEN: 28 checks pass, `ir` and `levels` among them; `mutants` open on its tool row | OPEN: 29 checks pass, `[frozen]` and `ir` among them; `mutants` open on its tool row | not yet judged on the repaired RTL: a partial run passes `slack`, `electrical`, `clocks` and `lvs` (run 30); the full run had not ended; `mutants` stays on its tool row |
-| Setup SS / hold FF, bank, sign-off | at least 0 | +56.3 ps / +8.1 ps (run 27) | +17.2 ps / +7.6 ps | +5.4 ps / +7.8 ps (runs 26 and 28) |
+| Sign-off, bank | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks (repaired RTL, runs 26 and 28) |
+| Sign-off, front end | SIGNOFF PASS | PASS, 26 checks | the frozen front end | PASS, 27 checks (run 30) |
+| Sign-off, top | SIGNOFF PASS | OPEN: 27 checks pass, `ir` and `levels` among them; `mutants` open on its tool row | not yet run on run 31's ECO bank; before the mend OPEN: 29 checks pass, `[frozen]` and `ir` among them; `mutants` open on its tool row (run 29) | not yet judged on the repaired RTL: a partial run passes `slack`, `electrical`, `clocks` and `lvs` (run 30); the full run ended unread with its session; `mutants` stays on its tool row |
+| Setup SS / hold FF, bank, sign-off | at least 0 | +33.8 ps / +8.7 ps | +16.5 ps / +8.4 ps | +5.4 ps / +7.8 ps (runs 26 and 28) |
 | Setup SS / hold FF, front end, sign-off | at least 0 | +9.3 ps / +1.1 ps | the frozen front end | +27.1 ps / +3.8 ps (run 30) |
-| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +89.5 ps / +7.9 ps | +89.5 ps / +7.9 ps | +13.8 ps / +11.1 ps (partial run, run 30) |
-| Setup SS / hold FF, flat, `func` | at least 0 | +23.0 ps / +1.1 ps (inside the front end) | +17.2 ps / +1.1 ps | +4.2 ps / -3.2 ps (the front end's hop) |
-| Setup SS / hold FF, flat, `shift` | at least 0 | +690.0 ps / +1.1 ps | +690.0 ps / +1.1 ps | +684.3 ps / -3.2 ps (the same hop) |
-| Clock insertion, flat, SS late | at most 595 ps | 343.3 to 532.7 ps | 343.0 to 532.7 ps | 325.2 to 528.4 ps |
-| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 43.4 ps / 26.6 ps (sign-off, against the views: 45.2 ps) | 43.4 ps / 26.6 ps | 45.7 ps / 25.4 ps (sign-off: bank 42.9 ps, top 45.2 ps, bar 50 ps) |
+| Setup SS / hold FF, top, sign-off (partition views) | at least 0 | +96.7 ps / +11.5 ps | +89.5 ps / +7.9 ps (run 29) | +13.8 ps / +11.1 ps (partial run, run 30) |
+| Setup SS / hold FF, flat, `func` | at least 0 | +23.0 ps / +1.1 ps (inside the front end) | +17.2 ps / +1.1 ps (run 29) | +4.2 ps / -3.2 ps (the front end's hop) |
+| Setup SS / hold FF, flat, `shift` | at least 0 | +690.1 ps / +1.1 ps | +690.0 ps / +1.1 ps (run 29) | +684.3 ps / -3.2 ps (the same hop) |
+| Clock insertion, flat, SS late | at most 595 ps | 351.7 to 538.5 ps | 343.0 to 532.7 ps (run 29) | 325.2 to 528.4 ps |
+| Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 40.5 ps / 19.4 ps (sign-off: bank 56.2 ps, top 21.9 ps, bar 58.8 ps) | 43.4 ps / 26.6 ps (run 29) | 45.7 ps / 25.4 ps (sign-off: bank 42.9 ps, top 45.2 ps, bar 50 ps) |
 | Router markers | 0 | 0 on all six routes | 0 on both routes of the bank ECO | 0 on all six routes (run 30) |
-| Sign-off DRC, level runs and two more draws | pass | pass | pass | bank and front end pass, their runs and both further draws (runs 26 and 30); the top's are not yet run on the repaired RTL |
-| Static drop, bank / front end | at most 1.0% | 0.67% / 0.35% | 0.67% / the frozen front end | 0.94% / 0.37% |
-| Static drop, top | at most 2.0% | sign-off 1.38% VDD, 1.48% VSS; `make top-ir`, each partition's load where it is drawn, 1.39% VDD, 1.32% VSS | sign-off 1.38% VDD, 1.48% VSS; `make top-ir` 1.39% VDD, 1.32% VSS | run 25, before the repairs: sign-off 2.00% VDD, 2.13% VSS (failed); `make top-ir` 2.07% VDD, 1.98% VSS. Not yet measured on the repaired RTL, whose banks draw 62.2 mW against 77.1 mW |
-| Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +142.8 ps / +25.4 ps | +17.2 ps / +25.3 ps | .. |
-| Cells added / removed / moved | at most 800 / 500 / 10 (ECO targets) | .. | 548 / 286 / 0, and 28 resized in place | .. |
-| `[frozen]` tables | pass | .. | bank 7 of 7 items, top 26 of 26 | .. |
-| Power of the workload run, bank / top at TT | .. | 53.2 mW / 267.3 mW | 53.3 mW / 267.5 mW | 77.1 mW / 372.8 mW (before the repairs; bank 62.2 mW on the repaired RTL, run 26) |
-| Clock-pin slew at TT | at most 60 ps | bank 32.7 ps (run 27), top 46.2 ps | bank 25.1 ps | .. |
-| Macro lead over bank flops at FF | at least 42 ps | 38.5 to 59.9 ps (misses on the two east macros, run 26) | the frozen bank's tree | .. |
+| Sign-off DRC, level runs and two more draws | pass | level runs pass; both further draws pass on the bank and the front end; the top's were not run | the ECO bank's run passes; its further draws were not run (run 28: pass) | bank and front end pass, their runs and both further draws (runs 26 and 30); the top's are not yet run on the repaired RTL |
+| Static drop, bank / front end | at most 1.0% | 0.74% / 0.35% | 0.74% / the frozen front end | 0.94% / 0.37% |
+| Static drop, top | at most 2.0% | sign-off 1.38% VDD, 1.47% VSS; `make top-ir`, each partition's load where it is drawn, 1.39% VDD, 1.32% VSS | sign-off 1.38% VDD, 1.48% VSS; `make top-ir` 1.39% VDD, 1.32% VSS (run 29) | run 25, before the repairs: sign-off 2.00% VDD, 2.13% VSS (failed); `make top-ir` 2.07% VDD, 1.98% VSS. Not yet measured on the repaired RTL, whose banks draw 62.2 mW against 77.1 mW |
+| Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +120.9 ps / +13.1 ps | +33.7 ps / +12.7 ps | .. |
+| Cells added / removed / moved | at most 800 / 500 / 10 (ECO targets) | .. | 545 / 286 / 1, and 30 resized in place (4 of them to the next drive for slew) | .. |
+| `[frozen]` tables | pass | .. | bank 7 of 7 items; top 26 of 26 (run 29, not run on run 31's ECO bank) | .. |
+| Power of the workload run, bank / top at TT | .. | 53.2 mW / 267.3 mW | 53.3 mW / 267.5 mW (run 29) | 77.1 mW / 372.8 mW (before the repairs; bank 62.2 mW on the repaired RTL, run 26) |
+| Clock-pin slew at TT | at most 60 ps | bank 25.9 ps, top 46.1 ps | bank 25.3 ps | .. |
+| Macro lead over bank flops at FF | at least 42 ps | 43.8 to 59.9 ps (`make macro-lead`; 86.4 to 99.0 ps at SS) | 44.8 to 60.5 ps (`make eco-macro-lead`) | not measured (builds before the mend) |
 | Bank cells (estimate) | 22,000 | 14,301 synthesized | 14,256 synthesized | 14,256 synthesized |
 | Front-end cells (estimate) | 22,000 | 51,698 synthesized | .. | .. |
 | Top's own cells (estimate) | 10,000 | 26,397 synthesized | .. | .. |
-| SLVT share of cells | at most 32% | 4.03% | 4.12% | 4.03% (run 30; bank 4.91%, front end 2.23%, top 5.88%) |
+| SLVT share of cells | at most 32% | 4.03% (bank 4.69%, front end 2.21%, top 5.81%) | 4.12% (run 28) | 4.03% (run 30; bank 4.91%, front end 2.23%, top 5.88%) |
 | Outline, bank / front end | goal of the locked limits | 9,468.6 um2 / 18,811.7 um2 | unchanged | unchanged |
-| Utilization, bank / front end | 54% / 52% at the floorplan | 60.7% / 62.4% routed | bank 61.0% routed | 60.9% / 67.0% routed (run 30) |
+| Utilization, bank / front end | 54% / 52% at the floorplan | 60.6% / 62.4% routed | bank 60.9% routed | 60.9% / 67.0% routed (run 30) |
 | Channels between partitions | at most 12 um | 8.64 um | 8.64 um | 8.64 um |
 | Scan shift through every chain | every chain returns its pattern | 12 chains | 12 chains | 12 chains (run 30) |
 | Testbench, mutants | 26 of 30, 14 of 20 in control | bank 29 of 30, 17 of 20; front end 27 of 30, 20 of 20; top 25 of 30 (the five survivors proved equivalent by `make mutant-proofs`), 20 of 20 | bank 29 of 30, 17 of 20; top 25 of 30, the same five survivors proved on the ECO's RTL, 20 of 20 | top 25 of 30, the same five survivors, proved by `make mutant-proofs` on the ECO's RTL |
@@ -189,22 +206,30 @@ reported as measured.
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure.
 
-- The routed bank's macro lead at FF, 38.5 ps on its two east macros
-  against the specification's 42 ps (hold is met).
+- The mended bank is laid out and signed off, with its ECO, but the
+  layout change is not finished at the top: the top with the ECO bank (`wpq_top_eco`, built by `make eco-top` on run 31's ECO bank) has no sign-off run on it, so neither has the ECO's flat timing, `make top-ir`, scan shift, reset run, layout figures nor its hand-off views; and the top's two further DRC draws and the ECO bank's were not run (run 31). The last finished
+  layout of the whole design, the top with the ECO bank included, is that
+  of runs 28 and 29 (frozen levels built at commit `370f415`, the ECO bank
+  at `0039532`, the top's ECO stage at `b352794`), whose figures the rows
+  naming those runs give; its bank's lead was 38.1 to 59.9 ps at FF,
+  short of 42 ps on seven pins. Its databases were lost with its machine.
 - `wpq_top:mutants:all` and `wpq_top_eco:mutants:all` (tool): 25 of 30
   caught; the five survivors change no output at any port, and
   `make mutant-proofs` proves each of them equivalent on the frozen and on
   the ECO's RTL and stands in. Run again with the installed command on
-  run 29's tops, the draw and its note are unchanged.
+  run 31's top, the draw and its note are unchanged.
 - The bank's database files differ in bytes between two builds from its
   global route on: after the route's incremental pass, four instances take
   each other's pin-access pattern index, and the hold repair before it
   writes other bytes as well. Its GDS, DEF, netlist, abstract, views and
   SPEF (except its date) repeat, and the top reads only those (run 22's
   record, section 3.4).
-- The 1.0 GHz grade's top on the repaired RTL has not had its full
-  sign-off run, its two further DRC draws, flat timing, `make top-ir` or
-  the mutant proofs; a partial run passes its timing (run 30). Its drop,
+- The 1.0 GHz grade's top on the repaired RTL has no finished sign-off
+  run: its full run ended unread with its session (run 30), and its two
+  further DRC draws, flat timing, `make top-ir` and the mutant proofs were
+  not run; a partial run passes its timing (run 30). The grade was built
+  before the bank's tree stage was mended; built again, its bank would
+  take the mended tree, whose lead at 1.0 GHz has not been measured. Its drop,
   which failed on VSS in release 1.2 (2.13% against 2.0%, run 25), is
   therefore not yet measured on the repaired RTL, and run 25's pending
   rows of the top were removed from `signoff/pending` ahead of that run.
@@ -369,7 +394,7 @@ Other targets:
 | `make signoff` | every level and the ECO to GDS, `signoff run` on each of the five configurations (a top's after its partitions', the top with the ECO bank after the frozen top, at most one top run and one top DRC draw side by side for memory), two more draws of sign-off's DRC windows on each level and the ECO bank (`--seed 2`, `--seed 3`), and the project's checks on the frozen design and on the ECO; fails if any step fails |
 | `make signoff-CONFIG` | one configuration's sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make signoff-release-CONFIG` | one configuration's `signoff run --release`, in `build/signoff_release/CONFIG` |
-| `make scan-shift`, `make reset-xsim`, `make flat-timing`, `make layout-figures`, `make top-ir`, `make router-markers` | the project's own checks; `make check-own-bad` runs them on their bad inputs |
+| `make scan-shift`, `make reset-xsim`, `make flat-timing`, `make layout-figures`, `make top-ir`, `make router-markers`, `make macro-lead` | the project's own checks; `make macro-lead` reads each register file's clock lead over the bank's flop mean at FF on the routed bank's sign-off netlist and extraction and fails below 42 ps (`make eco-macro-lead` on the ECO bank); `make check-own-bad` runs them on their bad inputs |
 | `make eco-merge-timing`, `make eco-frozen-except`, `make eco-router-markers` | the ECO's own checks: slack of the registers that the merge refusal gates, the frozen table's list of removed and moved cells, and the ECO routes' markers |
 | `make mutant-proofs` | equivalence proofs (SBY, PDR) of the five mutants that the top's draw leaves, and one proof that must fail on a caught mutant |
 | `make status-stream`, `make regfile-clock` | the `QUEUE_EMPTY` stream run of the top's bench, and the bench of one bank that counts edges at the register files' clock pins; `make status-stream-old` and `make regfile-clock-old` run each on the RTL with its repair reverted (`tests/cases`), where it must fail |
@@ -399,6 +424,8 @@ How long the long targets took on this machine (15 cores, 48 GB), at
 | `signoff run --only drc --seed 2` on `wpq_top` (`-j 5`) | run 29 | 1 h 47 min, beside the tops' sign-off |
 | `make signoff-wpq_frontend_1ghz` (`NUM_CORES=5`) | run 29 | 3 h 13 min, beside the tops' runs |
 | `make signoff-wpq_frontend_1ghz` (`NUM_CORES=5`), again | run 30 | 2 h 34 min, beside the grade top's ECO stage |
+| `make signoff-wpq_frontend` (`NUM_CORES=4`) | run 31 | 1 h 22 min, beside the top's build |
+| `make signoff-wpq_top` (`-j 10`) | run 31 | 45 min, beside the ECO bank's build and the partitions' DRC draws |
 | the grade's swap stage, front end / top | run 30 | 5 min / 2 min, in the stage's two sessions |
 | the grade top's ECO stage, detailed route of every net included | run 30 | 56 min (3,357 s) |
 | `make eco-layout`, the bank ECO from its patch | run 28 | 1 h 47 min |
