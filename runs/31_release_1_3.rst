@@ -258,7 +258,7 @@ Step                     Status        Result
 
 Both further DRC draws (``--seed 2`` and ``--seed 3``) pass on the bank
 and on the front end (``make build/signoff_status/drc_seedN_LEVEL``,
-04:07 to 04:45 UTC). The top's draws were not run. ``make handoff-frozen`` wrote
+04:07 to 04:45 UTC), and on the ECO bank (05:37 to 05:42 UTC). The top's draws were not run. ``make handoff-frozen`` wrote
 the frozen design's hand-off views (27 files, 967 MB); the ECO's set was
 not written, since ``wpq_top_eco`` has no sign-off run on this ECO bank.
 

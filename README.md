@@ -101,7 +101,7 @@ every level that the rows give. Results, by the run that measured each:
 | Configuration | Result | Before the repairs |
 |---|---|---|
 | `wpq_bank` | SIGNOFF PASS, 27 checks (`lock` not applicable in the build's clone); setup +33.8 ps at SS, hold +8.7 ps at FF; drop 0.74%; port-register skew 56.2 ps against 58.8 ps; workload power 53.2 mW, 43.5 mW of it in the register files; macro lead 43.8 to 59.9 ps at FF (`make macro-lead`); both further DRC draws pass (run 31) | PASS; +42.9 ps / +4.2 ps; 0.81%; 66.0 mW (run 22) |
-| `wpq_bank_eco` | SIGNOFF PASS, 28 checks (`lock` not applicable in the clone), `[frozen]` 7 of 7 items and the ECO's goals among them (545 cells added, 286 removed, 1 moved, 30 resized); +16.5 ps / +8.4 ps; drop 0.74%; 53.3 mW; macro lead 44.8 to 60.5 ps at FF (`make eco-macro-lead`); its further DRC draws were not run (run 31) | PASS; +10.9 ps / +4.3 ps; 540 cells added (run 22) |
+| `wpq_bank_eco` | SIGNOFF PASS, 28 checks (`lock` not applicable in the clone), `[frozen]` 7 of 7 items and the ECO's goals among them (545 cells added, 286 removed, 1 moved, 30 resized); +16.5 ps / +8.4 ps; drop 0.74%; 53.3 mW; macro lead 44.8 to 60.5 ps at FF (`make eco-macro-lead`); both further DRC draws pass (run 31) | PASS; +10.9 ps / +4.3 ps; 540 cells added (run 22) |
 | `wpq_frontend` | SIGNOFF PASS, 26 checks (`lock` not applicable in the clone); +9.3 ps / +1.1 ps; drop 0.35%; 34.9 mW, every figure as in run 28; both further DRC draws pass (run 31) | PASS; +17.0 ps / +2.0 ps (run 22) |
 | `wpq_top` | SIGNOFF OPEN, 27 checks pass (`lock` not applicable in the clone), `ir`, `levels`, `power`, `drc` and `lvs` among them; open only on the tool row `mutants` (25 of 30 caught, the same five survivors); against the partitions' views +96.7 ps / +11.5 ps; drop 1.38% VDD, 1.47% VSS; port-register skew 21.9 ps; 267.3 mW; the two further DRC draws were not run (run 31) | OPEN on `mutants` alone; +87.5 ps / +6.1 ps; 1.71% / 1.83%; 318.5 mW (run 22) |
 | `wpq_top_eco` | built with run 31's ECO bank (`make eco-top`), not yet signed off on it. On the bank before the mend: SIGNOFF OPEN, 29 checks pass, `[frozen]` (26 of 26 items), `ir`, `levels` and `drc` among them; open only on the same tool row; +89.5 ps / +7.9 ps; drop 1.38% VDD, 1.48% VSS; 267.5 mW (run 29) | OPEN on `mutants` alone (run 22) |
@@ -175,7 +175,7 @@ own. Figures that rest on the macro's typical-only Liberty are estimates.
 | Clock insertion, flat, SS late | at most 595 ps | 351.7 to 538.5 ps | 343.0 to 532.7 ps (run 29) | 325.2 to 528.4 ps |
 | Skew at port registers, flat, SS / FF | ASAP7 bar of sign-off | 40.5 ps / 19.4 ps (sign-off: bank 56.2 ps, top 21.9 ps, bar 58.8 ps) | 43.4 ps / 26.6 ps (run 29) | 45.7 ps / 25.4 ps (sign-off: bank 42.9 ps, top 45.2 ps, bar 50 ps) |
 | Router markers | 0 | 0 on all six routes | 0 on both routes of the bank ECO | 0 on all six routes (run 30) |
-| Sign-off DRC, level runs and two more draws | pass | level runs pass; both further draws pass on the bank and the front end; the top's were not run | the ECO bank's run passes; its further draws were not run (run 28: pass) | bank and front end pass, their runs and both further draws (runs 26 and 30); the top's are not yet run on the repaired RTL |
+| Sign-off DRC, level runs and two more draws | pass | level runs pass; both further draws pass on the bank and the front end; the top's were not run | the ECO bank's run and both further draws pass | bank and front end pass, their runs and both further draws (runs 26 and 30); the top's are not yet run on the repaired RTL |
 | Static drop, bank / front end | at most 1.0% | 0.74% / 0.35% | 0.74% / the frozen front end | 0.94% / 0.37% |
 | Static drop, top | at most 2.0% | sign-off 1.38% VDD, 1.47% VSS; `make top-ir`, each partition's load where it is drawn, 1.39% VDD, 1.32% VSS | sign-off 1.38% VDD, 1.48% VSS; `make top-ir` 1.39% VDD, 1.32% VSS (run 29) | run 25, before the repairs: sign-off 2.00% VDD, 2.13% VSS (failed); `make top-ir` 2.07% VDD, 1.98% VSS. Not yet measured on the repaired RTL, whose banks draw 62.2 mW against 77.1 mW |
 | Gated registers of the merge, setup SS / hold FF | at least 0 (ECO target) | +120.9 ps / +13.1 ps | +33.7 ps / +12.7 ps | .. |
@@ -207,7 +207,7 @@ Every miss of the sign-off command stands in `signoff/pending` with its
 figure.
 
 - The mended bank is laid out and signed off, with its ECO, but the
-  layout change is not finished at the top: the top with the ECO bank (`wpq_top_eco`, built by `make eco-top` on run 31's ECO bank) has no sign-off run on it, so neither has the ECO's flat timing, `make top-ir`, scan shift, reset run, layout figures nor its hand-off views; and the top's two further DRC draws and the ECO bank's were not run (run 31). The last finished
+  layout change is not finished at the top: the top with the ECO bank (`wpq_top_eco`, built by `make eco-top` on run 31's ECO bank) has no sign-off run on it, so neither has the ECO's flat timing, `make top-ir`, scan shift, reset run, layout figures nor its hand-off views; and the top's two further DRC draws were not run (run 31). The last finished
   layout of the whole design, the top with the ECO bank included, is that
   of runs 28 and 29 (frozen levels built at commit `370f415`, the ECO bank
   at `0039532`, the top's ECO stage at `b352794`), whose figures the rows
